@@ -1,0 +1,192 @@
+=======================
+Robin-BTB design review
+=======================
+
+The plan was reviewed twice before design work, each time by readers who had
+no part in it and who got only the requirements and the plan. They worked
+concrete cases through it step by step, recomputed its budgets, and reported
+only faults that they could show with a failing case. The first review read
+the architecture with three readers, one for ordinary operation, one for
+limits, errors and mode changes, and one for budgets, and faults that two of
+them found were merged. The second review read the refined plan in the same
+way. Every fix below is now in the Robin-BTB specification, and the section
+that holds it is named where it is not obvious.
+
+The last column names the test or run that covers each case. None of these
+exists yet, so each row says planned. The testbench runs are named by their
+``test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - A full descriptor splits at a new branch. A later update to the same
+       set merges from the forwarded head, allocates a second way for a word
+       that the tail will cover, and the tail takes a third. One word then
+       hits two ways and the update is lost. Forwarding also let one bank owe
+       two tails.
+     - high
+     - Entries stay in the queue until written. A split cancels the younger
+       entries of its bank already dispatched, and they return behind the
+       tail. A bank holds at most one tail.
+     - ``test=split`` and the merge-engine unit bench, ``tests/merge``
+       (planned)
+   * - 2
+     - Two updates to different sets of one bank are read back to back. A
+       lookup takes the bank, the first write waits, and the second merge
+       result has no register to go to, so one accepted update is lost.
+     - high
+     - The merged set stays in its register until written, and the next
+       merge step waits for that write.
+     - ``test=conflict`` (planned)
+   * - 3
+     - The starvation relief lowered both lookup readies, so a loop on bank 0
+       with updates there cost port 1, on other banks, about a tenth of its
+       lookups.
+     - medium
+     - An engine access that has waited 8 cycles is forced. The displaced
+       lookup answers bank conflict at the fixed latency, and the readies
+       never drop for bank traffic.
+     - ``test=conflict`` and ``test=workload`` (planned)
+   * - 4
+     - An update to an idle bank, accepted after an invalidate-all, is
+       written before the packet takes effect and is then cleared. An update
+       that coalesces into an older entry is lost the same way.
+     - medium
+     - A waiting packet stops the dispatch of all younger entries in all
+       banks and all coalescing into older entries, so it fences both ways.
+     - ``test=config`` (planned)
+   * - 5
+     - An acknowledgement enters a response buffer whose credits count
+       lookups only. With the prediction ready low, one response is lost, or
+       the acknowledgement waits for an idle cycle that never comes.
+     - high
+     - An acknowledgement takes a credit and a pipeline slot, and leaves at
+       the fixed latency.
+     - ``test=config`` and ``test=flush`` (planned)
+   * - 6
+     - At the first edge that samples ``rst_n`` low, a high ready accepts a
+       transfer while the registers reset. Gating the readies with ``rst_n``
+       instead makes a path from the north pin to the south pins that does
+       not fit its 291 ps, or 155 ps after the ECO. Clock-gated groups with a
+       low enable miss the synchronous reset.
+     - high
+     - ``rst_n`` is registered once for the logic. The ready registers take
+       ``rst_n`` into their D input and fall one edge before any state is
+       cleared. The clock-gate enables include the reset and, on the
+       response side, the flush kill.
+     - ``test=reset``, the four-state simulation after reset, and sign-off
+       timing of the reset paths (planned)
+   * - 7
+     - A flipped length bit makes a way seem to cover a word. A later merge
+       inserts into that way and writes fresh parity over the corrupt
+       fields, and each write of the target word renews the parity of the
+       other targets.
+     - medium
+     - The merge step checks parity on all ways and target entries and treats
+       a bad one as invalid. The write keeps the stored parity of entries
+       that are not good and unchanged.
+     - Merge-engine unit bench, ``tests/merge``, since the top-level bench
+       cannot reach the memories (planned)
+   * - 8
+     - With two banks the walk clears set i in cycle i for 256 cycles, so
+       sets 256 to 511 keep their power-up contents.
+     - low
+     - Each macro pair's wrapper writes both macros in the walk.
+     - Two-bank build of the bench, ``tests/bench/run_banks2.sh``, and the
+       four-state simulation (planned)
+   * - 9
+     - The ECO plan left out the readies' reverse budgets and did not keep
+       the port registers at their pins. The insertion-delay loss that it
+       claimed does not arise, because port budgets count from the mean clock
+       arrival.
+     - medium
+     - Port registers are ungated and at their pins. The base layout is
+       timed with the ECO's budgets before it is frozen.
+     - A run of the base layout with the ECO constraints, recorded in
+       ``runs/`` (planned)
+   * - 10
+     - In a bank of three macro columns, the third column's 267 pins face a
+       4 um halo against the back of another macro, and twelve columns fix
+       the width at about 250 um whatever the area gives.
+     - medium
+     - Each pin edge faces a channel. One row a bank, with rows facing in
+       pairs across two channels that hold the merge engines. The outline is
+       the larger of the macro rows and the area at 62%.
+     - Floorplan trial through global route, recorded in ``runs/``
+       (planned)
+   * - 11
+     - The plan claimed a spare latency cycle. A lookup accepted at edge n is
+       taken at edge n+5, exactly the limit, and each port needs six credits
+       for full rate.
+     - low
+     - Corrected. No stage may be added.
+     - Latency assertion in every bench run, and the lookup rate of
+       ``test=workload`` (planned)
+   * - 12
+     - Updates already accepted can use up the entries reserved for split
+       tails, because the readies and the reserve count the queue
+       differently. A split then waits on a full queue.
+     - high
+     - A tail takes its parent's own entry, so no reserve is needed, and an
+       entry counts as taken from its handshake (Update queue, Dispatch and
+       completion).
+     - ``test=split`` and ``test=coalesce`` (planned)
+   * - 13
+     - A fetch that enters a region before an existing descriptor's start
+       misses forever, since its branch is found in the covering way and
+       nothing extends the range.
+     - medium
+     - Start lowering (Merge rules, step 2a).
+     - ``test=basic`` (planned)
+   * - 14
+     - A forwarded set carries stale parity, so the next write of that set
+       stores parity that no longer matches and later lookups miss.
+     - medium
+     - Good flags travel with the merged set, and the write renews the
+       parity of all good target entries and of the PLRU (Merge rules,
+       Parity).
+     - Merge-engine unit bench, ``tests/merge`` (planned)
+   * - 15
+     - The merge path has no wire delay in its budget, yet a bank row is
+       252 um long. At 1.3 ps/um the read, merge and register no longer fit
+       one cycle.
+     - high
+     - The read data is registered before the merge step, reads and writes
+       alternate, and forwarding comes from the merged-set register. The
+       merge step is estimated at 795 ps of 882 (Merge engine, Timing
+       budget).
+     - Floorplan trial through global route, recorded in ``runs/``
+       (planned)
+   * - 16
+     - Coalescing reorders updates. Taken, not taken and taken for one branch
+       become two taken and one not taken, which leaves a different
+       confidence.
+     - medium
+     - An update coalesces only into the youngest queued entry of its bank
+       with equal address, start, type, outcome and target (Coalescing).
+     - ``test=coalesce`` (planned)
+   * - 17
+     - Either reading of "split at that branch" can leave five branches in
+       one piece. A head that ends before the new branch fails when the
+       branch precedes all four slots, and a head that ends at it fails when
+       the branch follows all four.
+     - high
+     - The head ends at the new branch unless it follows all four slots, and
+       then the tail begins at it (Merge rules, Split).
+     - ``test=basic`` with both split forms, and the merge-engine unit
+       bench, ``tests/merge`` (planned)
+
+The first review also checked these and found them sound: the descriptor and
+target word formats, the predicted target and fall-through address, slot
+select in one stage, same-set forwarding in one cycle, the update rate with no
+lookups, flush against lookup and response handshakes, two packets in one
+cycle, the clock gates' test enables on ``scan_en``, the count of about 436
+south-edge pins, the macro area of 16,853.8 um2, the crossbar's wires against
+the tracks, and a static current of about 126 mA a rail.
