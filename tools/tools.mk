@@ -1,0 +1,10 @@
+# Tool command lines
+
+# Synthesis: gatesyn, which sets its own thread count in the script
+SYNTH_TOOL := gatesyn
+SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3)
+
+# Floorplan, placement and later layout steps: laypnr, which runs the
+# OpenROAD scripts in flow/ and reads THREADS from the environment
+LAYOUT_TOOL := laypnr
+LAYOUT_RUN = $(LAYOUT_TOOL) -exit $(1)
