@@ -1,0 +1,108 @@
+# Robin-BTB build
+
+DESIGN := btb
+BUILD := build/$(DESIGN)
+RTL := $(sort $(wildcard rtl/*.v))
+SDC_FUNC := constraints/btb_func.sdc
+SDC_SHIFT := constraints/btb_shift.sdc
+FLOW_CONFIG := flow/config.tcl
+THREADS := 4
+export THREADS
+
+# A picture needs no display
+PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit
+CHECK := openroad -no_init -threads $(THREADS) -exit
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place picture test test-floorplan test-bad-case \
+	cts route final signoff clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# Each stage keeps a hash of its inputs' contents and runs again only when
+# that hash changes, so a touched but unchanged file costs nothing.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+endef
+
+# Synthesis
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+
+$(SYNTH_DIR)/inputs.sha256: $(RTL) $(SDC_FUNC) tools/synth.tcl FORCE
+	$(call content_stamp,$(call SYNTH_RUN,DIR,SDC,RTL))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	$(call SYNTH_RUN,$(SYNTH_DIR),$(SDC_FUNC),$(RTL)) > $(SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E "FLOW-040|^cells|^area" $(SYNTH_DIR)/synth.log
+
+synth: $(SYNTH_NETLIST)
+
+# Floorplan, scan swap and power grid
+FLOORPLAN_DIR := $(BUILD)/floorplan
+FLOORPLAN_DB := $(FLOORPLAN_DIR)/$(DESIGN).odb
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(FLOW_CONFIG)
+
+$(FLOORPLAN_DIR)/inputs.sha256: $(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) FORCE
+	$(call content_stamp,$(call LAYOUT_RUN,flow/floorplan.tcl))
+
+$(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha256
+	NETLIST=$(SYNTH_NETLIST) OUT_DIR=$(FLOORPLAN_DIR) \
+		$(call LAYOUT_RUN,flow/floorplan.tcl) > $(FLOORPLAN_DIR)/floorplan.log 2>&1 \
+		|| { tail -20 $(FLOORPLAN_DIR)/floorplan.log; exit 1; }
+	@grep -E "^floorplan: (cells|core)|^scan swap" $(FLOORPLAN_DIR)/floorplan.log
+
+floorplan: $(FLOORPLAN_DB)
+
+# Global placement, scan stitching, legalization and repair
+PLACE_DIR := $(BUILD)/place
+PLACE_DB := $(PLACE_DIR)/$(DESIGN).odb
+PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl $(FLOW_CONFIG)
+
+$(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DB) $(SDC_FUNC) $(PLACE_SCRIPTS) FORCE
+	$(call content_stamp,$(call LAYOUT_RUN,flow/place.tcl))
+
+$(PLACE_DB): $(PLACE_DIR)/inputs.sha256
+	FLOORPLAN_DB=$(FLOORPLAN_DB) SDC=$(SDC_FUNC) OUT_DIR=$(PLACE_DIR) \
+		$(call LAYOUT_RUN,flow/place.tcl) > $(PLACE_DIR)/place.log 2>&1 \
+		|| { tail -20 $(PLACE_DIR)/place.log; exit 1; }
+	@grep -E "^scan stitch|^worst slack|^tns|^Design area|^place:|^congestion" $(PLACE_DIR)/place.log
+
+place: $(PLACE_DB)
+
+# Draw the cells at 0.12 um a pixel, then shrink the picture for the records
+$(PLACE_DIR)/$(DESIGN).png: $(PLACE_DB) flow/image.tcl
+	DEF=$(PLACE_DIR)/$(DESIGN).def IMAGE=$(PLACE_DIR)/$(DESIGN)_full.png RESOLUTION=0.12 \
+		$(PICTURE) flow/image.tcl > $(PLACE_DIR)/picture.log 2>&1
+	convert $(PLACE_DIR)/$(DESIGN)_full.png -resize 1200x -colors 64 $@
+
+picture: $(PLACE_DIR)/$(DESIGN).png
+
+# Later stages are not written yet
+cts route final signoff:
+	@echo "$@: this stage is not written yet" >&2
+	@exit 1
+
+# Checks of the placed design against the floorplan and scan targets
+test: test-floorplan test-bad-case
+
+test-floorplan: $(PLACE_DB)
+	DEF=$(PLACE_DIR)/$(DESIGN).def $(CHECK) flow/check_floorplan.tcl
+
+# The check must reject a layout that breaks its rules
+test-bad-case:
+	@mkdir -p $(BUILD)
+	@if DEF=tests/cases/floorplan_bad/bad.def $(CHECK) flow/check_floorplan.tcl \
+			> $(BUILD)/bad_case.log 2>&1; then \
+		cat $(BUILD)/bad_case.log; echo "test-bad-case: the check passed a bad layout"; exit 1; \
+	else \
+		grep -E "^(PASS|FAIL)" $(BUILD)/bad_case.log; echo "test-bad-case: rejected as expected"; \
+	fi
+
+clean:
+	rm -rf $(BUILD)

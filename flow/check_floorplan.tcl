@@ -1,0 +1,417 @@
+# Floorplan and scan check
+
+source [file join [file dirname [info script]] config.tcl]
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+read_def $::env(DEF)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set failures 0
+
+proc um {value} {
+    return [expr {double($value) / $::dbu}]
+}
+
+proc result {name ok detail} {
+    if {$ok} {
+        puts "PASS $name: $detail"
+    } else {
+        puts "FAIL $name: $detail"
+        incr ::failures
+    }
+}
+
+proc plain_name {object} {
+    return [string map {\\ ""} [$object getName]]
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+
+# Hold the flow's settings to the targets
+result settings.utilization [expr {$core_utilization == 0.62}] "starting utilization $core_utilization"
+result settings.halo [expr {$macro_halo == 2.0}] "macro halo $macro_halo um"
+result settings.signal_layers [expr {$signal_layers eq "M2-M7"}] "signal layers $signal_layers"
+result settings.supply_layers [expr {$supply_layers eq {M8 M9}}] "top supply layers $supply_layers"
+result settings.chains [expr {$scan_chains == 8}] "$scan_chains scan chains"
+
+# Outline: about 2:1 with the long edges north and south
+set ratio [expr {$core_width / $core_height}]
+result outline.aspect [expr {$ratio >= 1.8 && $ratio <= 2.2}] \
+    [format "core %.1f x %.1f um, width over height %.2f" $core_width $core_height $ratio]
+
+# Utilization of cells, taps and macros over the core
+set used 0.0
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+        continue
+    }
+    set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        lappend macros $inst
+    } else {
+        lappend cells $inst
+    }
+}
+set utilization [expr {$used / ($core_width * $core_height)}]
+result utilization [expr {$utilization >= $core_utilization - 0.02 && $utilization <= 0.72}] \
+    [format "%.1f%% of the core, from %.0f%% at the floorplan" [expr {100 * $utilization}] \
+        [expr {100 * $core_utilization}]]
+
+# Macro keep-outs: no cell within the halo of a macro
+set intruders 0
+foreach macro $macros {
+    set box [$macro getBBox]
+    set halo [expr {round($macro_halo * $dbu)}]
+    set x0 [expr {[$box xMin] - $halo}]
+    set y0 [expr {[$box yMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    set y1 [expr {[$box yMax] + $halo}]
+    foreach inst $cells {
+        set cell [$inst getBBox]
+        if {[$cell xMax] > $x0 && [$cell xMin] < $x1 && [$cell yMax] > $y0 && [$cell yMin] < $y1} {
+            incr intruders
+            if {$intruders <= 5} {
+                puts "  [plain_name $inst] lies in the halo of [plain_name $macro]"
+            }
+        }
+    }
+}
+result macros.halo [expr {$intruders == 0 && [llength $macros] > 0}] \
+    "$intruders cells inside the $macro_halo um halos of [llength $macros] macros"
+
+# Offset of a pin centre from the tracks of a layer, in dbu
+proc on_track {layer direction pin} {
+    set grid [$::block findTrackGrid [[$::db getTech] findLayer $layer]]
+    if {$grid eq "NULL"} {
+        return 1
+    }
+    set tracks [expr {$direction eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+    set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+    return [expr {($pin - [lindex $tracks 0]) % $pitch}]
+}
+
+# Macro grid and pin edges: each pin edge faces a channel free of macros
+set off_grid 0
+set blocked 0
+set near_south 0
+set row_site [[lindex [$block getRows] 0] getSite]
+set site_width [um [$row_site getWidth]]
+set row_height [um [$row_site getHeight]]
+set depth 6.0
+foreach macro $macros {
+    set box [$macro getBBox]
+    set dx [expr {([$box xMin] - [$core xMin]) % round($site_width * $dbu)}]
+    foreach iterm [$macro getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+            set pin [$iterm getBBox]
+            break
+        }
+    }
+    set dy [on_track M4 y [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+    if {[$macro getOrient] in {R90 R270 MXR90 MYR90}} {
+        incr dy [on_track M5 x [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+    } else {
+        incr dy [expr {([$box yMin] - [$core yMin]) % round($row_height * $dbu)}]
+    }
+    if {$dx || $dy} {
+        incr off_grid
+        puts "  [plain_name $macro] is off the site grid or its pins are off the tracks"
+    }
+    set edges {west 0 east 0 south 0 north 0}
+    foreach iterm [$macro getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        if {[$pin xMin] == [$box xMin]} { dict incr edges west }
+        if {[$pin xMax] == [$box xMax]} { dict incr edges east }
+        if {[$pin yMin] == [$box yMin]} { dict incr edges south }
+        if {[$pin yMax] == [$box yMax]} { dict incr edges north }
+    }
+    set edge [lindex [lsort -stride 2 -index 1 -integer -decreasing $edges] 0]
+    set reach [expr {round($depth * $dbu)}]
+    switch $edge {
+        west  { set face [list [expr {[$box xMin] - $reach}] [$box yMin] [$box xMin] [$box yMax]] }
+        east  { set face [list [$box xMax] [$box yMin] [expr {[$box xMax] + $reach}] [$box yMax]] }
+        south { set face [list [$box xMin] [expr {[$box yMin] - $reach}] [$box xMax] [$box yMin]] }
+        north { set face [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $reach}]] }
+    }
+    lassign $face fx0 fy0 fx1 fy1
+    set free [expr {$fx0 >= [$core xMin] && $fy0 >= [$core yMin] \
+        && $fx1 <= [$core xMax] && $fy1 <= [$core yMax]}]
+    foreach other $macros {
+        set obox [$other getBBox]
+        if {$other ne $macro && [$obox xMax] > $fx0 && [$obox xMin] < $fx1 \
+                && [$obox yMax] > $fy0 && [$obox yMin] < $fy1} {
+            set free 0
+        }
+    }
+    if {!$free} {
+        incr blocked
+        puts "  [plain_name $macro] has its pins on the $edge edge, against no channel"
+    }
+    if {[um [expr {[$box yMin] - [$core yMin]}]] < 20.0} {
+        incr near_south
+        puts "  [plain_name $macro] stands within 20 um of the south pin edge"
+    }
+}
+result macros.grid [expr {$off_grid == 0}] \
+    "$off_grid of [llength $macros] macros off the site grid or with pins off the tracks"
+result macros.orientation [expr {$blocked == 0}] \
+    "$blocked of [llength $macros] macros whose pin edge faces no $depth um channel"
+result macros.pin_edge_distance [expr {$near_south == 0}] \
+    "$near_south macros within 20 um of the south edge"
+
+# Pin sides: every wide interface south, clock, reset and scan north
+set wrong_side 0
+set south {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set box [$bterm getBBox]
+    if {[regexp {^(lookup|predict|update|flush)} $name]} {
+        set wanted [$die yMin]
+        set actual [$box yMin]
+        lappend south [list $name [$box xMin]]
+    } elseif {[regexp {^(clk|rst_n|scan_)} $name]} {
+        set wanted [$die yMax]
+        set actual [$box yMax]
+    } else {
+        incr wrong_side
+        puts "  $name belongs to no interface"
+        continue
+    }
+    if {$actual != $wanted} {
+        incr wrong_side
+        if {$wrong_side <= 5} {
+            puts "  $name is on the wrong edge"
+        }
+    }
+}
+result pins.sides [expr {$wrong_side == 0 && [llength $south] > 0}] \
+    "$wrong_side of [llength [$block getBTerms]] ports off their edge"
+
+set clock [[$block findBTerm clk] getBBox]
+set offset [um [expr {abs(([$clock xMin] + [$clock xMax]) / 2 - ([$die xMin] + [$die xMax]) / 2)}]]
+result pins.clock_centre [expr {$offset <= 2.0}] [format "clk %.2f um from the north centre" $offset]
+
+# South pins in the fetch unit's order
+set south [lsort -integer -index 1 $south]
+set expected {}
+foreach {prefix fields} $south_pin_order {
+    foreach field $fields {
+        set name ${prefix}_$field
+        if {[$block findBTerm $name] ne "NULL"} {
+            lappend expected $name
+            continue
+        }
+        set bits {}
+        foreach bterm [$block getBTerms] {
+            if {[regexp "^${name}\\\[(\\d+)\\\]\$" [$bterm getName] -> bit]} {
+                lappend bits $bit
+            }
+        }
+        foreach bit [lsort -integer $bits] {
+            lappend expected "$name\[$bit\]"
+        }
+    }
+}
+set placed [lmap pin $south { lindex $pin 0 }]
+set misplaced 0
+foreach want $expected have $placed {
+    if {$want ne $have} {
+        incr misplaced
+        if {$misplaced <= 3} {
+            puts "  found $have where $want belongs"
+        }
+    }
+}
+result pins.order [expr {$misplaced == 0 && [llength $expected] > 0}] \
+    "$misplaced of [llength $expected] south pins out of the fetch unit's order"
+
+# Free edge east of the update buses
+set last_update -1
+for {set index 0} {$index < [llength $south]} {incr index} {
+    if {[string match update* [lindex $south $index 0]]} {
+        set last_update $index
+    }
+}
+if {$last_update >= 0} {
+    set from [lindex $south $last_update 1]
+    if {$last_update + 1 < [llength $south]} {
+        set to [lindex $south [expr {$last_update + 1}] 1]
+    } else {
+        set to [$die xMax]
+    }
+    set room [um [expr {$to - $from}]]
+} else {
+    set room 0
+}
+result pins.eco_room [expr {$room >= $eco_pin_room}] \
+    [format "%.1f um of free edge east of the update buses" $room]
+
+# Trace each chain from scan_in through SI and QN, buffers and inverters
+# included, to scan_out.
+proc next_step {net} {
+    set flops {}
+    set ports {}
+    set queue [list $net]
+    set seen {}
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen $net]} {
+            continue
+        }
+        dict set seen $net 1
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                lappend ports [$bterm getName]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                lappend flops $inst
+            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend queue [$out getNet]
+                    }
+                }
+            }
+        }
+    }
+    return [list $flops $ports]
+}
+
+set scan_flops 0
+foreach inst $cells {
+    if {[$inst findITerm SI] ne "NULL"} {
+        incr scan_flops
+    }
+}
+set lengths {}
+set chained 0
+set broken 0
+set far 0
+for {set chain 0} {$chain < 8} {incr chain} {
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        incr broken
+        puts "  scan_in\[$chain\] drives nothing"
+        lappend lengths 0
+        continue
+    }
+    set net [$bterm getNet]
+    set length 0
+    set ends {}
+    while {1} {
+        lassign [next_step $net] flops ports
+        if {[llength $flops] == 1} {
+            set flop [lindex $flops 0]
+            incr length
+            if {$length == 1} {
+                lappend ends $flop
+            }
+            set last $flop
+            set net [[$flop findITerm QN] getNet]
+            if {$net eq "NULL" || $length > $scan_flops} {
+                incr broken
+                puts "  chain $chain stops at [plain_name $flop]"
+                break
+            }
+            continue
+        }
+        if {[llength $flops] == 0 && "scan_out\[$chain\]" in $ports} {
+            lappend ends $last
+            break
+        }
+        incr broken
+        puts "  chain $chain forks or ends without scan_out\[$chain\] after $length flops"
+        break
+    }
+    incr chained $length
+    lappend lengths $length
+    foreach flop $ends {
+        if {[um [expr {[$die yMax] - [[$flop getBBox] yMax]}]] > 40.0} {
+            incr far
+            puts "  chain $chain starts or ends at [plain_name $flop], far from the north edge"
+        }
+    }
+}
+set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+result scan.chains [expr {$broken == 0 && $chained == $scan_flops && $scan_flops > 0}] \
+    "$chained of $scan_flops scan flops in chains of [join $lengths {, }]"
+result scan.balance [expr {$spread <= 1}] "chain lengths differ by $spread"
+result scan.ends [expr {$far == 0}] "$far chain ends more than 40 um from the north edge"
+
+# Supply on M8 and M9, and no signal wire outside M2 to M7. Vias and patches
+# on the cells' M1 pins are no wires and are passed over.
+set supply_layers_found {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+            if {[$shape isVia]} {
+                continue
+            }
+            dict set supply_layers_found [[$shape getTechLayer] getName] 1
+        }
+    }
+}
+result supply.top_layers [expr {[dict exists $supply_layers_found M8] && [dict exists $supply_layers_found M9]}] \
+    "supply straps on [lsort [dict keys $supply_layers_found]]"
+set wire_layers {}
+set def [open $::env(DEF)]
+set in_nets 0
+while {[gets $def line] >= 0} {
+    if {[regexp {^NETS } $line]} {
+        set in_nets 1
+    } elseif {[regexp {^END NETS} $line]} {
+        set in_nets 0
+    } elseif {$in_nets} {
+        foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW) (\S+) \( [^)]*\) \(} $line] {
+            dict set wire_layers $layer 1
+        }
+    }
+}
+close $def
+set stray [lmap layer [dict keys $wire_layers] { expr {$layer in {M1 M8 M9} ? $layer : [continue]} }]
+set pin_layers {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            dict set pin_layers [[$box getTechLayer] getName] 1
+        }
+    }
+}
+set bad_pins [lmap layer [dict keys $pin_layers] { expr {$layer in {M1 M8 M9} ? $layer : [continue]} }]
+result routing.layers [expr {[llength $stray] == 0 && [llength $bad_pins] == 0}] \
+    "signal wires on [expr {[dict size $wire_layers] ? [lsort [dict keys $wire_layers]] : "no layer yet"}], signal pins on [lsort [dict keys $pin_layers]]"
+
+puts "check_floorplan: $failures failed"
+if {$failures} {
+    exit 1
+}

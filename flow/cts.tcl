@@ -1,0 +1,177 @@
+# Robin-BTB clock tree
+
+source [file join [file dirname [info script]] config.tcl]
+set_thread_count $threads
+set out_dir $::env(OUT_DIR)
+file mkdir $out_dir
+
+# Read the placement at the slow corner for setup and the fast one for hold
+set fast_libs [string map {_SS_ _FF_} $slow_libs]
+define_corners slow fast
+foreach lib [concat $slow_libs $macro_libs] {
+    read_liberty -corner slow $lib
+}
+foreach lib [concat $fast_libs $macro_libs] {
+    read_liberty -corner fast $lib
+}
+read_db $::env(PLACE_DB)
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Estimate clock wires on M5, where the trunk and branches are routed
+set_wire_rc -clock -layer M5
+
+# Build the tree to the clock slew limit at the slow corner
+set clock_slew_limit 60
+set_max_transition $clock_slew_limit -clock_path [all_clocks]
+
+set block [ord::get_db_block]
+
+proc is_slvt {inst} {
+    string match $::slvt_cells [[$inst getMaster] getName]
+}
+
+# Print the slow-corner latency spread of the registers and of the SRAMs
+proc report_latencies {} {
+    set registers {}
+    set srams {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+            continue
+        }
+        set cell [get_property [get_cells -of_objects $pin] ref_name]
+        if {[string match fakeram* $cell]} {
+            lappend srams $arrival
+        } elseif {![string match ICG* $cell]} {
+            lappend registers $arrival
+        }
+    }
+    foreach group {registers srams} {
+        set values [set $group]
+        if {![llength $values]} {
+            error "cts: no clocked $group found"
+        }
+        puts [format "cts: %s latency %.1f to %.1f ps, mean %.1f ps, over %d pins" $group \
+            [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+            [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [llength $values]]
+    }
+}
+
+# Build the tree from the north pin with LVT buffers and inverters. The
+# SRAM clock pins stay on the clock net, because this tree builder balances
+# them with the registers (see the clock tree run record of 2026-12-23).
+set_dont_use $dont_use_cells
+set_dont_use $slvt_cells
+set clock_cells {}
+foreach pattern {BUFx*_ASAP7_75t_L INVx*_ASAP7_75t_L} {
+    foreach cell [get_lib_cells */$pattern] {
+        set name [get_name $cell]
+        if {![string match *xp* $name] && [lsearch $clock_cells $name] < 0} {
+            lappend clock_cells $name
+        }
+    }
+}
+set tree_options {}
+if {[info exists ::env(CTS_ARGS)]} {
+    set tree_options $::env(CTS_ARGS)
+}
+puts "cts: tree cells $clock_cells"
+puts "cts: tree options $tree_options"
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_cells \
+    -apply_ndr root_only {*}$tree_options
+
+# Count port budgets from the tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set_max_transition $clock_slew_limit -clock_path [all_clocks]
+estimate_parasitics -placement
+
+# Report the tree before repair
+report_latencies
+report_clock_skew -setup
+report_clock_skew -hold
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+
+# Keep the tree as built: repair may not resize or swap its cells
+set tree_cells {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend tree_cells [$iterm getInst]
+        }
+    }
+}
+set tree_names [lmap inst $tree_cells {$inst getName}]
+set_dont_touch [get_cells $tree_names]
+
+# Repair setup, then hold, with SLVT allowed
+unset_dont_use $slvt_cells
+set_dont_use $dont_use_cells
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_connect
+check_placement
+unset_dont_touch [get_cells $tree_names]
+
+# Report timing and the tree after repair
+estimate_parasitics -placement
+set report $out_dir/timing.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {slew capacitance fanout input_pin} -digits 1 -corner slow > $report
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+    -digits 1 -corner fast >> $report
+report_latencies
+report_clock_skew -setup
+report_clock_skew -hold
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+report_cell_usage -verbose > $out_dir/cells.rpt
+
+# Count cells, SLVT cells and clock cells
+set cells 0
+set slvt 0
+set clock_slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+        continue
+    }
+    incr cells
+    if {[is_slvt $inst]} {
+        incr slvt
+    }
+}
+foreach inst $tree_cells {
+    if {[is_slvt $inst]} {
+        incr clock_slvt
+    }
+}
+set slvt_share [expr {100.0 * $slvt / $cells}]
+puts [format "cts: %d cells, %d SLVT (%.1f%%), %d clock cells, %d of them SLVT" \
+    $cells $slvt $slvt_share [llength $tree_cells] $clock_slvt]
+
+# Save the tree
+write_db $out_dir/$design.odb
+write_def $out_dir/$design.def
+
+if {$slvt_share > 25.0} {
+    error "cts: SLVT share $slvt_share% is over 25%"
+}
+if {$clock_slvt > 0} {
+    error "cts: $clock_slvt clock cells are SLVT"
+}
