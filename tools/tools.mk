@@ -8,3 +8,6 @@ SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3)
 # OpenROAD scripts in flow/ and reads THREADS from the environment
 LAYOUT_TOOL := laypnr
 LAYOUT_RUN = $(LAYOUT_TOOL) -exit $(1)
+
+# Clock tree: the tree builder's own options, with the skew bound in ps
+CTS_ARGS := -max_skew 30
