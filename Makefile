@@ -8,6 +8,7 @@ SDC_SHIFT := constraints/btb_shift.sdc
 FLOW_CONFIG := flow/config.tcl
 THREADS := 4
 export THREADS
+SIGNOFF_CORES := 8
 
 # A picture needs no display
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit
@@ -15,8 +16,8 @@ CHECK := openroad -no_init -threads $(THREADS) -exit
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place picture test test-floorplan test-bad-case \
-	cts route final signoff clean FORCE
+.PHONY: all synth floorplan place picture test test-function test-units fourstate \
+	test-fourstate-bad test-floorplan test-bad-case test-early clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -83,14 +84,48 @@ $(PLACE_DIR)/$(DESIGN).png: $(PLACE_DB) flow/image.tcl
 
 picture: $(PLACE_DIR)/$(DESIGN).png
 
-# Later stages are not written yet
-cts route final signoff:
-	@echo "$@: this stage is not written yet" >&2
-	@exit 1
+# Clock tree, routing, fill and GDS
+include flow/backend.mk
+
+# Tests of CI, in the order that fails earliest
+test: test-function test-units fourstate test-fourstate-bad place test-floorplan \
+	test-bad-case test-early
+
+# Sign-off of the RTL and testbench: lock, design, bench, coverage, mutants
+SIGNOFF_FUNCTION := $(BUILD)/signoff/function
+test-function:
+	signoff run signoff/btb.toml --only lock,design,bench,coverage,mutants \
+		-j $(SIGNOFF_CORES) --out $(SIGNOFF_FUNCTION)
+
+# Unit benches and the two-bank build of the testbench
+test-units:
+	tests/merge/run.sh
+	tests/lookup/run.sh
+	tests/queue/run.sh
+	tests/smoke/run.sh
+	tests/bench/run_banks2.sh
+
+# Four-state runs after reset at both bank counts
+fourstate:
+	tools/fourstate.sh 4
+	tools/fourstate.sh 2
+
+# The four-state run must catch a control register that lost its reset
+FOURSTATE_BAD := $(BUILD)/fourstate_bad
+test-fourstate-bad:
+	@rm -rf $(FOURSTATE_BAD)
+	@mkdir -p $(FOURSTATE_BAD)
+	@cp rtl/*.v $(FOURSTATE_BAD)/
+	@sed -i -f tests/cases/fourstate_lost_reset.sed $(FOURSTATE_BAD)/btb_response_buffer.v
+	@if cmp -s rtl/btb_response_buffer.v $(FOURSTATE_BAD)/btb_response_buffer.v; then \
+		echo "test-fourstate-bad: the edit did not apply"; exit 1; fi
+	@if FOURSTATE_OUT=$(FOURSTATE_BAD)/run tools/fourstate.sh 4 $(FOURSTATE_BAD) > $(FOURSTATE_BAD).log 2>&1; then \
+		cat $(FOURSTATE_BAD).log; echo "test-fourstate-bad: a lost reset passed"; exit 1; \
+	else \
+		grep "FAIL" $(FOURSTATE_BAD).log | head -3; echo "test-fourstate-bad: rejected as expected"; \
+	fi
 
 # Checks of the placed design against the floorplan and scan targets
-test: test-floorplan test-bad-case
-
 test-floorplan: $(PLACE_DB)
 	DEF=$(PLACE_DIR)/$(DESIGN).def $(CHECK) flow/check_floorplan.tcl
 
@@ -103,6 +138,12 @@ test-bad-case:
 	else \
 		grep -E "^(PASS|FAIL)" $(BUILD)/bad_case.log; echo "test-bad-case: rejected as expected"; \
 	fi
+
+# Constraints and taps of the placed design, before routing
+SIGNOFF_EARLY := $(BUILD)/signoff/early
+test-early: $(PLACE_DB)
+	signoff run signoff/btb.toml --early $(PLACE_DIR)/$(DESIGN).def \
+		-j $(SIGNOFF_CORES) --out $(SIGNOFF_EARLY)
 
 clean:
 	rm -rf $(BUILD)

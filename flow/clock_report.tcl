@@ -58,6 +58,8 @@ foreach net [$block getNets] {
 if {$routed} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $out_dir/clock_report.spef
+    read_spef $out_dir/clock_report.spef
     puts "clock report: parasitics extracted from the routed wires"
 } else {
     set_wire_rc -clock -layer M5

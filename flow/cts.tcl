@@ -59,9 +59,7 @@ proc report_latencies {} {
     }
 }
 
-# Build the tree from the north pin with LVT buffers and inverters. The
-# SRAM clock pins stay on the clock net, because this tree builder balances
-# them with the registers (see the clock tree run record of 2026-12-23).
+# Pick the LVT buffers and inverters for the tree
 set_dont_use $dont_use_cells
 set_dont_use $slvt_cells
 set clock_cells {}
@@ -73,11 +71,17 @@ foreach pattern {BUFx*_ASAP7_75t_L INVx*_ASAP7_75t_L} {
         }
     }
 }
-set tree_options {}
-if {[info exists ::env(CTS_ARGS)]} {
-    set tree_options $::env(CTS_ARGS)
-}
 puts "cts: tree cells $clock_cells"
+
+# Build the tree from the north pin. The skew bound is an option of the tree
+# builder's own, so it comes with the tool's command line in CTS_ARGS. The
+# SRAM clock pins stay on the clock net, because this tree builder balances
+# them with the registers, as the run record "Clock tree and the SRAM clock
+# pins" shows.
+if {![info exists ::env(CTS_ARGS)] || [string trim $::env(CTS_ARGS)] eq ""} {
+    error "cts: CTS_ARGS is empty and gives the tree no skew bound"
+}
+set tree_options $::env(CTS_ARGS)
 puts "cts: tree options $tree_options"
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_cells \

@@ -95,17 +95,16 @@ if {[worst_slack -max] < $setup_floor} {
 }
 
 # Route in detail and count the violations left
+file delete $out_dir/drc.rpt
 detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter 64 -verbose 1
 set violations 0
-if {[file exists $out_dir/drc.rpt]} {
-    set file [open $out_dir/drc.rpt]
-    foreach line [split [read $file] \n] {
-        if {[string match violation* [string trim $line]]} {
-            incr violations
-        }
+set file [open $out_dir/drc.rpt]
+foreach line [split [read $file] \n] {
+    if {[string match "violation type:*" [string trim $line]]} {
+        incr violations
     }
-    close $file
 }
+close $file
 puts "route: $violations router DRC violations"
 
 # Save the routed design before extraction

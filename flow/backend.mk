@@ -1,0 +1,83 @@
+# Robin-BTB clock tree, routing and final layout
+
+PYTHON_EXE ?= python3
+
+.PHONY: cts route final clock-report test-clock-report
+
+# Clock tree, with repair of setup and hold behind it. CTS_ARGS carries the
+# tree builder's own options, the skew bound first, from tools/tools.mk.
+CTS_DIR := $(BUILD)/cts
+CTS_DB := $(CTS_DIR)/$(DESIGN).odb
+
+$(CTS_DIR)/inputs.sha256: $(PLACE_DB) $(SDC_FUNC) flow/cts.tcl $(FLOW_CONFIG) FORCE
+	$(call content_stamp,$(call LAYOUT_RUN,flow/cts.tcl) $(CTS_ARGS))
+
+$(CTS_DB): $(CTS_DIR)/inputs.sha256
+	PLACE_DB=$(PLACE_DB) SDC=$(SDC_FUNC) OUT_DIR=$(CTS_DIR) CTS_ARGS="$(CTS_ARGS)" \
+		$(call LAYOUT_RUN,flow/cts.tcl) > $(CTS_DIR)/cts.log 2>&1 \
+		|| { tail -20 $(CTS_DIR)/cts.log; exit 1; }
+	@grep -E "^cts:|^worst slack|^tns" $(CTS_DIR)/cts.log
+
+cts: $(CTS_DB)
+
+# Global routing, repair on the global routes, detailed routing
+ROUTE_DIR := $(BUILD)/route
+ROUTE_DB := $(ROUTE_DIR)/$(DESIGN).odb
+
+$(ROUTE_DIR)/inputs.sha256: $(CTS_DB) $(SDC_FUNC) flow/route.tcl $(FLOW_CONFIG) FORCE
+	$(call content_stamp,$(call LAYOUT_RUN,flow/route.tcl))
+
+$(ROUTE_DB): $(ROUTE_DIR)/inputs.sha256
+	CTS_DB=$(CTS_DB) SDC=$(SDC_FUNC) OUT_DIR=$(ROUTE_DIR) \
+		$(call LAYOUT_RUN,flow/route.tcl) > $(ROUTE_DIR)/route.log 2>&1 \
+		|| { tail -20 $(ROUTE_DIR)/route.log; exit 1; }
+	@grep -E "^route:" $(ROUTE_DIR)/route.log
+
+route: $(ROUTE_DB)
+
+# Fill, the final database and DEF, and the GDS merged with the kit's cells
+FINAL_DIR := $(BUILD)/final
+FINAL_DEF := $(FINAL_DIR)/$(DESIGN).def
+FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
+
+$(FINAL_DIR)/inputs.sha256: $(ROUTE_DB) $(SDC_FUNC) flow/final.tcl $(FLOW_CONFIG) FORCE
+	$(call content_stamp,$(call LAYOUT_RUN,flow/final.tcl))
+
+$(FINAL_DEF): $(FINAL_DIR)/inputs.sha256
+	ROUTE_DB=$(ROUTE_DB) SDC=$(SDC_FUNC) OUT_DIR=$(FINAL_DIR) \
+		$(call LAYOUT_RUN,flow/final.tcl) > $(FINAL_DIR)/final.log 2>&1 \
+		|| { tail -20 $(FINAL_DIR)/final.log; exit 1; }
+	@grep -E "^final:" $(FINAL_DIR)/final.log
+
+$(FINAL_GDS): $(FINAL_DEF) flow/gds_merge.py
+	DEF=$(FINAL_DEF) VIEWS=$(FINAL_DIR)/views.txt GDS=$@ \
+		$(PYTHON_EXE) flow/gds_merge.py > $(FINAL_DIR)/gds_merge.log 2>&1 \
+		|| { tail -20 $(FINAL_DIR)/gds_merge.log; exit 1; }
+	@grep -E "^gds merge: (black|wrote)" $(FINAL_DIR)/gds_merge.log
+
+$(FINAL_DIR)/$(DESIGN).png: $(FINAL_DEF) flow/image.tcl
+	DEF=$(FINAL_DEF) IMAGE=$@ RESOLUTION=0.3 \
+		$(PICTURE) flow/image.tcl > $(FINAL_DIR)/picture.log 2>&1
+
+final: $(FINAL_GDS) $(FINAL_DIR)/$(DESIGN).png
+
+# Clock skew, insertion delay and clock slew of the routed design at the
+# typical corner
+clock-report: $(ROUTE_DB)
+	DEF=$(ROUTE_DIR)/$(DESIGN).def SDC=$(SDC_FUNC) OUT_DIR=$(ROUTE_DIR) \
+		$(CHECK) flow/clock_report.tcl > $(ROUTE_DIR)/clock_report.log 2>&1 \
+		|| { grep "^clock report" $(ROUTE_DIR)/clock_report.log; exit 1; }
+	@grep "^clock report" $(ROUTE_DIR)/clock_report.log
+
+# The report must fail where a clock slew is over its limit
+test-clock-report: $(ROUTE_DB)
+	@mkdir -p $(BUILD)/clock_report_bad
+	@if DEF=$(ROUTE_DIR)/$(DESIGN).def SDC=$(SDC_FUNC) OUT_DIR=$(BUILD)/clock_report_bad \
+			CLOCK_SLEW_LIMIT=1 $(CHECK) flow/clock_report.tcl \
+			> $(BUILD)/clock_report_bad/clock_report.log 2>&1; then \
+		grep "^clock report" $(BUILD)/clock_report_bad/clock_report.log; \
+		echo "test-clock-report: a 1 ps slew limit passed"; exit 1; \
+	else \
+		grep "^clock report: FAIL" $(BUILD)/clock_report_bad/clock_report.log; \
+		echo "test-clock-report: rejected as expected"; \
+	fi
