@@ -12,9 +12,14 @@ them found were merged. The second review read the refined plan in the same
 way. Every fix below is now in the Robin-BTB specification, and the section
 that holds it is named where it is not obvious.
 
-The last column names the test or run that covers each case. None of these
-exists yet, so each row says planned. The testbench runs are named by their
-``test`` argument.
+The last column names the test or run that covers each case and says
+whether it exists or is planned. The top-level testbench runs are named by
+their ``test`` argument. The unit benches of the merge engine
+(``tests/merge``), the lookup port (``tests/lookup``) and the update queue
+(``tests/queue``), the two-bank build of the testbench
+(``tests/bench/run_banks2.sh``) and the floorplan trial runs 04 and 05 of the
+run records exist. The four-state simulation, sign-off timing and the timing
+of the base layout with the ECO's budgets are planned.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +41,7 @@ exists yet, so each row says planned. The testbench runs are named by their
        entries of its bank already dispatched, and they return behind the
        tail. A bank holds at most one tail.
      - ``test=split`` and the merge-engine unit bench, ``tests/merge``
-       (planned)
+       (exist)
    * - 2
      - Two updates to different sets of one bank are read back to back. A
        lookup takes the bank, the first write waits, and the second merge
@@ -44,7 +49,7 @@ exists yet, so each row says planned. The testbench runs are named by their
      - high
      - The merged set stays in its register until written, and the next
        merge step waits for that write.
-     - ``test=conflict`` (planned)
+     - ``test=conflict`` and ``tests/merge`` (exist)
    * - 3
      - The starvation relief lowered both lookup readies, so a loop on bank 0
        with updates there cost port 1, on other banks, about a tenth of its
@@ -53,7 +58,7 @@ exists yet, so each row says planned. The testbench runs are named by their
      - An engine access that has waited 8 cycles is forced. The displaced
        lookup answers bank conflict at the fixed latency, and the readies
        never drop for bank traffic.
-     - ``test=conflict`` and ``test=workload`` (planned)
+     - ``test=conflict`` and ``test=workload`` (exist)
    * - 4
      - An update to an idle bank, accepted after an invalidate-all, is
        written before the packet takes effect and is then cleared. An update
@@ -61,7 +66,7 @@ exists yet, so each row says planned. The testbench runs are named by their
      - medium
      - A waiting packet stops the dispatch of all younger entries in all
        banks and all coalescing into older entries, so it fences both ways.
-     - ``test=config`` (planned)
+     - ``test=config`` and ``tests/queue`` (exist)
    * - 5
      - An acknowledgement enters a response buffer whose credits count
        lookups only. With the prediction ready low, one response is lost, or
@@ -69,7 +74,7 @@ exists yet, so each row says planned. The testbench runs are named by their
      - high
      - An acknowledgement takes a credit and a pipeline slot, and leaves at
        the fixed latency.
-     - ``test=config`` and ``test=flush`` (planned)
+     - ``test=config``, ``test=flush`` and ``tests/lookup`` (exist)
    * - 6
      - At the first edge that samples ``rst_n`` low, a high ready accepts a
        transfer while the registers reset. Gating the readies with ``rst_n``
@@ -81,8 +86,9 @@ exists yet, so each row says planned. The testbench runs are named by their
        ``rst_n`` into their D input and fall one edge before any state is
        cleared. The clock-gate enables include the reset and, on the
        response side, the flush kill.
-     - ``test=reset``, the four-state simulation after reset, and sign-off
-       timing of the reset paths (planned)
+     - ``test=reset`` and the reset cases of ``tests/lookup`` and
+       ``tests/queue`` (exist). The four-state simulation after reset and
+       sign-off timing of the reset paths (planned)
    * - 7
      - A flipped length bit makes a way seem to cover a word. A later merge
        inserts into that way and writes fresh parity over the corrupt
@@ -93,14 +99,15 @@ exists yet, so each row says planned. The testbench runs are named by their
        a bad one as invalid. The write keeps the stored parity of entries
        that are not good and unchanged.
      - Merge-engine unit bench, ``tests/merge``, since the top-level bench
-       cannot reach the memories (planned)
+       cannot reach the memories (exists)
    * - 8
      - With two banks the walk clears set i in cycle i for 256 cycles, so
        sets 256 to 511 keep their power-up contents.
      - low
      - Each macro pair's wrapper writes both macros in the walk.
-     - Two-bank build of the bench, ``tests/bench/run_banks2.sh``, and the
-       four-state simulation (planned)
+     - Two-bank build of the bench, ``tests/bench/run_banks2.sh``, and
+       ``tests/merge`` at two banks (exist). The four-state simulation
+       (planned)
    * - 9
      - The ECO plan left out the readies' reverse budgets and did not keep
        the port registers at their pins. The insertion-delay loss that it
@@ -109,8 +116,8 @@ exists yet, so each row says planned. The testbench runs are named by their
      - medium
      - Port registers are ungated and at their pins. The base layout is
        timed with the ECO's budgets before it is frozen.
-     - A run of the base layout with the ECO constraints, recorded in
-       ``runs/`` (planned)
+     - A run of the base layout with the ECO constraints, in the run
+       records (planned)
    * - 10
      - In a bank of three macro columns, the third column's 267 pins face a
        4 um halo against the back of another macro, and twelve columns fix
@@ -118,17 +125,19 @@ exists yet, so each row says planned. The testbench runs are named by their
      - medium
      - Each pin edge faces a channel. One row a bank, with rows facing in
        pairs across two channels that hold the merge engines. The outline is
-       the larger of the macro rows and the area at 62%.
-     - Floorplan trial through global route, recorded in ``runs/``
-       (planned)
+       the larger of the macro rows and the area at 62%. The rows were later
+       replaced by facing columns (row 18), whose pairs are formed across
+       bank boundaries, so no column faces the back of another, and whose
+       width the area sets.
+     - Floorplan trial runs 04 and 05 (exist)
    * - 11
      - The plan claimed a spare latency cycle. A lookup accepted at edge n is
        taken at edge n+5, exactly the limit, and each port needs six credits
        for full rate.
      - low
      - Corrected. No stage may be added.
-     - Latency assertion in every bench run, and the lookup rate of
-       ``test=workload`` (planned)
+     - Latency check in every bench run, and the lookup rate of
+       ``test=workload`` (exist)
    * - 12
      - Updates already accepted can use up the entries reserved for split
        tails, because the readies and the reserve count the queue
@@ -137,14 +146,14 @@ exists yet, so each row says planned. The testbench runs are named by their
      - A tail takes its parent's own entry, so no reserve is needed, and an
        entry counts as taken from its handshake (Update queue, Dispatch and
        completion).
-     - ``test=split`` and ``test=coalesce`` (planned)
+     - ``test=split``, ``test=coalesce`` and ``tests/queue`` (exist)
    * - 13
      - A fetch that enters a region before an existing descriptor's start
        misses forever, since its branch is found in the covering way and
        nothing extends the range.
      - medium
      - Start lowering (Merge rules, step 2a).
-     - ``test=basic`` (planned)
+     - ``test=basic`` and ``tests/merge`` (exist)
    * - 14
      - A forwarded set carries stale parity, so the next write of that set
        stores parity that no longer matches and later lookups miss.
@@ -152,7 +161,7 @@ exists yet, so each row says planned. The testbench runs are named by their
      - Good flags travel with the merged set, and the write renews the
        parity of all good target entries and of the PLRU (Merge rules,
        Parity).
-     - Merge-engine unit bench, ``tests/merge`` (planned)
+     - Merge-engine unit bench, ``tests/merge`` (exists)
    * - 15
      - The merge path has no wire delay in its budget, yet a bank row is
        252 um long. At 1.3 ps/um the read, merge and register no longer fit
@@ -160,10 +169,10 @@ exists yet, so each row says planned. The testbench runs are named by their
      - high
      - The read data is registered before the merge step, reads and writes
        alternate, and forwarding comes from the merged-set register. The
-       merge step is estimated at 795 ps of 882 (Merge engine, Timing
+       merge step is now estimated at 765 ps of 882 (Merge engine, Timing
        budget).
-     - Floorplan trial through global route, recorded in ``runs/``
-       (planned)
+     - Placement timing of run 05, with ideal clocks (exists). Sign-off
+       timing (planned)
    * - 16
      - Coalescing reorders updates. Taken, not taken and taken for one branch
        become two taken and one not taken, which leaves a different
@@ -171,7 +180,7 @@ exists yet, so each row says planned. The testbench runs are named by their
      - medium
      - An update coalesces only into the youngest queued entry of its bank
        with equal address, start, type, outcome and target (Coalescing).
-     - ``test=coalesce`` (planned)
+     - ``test=coalesce`` and ``tests/queue`` (exist)
    * - 17
      - Either reading of "split at that branch" can leave five branches in
        one piece. A head that ends before the new branch fails when the
@@ -181,7 +190,22 @@ exists yet, so each row says planned. The testbench runs are named by their
      - The head ends at the new branch unless it follows all four slots, and
        then the tail begins at it (Merge rules, Split).
      - ``test=basic`` with both split forms, and the merge-engine unit
-       bench, ``tests/merge`` (planned)
+       bench, ``tests/merge`` (exist)
+   * - 18
+     - The turned rows of row 10 put every SRAM pin on a horizontal edge on
+       M4, across the preferred direction of M4 and beside the macro's M4
+       supply pins. A detailed-route probe found 3,288 SRAM pins without an
+       access point, and 7,101 M4 violations after the macros were moved
+       onto the tracks (run 04).
+     - high
+     - The fall-back of the architecture. The SRAMs stand upright in twelve
+       columns flipped in facing pairs across channels of about 9.3 um, on
+       the site grid with their pins on M4 tracks, in a core of 276.9 by
+       138.5 um (Floorplan). The probe then routes with no violation
+       (run 05).
+     - Floorplan trial runs 04 and 05 and the floorplan check of
+       ``make test`` (exist). Independent review of the changed floorplan
+       (planned)
 
 The first review also checked these and found them sound: the descriptor and
 target word formats, the predicted target and fall-through address, slot
@@ -190,3 +214,7 @@ lookups, flush against lookup and response handshakes, two packets in one
 cycle, the clock gates' test enables on ``scan_en``, the count of about 436
 south-edge pins, the macro area of 16,853.8 um2, the crossbar's wires against
 the tracks, and a static current of about 126 mA a rail.
+
+The changed floorplan of row 18 was reviewed only as far as the rows of this
+table show. Its independent review, with the same rules as the reviews of
+the plan, is planned.

@@ -6,8 +6,11 @@ Robin-BTB is the fetch-block branch target buffer of one core, and the chip
 places eight of them. Each is one hardened block, ``btb`` for the base
 revision and ``btb_eco`` for the ECO revision, with one clock, one reset, the
 fetch and update channels on its south edge and its supply pins on M9. The
-outline is planned at about 292 by 148 um. No synthesis or layout has run
-yet, so the figures here are estimates until the hand-off views exist.
+die is 280.368 by 141.75 um in the floorplan of run 05 of the run records.
+The design has been synthesized and placed, and its placement has passed a
+detailed-route probe without a clock tree (run 05). The clock tree, the full
+routing and sign-off have not run, so the timing, clock latency and current
+here are estimates until the hand-off views exist.
 
 
 Clocking
@@ -16,7 +19,7 @@ Clocking
 The block has one clock, ``clk``. It runs at 909.09 ps (1.1 GHz) in the
 functional mode and at 10 ns in scan shift, synchronous to the memory fabric.
 There are no other clocks and no crossings. The clock pin is at the centre of
-the north edge.
+the north edge, at x = 140.17 um.
 
 The insertion delay inside the block is estimated at about 300 ps. The timing
 model gives the measured latency. Balance the chip's clock to the fetch unit
@@ -79,22 +82,55 @@ The other budgets are the same in both revisions.
 Pins
 ====
 
-All wide interfaces are on the south edge, in the fetch unit's order, which
-is given in the interface specification, section Pin order. The pins are on
-M5 at a pitch of 0.384 um. ``clk``, ``rst_n`` and the scan pins are on the
-north edge. The positions of the pin groups are derived in the Robin-BTB
-specification, section Floorplan.
+Every signal pin is on M5, and the supply pins are the M9 straps. All wide
+interfaces are on the south edge, in the fetch unit's order, which is given
+in the interface specification, section Pin order. The south pins are
+0.192 um apart, four M5 tracks. The positions below are the pin centres in
+die coordinates, as the floorplan of run 05 places them.
 
-In the ECO revision the update buses sit 60 um further east, in the same
-order, inside the 70 um of edge that the base leaves free east of them. No
-other pin moves.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Group
+     - Pins
+     - Die x (um)
+   * - ``lookup0_*``, ``lookup1_*``
+     - 100
+     - 118.86 to 137.87
+   * - ``predict0_*``, ``predict1_*``
+     - 122
+     - 138.06 to 161.29
+   * - ``update0_*``, ``update1_*``
+     - 212
+     - 161.48 to 202.00
+   * - Free edge
+     -
+     - 202.00 to 272.22
+   * - ``flush_valid``, ``flush_ready``
+     - 2
+     - 272.22 and 272.41
+
+The north edge holds 19 pins at a pitch of 0.96 um, from west to east:
+``scan_in[7:0]`` (LSB first) from x = 130.57 um, ``scan_en``, ``rst_n``,
+``clk`` at x = 140.17 um and ``scan_out[7:0]`` up to x = 147.85 um.
+
+The floorplan centres the lookup and prediction pins on the die and sizes the
+die from the synthesized area, so these positions hold for the netlist of
+run 05 and move if the area changes before the RTL is frozen. The Robin-BTB
+specification, section Floorplan, derives them.
+
+In the ECO revision the update buses sit 60 um further east, at 221.48 to
+262.00 um, in the same order and inside the 70.2 um of free edge that the
+base leaves east of them. No other pin moves.
 
 
 Power
 =====
 
-The supply pins are the block's M9 straps, VDD and VSS. Connect the chip grid
-to all of them. M8 and M9 carry no signals, and the block uses all
+The supply pins are the block's M9 straps, VDD and VSS, 1.6 um wide and
+running north to south, with one strap of each net every 10.8 um. Connect the
+chip grid to all of them. M8 and M9 carry no signals, and the block uses all
 layers up to M9 inside its outline, so route no chip signal over it.
 
 The block's static drop is held to 2.5% of the supply on each rail, measured
@@ -108,11 +144,13 @@ Scan
 ====
 
 The block has eight scan chains of SDFH flops, from ``scan_in[i]`` to
-``scan_out[i]``, each about 1,040 flops long (estimate) and balanced within
-one flop. Shift with ``scan_en`` high and ``clk`` at 100 MHz. In shift each
-port has 40% of the 10 ns period. While ``scan_en`` is high the clock gates
-pass the clock. The SRAM macros are not in the chains. In the functional
-mode hold ``scan_en`` low, and its budget is 40% of the period.
+``scan_out[i]``. The 8,762 flops make six chains of 1,095 and two of 1,096,
+and every chain begins and ends within 40 um of the north edge, near the scan
+pins (run 05). Shift with ``scan_en`` high and ``clk`` at 100 MHz, so a
+load takes 1,096 shift cycles, about 11 us. In shift each port has 40% of the
+10 ns period. While ``scan_en`` is high the clock gates pass the clock. The
+SRAM macros are not in the chains. In the functional mode hold ``scan_en``
+low, and its budget is 40% of the period.
 
 
 Hand-off views
@@ -146,18 +184,17 @@ database. None has been built yet.
 Open items
 ==========
 
-* Nothing has been synthesized, placed or routed, and sign-off has not run.
-  The area, outline, pin positions, timing, clock latency and current here
-  are estimates.
-* The bank count is planned at four. Two banks remain allowed, and the choice
-  is made after the first synthesis. It changes neither the ports nor the
-  macro count.
-* The outline and the pin positions are recomputed from the synthesized area
-  at RTL freeze.
-* Pin access of the turned SRAM macros is unproven until the floorplan trial
-  routes. The fall-back arrangement changes the inside of the block but not
-  its pins.
-* The merge step is the block's thinnest path, at an estimated 87 ps of
-  slack.
+* The clock tree, hold repair, the full routing and sign-off have not run.
+  Timing, clock latency and current are estimates. At placement, with ideal
+  clocks, the worst setup slack is +50.3 ps on the credit logic behind
+  ``lookupN_ready`` and the worst hold slack is -9.1 ps on the scan inputs
+  (run 05).
+* ``BANKS`` stays 4. At that value the design has 42,441 cells after
+  synthesis (run 05), about half of the requirements' estimate of 80,000.
+* The outline and the pin positions follow the synthesized area until the
+  RTL is frozen.
+* The SRAMs stand upright in columns, because turned rows gave no clean pin
+  access (run 04). The change is inside the block and kept the pin edges and
+  the pin order. Its independent review is planned.
 * The ECO awaits the execution cluster owner's approval, so both revisions
   are delivered.

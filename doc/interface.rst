@@ -392,7 +392,7 @@ seen in the responses.
      - 1
      - 1
      - At 0 all lookups answer disabled and make no bank access. Updates
-       are still written.
+       are still merged and written.
    * - way disable
      - 4
      - 0
@@ -473,14 +473,26 @@ Update readies
 ==============
 
 The update queue holds 16 entries. Each accepted update and packet counts
-against the queue from its handshake. An update that coalesces returns its
-count when it is stored, and the tail of a split uses its parent's entry.
+against the queue from its handshake, first in its port register and then in
+its entry. An update that coalesces returns its count when it is stored, and
+the tail of a split uses its parent's entry. The entry of a finished update
+is freed at the edge at which the macros take its write, and an update with
+nothing to write is freed at the edge that ends its merge step (Robin-BTB
+specification, section Dispatch and completion). A packet's entry is freed
+at the edge after the one at which its acknowledgement enters the pipeline.
 
-``updateN_ready`` is high in the cycle after an edge when the queue, counting
-every update or packet accepted up to and including that edge and not yet
-stored, has at least two entries free, and reset is over. When the updates of all banks
-keep their engines busy, the queue completes one update per bank every two
-cycles, as long as no lookup uses that bank.
+At each edge E the block adds up the following:
+
+* the entries in use in the cycle before E, including any that E frees
+* the updates and packets accepted at the edge before E, which E stores or
+  coalesces
+* the updates and packets accepted at E
+
+``updateN_ready`` is high in the cycle after E when that sum is at most 14
+and reset is over. An entry freed at E therefore counts as free from the
+next edge on. When the updates of all banks keep their engines busy, the
+queue completes one update per bank every two cycles, as long as no lookup
+uses that bank.
 
 
 Flush

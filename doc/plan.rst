@@ -8,12 +8,15 @@ it learns from the branches that the core resolves. Two lookup ports and two
 update ports run every cycle, and configuration packets travel on the update
 channel. The block is one flat level, ``btb``, in ASAP7 at 1.1 GHz. Four banks
 of 256 sets and four ways hold 4,096 fetch-block descriptors in 20 SRAM macros,
-next to an estimated 80,000 standard cells.
+next to 42,441 standard cells after synthesis (run 05).
 
 The ports, their encodings, the handshake rules and the order of requests that
-meet are given in the Robin-BTB interface specification. No synthesis or
-layout has run yet, so the areas, delays, densities and currents below are
-estimates.
+meet are given in the Robin-BTB interface specification. The design has been
+synthesized and placed, and a detailed-route probe without a clock tree has
+routed its placement (runs 04 and 05 of the run records). A measured figure
+below names the run that made it. The other delays, densities and currents
+are estimates, because the clock tree, the full routing and sign-off have not
+run yet.
 
 
 Block overview
@@ -68,14 +71,20 @@ pairs two macros into 512 sets. Set index bit 8 selects the macro, and the
 read data is selected by a registered copy of that bit. The macro count and
 the capacity stay the same.
 
+The requirements estimated the block at about 80,000 cells. At ``BANKS`` = 4,
+the largest accepted value, synthesis gives 42,441 cells (run 05), so the
+design is about half that size, and ``BANKS`` stays 4. Two banks would remove
+about a third of the cells, by the requirements' estimate, and add port
+conflicts. No logic is added to reach a size.
+
 
 Address split and hashing
 =========================
 
-Instructions are 4 bytes, so address bits 1:0 are ignored everywhere. An
-address splits into a region of 64 bytes (bits 47:6) and a word offset
-``off`` = ``addr[5:2]``. The set index is hashed with the seed, so that you
-can change the mapping without changing the RTL.
+Instructions are 4 bytes, so address bits 1:0 are ignored everywhere and are
+never stored. An address splits into a region of 64 bytes (bits 47:6) and a
+word offset ``off`` = ``addr[5:2]``. The set index is hashed with the seed, so
+that you can change the mapping without changing the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -212,7 +221,8 @@ edge ``n``.
    * - L3
      - n+2 to n+3
      - Tag and range compare over four ways, way select, parity check
-     - chosen descriptor (64 bits), target entry (30 bits), status
+     - chosen descriptor bits 41:2 (start, length, slots, exit and
+       confidence), target entry (30 bits), hit, status
    * - L4
      - n+3 to n+4
      - Slot select
@@ -288,10 +298,13 @@ credit, and ``predictN_ready`` only pops the buffer, so the pipeline never
 stalls. Responses leave in acceptance order.
 
 A configuration acknowledgement takes a credit and a pipeline slot. When the
-configuration path asks for an acknowledgement on port N, the port lowers
-``lookupN_ready`` for one cycle and puts the acknowledgement into L0 at the
-next edge, in place of a lookup. It then travels at the fixed latency. The
-exact ready rule is in the interface specification, section Credits.
+configuration path asks for an acknowledgement on port N, the port takes the
+slot at an edge where a credit is free. In the cycle after that edge
+``lookupN_ready`` is low and the port's ``ack_taken`` to the configuration
+path is high, both for exactly that one cycle, and the acknowledgement enters
+L0 at the edge that ends the cycle, in place of a lookup. It then travels at
+the fixed latency. The exact ready rule is in the interface specification,
+section Credits.
 
 
 Flush
@@ -303,6 +316,11 @@ Acknowledgements keep their valid bits and their order. The flush does not
 touch the update path. The rule as the fetch unit sees it is in the interface
 specification, section Flush.
 
+A lookup that is killed at the edge that ends its L1 cycle has already made
+its bank request, so its bank still reads for it, and nothing takes the read
+data. The request is not gated with the flush, because that would put the
+flush pin on the macro address path.
+
 
 Update path
 ===========
@@ -310,11 +328,12 @@ Update path
 Update queue
 ------------
 
-Two update port registers feed a queue of 16 entries, kept as a circular FIFO
-in acceptance order (update0 before update1 in one cycle). An update accepted
-at an edge is stored into the queue at the next edge. An entry holds the kind,
-the port, ``addr[47:2]``, the start, the type, the outcome, ``target[31:2]``,
-a repeat count (0 to 3 for one to four applications) and its state.
+Two update port registers feed a queue of 16 entries. A new entry takes the
+lowest free slot, and an age matrix keeps the entries in acceptance order
+(update0 before update1 in one cycle). An update accepted at an edge is stored
+into the queue at the next edge. An entry holds the kind, the port,
+``addr[47:2]``, the start, the type, the outcome, ``target[31:2]``, a repeat
+count (0 to 3 for one to four applications) and its state.
 
 .. list-table::
    :header-rows: 1
@@ -341,28 +360,47 @@ Coalescing
 ----------
 
 When an update moves from its port register into the queue, it coalesces into
-the youngest entry of its bank if that entry is a queued branch update (not
-yet dispatched) with equal ``addr[47:2]``, start, type, outcome and
-``target[31:2]``, its repeat count is below 3, and no configuration packet is
-queued younger than it. The entry's repeat count then goes up by one, and the
-update takes no entry. Update1 can coalesce into update0 of the same cycle by
-the same rule. Coalescing only into the youngest entry of the bank keeps the
-order of taken and not-taken outcomes, so a coalesced entry always writes the
-same memory contents as its updates one by one.
+the youngest entry of its bank if all of the following hold:
+
+* that entry is a queued branch update that has not been dispatched and is
+  not being dispatched at this edge
+* the two have equal ``addr[47:2]``, start, branch type, outcome and
+  ``target[31:2]``
+* the entry's repeat count is below 3
+* no configuration packet is queued younger than the entry
+
+The entry's repeat count then goes up by one, and the update takes no entry.
+Update1 can coalesce into update0 of the same cycle by the same rule.
+Coalescing only into the youngest entry of the bank keeps the order of taken
+and not-taken outcomes, so a coalesced entry always writes the same memory
+contents as its updates one by one.
 
 Dispatch and completion
 -----------------------
 
-For each bank, the oldest entry of that bank in state queued or tail is
-dispatched when the bank's engine can take it. The search stops at a
-configuration entry, so nothing younger than a waiting packet is dispatched
-in any bank. An entry leaves the queue when its write is done, or when the
-engine finds nothing to write (all ways disabled, or a not-taken update with
-no covering way). The head of the FIFO moves past free entries.
+For each bank, the queue presents the oldest entry of that bank in state
+queued or tail from a register, and the bank takes it into D. The search
+stops at a configuration entry, so nothing younger than a waiting packet is
+dispatched in any bank. When a bank has no waiting entry, a new branch update
+for it is presented straight from its port register, unless a packet is
+queued. Nothing is dispatched while the walk runs.
 
-A split parent's entry becomes the tail entry once the head is written. It is
-then the oldest entry of its bank, and it is the next dispatch there. No
-reserve of entries is needed for tails, and each bank holds at most one tail.
+A bank takes no dispatch while D is full, while a split parent waits for the
+write of its head, and while a tail install is in flight whose entry has
+repeats left. That entry is queued again after the install and must stay
+ahead of the younger entries of its bank.
+
+An entry leaves the queue at the edge that ends the cycle in which its write
+is granted, which is the edge at which the macros take the write. An entry
+whose M step finds nothing to write (all ways disabled, or a not-taken update
+with no covering way) leaves at the edge that ends that M step. The update
+readies count a freed entry as free from the next edge on, by the rule in
+the interface specification, section Update readies.
+
+A split parent's entry becomes the tail entry at the edge at which its head
+is written. It is then the oldest entry of its bank, and it is the next
+dispatch there. No reserve of entries is needed for tails, and each bank
+holds at most one tail.
 
 Merge engine
 ------------
@@ -381,33 +419,44 @@ Each bank has one merge engine with four register stages.
      - Read sent. The macro data arrives in this cycle.
    * - RD
      - Read data (384 bits) and nine good flags, computed from parity at
-       capture
+       capture, or the contents of MS when MS holds the same set
    * - MS
      - Merged set (384 bits), good flags, written way, pending write, set
        index and forward valid
 
-The engine asks for a read when D is valid, P1 is empty, and RD is empty or M
-fires in this cycle. It asks for a write when MS holds a pending write. The
-write beats the read, and each request counts its waiting cycles until it is
-forced. The merge step M fires when RD is valid and MS either holds no
-pending write or has its write granted in this cycle. M takes the set from MS when MS holds the same
-set and may forward it, and from RD otherwise. Forwarded data keeps the good
-flags of MS, and read data takes the flags from its parity. With no lookups,
-reads and writes alternate, and each bank completes one update every two
-cycles.
+The engine asks for a read when D holds an entry and either RD is empty or
+MS holds no pending write. It asks for a write when MS holds a pending write.
+The write beats the read unless only the read is forced, and each request
+counts its waiting cycles until it is forced.
+
+Forwarding is taken when the read data is captured. At the edge that ends
+P1, RD takes the contents and good flags of MS instead of the macro data when
+MS holds the same set. MS keeps its set after the write for this purpose, and
+the walk ends its use. The macro read is made either way. Read data from the
+macros takes its good flags from its parity.
+
+The merge step M fires when RD holds a set and either MS holds no pending
+write, or the write of MS is granted in this cycle and this step writes. A
+step with nothing to write therefore waits for the cycle after the grant of a
+pending write, so that two completions never fall in one cycle. With no
+lookups, reads and writes alternate, and each bank completes one update every
+two cycles.
 
 Registering the read data ahead of M takes the macro's read time out of the
-merge step, which leaves room in it for the wire from each way to the centre
-of the channel. Forwarding from MS keeps back-to-back updates to one set
-within one cycle.
+merge step, which leaves room in it for the wire from each way to the bank's
+merge logic. Because the forwarding select sits in front of RD, it stays out
+of the merge step, and back-to-back updates to one set still get the merged
+set in one cycle, from MS into RD.
 
 Merge rules
 -----------
 
 An update U carries the branch offset ``b`` = ``addr[5:2]``, the start ``a``
 (taken as ``b`` when it is greater than ``b``), the tag ``t``, the outcome,
-the target ``T`` and ``n`` = 1 to 4 applications. M works on the set as
-follows.
+the target ``T`` and ``n`` = 1 to 4 applications. In these rules a way is
+enabled when the way-disable mask leaves it on. The enable register plays no
+part, because it stops lookups only. A way is good only when both its
+descriptor and its target entry pass parity. M works on the set as follows.
 
 1. Covering way. C is the lowest way that is enabled, valid, good, has tag
    ``t`` and has ``start <= b <= start + len``.
@@ -507,12 +556,12 @@ reference model need not know about coalescing.
 Parity
 ~~~~~~
 
-M treats any way or target entry with a parity error as invalid, so it can
-be allocated. Good flags travel with the merged set in MS, including through
-forwarding. W writes the changed descriptor with fresh parity, and the target
-word with fresh parity on each good entry and on the PLRU. An entry that was
-not good and is unchanged keeps its stored, wrong parity, so a fault is never
-hidden by a later write.
+M treats a way as invalid when its descriptor or its target entry has a
+parity error, so the way can be allocated. Good flags travel with the merged
+set in MS, including through forwarding. W writes the changed descriptor
+with fresh parity, and the target word with fresh parity on each good entry
+and on the PLRU. An entry that was not good and is unchanged keeps its
+stored, wrong parity, so a fault is never hidden by a later write.
 
 
 Configuration packets and the invalidate walk
@@ -535,8 +584,11 @@ nothing is dispatched behind the packet or during reset.
 
 After the packet has taken effect, including its walk, the configuration path
 asks for an acknowledgement on the prediction port with the index of the
-update port that carried the packet. The entry is freed when that port takes
-the acknowledgement slot.
+update port that carried the packet. The packet's entry is freed at the edge
+after the one at which the acknowledgement enters L0.
+
+While enable is 0, lookups answer disabled and make no bank access. Updates
+are still dispatched, merged and written.
 
 
 Reset
@@ -570,10 +622,10 @@ Each register group with an enable is clock-gated through one wrapper,
 ``btb_clock_gate``, around ``ICGx1_ASAP7_75t_L``, with its test enable on
 ``scan_en``. The groups are the pipeline stages, the response buffer entries,
 the queue entries, RD and MS of each bank, the tail registers and the
-configuration registers, about 60 gates in all (estimate). Each enable includes
-the reset, and on the response side also the flush kill. Port registers at the
-pins (L0, the update port registers, the response buffer head that drives the
-prediction port, and the readies) are not gated.
+configuration registers, 77 gates in the synthesized netlist (run 05). Each
+enable includes the reset, and on the response side also the flush kill. Port
+registers at the pins (L0, the update port registers, the response buffer
+head that drives the prediction port, and the readies) are not gated.
 
 The clock enters at the centre of the north edge and runs down a trunk to
 the centre of the register area. The tree is built with a skew bound on M5
@@ -590,11 +642,13 @@ Scan
 All registers are scan flops of the SDFH family. These have no asynchronous
 reset, which is why the reset is synchronous. Eight chains are stitched by
 location after global placement, balanced within one flop, and start and end
-on the north edge at ``scan_in[7:0]`` and ``scan_out[7:0]``. With about 8,300
-registers (estimate, see Floorplan), a chain holds about 1,040 flops. In
-shift mode ``scan_en`` is high, the clock gates pass the clock, and
-``clk`` runs at 100 MHz, so one load takes about 10.4 us. In the RTL the scan
-ports stand unconnected, with ``scan_out`` tied low until stitching.
+on the north edge at ``scan_in[7:0]`` and ``scan_out[7:0]``. The 8,762
+registers make six chains of 1,095 flops and two of 1,096, and every chain
+end lies within 40 um of the north edge (run 05). Each chain begins and ends
+at the two flops of its part of the die nearest the scan pins. In shift mode
+``scan_en`` is high, the clock gates pass the clock, and ``clk`` runs at
+100 MHz, so one load takes about 11 us. In the RTL the scan ports stand
+unconnected, with ``scan_out`` tied low until stitching.
 
 
 Timing budget
@@ -609,10 +663,12 @@ The SRAM read is 218 ps typical (240 ps derated), and its setup is 50 ps
 (55 ps derated). For a port path, the outside delay is the budget in the
 interface specification and is added without derate.
 
-The wire lengths come from the floorplan. A bank row is 252 um long with its
-target macro at the centre, so a descriptor macro's pins lie up to 105 um
-from the channel centre and up to 126 um at the row's ends. The channel of
-banks 0 and 1 lies about 100 um north of the port pipelines.
+The wire lengths come from the floorplan. A bank's macros stand in three
+columns about 64 um wide, and their pins face two channels 47 um apart. Read
+data leaves each macro in the lower part of its pin edge and the address
+enters near its top, so the pins of a bank spread over 85 um of height. The
+foot of the outer banks' channels lies up to 140 um from the centre of the
+south strip.
 
 .. list-table::
    :header-rows: 1
@@ -631,31 +687,33 @@ banks 0 and 1 lies about 100 um north of the port pipelines.
      - 495
      - 387
    * - Flush pin to kill and credit registers
-     - 409 outside, 100 um to both ports, fanout to 22 valid bits, select
+     - 409 outside, 150 um to both ports, fanout to 22 valid bits, select
        of the precomputed count after a flush
-     - 710
-     - 172
+     - 775
+     - 107
    * - ``rst_n`` pin to ready registers
-     - 227 outside (25%), 250 um from the north edge, AND, setup
+     - 227 outside (25%), 270 um from the north edge to ``flush_ready``,
+       AND, setup
+     - 680
+     - 202
+   * - ``rst_q`` to all registers
+     - Clock to output, seven buffer levels, 280 um, setup
      - 655
      - 227
-   * - ``rst_q`` to all registers
-     - Clock to output, seven buffer levels, 300 um, setup
-     - 680
-     - 202
    * - L0 to SRAM address
-     - Hash, request, 100 um to the arbiter, arbitration and address
-       select, 126 um along the row, SRAM setup
-     - 660
-     - 222
+     - Hash, request, 140 um to the arbiter, arbitration and address
+       select, 110 um up the channels, SRAM setup
+     - 690
+     - 192
    * - L0 to L1 status
-     - Hash, request, 100 um to the arbiter, grant, 100 um back, setup
-     - 595
-     - 287
+     - Hash, request, 140 um to the arbiter, grant, 140 um back, setup
+     - 700
+     - 182
    * - SRAM to L2 (crossbar)
-     - SRAM 240, pin buffer, 230 um from bank 0, 4:1 select, setup
-     - 680
-     - 202
+     - SRAM 240, pin buffer, 200 um from the upper way of an outer bank, 4:1
+       select, setup
+     - 640
+     - 242
    * - L2 to L3
      - Tag, range and parity in parallel, lowest-way priority, 4:1 select
        of 94 bits, setup
@@ -675,38 +733,76 @@ banks 0 and 1 lies about 100 um north of the port pipelines.
      - 590
      - 292
    * - SRAM to RD
-     - SRAM 240, pin buffer, 20 um, 32-bit parity, setup
-     - 505
-     - 377
+     - SRAM 240, pin buffer, 20 um, 32-bit parity, 2:1 forwarding select,
+       setup
+     - 530
+     - 352
    * - RD to MS (merge step)
-     - Compare at each way's register overlapped with 105 um to the centre,
-       covering-way priority, 4:1 select, insert or split, confidence rule for
-       up to four applications, fanout to 384 bits, setup
-     - 795
-     - 87
-   * - MS to MS (forwarding)
-     - The merge step on the forwarded set, without the 105 um
-     - 695
-     - 187
+     - Compare at each way's register overlapped with up to 80 um to the
+       bank's merge logic, covering-way priority, 4:1 select, insert or
+       split, confidence rule for up to four applications, fanout to 384
+       bits, setup
+     - 765
+     - 117
+   * - MS to RD (forwarding)
+     - Set compare, fanout to 393 select inputs, up to 80 um back to RD, 2:1
+       select, setup
+     - 335
+     - 547
    * - MS to SRAM (write)
-     - Parity, 105 um along the row, SRAM setup
-     - 450
-     - 432
-   * - Queue to D (dispatch)
-     - Oldest-entry search, 16:1 select, 150 um, setup
-     - 550
-     - 332
-   * - Write grant to update readies
-     - Arbitration, 150 um, free count, compare, setup
-     - 575
-     - 307
+     - Parity, up to 80 um to the data pins, SRAM setup
+     - 420
+     - 462
+   * - Queue presentation register to D (dispatch)
+     - Set hash, 160 um, setup
+     - 390
+     - 492
+   * - L0 through the write grant to the queue entries
+     - Bank decode, 140 um to the arbiter, write grant, 150 um to the
+       queue, entry decode, setup
+     - 585
+     - 297
 
-The merge step is the thinnest path and cannot be pipelined. Its estimate
-holds only if the tag and range compares of each way sit at that way's RD
-bits, so that they run while the descriptors cross to the centre of the
-channel. Slot select is the other path that cannot be pipelined, and it has
-room. The flush estimate assumes that each port keeps its credit count after
-a flush ready in a register, so that ``flush_valid`` only selects it.
+The merge step is the thinnest of these estimates and cannot be pipelined.
+Its estimate holds only if the tag and range compares of each way sit at that
+way's RD bits, so that they run while the descriptors travel to the bank's
+merge logic. Slot select is the other path that cannot be pipelined, and it
+has room. The flush estimate assumes that each port keeps its credit count
+after a flush ready in a register, so that ``flush_valid`` only selects it.
+
+Placement measured the block at SS with ideal clocks (run 05). The worst setup
+slack is +50.3 ps with no negative slack, and the worst hold slack is
+-9.1 ps, on the scan inputs, which is left for the hold repair after the
+clock tree. The ten worst setup endpoints lie on the three paths below, and
+every other endpoint has at least +60.1 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 40 12 12
+
+   * - Path
+     - Worst endpoint
+     - Slack (ps)
+     - Estimated slack (ps)
+   * - Credit count to ``lookupN_ready``
+     - ``u_port1.lookup_ready``
+     - +50.3
+     - not estimated
+   * - Oldest-entry search to the queue's presentation register
+     - ``u_queue.bank_dispatch[2].target[25]``
+     - +50.5
+     - not estimated
+   * - L2 to L3, range compare
+     - ``u_port0.l3_hit``
+     - +55.8
+     - 462
+
+These paths are made of cells, with little wire delay. The estimate of 25 ps
+a logic level is too low for them, because a full adder of the range compare
+takes 90 to 136 ps at this corner (run 05). Run 05 also places ``rst_q`` in
+the south strip rather than near its pin, and both reset paths still have
+more than +60 ps there. Clock skew and routed parasitics are not in these
+figures, since the clock tree and the full routing have not run.
 
 For hold at FF the uncertainty is 8 ps. Each SRAM input needs 50 ps of hold
 (55 ps derated), so hold buffers are expected on the address, data and
@@ -716,140 +812,176 @@ control inputs of all macros, and the channels keep room for them.
 Floorplan
 =========
 
-Area
-----
+Area and outline
+----------------
 
 The macros take 16 x 702.24 um2 (``fakeram_256x64``, 16.72 by 42 um) plus
 4 x 1,404.48 um2 (``fakeram_256x128``, 16.72 by 84 um), which is
 16,853.8 um2.
 
-The cell area is estimated from a register count of about 8,300: 1,050 for
-each lookup port, 1,135 for each bank (D, P1, RD, MS and the tail register),
-1,630 for the queue and its port registers, and 30 for configuration. At
-0.3645 um2 for ``SDFHx1``, the registers take about 3,030 um2. The other
-71,700 cells at a mean of 0.08 um2 take about 5,740 um2. The estimate is
-therefore about 8,800 um2.
+Synthesis gives 42,441 cells, 8,762 of them registers, in 22,754 um2 with the
+macros, so the logic takes 5,901 um2 (run 05). The floorplan measures the
+cells by their outlines and counts each register as the scan flop that
+replaces it, which gives 6,882 um2 of cells (run 05). At the starting
+utilization of 62%, the core needs (6,882 + 16,854) / 0.62 = 38,284 um2, which
+at 2:1 is 276.7 um wide. The width is rounded up to a multiple of 0.432 um (8
+sites, also a multiple of the M5 pitch) and the height to whole rows, so the
+core is 276.912 by 138.51 um (2.0:1) and starts 61.9% used. With margins of
+1.728 um on the sides and 1.62 um at the top and bottom, the die is 280.368 by
+141.75 um, with its long edges north and south. After placement, which adds
+port buffers and timing repair, the block has 46,753 cells in 24,220 um2 with
+the macros, 63% of the core (run 05).
 
-At 62% utilization the core needs (8,800 + 16,854) / 0.62 = 41,380 um2. At
-2:1 that is a core of 288 by 144 um, which is 61.9% used. With a margin of
-2 um on each side, the die is 292 by 148 um, with its long edges north and
-south. If placement, scan and repair grow the cell area by 24%, utilization
-rises to 67%. The outline is recomputed from the synthesized area at RTL
-freeze, and never made narrower than the macro rows.
+The macro columns need 268.6 um of width at least: twelve columns of
+16.72 um, 4 um between the backs of neighbouring pairs and six channels of
+8 um. The area gives more, so it sets the outline. The floorplan script
+sizes the outline from the synthesized area in every run, so the outline
+follows the RTL until it is frozen.
 
-Macro rows and channels
------------------------
+Macro columns and channels
+--------------------------
 
-Each bank is one row of its five macros, abutted and turned by 90 degrees so
-that their pin edges face north or south. From west to east a row holds
-``u_way[0]``, ``u_way[1]``, ``u_target``, ``u_way[2]`` and ``u_way[3]``,
-which puts the target macro at the centre. A row is 252 um by 16.72 um, and
-with its 2 um halo it takes 256 um by 20.72 um. Rows sit at x = 18 um to
-270 um in the core, which leaves 18 um at each end, 16 um of it outside the
-halo. Macros sit on the placement grid.
+The first arrangement, one turned row of macros a bank, was dropped because
+its SRAM pins cannot be reached (run 04). A turned macro has its M4 signal
+pins on a horizontal edge, across the preferred direction of M4 and beside
+its M4 supply pins. A detailed-route probe found 3,288 SRAM pins without an
+access point, and 7,101 M4 violations once the macros were moved onto the
+tracks. The floorplan uses the fall-back arrangement instead.
+
+Each bank's macros stand upright in three columns of one target macro's
+height: ``u_way[0]`` above ``u_way[1]``, then ``u_target``, then ``u_way[2]``
+above ``u_way[3]``. The twelve columns follow bank by bank from west to east.
+An upright macro in R0 has its signal pins on its west edge, and in MY on
+its east edge. The columns alternate MY and R0 from the west, so the two
+columns of each pair face each other across a channel, and neighbouring
+pairs stand back to back with their 2 um halos touching. No pin edge faces
+the back of another macro, and the outer columns have their backs to the
+west and east edges of the core.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 54
+   :widths: 12 24 32 32
 
-   * - Band, south to north
-     - Core y (um)
-     - Contents
-   * - South strip
-     - 0 to 32
-     - Crossbar, both port pipelines, update queue, configuration
-   * - Bank 3 row
-     - 34 to 50.72
-     - Pins north (R270)
-   * - Channel B
-     - 50.72 to 68.72
-     - Arbitration and merge engines of banks 2 and 3
-   * - Bank 2 row
-     - 68.72 to 85.44
-     - Pins south (R90)
-   * - Bank 1 row
-     - 89.44 to 106.16
-     - Pins north (R270), back to back with bank 2
-   * - Channel A
-     - 106.16 to 124.16
-     - Arbitration and merge engines of banks 0 and 1
-   * - Bank 0 row
-     - 124.16 to 140.88
-     - Pins south (R90)
-   * - North gap
-     - 140.88 to 144
-     - Halo and clock entry
+   * - Channel
+     - Die x (um)
+     - West column, pins east (MY)
+     - East column, pins west (R0)
+   * - 1
+     - 18.45 to 27.76
+     - Bank 0, ways 0 and 1
+     - Bank 0, target
+   * - 2
+     - 65.21 to 74.52
+     - Bank 0, ways 2 and 3
+     - Bank 1, ways 0 and 1
+   * - 3
+     - 111.98 to 121.34
+     - Bank 1, target
+     - Bank 1, ways 2 and 3
+   * - 4
+     - 158.79 to 168.10
+     - Bank 2, ways 0 and 1
+     - Bank 2, target
+   * - 5
+     - 205.56 to 214.87
+     - Bank 2, ways 2 and 3
+     - Bank 3, ways 0 and 1
+   * - 6
+     - 252.32 to 261.68
+     - Bank 3, target
+     - Bank 3, ways 2 and 3
 
-Each channel is 18 um between macro edges, and 14 um of it can hold cells
-after the halos. The two rows on each side bring 823 signal pins each
-(4 x 139 + 267) into the channel. The crossbar's 1,536 read-data wires run
-north to south over the macros on M5 and M7, which the macros leave free. Over
-252 um, M5 alone offers about 5,250 tracks.
+The six channels share the width that the columns and the 4 um gaps between
+pairs leave, (276.91 - 12 x 16.72 - 5 x 4) / 6 = 9.38 um, or 9.34 um on the
+site grid. Putting every macro on the site grid leaves them 9.31 to 9.36 um
+wide between macro edges, and 5.3 um wide between the halos. Each channel
+takes 545 or 556 signal pins from the two columns that face it, 139 for each
+``fakeram_256x64`` and 267 for each ``fakeram_256x128``. The pins of a bank
+therefore face two channels 47 um apart, and channels 2 and 5 each serve two
+banks.
 
-The macros with their halos take 21,217 um2, which leaves 20,255 um2 for
-cells, a mean density of 43%. Each channel holds about 2,260 um2 of cells
-(56% of its 4,032 um2), and the south strip about 3,200 um2 (35%). These
-densities are estimates. Soft blockages keep random logic out of the channel
-mouths.
+The columns hang from a north strip of 6.21 um, the halo and 4 um in whole
+rows, which keeps the rows along the north edge free for the cells at the
+north pins. With the column height of 84 um, that leaves a south strip of
+138.51 - 6.21 - 84 = 48.3 um. Each macro is then moved down by up to four
+rows until its pins lie on M4 tracks. In die coordinates the target macros
+sit at y = 49.68 to 133.68 um, and the way macros at 47.52 to 89.52 um and
+90.72 to 132.72 um, so the way columns reach 2.4 um into the planned south
+strip. Every macro sits on the site and row grid.
 
-The turned macros have their M4 signal pins on a horizontal edge, so they are
-reached across the preferred direction of M4. The floorplan trial checks that
-access through global route. If it fails, the fall-back keeps the macros
-upright in columns flipped in facing pairs, with no pin edge against the
-back of another macro.
+Every macro has a 2 um halo, and the rows are cut around it. A soft placement
+blockage fills the mouth of each channel between the halos, from 6 um below
+to 6 um above the lowest macro edge (die y = 41.52 to 53.52 um), to keep the
+random logic of the south strip out of the channels.
 
-With ``BANKS`` = 2, each bank's ten macros fill the two rows on either side
-of one channel, the low and high macro of each pair facing each other, so the
-channels keep their roles.
+The south strip holds the port pipelines, the crossbar and the update queue.
+The placer puts each bank's arbiter and merge engine in its channels and in
+the strip below them. In the placement of run 05 the port pipelines lie west
+of the die centre (x = 59 to 122 um), and the queue lies east of it
+(x = 129 to 230 um), under the update pins.
+
+A global route of that placement ends without overflow. Its tightest gcells
+are at 120%, and 4.2% of the die is above 100%. A detailed-route probe
+without a clock tree finishes with no violation and uses M2 to M7 only
+(run 05).
+
+The floorplan script places four banks only. A two-bank layout would need an
+arrangement of its own, and none is planned, since ``BANKS`` stays 4.
 
 Pins
 ----
 
 All wide interfaces are on the south edge, in the fetch unit's order, which
-the interface specification gives. The count is 436 pins.
+the interface specification gives, and ``clk``, ``rst_n`` and the scan pins
+are on the north edge. Every signal pin is on M5. The south pins are
+0.192 um apart, four M5 tracks, so that the 436 pins and the free edge for
+the ECO fit in 154 um.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 50 16 34
 
    * - Group
      - Pins
-     - Span at 0.384 um (um)
+     - Die x (um)
    * - Lookup, two ports (1 + 48 + 1 each)
      - 100
-     - 38.4
+     - 118.86 to 137.87
    * - Prediction, two ports (61 each)
      - 122
-     - 46.8
+     - 138.06 to 161.29
    * - Update, two ports (106 each)
      - 212
-     - 81.4
+     - 161.48 to 202.00
+   * - Free edge for the ECO
+     -
+     - 202.00 to 272.22
    * - Flush
      - 2
-     - 0.8
+     - 272.22 to 272.41
 
-The pins are on M5 at a pitch of 0.384 um, eight M5 tracks. In die
-coordinates, ``lookup0_valid`` is at x = 40.0 um, the update pins run from
-125.2 um to 206.3 um, and the edge is left free from there to 276.3 um, which
-is the 70 um that lets the ECO move the update buses by 60 um. The flush pins
-follow at 276.7 um and 277.0 um, and about 15 um of edge remains at the
-south-east corner. The port pipelines sit under the lookup and prediction
-pins, and the queue under the update pins.
+The 222 lookup and prediction pins are centred on the die, so ``lookup0_valid``
+goes to 140.18 - 222 x 0.192 / 2 = 118.87 um, on the nearest track at
+118.86 um. The update pins follow, then 70.2 um of free edge, which lets the
+ECO move the update buses by 60 um, and then the two flush pins. The group is
+moved west if it would come within 2 um of the east edge of the core. As
+built it ends 8 um from the south-east corner of the die.
 
-The north edge holds 19 pins on M5 at a pitch of 2 um, from west to east:
-``scan_in[7:0]`` (LSB first), ``scan_en``, ``rst_n``, ``clk`` at the centre
-(x = 146 um) and ``scan_out[7:0]``.
+The north edge holds 19 pins on M5 at a pitch of 0.96 um, from west to east:
+``scan_in[7:0]`` (LSB first) from x = 130.57 um, ``scan_en``, ``rst_n``,
+``clk`` at the centre of the die (x = 140.17 um) and ``scan_out[7:0]`` up to
+x = 147.85 um.
 
 
 Power
 =====
 
-The grid has followpin rails on M1 and M2, straps on M5 and M6 over the core
-and across the macros, and top straps on M8 and M9. The block's supply pins
-are its M9 straps. M8 and M9 carry no signals, and signals route on M2 to M7.
-The macros have their supply pins on M4. Because the macros are turned, those
-pins run north to south, so the M6 straps, which cross them, connect through
-via stacks.
+The grid has followpin rails on M1 and M2, straps over the core and across
+the macros on M5 and M6 at a pitch of 5.4 um and on M7 at 10.8 um, and top
+straps on M8 and M9 at 10.8 um. The block's supply pins are its M9 straps.
+M8 and M9 carry no signals, and signals route on M2 to M7. The macros have
+their supply pins on M4. On the upright macros those pins run east to west,
+so the M5 straps cross them and connect to them directly.
 
 The static drop budget is 2.5% of the supply on each rail, 17.5 mV at the
 nominal 0.7 V. The drop is analysed with feed points on the M9 straps every
@@ -858,18 +990,20 @@ nominal 0.7 V. The drop is analysed with feed points on the M9 straps every
 The current is estimated as follows. The macros take 16 x 3 mW + 4 x 5 mW =
 68 mW. The logic is estimated at about 20 mW, of which about 7 mW is clock,
 11 mW data switching and 2 mW leakage. The total of about 88 mW gives about
-126 mA on each rail. Each bank row draws 17 mW over 252 um. The die has about
-18 feed points for each rail, about 7 mA each on average. The drop is divided
-as about 6 mV in M8 and M9, 7 mV in the M5 and M6 straps and their via
-stacks, and 4.5 mV in the rails and macro pins. All of these are estimates
-until the power analysis runs with the workload's activity.
+126 mA on each rail. Each bank draws 17 mW in its macros, over three columns
+of about 64 by 85 um. The die has about 18 feed points for each rail, about
+7 mA each on average. The drop is divided as about 6 mV in M8 and M9, 7 mV in
+the M5 to M7 straps and their via stacks, and 4.5 mV in the rails and macro
+pins. All of these are estimates until the power analysis runs with the
+workload's activity.
 
 
 Vt use
 ======
 
 Synthesis and the clock tree use LVT cells. Timing repair may use SLVT, up to
-25% of the cells. No other Vt is used.
+25% of the cells. No other Vt is used. After placement 4.6% of the cells are
+SLVT (run 05).
 
 
 ECO revision
@@ -885,7 +1019,8 @@ script on the routed base database. It moves the 212 update pins, keeps the
 update port registers where they are so that no clock sink moves, and
 reroutes and rebuffers the 60 um between each register and its new pin. It
 adds, resizes or moves at most 3% of the other instances and changes no clock
-cell. The estimate is about 450 changed instances, 0.6% of 80,000.
+cell. The estimate is about 450 changed instances, 1.0% of the 46,753 placed
+cells of run 05, against a limit of 3%, about 1,400 instances.
 
 .. list-table::
    :header-rows: 1
