@@ -27,6 +27,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=basic",
+      "+test=rules",
       "+test=split",
       "+test=conflict",
       "+test=config",

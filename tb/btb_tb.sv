@@ -827,14 +827,22 @@ module btb_tb;
 
   // Hold the update queue behind a packet whose acknowledgement finds the
   // response buffer of its port full, so that later entries wait undispatched.
-  task automatic hold_queue(int port);
+  // Leading updates that cover nothing finish at once and leave the lowest
+  // entries free ahead of the packet.
+  task automatic hold_queue(int port, int lead = 0);
     predict_ready_pct[port] = 0;
     for (int k = 0; k < 6; k++)
       push_lookup(port, model.address(random_below(bank_count), random_below(256), 32'h00f0_0000, k));
     while (lookup_queue[port].size() > 0)
       tick(1);
+    for (int k = 0; k < lead; k++)
+      push_update(k % 2, model.address(random_below(bank_count), random_below(256),
+                                       32'h00f2_0000 + 32'(k), k), 0, 0, 1'b0, 48'h0);
+    wait_until_sent();
     push_packet(port, OP_ENABLE, model.enable, random_address());
     wait_until_sent();
+    if (lead > 0)
+      tick(12);
   endtask
 
   task automatic release_queue(int port);
@@ -998,7 +1006,8 @@ module btb_tb;
     remember(carry ^ 48'h5555_5555_5500);
     settle_and_check();
     for (int k = 0; k < bank_count; k++)
-      push_update(k % 2, branch(high[k], split_word[k]), 0, 2, 1'b0, target_for(high[k], split_word[k]));
+      push_update(k % 2, branch(high[k], split_word[k]), 0, 2, 1'b0,
+                  target_for(high[k], split_word[k]));
     settle_and_check();
   endtask
 
@@ -1022,7 +1031,7 @@ module btb_tb;
       push_update(i % 2, branch(subject[i], 9), 0, 1, 1'b0, target_for(subject[i], 9));
     settle_and_check();
 
-    // Step the exit and confidence; copies of one step coalesce behind a held packet
+    // Step the exit and confidence, with the copies of a step coalesced behind a held packet
     for (int step = 0; step < 13; step++) begin
       note($sformatf("step %0d: %0d copies of %s at word %0d", step, step_copies[step],
                      step_taken[step] ? "taken" : "not taken", step_word[step]));
@@ -1407,8 +1416,8 @@ module btb_tb;
     end
     sweep_all();
 
-    // Acknowledgement port of a packet in every queue entry: the held packet takes
-    // entry 0, not-taken updates that cover nothing fill the entries up to the packet
+    // Acknowledgement port of a packet in every queue entry. The held packet takes
+    // entry 0, and not-taken updates that cover nothing fill the entries up to the packet.
     note("acknowledgement port of a packet in every queue entry");
     for (int position = 0; position < 15; position++)
       for (int port = 0; port < 2; port++) begin
@@ -1630,8 +1639,8 @@ module btb_tb;
     bit [47:0] ta;
     bit [47:0] tb8;
     bit [47:0] tc;
-    bit [47:0] spaced [4];
-    bit [47:0] spaced_target [4];
+    bit [47:0] spaced;
+    bit [47:0] spaced_target;
     int low_before;
 
     start_run();
@@ -1734,26 +1743,37 @@ module btb_tb;
     end
     settle_and_check();
 
-    // Copies a cycle or more apart join the youngest entry of their bank while the
-    // queue is held, so the queue never fills and the readies stay high
-    note("spaced identical updates behind a held packet");
-    for (int k = 0; k < bank_count; k++) begin
-      spaced[k] = region_at(k, 232, 32'h006a_0000 + 32'(k));
-      spaced_target[k] = target_for(spaced[k], 6);
-    end
-    hold_queue(1);
-    low_before = update_ready_low;
-    for (int copy = 0; copy < 20 / bank_count; copy++)
-      for (int k = 0; k < bank_count; k++) begin
-        push_update(copy % 2, {spaced[k][47:6], 4'd6, 2'b0}, 2, 1, 1'b1, spaced_target[k]);
-        tick(1);
+    // Copies a cycle apart join the youngest entry of their bank while the queue is
+    // held. Each round puts the first copy in another entry and fills the queue to
+    // exactly 14 entries, where the readies stay high, and then adds one more.
+    note("spaced identical updates in every queue entry");
+    for (int first = 0; first < 13; first++) begin
+      int used;
+      spaced = region_at(0, 232, 32'h006a_0000 + 32'(first));
+      spaced_target = target_for(spaced, 6);
+      hold_queue(1, (first == 0) ? 1 : 0);
+      for (int k = 1; k < first; k++)
+        push_update(0, model.address(1 + k % (bank_count - 1), 234, 32'h00f3_0000 + 32'(k), k), 0,
+                    0, 1'b0, 48'h0);
+      wait_until_sent();
+      for (int copy = 0; copy < 8; copy++) begin
+        push_update(copy % 2, {spaced[47:6], 4'd6, 2'b0}, 2, 1, 1'b1, spaced_target);
+        tick(2);
       end
-    tick(4);
-    if (update_ready_low != low_before)
-      fail($sformatf("update readies dropped for %0d cycles with 20 coalescing updates held",
-                     update_ready_low - low_before));
-    release_queue(1);
-    fence(0);
+      used = (first == 0) ? 3 : first + 2;
+      for (int k = used; k < 14; k++)
+        push_update(0, model.address(1 + k % (bank_count - 1), 235, 32'h00f4_0000 + 32'(k), k), 0,
+                    0, 1'b0, 48'h0);
+      tick(16);
+      if (update_queue[0].size() > 0 || seen_update_ready != 2'b11)
+        fail($sformatf("update readies low with 14 entries in use (first copy in entry %0d)", first));
+      push_update(0, model.address(1 % bank_count, 236, 32'h00f5_0000, 0), 0, 0, 1'b0, 48'h0);
+      tick(3);
+      if (seen_update_ready != 2'b00)
+        fail($sformatf("update readies high with 15 entries in use (first copy in entry %0d)", first));
+      release_queue(1);
+      fence(0);
+    end
 
     // Updates one field apart from the youngest queued entry never join it
     note("updates one field apart behind a held packet");
@@ -1798,8 +1818,8 @@ module btb_tb;
     end
     sweep_all();
 
-    // A packet and an update stored in one cycle: an update never joins an entry older
-    // than a packet, and update 0 joins its entry ahead of a packet on update 1
+    // A packet and an update stored in one cycle. An update never joins an entry older
+    // than a packet, while update 0 joins its entry ahead of a packet on update 1.
     note("packet and update stored in one cycle");
     a = region_at(1 % bank_count, 236, 32'h006c_0000);
     ta = target_for(a, 4);

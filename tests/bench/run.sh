@@ -22,7 +22,7 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
 
 # Run every entry from the repository root
 failed=0
-for args in "+test=basic" "+test=split" "+test=conflict" "+test=config" "+test=flush" \
+for args in "+test=basic" "+test=rules" "+test=split" "+test=conflict" "+test=config" "+test=flush" \
             "+test=reset" "+test=coalesce" "+test=workload" "+test=random +seed=1" \
             "+test=random +seed=2"; do
     name=$(echo "$args" | sed 's/+//g; s/ /,/g')
