@@ -17,7 +17,7 @@ CHECK := openroad -no_init -threads $(THREADS) -exit
 include tools/tools.mk
 
 .PHONY: all synth floorplan place picture test test-function test-units fourstate \
-	test-fourstate-bad test-floorplan test-bad-case test-early clean FORCE
+	test-fourstate-bad test-floorplan test-bad-case test-early signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -86,6 +86,16 @@ picture: $(PLACE_DIR)/$(DESIGN).png
 
 # Clock tree, routing, fill and GDS
 include flow/backend.mk
+
+# Own checks of the final layout: scan shift, SLVT share, utilization
+include flow/checks.mk
+
+# Sign-off of the base revision: the sign-off command on the final layout,
+# and the project's own checks of what the command does not measure
+SIGNOFF_FULL := $(BUILD)/signoff/full
+signoff: final
+	$(MAKE) -k scan-shift vt-share utilization clock-report test-clock-report fourstate
+	signoff run signoff/btb.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_FULL)
 
 # Tests of CI, in the order that fails earliest
 test: test-function test-units fourstate test-fourstate-bad place test-floorplan \
