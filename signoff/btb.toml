@@ -1,0 +1,53 @@
+# Robin-BTB sign-off, base revision
+include = "signoff/btb.limits.toml"
+design = "design.json"
+patience = 3
+
+[vars]
+build = "build/btb"
+
+[files]
+synth = "$build/synth/btb.v"
+def = "$build/final/btb.def"
+gds = "$build/final/btb.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/btb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/btb_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Address bits 1:0 are ignored (instructions are four bytes), and an exit
+# target keeps bits 31:2 only; the upper bits come from the lookup address
+[[allow]]
+what = "unread_input"
+names = [
+    "lookup0_addr[0]", "lookup0_addr[1]", "lookup1_addr[0]", "lookup1_addr[1]", "update0_addr[0]", "update0_addr[1]",
+    "update1_addr[0]", "update1_addr[1]", "update0_target[32]", "update0_target[33]", "update0_target[34]", "update0_target[35]",
+    "update0_target[36]", "update0_target[37]", "update0_target[38]", "update0_target[39]", "update0_target[40]", "update0_target[41]",
+    "update0_target[42]", "update0_target[43]", "update0_target[44]", "update0_target[45]", "update0_target[46]", "update0_target[47]",
+    "update1_target[32]", "update1_target[33]", "update1_target[34]", "update1_target[35]", "update1_target[36]", "update1_target[37]",
+    "update1_target[38]", "update1_target[39]", "update1_target[40]", "update1_target[41]", "update1_target[42]", "update1_target[43]",
+    "update1_target[44]", "update1_target[45]", "update1_target[46]", "update1_target[47]",
+]
+reason = "the specification stores target bits 31:2 and ignores address bits 1:0"
+
+# Feed points on the M9 straps in a 50 um grid, standing for the chip grid's
+# bumps; the strap nearest each grid point carries it
+[power]
+sources.VDD = [["M9", 27.928, 25.0], ["M9", 27.928, 75.0], ["M9", 27.928, 125.0], ["M9", 71.128, 25.0], ["M9", 71.128, 75.0], ["M9", 71.128, 125.0], ["M9", 125.128, 25.0], ["M9", 125.128, 75.0], ["M9", 125.128, 125.0], ["M9", 179.128, 25.0], ["M9", 179.128, 75.0], ["M9", 179.128, 125.0], ["M9", 222.328, 25.0], ["M9", 222.328, 75.0], ["M9", 222.328, 125.0], ["M9", 276.328, 25.0], ["M9", 276.328, 75.0], ["M9", 276.328, 125.0]]
+sources.VSS = [["M9", 24.328, 25.0], ["M9", 24.328, 75.0], ["M9", 24.328, 125.0], ["M9", 78.328, 25.0], ["M9", 78.328, 75.0], ["M9", 78.328, 125.0], ["M9", 121.528, 25.0], ["M9", 121.528, 75.0], ["M9", 121.528, 125.0], ["M9", 175.528, 25.0], ["M9", 175.528, 75.0], ["M9", 175.528, 125.0], ["M9", 229.528, 25.0], ["M9", 229.528, 75.0], ["M9", 229.528, 125.0], ["M9", 272.728, 25.0], ["M9", 272.728, 75.0], ["M9", 272.728, 125.0]]
