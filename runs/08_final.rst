@@ -32,7 +32,7 @@ draws every macro from its LEF first, so the SRAMs keep their M4 pins and
 labels, and then replaces each standard cell with its GDS. The merge fails
 if a cell other than an SRAM finds no GDS, or if any of V1 to V8 is empty.
 
-.. image:: img/2026-12-23-final.png
+.. image:: img/08_final.png
 
 Not checked
 -----------

@@ -4,9 +4,9 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 03_scan_ends_fixed,2026-12-23,uncommitted,place,52.5,0.0,-9.1,0,not routed,24278,48332
 04_turned_pin_access,2026-12-23,uncommitted,detailed route probe,63.5,0.0,-9.0,not kept,7101,not kept,48421
 05_upright_columns,2026-12-23,uncommitted,place and detailed route probe,50.3,0.0,-9.1,0,0,24220,46753
-2026-12-23-cts,2026-12-23,uncommitted,clock tree with SRAMs on ungated leaves (dropped),-193.5,-31880.6,-305.4,not routed,not routed,25200,58322
-2026-12-23-cts,2026-12-23,uncommitted,clock tree with SRAMs on the tree,8.9,0.0,10.0,not routed,not routed,24721,54433
-2026-12-23-cts,2026-12-23,uncommitted,clock tree (upright columns),12.9,0.0,10.0,not routed,not routed,25058,55688
-2026-12-23-route,2026-12-23,uncommitted,global route with layer adjustment 0.25 (turned SRAMs),-6.0,-18.3,8.5,1358,not started,not kept,not kept
-2026-12-23-route,2026-12-23,uncommitted,route (upright columns),40.6,0.0,7.4,0,0,25263,57492
-2026-12-23-final,2026-12-23,uncommitted,final and GDS (upright columns),40.6,0.0,7.4,0,0,25263,57496
+06_clock_tree,2026-12-23,uncommitted,clock tree with SRAMs on ungated leaves (dropped),-193.5,-31880.6,-305.4,not routed,not routed,25200,58322
+06_clock_tree,2026-12-23,uncommitted,clock tree with SRAMs on the tree,8.9,0.0,10.0,not routed,not routed,24721,54433
+06_clock_tree,2026-12-23,uncommitted,clock tree (upright columns),12.9,0.0,10.0,not routed,not routed,25058,55688
+07_route,2026-12-23,uncommitted,global route with layer adjustment 0.25 (turned SRAMs),-6.0,-18.3,8.5,1358,not started,not kept,not kept
+07_route,2026-12-23,uncommitted,route (upright columns),40.6,0.0,7.4,0,0,25263,57492
+08_final,2026-12-23,uncommitted,final and GDS (upright columns),40.6,0.0,7.4,0,0,25263,57496
