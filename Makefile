@@ -90,6 +90,9 @@ include flow/backend.mk
 # Own checks of the final layout: scan shift, SLVT share, utilization
 include flow/checks.mk
 
+# The base layout timed with the ECO revision's port budgets
+include flow/eco_trial.mk
+
 # Sign-off of the base revision: the sign-off command on the final layout,
 # and the project's own checks of what the command does not measure
 SIGNOFF_FULL := $(BUILD)/signoff/full

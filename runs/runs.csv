@@ -12,3 +12,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 08_final,2026-12-23,uncommitted,final and GDS (upright columns),40.6,0.0,7.4,0,0,25263,57496
 10_signoff_trial,2026-12-23,4a8d505,sign-off without netlist simulation,49.8,0.0,7.5,0,280 deck markers (M4.S.2 278; M4.W.5 2),25263,57496
 00_bank_count,2026-12-23,4a8d505,synthesis (cell count),,,,,,22754,42441
+11_eco_budget_trial,2026-12-24,6da57f7,final layout timed with ECO port budgets,-31.2,-219.8,7.4,0 (run 08),0 (run 08),25263,57496
