@@ -35,7 +35,8 @@ set_dont_touch [get_cells -filter "ref_name == ICGx1_ASAP7_75t_L" *]
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize -effort high
+# Write the inner stages beside the netlist, as hints for the equivalence proof
+synthesize -effort high -stages $out_dir/stages
 report_results
 report_cell_usage -flat
 

@@ -1,0 +1,42 @@
+# Robin-BTB equivalence proofs
+
+EQUIV_DIR := $(BUILD)/eq
+EQUIV_NETLIST := $(BUILD)/synth/$(DESIGN).v
+EQUIV_STAGES := $(BUILD)/synth/stages
+EQUIV_WALL := 1200
+EQUIV_RUN = EQUIV_WALL=$(EQUIV_WALL) tools/equiv.sh
+
+.PHONY: equiv-synth equiv test-equiv-bad
+
+# Synthesized netlist
+equiv-synth: $(EQUIV_NETLIST)
+	$(EQUIV_RUN) $(EQUIV_NETLIST) $(EQUIV_STAGES) $(EQUIV_DIR)/synth
+
+# Last netlist of the layout: the final DEF, or the routed one before fill
+equiv: $(EQUIV_NETLIST)
+	@mkdir -p $(EQUIV_DIR)
+	@def=$(BUILD)/final/$(DESIGN).def; \
+	[ -r $$def ] || def=$(BUILD)/route/$(DESIGN).def; \
+	[ -r $$def ] || { echo "equiv: no final or routed DEF in $(BUILD)"; exit 1; }; \
+	echo "equiv: writing the netlist of $$def"; \
+	DEF=$$def NETLIST=$(EQUIV_DIR)/layout.v $(CHECK) tests/scan/write_netlist.tcl \
+		> $(EQUIV_DIR)/layout.log 2>&1 || { tail -20 $(EQUIV_DIR)/layout.log; exit 1; }
+	$(EQUIV_RUN) --scan $(EQUIV_DIR)/layout.v $(EQUIV_STAGES) $(EQUIV_DIR)/final
+
+# One AND gate of the synthesized netlist turned into an OR must end in a
+# difference (exit 1), not in a pass or in no answer
+EQUIV_BAD := $(EQUIV_DIR)/bad
+test-equiv-bad: $(EQUIV_NETLIST)
+	@mkdir -p $(EQUIV_DIR)
+	@sed '0,/ AND2x2_ASAP7_75t_L /s// OR2x2_ASAP7_75t_L /' $(EQUIV_NETLIST) > $(EQUIV_BAD).v
+	@if cmp -s $(EQUIV_NETLIST) $(EQUIV_BAD).v; then \
+		echo "test-equiv-bad: the edit did not apply"; exit 1; fi
+	@$(EQUIV_RUN) $(EQUIV_BAD).v $(EQUIV_STAGES) $(EQUIV_BAD) > $(EQUIV_BAD).log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ]; then \
+		cat $(EQUIV_BAD).log; echo "test-equiv-bad: a changed gate passed"; exit 1; \
+	elif [ $$status -ne 1 ] || ! grep -q "^equiv: verdict NOT-EQUIVALENT" $(EQUIV_BAD).log; then \
+		cat $(EQUIV_BAD).log; echo "test-equiv-bad: the proof ended with exit $$status, not a difference"; exit 1; \
+	else \
+		grep "^equiv: verdict" $(EQUIV_BAD).log; echo "test-equiv-bad: rejected as expected"; \
+	fi

@@ -1,0 +1,110 @@
+#!/bin/sh
+# Equivalence proof against the RTL
+set -u
+cd "$(dirname "$0")/.."
+
+fail() {
+    echo "equiv: $1"
+    echo "EQUIV FAIL"
+    exit 5
+}
+
+scan=0
+if [ "${1:-}" = "--scan" ]; then
+    scan=1
+    shift
+fi
+[ $# -eq 3 ] || fail "usage: tools/equiv.sh [--scan] NETLIST STAGES WORK"
+netlist=$1
+stages=$2
+work=$3
+threads=${THREADS:-4}
+wall=${EQUIV_WALL:-1200}
+
+[ -r "$netlist" ] || fail "no netlist $netlist"
+[ -r "$stages/ladder.txt" ] || fail "no synthesis stages in $stages"
+
+# Work in the real folder, with every input one level below it. The checker
+# refuses paths through a symbolic link and inputs beside its job file.
+rm -rf "$work"
+mkdir -p "$work/in" || fail "cannot make $work"
+work=$(realpath "$work")
+start=$(date +%s)
+
+# Read the libraries from the layout settings: both Vt flavours, then the SRAMs
+libs=$(echo 'source flow/config.tcl; puts [join [concat $slow_libs $macro_libs] " "]' | tclsh) \
+    || fail "no Liberty list"
+[ -n "$libs" ] || fail "no Liberty list"
+lib_args=""
+lib_list=""
+for lib in $libs; do
+    [ -r "$lib" ] || fail "no Liberty $lib"
+    lib_args="$lib_args --lib $lib"
+    lib_list="$lib_list${lib_list:+, }'$lib'"
+done
+
+# Write the reference at the bank count of synthesis
+remove=""
+[ $scan -eq 1 ] && remove="--remove-port scan_out"
+echo "equiv: writing the reference"
+# shellcheck disable=SC2086
+gatesyn ref --top btb -G BANKS=4 --threads "$threads" $lib_args $remove \
+    -o "$work/in/ref.v" --findings "$work/in/findings.txt" rtl/*.v \
+    > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; fail "the reference could not be written"; }
+grep -Ev '^(wire|module|file|box) ' "$work/in/findings.txt" | head -20 | sed 's/^/equiv: reference finding: /'
+
+# Copy the netlist and the stages. With scan, scan_out leaves the port list
+# and stays behind as a plain wire, since its chain has no twin in the RTL.
+cp "$netlist" "$work/in/btb.v" || fail "cannot copy $netlist"
+if [ $scan -eq 1 ]; then
+    perl -0pi -e '
+        s{(module\s+btb\s*\()(.*?)(\);)}{$1 . join(",\n    ", grep { $_ ne "scan_out" } map { s/^\s+|\s+$//gr } split(/,/, $2)) . $3}se;
+        s{^\s*output\s*\[7:0\]\s*scan_out\s*;}{  wire [7:0] scan_out;}m' "$work/in/btb.v"
+    if grep -Eq '^\s*output\s.*\bscan_out\b' "$work/in/btb.v" \
+            || ! grep -Eq '^\s*wire \[7:0\] scan_out;' "$work/in/btb.v"; then
+        fail "scan_out could not be taken off the netlist"
+    fi
+fi
+cp -r "$stages" "$work/in/stages" || fail "cannot copy $stages"
+
+# Hold scan_en low, so that every scan flop loads its data pin
+constants=""
+[ $scan -eq 1 ] && constants="constants: {scan_en: 0}"
+
+cat > "$work/job.yaml" <<EOF
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/btb.v', 'in/ref.v.boxes']
+verilog_design1_top: 'btb'
+verilog_design2_top: 'btb'
+liberty_files: [$lib_list]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk']
+$constants
+hints: ['in/stages']
+threads: $threads
+budget_wall_s: $wall
+report_json: report.json
+log_file: eqcheck.log
+EOF
+
+# Run the proof. The outer time-out only catches a checker that overruns its
+# own budget, and counts as a failure like any other end but exit 0.
+echo "equiv: proving $netlist (wall budget $wall s, $threads threads)"
+cd "$work" || fail "cannot enter $work"
+timeout $((wall + 120)) eqcheck --config job.yaml > run.log 2>&1
+status=$?
+verdict=$(sed -n 's/.*Verdict: //p' run.log | tail -1)
+echo "equiv: verdict ${verdict:-missing} ($(($(date +%s) - start)) s)"
+if [ $status -ne 0 ]; then
+    tail -20 run.log
+    echo "equiv: exit $status, see $work/run.log"
+    echo "EQUIV FAIL"
+    exit $status
+fi
+case $verdict in
+    EQUIVALENT*) echo "EQUIV PASS" ;;
+    *) fail "exit 0 without a verdict of equivalence, see $work/run.log" ;;
+esac
