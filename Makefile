@@ -17,7 +17,7 @@ CHECK := openroad -no_init -threads $(THREADS) -exit
 include tools/tools.mk
 
 .PHONY: all synth floorplan place picture test test-function test-units fourstate \
-	test-fourstate-bad test-floorplan test-bad-case test-early signoff clean FORCE
+	test-fourstate-bad test-floorplan test-bad-case test-early test-routed signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -93,6 +93,9 @@ include flow/checks.mk
 # The base layout timed with the ECO revision's port budgets
 include flow/eco_trial.mk
 
+# Equivalence of the synthesized and the last netlist with the RTL
+include tools/equiv.mk
+
 # Sign-off of the base revision: the sign-off command on the final layout,
 # and the project's own checks of what the command does not measure
 SIGNOFF_FULL := $(BUILD)/signoff/full
@@ -102,7 +105,7 @@ signoff: final
 
 # Tests of CI, in the order that fails earliest
 test: test-function test-units fourstate test-fourstate-bad place test-floorplan \
-	test-bad-case test-early
+	test-bad-case test-early test-routed equiv-synth equiv test-equiv-bad
 
 # Sign-off of the RTL and testbench: lock, design, bench, coverage, mutants
 SIGNOFF_FUNCTION := $(BUILD)/signoff/function
@@ -151,6 +154,14 @@ test-bad-case:
 	else \
 		grep -E "^(PASS|FAIL)" $(BUILD)/bad_case.log; echo "test-bad-case: rejected as expected"; \
 	fi
+
+# The routed layout: constraints, macros, supplies, routing and slack. A
+# miss fails unless signoff/pending lists it.
+SIGNOFF_ROUTED := $(BUILD)/signoff/routed
+test-routed: final
+	signoff run signoff/btb.toml \
+		--only constrained,exceptions,sdc,placement,macros,grid,routing,parasitics,slack \
+		-j $(SIGNOFF_CORES) --out $(SIGNOFF_ROUTED)
 
 # Constraints and taps of the placed design, before routing
 SIGNOFF_EARLY := $(BUILD)/signoff/early
