@@ -13,3 +13,9 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 10_signoff_trial,2026-12-23,4a8d505,sign-off without netlist simulation,49.8,0.0,7.5,0,280 deck markers (M4.S.2 278; M4.W.5 2),25263,57496
 00_bank_count,2026-12-23,4a8d505,synthesis (cell count),,,,,,22754,42441
 11_eco_budget_trial,2026-12-24,6da57f7,final layout timed with ECO port budgets,-31.2,-219.8,7.4,0 (run 08),0 (run 08),25263,57496
+09_power_grid,2026-12-24,uncommitted,grid with core M5 at 5.4 um on run 08 routing (power and ir only),,,,,,,
+09_power_grid,2026-12-24,uncommitted,final grid on run 08 routing (power and ir only),,,,,,,
+09_power_grid,2026-12-24,uncommitted,route and final with the old grid (same scripts and netlist),40.6,0.0,7.4,0,0,25263,57496
+09_power_grid,2026-12-24,uncommitted,route and final with the new grid,47.7,0.0,8.9,0,0,25408,58838
+09_power_grid,2026-12-24,uncommitted,sign-off power ir routing slack (new grid),53.8,0.0,8.0,0,0,25408,58838
+09_power_grid,2026-12-24,uncommitted,sign-off grid macros lvs drc (new grid),,,,,0 judged deck markers (87 windows),25408,58838

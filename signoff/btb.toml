@@ -49,5 +49,5 @@ reason = "the specification stores target bits 31:2 and ignores address bits 1:0
 # Feed points on the M9 straps in a 50 um grid, standing for the chip grid's
 # bumps; the strap nearest each grid point carries it
 [power]
-sources.VDD = [["M9", 27.928, 25.0], ["M9", 27.928, 75.0], ["M9", 27.928, 125.0], ["M9", 71.128, 25.0], ["M9", 71.128, 75.0], ["M9", 71.128, 125.0], ["M9", 125.128, 25.0], ["M9", 125.128, 75.0], ["M9", 125.128, 125.0], ["M9", 179.128, 25.0], ["M9", 179.128, 75.0], ["M9", 179.128, 125.0], ["M9", 222.328, 25.0], ["M9", 222.328, 75.0], ["M9", 222.328, 125.0], ["M9", 276.328, 25.0], ["M9", 276.328, 75.0], ["M9", 276.328, 125.0]]
-sources.VSS = [["M9", 24.328, 25.0], ["M9", 24.328, 75.0], ["M9", 24.328, 125.0], ["M9", 78.328, 25.0], ["M9", 78.328, 75.0], ["M9", 78.328, 125.0], ["M9", 121.528, 25.0], ["M9", 121.528, 75.0], ["M9", 121.528, 125.0], ["M9", 175.528, 25.0], ["M9", 175.528, 75.0], ["M9", 175.528, 125.0], ["M9", 229.528, 25.0], ["M9", 229.528, 75.0], ["M9", 229.528, 125.0], ["M9", 272.728, 25.0], ["M9", 272.728, 75.0], ["M9", 272.728, 125.0]]
+sources.VDD = [["M9", 26.5, 25.0], ["M9", 26.5, 75.0], ["M9", 26.5, 125.0], ["M9", 76.5, 25.0], ["M9", 76.5, 75.0], ["M9", 76.5, 125.0], ["M9", 126.5, 25.0], ["M9", 126.5, 75.0], ["M9", 126.5, 125.0], ["M9", 176.5, 25.0], ["M9", 176.5, 75.0], ["M9", 176.5, 125.0], ["M9", 226.5, 25.0], ["M9", 226.5, 75.0], ["M9", 226.5, 125.0], ["M9", 276.5, 25.0], ["M9", 276.5, 75.0], ["M9", 276.5, 125.0]]
+sources.VSS = [["M9", 23.5, 25.0], ["M9", 23.5, 75.0], ["M9", 23.5, 125.0], ["M9", 73.5, 25.0], ["M9", 73.5, 75.0], ["M9", 73.5, 125.0], ["M9", 123.5, 25.0], ["M9", 123.5, 75.0], ["M9", 123.5, 125.0], ["M9", 173.5, 25.0], ["M9", 173.5, 75.0], ["M9", 173.5, 125.0], ["M9", 223.5, 25.0], ["M9", 223.5, 75.0], ["M9", 223.5, 125.0], ["M9", 273.5, 25.0], ["M9", 273.5, 75.0], ["M9", 273.5, 125.0]]
