@@ -52,8 +52,8 @@ Open:
 - The sustained update rate of the workload is 90.3% of one update per bank
   per two cycles. The workload mixes inserts, splits and same-set pairs; a
   split costs its tail install and the re-read of the younger entries that
-  it cancels. A plain stream of allocations reaches 99.8% in a private run of
-  the queue's author, which is not in the repository.
+  it cancels. The rate of a stream without splits has not been measured by
+  a run of the repository.
 - Static drop is 3.0% (VDD) and 3.5% (VSS) against 2.5%.
 - The whole sign-off run (`make signoff`), the gate-level simulation, the
   equivalence proofs and the ECO revision have not been run.
