@@ -7,10 +7,10 @@ places eight of them. Each is one hardened block, ``btb`` for the base
 revision and ``btb_eco`` for the ECO revision, with one clock, one reset, the
 fetch and update channels on its south edge and its supply pins on M9. The
 die is 280.368 by 141.75 um in the floorplan of run 05 of the run records.
-The design has been synthesized and placed, and its placement has passed a
-detailed-route probe without a clock tree (run 05). The clock tree, the full
-routing and sign-off have not run, so the timing, clock latency and current
-here are estimates until the hand-off views exist.
+The design has been routed and filled (run 08), and sign-off has run on the
+routed layout, except the netlist simulation and equivalence checks (runs 09
+and 10). The hand-off views have not been built yet. A timing, latency or
+current figure that names no run is an estimate.
 
 
 Clocking
@@ -128,16 +128,49 @@ base leaves east of them. No other pin moves.
 Power
 =====
 
-The supply pins are the block's M9 straps, VDD and VSS, 1.6 um wide and
-running north to south, with one strap of each net every 10.8 um. Connect the
-chip grid to all of them. M8 and M9 carry no signals, and the block uses all
+The supply pins are the block's M9 straps, VDD and VSS, 2.0 um wide and
+running north to south at a pitch of 6.25 um. The M8 straps below them run
+east to west at the same pitch. The grid assumes the chip's bumps on a 50 um
+grid that starts 25 um from the block's origin in x and y, and puts a VDD and
+a VSS strap 1.5 um to either side of every bump column on M9 and every bump
+row on M8, so each bump lands beside a crossing of M8 and M9 of its own net.
+The drop figures below hold for that alignment only. Connect the chip grid
+to all of the M9 straps. M8 and M9 carry no signals, and the block uses all
 layers up to M9 inside its outline, so route no chip signal over it.
 
-The block's static drop is held to 2.5% of the supply on each rail, measured
-from feed points on its M9 straps every 50 um. The chip grid's own drop down
-to those points comes on top of that and must fit the chip's budget. The
-current is estimated at about 126 mA a rail, of which the 20 SRAM macros take
-68 mW of the 88 mW total.
+The block's static drop is held to 2.5% of the supply on each rail. It is
+analysed at TT with ideal supplies on the M9 straps nearest each point of the
+bump grid, 18 points a rail. The chip grid's own drop down to those points
+comes on top of that and must fit the chip's share of the budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Figure
+     - Value
+     - Run
+   * - Power on the testbench's workload, TT
+     - 144.2 mW
+     - 10
+   * - SRAMs, part of that power
+     - 133.3 mW
+     - 10
+   * - Current on each rail, at 0.7 V
+     - 206 mA
+     - 10
+   * - Static drop, VDD
+     - 1.06%, 7.40 mV
+     - 09
+   * - Static drop, VSS
+     - 1.01%, 7.04 mV
+     - 09
+
+The total power and the drop were measured by sign-off on the routed layout.
+The SRAM part is each macro's Liberty power plus the requirements' 3 mW for
+each 256x64 macro and 5 mW for each 256x128 macro, so it is an estimate, and
+the drop rests on it. The earlier estimate was 88 mW, with 68 mW in the
+SRAMs. The layout with the final grid draws 144.7 mW (run 09).
 
 
 Scan
@@ -184,11 +217,14 @@ database. None has been built yet.
 Open items
 ==========
 
-* The clock tree, hold repair, the full routing and sign-off have not run.
-  Timing, clock latency and current are estimates. At placement, with ideal
-  clocks, the worst setup slack is +50.3 ps on the credit logic behind
-  ``lookupN_ready`` and the worst hold slack is -9.1 ps on the scan inputs
-  (run 05).
+* Sign-off has not passed yet. The first run failed the static drop, the
+  DRC at the SRAM pins and a list of unread inputs (run 10). The layout with
+  the final power grid passes the drop, power, routing, timing, grid, macro,
+  DRC and LVS checks (run 09). The other checks have not run on it.
+* With the ECO budgets, the base layout misses setup behind
+  ``predict0_ready`` by 31.2 ps and behind ``predict1_ready`` by 16.8 ps
+  (run 11). The Robin-BTB specification, section ECO revision, gives the
+  recovery.
 * ``BANKS`` stays 4. At that value the design has 42,441 cells after
   synthesis (run 05), about half of the requirements' estimate of 80,000.
 * The outline and the pin positions follow the synthesized area until the

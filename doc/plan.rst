@@ -12,11 +12,11 @@ next to 42,441 standard cells after synthesis (run 05).
 
 The ports, their encodings, the handshake rules and the order of requests that
 meet are given in the Robin-BTB interface specification. The design has been
-synthesized and placed, and a detailed-route probe without a clock tree has
-routed its placement (runs 04 and 05 of the run records). A measured figure
-below names the run that made it. The other delays, densities and currents
-are estimates, because the clock tree, the full routing and sign-off have not
-run yet.
+synthesized, placed, given its clock tree, routed and filled (runs 05 to 08
+of the run records), and sign-off has run on the routed layout, except the
+netlist simulation and equivalence checks (runs 09 and 10). A measured
+figure below names the run that made it. Every other delay, density and
+current is an estimate.
 
 
 Block overview
@@ -627,13 +627,64 @@ enable includes the reset, and on the response side also the flush kill. Port
 registers at the pins (L0, the update port registers, the response buffer
 head that drives the prediction port, and the readies) are not gated.
 
-The clock enters at the centre of the north edge and runs down a trunk to
-the centre of the register area. The tree is built with a skew bound on M5
-wire estimates. Its cells are LVT, and its root nets get double spacing. The
-SRAM clock pins hang on the register tree, not on a separate macro tree. The
-insertion delay is estimated at about 300 ps. Port budgets count from the mean
-clock arrival at the registers, so this delay cancels as long as the port
-registers stay within 30 ps of the mean.
+The tree is built from ``clk`` at the centre of the north edge, with a
+``BUFx16f_ASAP7_75t_L`` at the root and LVT buffers and inverters only. It is
+built to a skew bound of 30 ps and a clock slew limit of 60 ps at SS, with
+clock wires estimated on M5 and routed on M4 to M7. Its root nets get double
+spacing. The cells of the tree are kept as built while setup and hold are
+repaired behind it.
+
+The 20 SRAM clock pins stay on ``clk`` while the tree is built, because the
+tree builder balances them with the registers. A separate step that hung
+each SRAM on the ungated leaf net nearest to it was tried first. Most
+registers sit behind clock gates, so five to seven SRAMs landed on single
+leaves up to 147 um away, and after repair the block still failed by
+-193.5 ps of setup and -305.4 ps of hold (run 06). With the SRAMs on the
+tree, their insertion delay lies inside that of the registers.
+
+After the tree the constraints are read again, so that the port budgets
+count from the mean clock arrival at the registers. The insertion delay
+then cancels as long as the port registers stay within 30 ps of the mean.
+The routed tree was measured at each corner on extracted parasitics
+(run 07).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Register insertion delay
+     - 301.0 to 325.3 ps
+     - 223.8 to 243.0 ps
+     - 179.4 to 198.0 ps
+   * - SRAM insertion delay
+     - 295.9 to 314.4 ps
+     - 219.8 to 240.8 ps
+     - 177.3 to 198.9 ps
+   * - Skew between registers
+     - 24.3 ps
+     - 19.1 ps
+     - 18.6 ps
+   * - Worst clock-pin slew
+     - 54.6 ps
+     - 42.4 ps
+     - 40.9 ps
+
+Sign-off's clock checks (the built tree, the clock-pin slew and the skew at
+the port registers) pass on the filled layout of run 08 (run 10). The
+layout with the final power grid has its own placement and tree, with 961
+clock buffers against 831 and a mean insertion delay of 350 ps against
+312 ps at the tree step (run 09). Its routed clock figures have not been
+recorded.
+
+Hold repair adds about 10,300 buffers, 8,535 after the tree (run 06) and
+1,803 on the global routes (run 07). Most of them sit on the scan hops from
+one flop's QN to the next flop's SI, where the clock derates leave less than
+the flop's hold time. A hold margin of 5 ps instead of 10 ps saves only 511
+of them (run 06).
 
 
 Scan
@@ -976,26 +1027,111 @@ x = 147.85 um.
 Power
 =====
 
-The grid has followpin rails on M1 and M2, straps over the core and across
-the macros on M5 and M6 at a pitch of 5.4 um and on M7 at 10.8 um, and top
-straps on M8 and M9 at 10.8 um. The block's supply pins are its M9 straps.
-M8 and M9 carry no signals, and signals route on M2 to M7. The macros have
-their supply pins on M4. On the upright macros those pins run east to west,
-so the M5 straps cross them and connect to them directly.
+Nearly all of the supply current goes to the 20 SRAMs, so the grid is built
+around the path from the chip's bumps down to the SRAMs' M4 supply pins. The
+bumps are assumed on a 50 um grid that starts 25 um from the die origin. On
+the upright macros the M4 supply pins run east to west, so M5 straps cross
+them and connect to them directly.
 
-The static drop budget is 2.5% of the supply on each rail, 17.5 mV at the
-nominal 0.7 V. The drop is analysed with feed points on the M9 straps every
-50 um, which stand for the chip grid.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
 
-The current is estimated as follows. The macros take 16 x 3 mW + 4 x 5 mW =
-68 mW. The logic is estimated at about 20 mW, of which about 7 mW is clock,
-11 mW data switching and 2 mW leakage. The total of about 88 mW gives about
-126 mA on each rail. Each bank draws 17 mW in its macros, over three columns
-of about 64 by 85 um. The die has about 18 feed points for each rail, about
-7 mA each on average. The drop is divided as about 6 mV in M8 and M9, 7 mV in
-the M5 to M7 straps and their via stacks, and 4.5 mV in the rails and macro
-pins. All of these are estimates until the power analysis runs with the
-workload's activity.
+   * - Layer
+     - Core
+     - Each SRAM
+   * - M1, M2
+     - Followpin rails, 0.018 um
+     - None, the rows are cut at the halo
+   * - M4
+     - None
+     - The SRAM's supply pins
+   * - M5
+     - 0.12 um, one VDD and VSS pair every 2.7 um
+     - 0.408 um, three pairs 5.4 um apart, one on the SRAM's centre line
+   * - M6
+     - 0.288 um, 5.4 um pitch
+     - 0.288 um, 2.7 um pitch
+   * - M7
+     - 0.544 um, 10.8 um pitch
+     - 0.544 um, three pairs 5.4 um apart, one on the centre line
+   * - M8, M9
+     - 2.0 um, 6.25 um pitch
+     - The core straps, which run across the SRAMs
+
+M8 and M9 carry no signals, so their straps have the largest width that the
+rule deck allows, 2.0 um at 1.0 um spacing. Their pitch is an eighth of the
+bump pitch. A VDD and a VSS strap lie 1.5 um to either side of every bump row
+on M8 and every bump column on M9, so each bump lands beside an M8 and M9
+crossing of its own net. The block's supply pins are its M9 straps.
+
+Each SRAM has its own grid from its M4 pins up to M8. The drop analysis
+draws an SRAM's current from the middle of its pins, so one strap pair of M5
+and of M7 stands on each SRAM's centre line, and the current climbs straight
+up without a long run on M6. The SRAM grid takes no halo, so that the core
+straps reach the rows beside the halos. The core M5 pitch of 2.7 um keeps
+the row ends in the 5.3 um channels between two halos close to a via.
+
+The static drop limit is 2.5% of the supply on each rail, 17.5 mV at the
+nominal 0.7 V. The drop is analysed at TT with ideal supplies at 18 points a
+rail, on the M9 strap of each net nearest each point of the bump grid.
+Sign-off computes the power from the activity of the testbench's workload,
+and the drop from that power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Estimate
+     - Measured
+     - Run
+   * - Power on the workload
+     - 88 mW
+     - 144.2 mW
+     - 10
+   * - SRAMs
+     - 68 mW
+     - 133.3 mW
+     - 10
+   * - Logic
+     - 20 mW
+     - 10.9 mW
+     - 10
+   * - Clock, part of the logic
+     - 7 mW
+     - 2.7 mW
+     - 10
+   * - Current on each rail
+     - 126 mA
+     - 206 mA
+     - 10
+   * - Static drop, VDD
+     - 17.5 mV
+     - 1.06%, 7.40 mV
+     - 09
+   * - Static drop, VSS
+     - 17.5 mV
+     - 1.01%, 7.04 mV
+     - 09
+
+The estimate counted the SRAMs at the requirements' 3 mW for each 256x64
+macro and 5 mW for each 256x128 macro. The analysis adds those figures to
+each macro's own Liberty power of about 3.3 mW, which gives the 133 mW. The
+SRAM power is therefore set by the macro model and the requirements, not
+measured, and the drop, which it dominates, is an estimate in the same
+sense. The logic power is measured, from an activity run without cell
+delays, so glitch power is left out.
+
+The first grid, with 1.6 um straps on M8 and M9 every 10.8 um and the SRAMs
+on the core straps, failed the limit at 3.00% on VDD and 3.46% on VSS
+(run 10). The final grid was signed off on a layout rebuilt from the
+floorplan, which draws 144.7 mW (run 09). There the worst VDD point is the
+SRAM ``u_bank[0].u_way[0]`` and the worst VSS point is the clock buffer
+``clkbuf_leaf_17_clk``. The worst cells sit at the row ends beside the SRAM
+halos, and the cells average 3.6 mV on VDD and 3.3 mV on VSS. Current
+density was not checked, because the technology LEF of ASAP7 gives no
+limit.
 
 
 Vt use
@@ -1019,34 +1155,74 @@ script on the routed base database. It moves the 212 update pins, keeps the
 update port registers where they are so that no clock sink moves, and
 reroutes and rebuffers the 60 um between each register and its new pin. It
 adds, resizes or moves at most 3% of the other instances and changes no clock
-cell. The estimate is about 450 changed instances, 1.0% of the 46,753 placed
-cells of run 05, against a limit of 3%, about 1,400 instances.
+cell. The pin move is estimated at about 450 changed instances. The final
+layout has 57,496 cells (run 08), so the limit of 3% allows about 1,700.
+
+The base layout of run 08 was timed with the ECO budgets, without the pin
+move, for setup at SS and hold at FF (run 11). Only the ``-max`` delays
+changed, so every port group lost exactly 91 ps of setup slack and hold did
+not move. The timing comes from the flow's own extraction, and sign-off's
+timing has not been run with these budgets. The estimates in the table count
+the pin move on the update inputs, and the measured figures do not. Where
+the two ports differ, the worse one is given.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 32 17 17 17 17
 
    * - Path
-     - Base (ps)
-     - ECO (ps)
-     - ECO slack (ps)
+     - Estimated delay, ECO (ps)
+     - Estimated slack, ECO (ps)
+     - Measured slack, base (ps)
+     - Measured slack, ECO (ps)
    * - Update pin to port register, 80 um and buffers
-     - 495
      - 670
      - 212
+     - 187.7
+     - 96.7
    * - Port register to ``updateN_ready`` pin
-     - 530
      - 620
      - 262
+     - 269.1
+     - 178.1
    * - Response register to prediction pin
-     - 485
      - 575
      - 307
-   * - ``predictN_ready`` pin to buffer registers
-     - 590
+     - 238.1
+     - 147.1
+   * - ``predict0_ready`` pin to buffer registers
      - 680
      - 202
+     - 59.8
+     - -31.2
+   * - ``predict1_ready`` pin to buffer registers
+     - 680
+     - 202
+     - 74.2
+     - -16.8
 
-Before the base is frozen, its layout is also timed with the ECO's budgets, to
-show that the slack is there. The ECO database must prove equivalent to the
-frozen RTL.
+The update paths and the prediction outputs start or end at port registers
+beside their pins and keep at least 96.7 ps. The prediction readies do not.
+Each ``predictN_ready`` enters the response buffer's pop and credit logic at
+once and passes seven to ten cells before it reaches a register or a clock
+gate enable, at 29 failing endpoints in all. Only 12 to 16 ps of these paths
+is wire. The estimate counted about 226 ps of logic, with no clock offset
+and no setup time, and the worst path measures 390 ps of cells and wire.
+
+The pin move has not been modelled. At 1.3 ps/um of buffered wire, 60 um
+more on the update inputs would take about 78 ps and leave about 19 ps on
+``update0_valid`` (estimate).
+
+The ECO cannot recover the readies from the clock, because no clock cell
+may change. A change to the response buffer and the credit logic is being
+prepared. It builds the next state both for a head that stays and for a
+popped head from registers and early inputs, so that ``predictN_ready``
+only selects between them at the last logic level. No run of it has been
+recorded, so its gain is not known. The ECO needs that change or another
+recovery from cells, of 31.2 ps behind ``predict0_ready`` and 16.8 ps behind
+``predict1_ready``. Run 11 names the candidates. The hold buffer at
+``predict0_ready`` costs 26.9 ps at SS, and by its reported delays removing
+it would leave about 10 ps of hold at that port (estimate). A net of 45
+loads behind that pin can be split, and the slow AO and OA cells on these
+paths can be upsized or swapped to SLVT. The ECO database must prove
+equivalent to the frozen RTL.
