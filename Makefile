@@ -99,9 +99,10 @@ include tools/equiv.mk
 # Sign-off of the base revision: the sign-off command on the final layout,
 # and the project's own checks of what the command does not measure
 SIGNOFF_FULL := $(BUILD)/signoff/full
+SIGNOFF_ARGS :=
 signoff: final
 	$(MAKE) -k scan-shift vt-share utilization clock-report test-clock-report fourstate
-	signoff run signoff/btb.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_FULL)
+	signoff run signoff/btb.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_FULL) $(SIGNOFF_ARGS)
 
 # Tests of CI, in the order that fails earliest
 test: test-function test-units fourstate test-fourstate-bad place test-floorplan \
