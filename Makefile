@@ -156,12 +156,13 @@ test-bad-case:
 		grep -E "^(PASS|FAIL)" $(BUILD)/bad_case.log; echo "test-bad-case: rejected as expected"; \
 	fi
 
-# The routed layout: constraints, macros, supplies, routing and slack. A
-# miss fails unless signoff/pending lists it.
+# The routed layout: macros, supplies, routing and slack. A miss fails unless
+# signoff/pending lists it. Unconstrained endpoints and constraints that match
+# nothing are judged by the early run on the same constraints.
 SIGNOFF_ROUTED := $(BUILD)/signoff/routed
 test-routed: final
 	signoff run signoff/btb.toml \
-		--only constrained,exceptions,sdc,placement,macros,grid,routing,parasitics,slack \
+		--only placement,macros,grid,routing,parasitics,slack \
 		-j $(SIGNOFF_CORES) --out $(SIGNOFF_ROUTED)
 
 # Constraints and taps of the placed design, before routing
