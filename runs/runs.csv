@@ -20,3 +20,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 09_power_grid,2026-12-24,uncommitted,sign-off power ir routing slack (new grid),53.8,0.0,8.0,0,0,25408,58838
 09_power_grid,2026-12-24,uncommitted,sign-off grid macros lvs drc (new grid),,,,,0 judged deck markers (87 windows),25408,58838
 12_signoff_full,2026-12-24,f5dced0,make signoff (verdict FAIL: ir goals record),49.8,0.0,7.5,0,0 judged deck markers,25263,57496
+13_signoff_full,2026-12-24,0b122ef,make signoff --record (verdict FAIL: electrical; goals open),53.8,0.0,8.0,0,0 judged deck markers,25408,58838
