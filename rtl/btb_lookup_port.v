@@ -76,9 +76,15 @@ module btb_lookup_port #(
     wire [5:0]   buffer_occupied;
     wire [2:0]   flush_kept;
     wire         head_ack;
-    reg          space;
-    wire         allow;
-    wire         slot_take;
+    wire         space_stay;
+    wire         space_pop;
+    wire         flush_space_stay;
+    wire         flush_space_pop;
+    wire         allow_stay;
+    wire         allow_pop;
+    wire         flush_allow_stay;
+    wire         flush_allow_pop;
+    wire         slot_open;
 
     // Register the request at the pins
     // A flush at the accepting edge kills the lookup here. The acknowledgement slot takes L0 in the cycle after
@@ -367,27 +373,45 @@ module btb_lookup_port #(
     // Count acknowledgements left by a flush
     assign ack_count = {3'b000, ack_slot} + {3'b000, l0_valid & l0_kind} + {3'b000, l1_valid & l1_kind} + {3'b000, l2_valid & l2_kind} + {1'b0, flush_kept};
 
-    // Test the credits after this edge
+    // Test the credits after this edge in every case
+    assign space_stay = accept ? below_five : below_six;
+    assign space_pop = accept ? below_six : below_seven;
+    assign flush_space_stay = head_ack ? (ack_count <= 4'd4) : (ack_count <= 4'd5);
+    assign flush_space_pop = ack_count <= 4'd5;
+
+    // Take the acknowledgement slot in every case
+    // predict_ready and the flush arrive late, so the results for a head that stays or is popped, with or without a
+    // flush, are kept as nets, and the pop and the flush pick one at the last gate. Synthesis would otherwise fold the
+    // pop back into the credit test.
+    (* keep *) wire slot_take_stay;
+    (* keep *) wire slot_take_pop;
+    (* keep *) wire flush_slot_take_stay;
+    (* keep *) wire flush_slot_take_pop;
+    (* keep *) wire ready_stay;
+    (* keep *) wire ready_pop;
+    (* keep *) wire flush_ready_stay;
+    (* keep *) wire flush_ready_pop;
+
+    assign allow_stay = rst_n & rst_q & space_stay;
+    assign allow_pop = rst_n & rst_q & space_pop;
+    assign flush_allow_stay = rst_n & rst_q & flush_space_stay;
+    assign flush_allow_pop = rst_n & rst_q & flush_space_pop;
+    assign slot_open = ack_req & !ack_slot;
+    assign slot_take_stay = allow_stay & slot_open;
+    assign slot_take_pop = allow_pop & slot_open;
+    assign flush_slot_take_stay = flush_allow_stay & slot_open;
+    assign flush_slot_take_pop = flush_allow_pop & slot_open;
+    assign ready_stay = allow_stay & !slot_open;
+    assign ready_pop = allow_pop & !slot_open;
+    assign flush_ready_stay = flush_allow_stay & !slot_open;
+    assign flush_ready_pop = flush_allow_pop & !slot_open;
+
+    // Select with the pop and the flush
     assign pop = predict_valid & predict_ready;
 
-    always @* begin
-        if (flush_fire)
-            space = (head_ack & !pop) ? (ack_count <= 4'd4) : (ack_count <= 4'd5);
-        else if (accept & !pop)
-            space = below_five;
-        else if (pop & !accept)
-            space = below_seven;
-        else
-            space = below_six;
-    end
-
-    // Take the acknowledgement slot
-    assign allow = rst_n & rst_q & space;
-    assign slot_take = allow & ack_req & !ack_slot;
-
     always @(posedge clk) begin
-        ack_slot <= slot_take;
-        lookup_ready <= allow & !slot_take;
+        ack_slot <= pop ? (flush_fire ? flush_slot_take_pop : slot_take_pop) : (flush_fire ? flush_slot_take_stay : slot_take_stay);
+        lookup_ready <= pop ? (flush_fire ? flush_ready_pop : ready_pop) : (flush_fire ? flush_ready_stay : ready_stay);
     end
 
     assign ack_taken = ack_slot;

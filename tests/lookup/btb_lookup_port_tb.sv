@@ -840,6 +840,30 @@ module btb_lookup_port_tb;
             drain();
         end
 
+        // A seventh acknowledgement waits through a flush, which frees a credit only with a pop
+        section("acknowledgement waiting at a flush");
+        for (int with_pop = 0; with_pop < 2; with_pop++) begin
+            predict_ready = 1'b0;
+            for (int k = 0; k < 6; k++) begin
+                ack_req = 1'b1;
+                ack_opcode = 2'(k);
+                while (ack_req)
+                    step();
+            end
+            ack_req = 1'b1;
+            ack_opcode = 2'd1;
+            idle(6);
+            flush_fire = 1'b1;
+            predict_ready = with_pop == 1;
+            step();
+            flush_fire = 1'b0;
+            predict_ready = 1'b0;
+            idle(3);
+            if (with_pop == 0 && !ack_req)
+                fail("acknowledgement slot taken at a flush with every credit in use");
+            drain();
+        end
+
         // Random traffic with every event mixed in
         section("random traffic");
         fill_random_table();

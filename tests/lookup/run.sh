@@ -14,7 +14,7 @@ for file in $sources; do
 done
 
 for banks in 4 2; do
-    build="$root/build/lookup_unit/banks$banks"
+    build="${LOOKUP_BUILD:-$root/build/lookup_unit}/banks$banks"
     mkdir -p "$build"
 
     # Build the testbench
