@@ -1511,6 +1511,34 @@ module btb_tb;
           wait_acks();
         end
 
+    // Flush while acknowledgements hold every credit and one more waits for its slot. Only a
+    // response taken at the flush edge frees a credit for the waiting one.
+    note("flush with every credit held by acknowledgements");
+    for (int port = 0; port < 2; port++)
+      for (int pop = 0; pop < 2; pop++) begin
+        int waited;
+        predict_ready_pct[port] = 0;
+        for (int k = 0; k < 7; k++)
+          push_packet(port, OP_ENABLE, model.enable, random_address());
+        wait_until_sent();
+        waited = 0;
+        while (expected_queue[port].size() < 6 && waited < 400) begin
+          tick(1);
+          waited++;
+        end
+        if (expected_queue[port].size() < 6)
+          fail($sformatf("only %0d acknowledgements entered the response buffer",
+                         expected_queue[port].size()));
+        tick(12);
+        predict_ready_pct[port] = pop ? 100 : 0;
+        flush_requests = 1;
+        tick(1);
+        predict_ready_pct[port] = 0;
+        tick(6);
+        predict_ready_pct[port] = 100;
+        wait_acks();
+      end
+
     // Streaming with random flushes and acknowledgements in flight
     note("random flushes under streaming lookups");
     predict_ready_pct = '{70, 50};
