@@ -61,10 +61,10 @@ Each bank contains one ``fakeram_256x64`` for each way (``u_way[w]``, behind
 modules that name a macro. The five macros of a bank share one address and
 make one access a cycle, a read or a write. A read returns the whole set as a
 384-bit word, ``{target[127:0], desc3, desc2, desc1, desc0}``, with way ``w``
-at bits ``64w+63`` to ``64w``. A write updates one way's descriptor and the
-target word in the same cycle, so a lookup never sees half of an update. Read
-data is valid only in the cycle after the read, so it is used or registered
-in that cycle.
+at bits ``64w+63`` to ``64w``. A write updates the descriptors of one or two
+ways and the target word in the same cycle, so a lookup never sees half of an
+update. Read data is valid only in the cycle after the read, so it is used or
+registered in that cycle.
 
 With ``BANKS`` = 2, address bit 6 alone selects the bank, and each wrapper
 pairs two macros into 512 sets. Set index bit 8 selects the macro, and the
@@ -347,8 +347,6 @@ count (0 to 3 for one to four applications) and its state.
      - Waiting for dispatch
    * - in flight
      - Dispatched to its bank's merge engine, not yet written
-   * - tail
-     - Holds the tail of a split, waiting for dispatch
    * - config
      - A configuration packet
 
@@ -378,17 +376,17 @@ contents as its updates one by one.
 Dispatch and completion
 -----------------------
 
-For each bank, the queue presents the oldest entry of that bank in state
-queued or tail from a register, and the bank takes it into D. The search
-stops at a configuration entry, so nothing younger than a waiting packet is
-dispatched in any bank. When a bank has no waiting entry, a new branch update
-for it is presented straight from its port register, unless a packet is
-queued. Nothing is dispatched while the walk runs.
+For each bank, the queue presents the oldest queued entry of that bank from a
+register, and the bank takes it into D. The search stops at a configuration
+entry, so nothing younger than a waiting packet is dispatched in any bank.
+When a bank has no waiting entry, a new branch update for it is presented
+straight from its port register, unless a packet is queued. Nothing is
+dispatched while the walk runs.
 
-A bank takes no dispatch while D is full, while a split parent waits for the
-write of its head, and while a tail install is in flight whose entry has
-repeats left. That entry is queued again after the install and must stay
-ahead of the younger entries of its bank.
+A bank takes no dispatch while D is full, or while a split that has
+applications left waits for its write. That entry is queued again at its
+write and must stay ahead of the younger entries of its bank (see Repeat
+count).
 
 An entry leaves the queue at the edge that ends the cycle in which its write
 is granted, which is the edge at which the macros take the write. An entry
@@ -397,10 +395,10 @@ with no covering way) leaves at the edge that ends that M step. The update
 readies count a freed entry as free from the next edge on, by the rule in
 the interface specification, section Update readies.
 
-A split parent's entry becomes the tail entry at the edge at which its head
-is written. It is then the oldest entry of its bank, and it is the next
-dispatch there. No reserve of entries is needed for tails, and each bank
-holds at most one tail.
+An entry that splits with applications left returns to state queued, with
+one application fewer, at the edge at which its write is granted. It is then
+the oldest entry of its bank and the next dispatch there. It keeps its own
+entry, so no reserve of entries is needed.
 
 Merge engine
 ------------
@@ -421,7 +419,7 @@ Each bank has one merge engine with four register stages.
      - Read data (384 bits) and nine good flags, computed from parity at
        capture, or the contents of MS when MS holds the same set
    * - MS
-     - Merged set (384 bits), good flags, written way, pending write, set
+     - Merged set (384 bits), good flags, written ways, pending write, set
        index and forward valid
 
 The engine asks for a read when D holds an entry and either RD is empty or
@@ -471,7 +469,7 @@ descriptor and its target entry pass parity. M works on the set as follows.
    c. Otherwise, if C has fewer than four valid slots, ``(b, type)`` is
       inserted in offset order at index ``i``, and an exit index at or above
       ``i`` moves up by one.
-   d. Otherwise C splits (see Split).
+   d. Otherwise C splits (see Split), and the rest of step 2 does not apply.
    e. The confidence rule is applied ``n`` times, and C is written.
 
 3. If no way covers ``b`` and U is not taken, nothing is written. If U is
@@ -482,7 +480,7 @@ descriptor and its target entry pass parity. M works on the set as follows.
    exit 0, confidence ``min(3, n + 1)``) and target entry ``T``.
 4. The PLRU is touched with the written way. The written way's target entry
    takes the new target when the rule changed it, and keeps its value
-   otherwise.
+   otherwise. A split touches it with C and then with the tail's way.
 
 Confidence rule
 ~~~~~~~~~~~~~~~
@@ -530,27 +528,35 @@ split into a head and a tail so that neither holds more than four.
 
 The piece that holds the exit keeps its exit index (counted within the
 piece), confidence and target. The other piece gets exit 0, confidence 0 and
-the same target value. The head is written into C's way. The tail waits in
-the bank's tail register, and the parent entry becomes the tail entry once
-the head is written. Younger entries of that bank already in D, P1 or RD are
-cancelled in the cycle after the split and return to state queued, to be
-dispatched again after the tail.
+the same target value.
 
-Tail install
-~~~~~~~~~~~~
+Both pieces lie in the same set, so one write stores them. The head goes into
+C's way. The tail goes into a victim V, chosen as in step 3 on the set as the
+head leaves it, without touching the confidence. Both descriptors get fresh
+parity, V's target entry takes the target value, and the PLRU is touched with
+C and then with V. V can be C itself, for example when C is the only enabled
+way, and the tail then replaces the head. The merged set with both pieces is
+forwarded like that of any other write, so nothing behind a split is read
+again.
 
-The tail entry reads the set again, allocates a victim as in step 3 without
-touching the confidence, writes the tail descriptor with its target entry and
-touches the PLRU.
+V is found in parallel with the split, because the merge step is the
+critical path. The head is good and valid, so the lowest enabled way that is
+invalid or not good is the same before and after the head. The head turns
+the PLRU root away from C's pair, so the PLRU victim lies in the other pair
+and follows from that pair's bit alone. M forms V for C in ways 0 and 1 and
+for C in ways 2 and 3, and C's pair picks one.
 
 Repeat count
 ~~~~~~~~~~~~
 
 An entry with ``n`` applications that merges without a split applies the
 confidence rule ``n`` times in one M step. A split applies one application
-only. After the tail is installed, the entry returns to state queued with one
-application fewer, or is freed when none is left. A coalesced entry therefore
-gives the same memory contents as its updates applied one by one, and the
+only. An entry with one application is then freed at its write like any
+other. An entry with more returns to state queued at its write, with one
+application fewer. Its younger entries of the same bank already in D, P1 or
+RD are cancelled in the cycle after the split and return to state queued, so
+that they are dispatched again after it. A coalesced entry therefore gives
+the same memory contents as its updates applied one by one, and the
 reference model need not know about coalescing.
 
 Parity
@@ -558,7 +564,7 @@ Parity
 
 M treats a way as invalid when its descriptor or its target entry has a
 parity error, so the way can be allocated. Good flags travel with the merged
-set in MS, including through forwarding. W writes the changed descriptor
+set in MS, including through forwarding. W writes the changed descriptors
 with fresh parity, and the target word with fresh parity on each good entry
 and on the PLRU. An entry that was not good and is unchanged keeps its
 stored, wrong parity, so a fault is never hidden by a later write.
@@ -569,10 +575,9 @@ Configuration packets and the invalidate walk
 
 A configuration packet arrives on either update port and takes a queue entry.
 It is applied when it is the oldest entry, so all updates accepted before it
-are written, tails included, and no merge engine is busy. While it waits,
-nothing younger is dispatched in any bank and nothing coalesces into an
-entry older than it. A packet that changes nothing is therefore a fence in
-both directions. The opcodes and operands are in the interface
+are written and no merge engine is busy. While it waits, nothing younger is
+dispatched in any bank and nothing coalesces into an entry older than it. A
+packet that changes nothing is therefore a fence in both directions. The opcodes and operands are in the interface
 specification, section Encodings.
 
 Invalidate-all, a seed that changes, and the end of reset start the walk. In
@@ -621,11 +626,11 @@ and no crossings.
 Each register group with an enable is clock-gated through one wrapper,
 ``btb_clock_gate``, around ``ICGx1_ASAP7_75t_L``, with its test enable on
 ``scan_en``. The groups are the pipeline stages, the response buffer entries,
-the queue entries, RD and MS of each bank, the tail registers and the
-configuration registers, 77 gates in the synthesized netlist (run 05). Each
-enable includes the reset, and on the response side also the flush kill. Port
-registers at the pins (L0, the update port registers, the response buffer
-head that drives the prediction port, and the readies) are not gated.
+the queue entries, RD and MS of each bank and the configuration registers.
+Each enable includes the reset, and on the response side also the flush
+kill. Port registers at the pins (L0, the update port registers, the
+response buffer head that drives the prediction port, and the readies) are
+not gated.
 
 The tree is built from ``clk`` at the centre of the north edge, with a
 ``BUFx16f_ASAP7_75t_L`` at the root and LVT buffers and inverters only. It is
@@ -791,8 +796,8 @@ south strip.
    * - RD to MS (merge step)
      - Compare at each way's register overlapped with up to 80 um to the
        bank's merge logic, covering-way priority, 4:1 select, insert or
-       split, confidence rule for up to four applications, fanout to 384
-       bits, setup
+       split, confidence rule for up to four applications, the tail's way
+       by the covering pair, fanout to 384 bits, setup
      - 765
      - 117
    * - MS to RD (forwarding)

@@ -202,7 +202,6 @@ module btb #(
     // Update queue
     wire [BANKS-1:0]    disp_valid;
     wire [4*BANKS-1:0]  disp_entry;
-    wire [BANKS-1:0]    disp_tail;
     wire [46*BANKS-1:0] disp_addr;
     wire [4*BANKS-1:0]  disp_start;
     wire [2*BANKS-1:0]  disp_type;
@@ -212,7 +211,7 @@ module btb #(
     wire [BANKS-1:0]    disp_ready;
     wire [BANKS-1:0]    done_valid;
     wire [4*BANKS-1:0]  done_entry;
-    wire [BANKS-1:0]    done_split;
+    wire [BANKS-1:0]    done_requeue;
     wire [16*BANKS-1:0] cancel_mask;
     wire [BANKS-1:0]    busy;
 
@@ -240,7 +239,6 @@ module btb #(
         .update1_ready(update1_ready),
         .disp_valid(disp_valid),
         .disp_entry(disp_entry),
-        .disp_tail(disp_tail),
         .disp_addr(disp_addr),
         .disp_start(disp_start),
         .disp_type(disp_type),
@@ -250,7 +248,7 @@ module btb #(
         .disp_ready(disp_ready),
         .done_valid(done_valid),
         .done_entry(done_entry),
-        .done_split(done_split),
+        .done_requeue(done_requeue),
         .cancel_mask(cancel_mask),
         .busy(busy),
         .walk_active(walk_valid),
@@ -310,7 +308,6 @@ module btb #(
         .way_disable(way_disable),
         .disp_valid(disp_valid),
         .disp_entry(disp_entry),
-        .disp_tail(disp_tail),
         .disp_set(disp_set),
         .disp_tag(disp_tag),
         .disp_offset(disp_offset),
@@ -322,7 +319,7 @@ module btb #(
         .disp_ready(disp_ready),
         .done_valid(done_valid),
         .done_entry(done_entry),
-        .done_split(done_split),
+        .done_requeue(done_requeue),
         .cancel_mask(cancel_mask),
         .busy(busy)
     );

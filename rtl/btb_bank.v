@@ -15,7 +15,6 @@ module btb_bank (
   way_disable,
   disp_valid,
   disp_entry,
-  disp_tail,
   disp_set,
   disp_tag,
   disp_offset,
@@ -27,7 +26,7 @@ module btb_bank (
   disp_ready,
   done_valid,
   done_entry,
-  done_split,
+  done_requeue,
   cancel_mask,
   busy
 );
@@ -52,7 +51,6 @@ module btb_bank (
   input  wire [3:0]    way_disable;
   input  wire          disp_valid;
   input  wire [3:0]    disp_entry;
-  input  wire          disp_tail;
   input  wire [SI-1:0] disp_set;
   input  wire [20:0]   disp_tag;
   input  wire [3:0]    disp_offset;
@@ -64,7 +62,7 @@ module btb_bank (
   output wire          disp_ready;
   output wire          done_valid;
   output wire [3:0]    done_entry;
-  output wire          done_split;
+  output wire          done_requeue;
   output wire [15:0]   cancel_mask;
   output wire          busy;
 
@@ -74,16 +72,13 @@ module btb_bank (
   reg          rd_valid;
   reg          ms_pending;
   reg          ms_forward;
-  reg          tail_valid;
-  reg          split_hold;
-  reg          repeat_hold;
+  reg          requeue_hold;
   reg          cancel_now;
   reg  [3:0]   write_wait;
   reg  [3:0]   read_wait;
 
   // Keep the dispatched entry through P1
   reg  [3:0]   d_entry;
-  reg          d_tail;
   reg  [SI-1:0] d_set;
   reg  [20:0]  d_tag;
   reg  [3:0]   d_offset;
@@ -95,7 +90,6 @@ module btb_bank (
 
   // Keep the read data stage
   reg  [3:0]   rd_entry;
-  reg          rd_tail;
   reg  [SI-1:0] rd_set;
   reg  [20:0]  rd_tag;
   reg  [3:0]   rd_offset;
@@ -113,11 +107,7 @@ module btb_bank (
   reg  [3:0]   ms_way;
   reg  [SI-1:0] ms_set;
   reg  [3:0]   ms_entry;
-  reg          ms_split;
-
-  // Keep the tail of a split
-  reg  [63:2]  tail_desc;
-  reg  [29:0]  tail_target;
+  reg          ms_requeue;
 
   // Request the bank
   wire write_req;
@@ -148,14 +138,11 @@ module btb_bank (
   wire [3:0]   merged_way;
   wire         merged_write;
   wire         merged_split;
-  wire [63:0]  split_tail_desc;
-  wire [29:0]  split_tail_target;
 
   btb_merge u_merge (
     .set_data(rd_data),
     .good(rd_good),
     .way_disable(way_disable),
-    .tail_install(rd_tail),
     .tag(rd_tag),
     .offset(rd_offset),
     .start(rd_start),
@@ -163,28 +150,26 @@ module btb_bank (
     .taken(rd_taken),
     .target(rd_target),
     .repeat_count(rd_repeat),
-    .tail_desc({tail_desc, 2'b00}),
-    .tail_target(tail_target),
     .merged_data(merged_data),
     .merged_good(merged_good),
     .write_way(merged_way),
     .write(merged_write),
-    .split(merged_split),
-    .split_tail_desc(split_tail_desc),
-    .split_tail_target(split_tail_target)
+    .split(merged_split)
   );
 
   // Fire M when the merged set register is free
   wire merge_fire;
   wire merge_write;
   wire merge_empty;
-  wire split_load;
+  wire merged_requeue;
+  wire requeue_load;
 
   // An M step with nothing to write waits while the merged set is written, so two completions never meet in one cycle.
   assign merge_fire = rd_valid & ~cancel_now & (~ms_pending | (write_grant & merged_write));
   assign merge_write = merge_fire & merged_write;
   assign merge_empty = merge_fire & ~merged_write;
-  assign split_load = merge_fire & merged_split;
+  assign merged_requeue = merged_split & (rd_repeat != 2'd0);
+  assign requeue_load = merge_fire & merged_requeue;
 
   // Report completion and cancels
   wire [15:0] front_mask;
@@ -192,12 +177,12 @@ module btb_bank (
 
   assign done_valid = write_grant | merge_empty;
   assign done_entry = ms_pending ? ms_entry : rd_entry;
-  assign done_split = write_grant & ms_split;
+  assign done_requeue = write_grant & ms_requeue;
   assign front_mask = (d_valid | p1_valid) ? (16'd1 << d_entry) : 16'd0;
   assign read_mask = rd_valid ? (16'd1 << rd_entry) : 16'd0;
   assign cancel_mask = cancel_now ? (front_mask | read_mask) : 16'd0;
-  assign busy = d_valid | p1_valid | rd_valid | ms_pending | tail_valid;
-  assign disp_ready = ~rst & ~d_valid & ~split_hold & ~repeat_hold;
+  assign busy = d_valid | p1_valid | rd_valid | ms_pending;
+  assign disp_ready = ~rst & ~d_valid & ~requeue_hold;
 
   // Count waiting cycles
   wire read_counting;
@@ -205,7 +190,7 @@ module btb_bank (
   assign read_counting = d_valid & ~cancel_now & (~rd_valid | merge_fire);
 
   // Step the pipeline flags
-  // A tail install that leaves repeats behind holds dispatch until it is done, because its entry is queued again and must stay ahead of younger ones.
+  // A split that still owes repeats sends its entry back to the queue, so younger entries of the bank are cancelled and dispatch waits for its write.
   wire dispatch_accept;
 
   assign dispatch_accept = disp_valid & disp_ready;
@@ -217,9 +202,7 @@ module btb_bank (
       rd_valid <= 1'b0;
       ms_pending <= 1'b0;
       ms_forward <= 1'b0;
-      tail_valid <= 1'b0;
-      split_hold <= 1'b0;
-      repeat_hold <= 1'b0;
+      requeue_hold <= 1'b0;
       cancel_now <= 1'b0;
       write_wait <= 4'd0;
       read_wait <= 4'd0;
@@ -230,10 +213,8 @@ module btb_bank (
       rd_valid <= ~cancel_now & (p1_valid | (rd_valid & ~merge_fire));
       ms_pending <= merge_write | (ms_pending & ~write_grant);
       ms_forward <= ~walk_valid & (merge_write | ms_forward);
-      tail_valid <= split_load | (tail_valid & ~(merge_fire & rd_tail));
-      split_hold <= split_load | (split_hold & ~(write_grant & ms_split));
-      repeat_hold <= (dispatch_accept & disp_tail & (disp_repeat != 2'd0)) | (repeat_hold & ~done_valid);
-      cancel_now <= split_load;
+      requeue_hold <= requeue_load | (requeue_hold & ~done_requeue);
+      cancel_now <= requeue_load;
       write_wait <= (write_req & ~write_grant) ? (write_wait + {3'd0, ~write_wait[3]}) : 4'd0;
       read_wait <= (read_counting & ~read_grant) ? (read_wait + {3'd0, ~read_wait[3]}) : 4'd0;
     end
@@ -251,7 +232,6 @@ module btb_bank (
 
   always @(posedge dispatch_clk) begin
     d_entry <= rst ? 4'd0 : disp_entry;
-    d_tail <= disp_tail;
     d_set <= disp_set;
     d_tag <= disp_tag;
     d_offset <= disp_offset;
@@ -291,7 +271,6 @@ module btb_bank (
 
   always @(posedge read_clk) begin
     rd_entry <= rst ? 4'd0 : d_entry;
-    rd_tail <= d_tail;
     rd_set <= d_set;
     rd_tag <= d_tag;
     rd_offset <= d_offset;
@@ -317,25 +296,10 @@ module btb_bank (
   always @(posedge merged_clk) begin
     ms_way <= rst ? 4'd0 : merged_way;
     ms_entry <= rst ? 4'd0 : rd_entry;
-    ms_split <= ~rst & merged_split;
+    ms_requeue <= ~rst & merged_requeue;
     ms_set <= rd_set;
     ms_data <= merged_data;
     ms_good <= merged_good;
-  end
-
-  // Load the tail of a split
-  wire tail_clk;
-
-  btb_clock_gate u_gate_tail (
-    .clk(clk),
-    .enable(split_load),
-    .test_enable(scan_en),
-    .gated_clk(tail_clk)
-  );
-
-  always @(posedge tail_clk) begin
-    tail_desc <= split_tail_desc[63:2];
-    tail_target <= split_tail_target;
   end
 
   // Generate fresh parity for the write
@@ -379,7 +343,7 @@ module btb_bank (
   wire [255:0] desc_wdata;
   wire [127:0] target_wdata;
 
-  // An engine write enables only the written way, so the other descriptor macros are left alone.
+  // An engine write enables only the written ways (two after a split), so the other descriptor macros are left alone.
   assign access = walk_valid | lookup_any | write_req | read_req;
   assign write_enable = walk_valid | write_grant;
   assign way_ce = {4{access}} & (~{4{write_grant}} | ms_way);

@@ -3,7 +3,6 @@ module btb_merge (
   input  wire [383:0] set_data,
   input  wire [8:0]   good,
   input  wire [3:0]   way_disable,
-  input  wire         tail_install,
   input  wire [20:0]  tag,
   input  wire [3:0]   offset,
   input  wire [3:0]   start,
@@ -11,15 +10,11 @@ module btb_merge (
   input  wire         taken,
   input  wire [29:0]  target,
   input  wire [1:0]   repeat_count,
-  input  wire [63:0]  tail_desc,
-  input  wire [29:0]  tail_target,
   output wire [383:0] merged_data,
   output wire [8:0]   merged_good,
   output wire [3:0]   write_way,
   output wire         write,
-  output wire         split,
-  output wire [63:0]  split_tail_desc,
-  output wire [29:0]  split_tail_target
+  output wire         split
 );
 
   // Apply the confidence rule up to four times
@@ -63,6 +58,17 @@ module btb_merge (
         end
       end
       confidence_rule = {moved, retarget, count};
+    end
+  endfunction
+
+  // Point the PLRU away from a written way
+  function [2:0] plru_touch;
+    input [2:0] bits;
+    input [3:0] way;
+    begin
+      plru_touch[0] = (way[0] | way[1]) ? 1'b1 : ((way[2] | way[3]) ? 1'b0 : bits[0]);
+      plru_touch[1] = way[0] ? 1'b1 : (way[1] ? 1'b0 : bits[1]);
+      plru_touch[2] = way[2] ? 1'b1 : (way[3] ? 1'b0 : bits[2]);
     end
   endfunction
 
@@ -128,7 +134,7 @@ module btb_merge (
       assign usable = enabled[w] & valid & good[w] & good[4+w];
       assign tag_match = (way_tag == tag);
       assign way_end = way_start + way_len;
-      assign hit[w] = usable & tag_match & ~tail_install & (way_start <= offset) & (offset <= way_end);
+      assign hit[w] = usable & tag_match & (way_start <= offset) & (offset <= way_end);
       assign covers_fetch[w] = usable & tag_match & (way_start <= fetch_start) & (fetch_start <= way_end);
       assign replaceable[w] = enabled[w] & ~(valid & good[w] & good[4+w]);
 
@@ -272,52 +278,68 @@ module btb_merge (
   assign lowest_enabled[3] = enabled[3] & ~enabled[2] & ~enabled[1] & ~enabled[0];
   assign victim = (|replaceable) ? first_replaceable : ((|(plru_victim & enabled)) ? plru_victim : lowest_enabled);
 
-  // Allocate when nothing covers a taken branch or a tail
+  // Choose the tail victim for either pair of the covering way
+  // The head write points the PLRU root away from the covering pair, so the tail victim depends only on that pair and is found before the covering way is known.
+  wire [3:0] upper_plru_victim;
+  wire [3:0] lower_plru_victim;
+  wire [3:0] tail_victim_lower;
+  wire [3:0] tail_victim_upper;
+
+  assign upper_plru_victim = {plru[2], ~plru[2], 2'b00};
+  assign lower_plru_victim = {2'b00, plru[1], ~plru[1]};
+  assign tail_victim_lower = (|replaceable) ? first_replaceable : ((|(upper_plru_victim & enabled)) ? upper_plru_victim : lowest_enabled);
+  assign tail_victim_upper = (|replaceable) ? first_replaceable : ((|(lower_plru_victim & enabled)) ? lower_plru_victim : lowest_enabled);
+
+  // Allocate when nothing covers a taken branch
   wire [3:0]  allocated;
-  wire [63:0] allocated_desc;
-  wire [29:0] allocated_target;
   wire [63:0] fresh_desc;
 
-  assign allocated = (~any_covering & (taken | tail_install)) ? victim : 4'd0;
+  assign allocated = (~any_covering & taken) ? victim : 4'd0;
   assign fresh_desc = {1'b1, tag, fetch_start, 4'd15 - fetch_start, new_slot, 21'd0,
                        2'd0, (repeat_count == 2'd0) ? 2'd2 : 2'd3, 2'b00};
-  assign allocated_desc = tail_install ? tail_desc : fresh_desc;
-  assign allocated_target = tail_install ? tail_target : target;
 
-  assign write_way = covering | allocated;
+  // Place the tail of a split
+  wire [3:0]  head_way;
+  wire [3:0]  tail_way;
+  wire [63:0] tail_desc;
+  wire [29:0] tail_target;
+
+  assign head_way = covering | allocated;
+  assign tail_way = ({4{(covering[0] & splits[0]) | (covering[1] & splits[1])}} & tail_victim_lower) |
+                    ({4{(covering[2] & splits[2]) | (covering[3] & splits[3])}} & tail_victim_upper);
+  assign tail_desc = ({64{covering[0]}} & candidate_tail[63:0]) |
+                     ({64{covering[1]}} & candidate_tail[127:64]) |
+                     ({64{covering[2]}} & candidate_tail[191:128]) |
+                     ({64{covering[3]}} & candidate_tail[255:192]);
+  assign tail_target = ({30{covering[0]}} & candidate_tail_target[29:0]) |
+                       ({30{covering[1]}} & candidate_tail_target[59:30]) |
+                       ({30{covering[2]}} & candidate_tail_target[89:60]) |
+                       ({30{covering[3]}} & candidate_tail_target[119:90]);
+
+  assign write_way = head_way | tail_way;
   assign write = |write_way;
   assign split = |(covering & splits);
 
-  // Replace the written way, keep the others
+  // Replace the written ways, keep the others
+  // A tail whose victim is the covering way itself replaces the head there.
   generate
     for (w = 0; w < 4; w = w + 1) begin : result
-      assign merged_data[64*w +: 64] = covering[w] ? candidate_desc[64*w +: 64] :
-                                       (allocated[w] ? allocated_desc : set_data[64*w +: 64]);
-      assign merged_data[256 + 31*w +: 30] = (covering[w] & retargets[w]) ? target :
-                                             (allocated[w] ? allocated_target : set_data[256 + 31*w +: 30]);
+      assign merged_data[64*w +: 64] = tail_way[w] ? tail_desc :
+                                       (covering[w] ? candidate_desc[64*w +: 64] :
+                                       (allocated[w] ? fresh_desc : set_data[64*w +: 64]));
+      assign merged_data[256 + 31*w +: 30] = tail_way[w] ? tail_target :
+                                             ((covering[w] & retargets[w]) | allocated[w]) ? target : set_data[256 + 31*w +: 30];
       assign merged_data[256 + 31*w + 30] = set_data[256 + 31*w + 30];
     end
   endgenerate
 
-  // Touch the PLRU with the written way
-  assign merged_data[380] = (write_way[0] | write_way[1]) ? 1'b1 : ((write_way[2] | write_way[3]) ? 1'b0 : plru[0]);
-  assign merged_data[381] = write_way[0] ? 1'b1 : (write_way[1] ? 1'b0 : plru[1]);
-  assign merged_data[382] = write_way[2] ? 1'b1 : (write_way[3] ? 1'b0 : plru[2]);
+  // Touch the PLRU with the head, then with the tail
+  assign merged_data[382:380] = plru_touch(plru_touch(plru, head_way), tail_way);
   assign merged_data[383] = set_data[383];
 
   // Mark written entries good, since the write gives them fresh parity
   assign merged_good[3:0] = good[3:0] | write_way;
   assign merged_good[7:4] = good[7:4] | write_way;
   assign merged_good[8] = good[8] | write;
-
-  // Select the tail of a split
-  assign split_tail_desc = ({64{covering[0]}} & candidate_tail[63:0]) |
-                           ({64{covering[1]}} & candidate_tail[127:64]) |
-                           ({64{covering[2]}} & candidate_tail[191:128]) |
-                           ({64{covering[3]}} & candidate_tail[255:192]);
-  assign split_tail_target = ({30{covering[0]}} & candidate_tail_target[29:0]) |
-                             ({30{covering[1]}} & candidate_tail_target[59:30]) |
-                             ({30{covering[2]}} & candidate_tail_target[89:60]) |
-                             ({30{covering[3]}} & candidate_tail_target[119:90]);
 
 endmodule

@@ -25,7 +25,6 @@ module btb_update_queue #(
     output reg                 update1_ready,
     output wire [BANKS-1:0]    disp_valid,
     output wire [4*BANKS-1:0]  disp_entry,
-    output wire [BANKS-1:0]    disp_tail,
     output wire [46*BANKS-1:0] disp_addr,
     output wire [4*BANKS-1:0]  disp_start,
     output wire [2*BANKS-1:0]  disp_type,
@@ -35,7 +34,7 @@ module btb_update_queue #(
     input  wire [BANKS-1:0]    disp_ready,
     input  wire [BANKS-1:0]    done_valid,
     input  wire [4*BANKS-1:0]  done_entry,
-    input  wire [BANKS-1:0]    done_split,
+    input  wire [BANKS-1:0]    done_requeue,
     input  wire [16*BANKS-1:0] cancel_mask,
     input  wire [BANKS-1:0]    busy,
     input  wire                walk_active,
@@ -129,20 +128,9 @@ module btb_update_queue #(
     wire [16*BB-1:0] entry_bank;
     wire [15:0]      waiting;
     wire [15:0]      in_flight;
-    wire [15:0]      tail_piece;
     wire [15:0]      is_config;
 
-    wire [15:0] is_queued = waiting & ~tail_piece;
-    wire [15:0] is_tail_flight = in_flight & tail_piece;
     wire [15:0] occupied = waiting | in_flight | is_config;
-    reg  [15:0] repeat_nonzero;
-
-    always @* begin : decode_repeat
-        integer i;
-        for (i = 0; i < 16; i = i + 1) begin
-            repeat_nonzero[i] = entry_repeat[2*i +: 2] != 2'd0;
-        end
-    end
 
     // Compute readiness from taken entries and port registers
     wire [4:0] occupied_count = count_ones(occupied);
@@ -244,19 +232,19 @@ module btb_update_queue #(
 
     // Collect completions and cancels of every bank
     reg [15:0] done_hit;
-    reg [15:0] split_hit;
+    reg [15:0] requeue_hit;
     reg [15:0] cancel_hit;
 
     always @* begin : collect_completions
         integer i;
         integer b;
         done_hit = 16'h0000;
-        split_hit = 16'h0000;
+        requeue_hit = 16'h0000;
         cancel_hit = 16'h0000;
         for (b = 0; b < BANKS; b = b + 1) begin
             for (i = 0; i < 16; i = i + 1) begin
                 done_hit[i] = done_hit[i] | (done_valid[b] & (done_entry[4*b +: 4] == i));
-                split_hit[i] = split_hit[i] | (done_valid[b] & done_split[b] & (done_entry[4*b +: 4] == i));
+                requeue_hit[i] = requeue_hit[i] | (done_valid[b] & done_requeue[b] & (done_entry[4*b +: 4] == i));
             end
             cancel_hit = cancel_hit | cancel_mask[16*b +: 16];
         end
@@ -284,7 +272,6 @@ module btb_update_queue #(
         for (g = 0; g < BANKS; g = g + 1) begin : bank_dispatch
             reg        valid;
             reg [15:0] entry;
-            reg        tail_install;
             reg [47:2] addr;
             reg [3:0]  start;
             reg [1:0]  branch_type;
@@ -293,7 +280,7 @@ module btb_update_queue #(
 
             wire [15:0] shown = {16{valid}} & entry;
             wire fire = valid & disp_ready[g];
-            wire withdraw = (done_valid[g] & done_split[g]) | (|cancel_mask[16*g +: 16]);
+            wire withdraw = (done_valid[g] & done_requeue[g]) | (|cancel_mask[16*g +: 16]);
 
             // Choose the oldest waiting entry ahead of every packet
             wire [15:0] request = waiting & bank_member[16*g +: 16] & ~shown & ~behind_packet;
@@ -306,9 +293,7 @@ module btb_update_queue #(
                 end
             end
 
-            // Hold the bank while a tail install still owes applications
-            wire hold = |((is_tail_flight | (shown & tail_piece)) & repeat_nonzero & bank_member[16*g +: 16]);
-            wire bank_open = !walk_active & !hold;
+            wire bank_open = !walk_active;
             wire found = (|select) & bank_open;
 
             // Hand a new update straight to an idle bank
@@ -350,7 +335,7 @@ module btb_update_queue #(
                 .gated_clk(present_clk)
             );
 
-            // Reload after a handshake, drop on a split or cancel
+            // Reload after a handshake, drop on a requeue or cancel
             always @(posedge present_clk) begin
                 if (rst | withdraw) begin
                     valid <= 1'b0;
@@ -362,7 +347,6 @@ module btb_update_queue #(
             always @(posedge present_clk) begin
                 if (found) begin
                     entry <= select;
-                    tail_install <= |(select & tail_piece);
                     addr <= select_addr;
                     start <= select_start;
                     branch_type <= select_type;
@@ -370,7 +354,6 @@ module btb_update_queue #(
                     target <= select_target;
                 end else if (bypass0) begin
                     entry <= first_free;
-                    tail_install <= 1'b0;
                     addr <= port0_addr;
                     start <= port0_start;
                     branch_type <= port0_type;
@@ -378,7 +361,6 @@ module btb_update_queue #(
                     target <= port0_target[31:2];
                 end else begin
                     entry <= port1_slot;
-                    tail_install <= 1'b0;
                     addr <= port1_addr;
                     start <= port1_start;
                     branch_type <= port1_type;
@@ -391,7 +373,6 @@ module btb_update_queue #(
             assign presented[16*g +: 16] = shown;
             assign disp_valid[g] = valid;
             assign disp_entry[4*g +: 4] = onehot_index(entry);
-            assign disp_tail[g] = tail_install;
             assign disp_addr[46*g +: 46] = addr;
             assign disp_start[4*g +: 4] = start;
             assign disp_type[2*g +: 2] = branch_type;
@@ -443,8 +424,8 @@ module btb_update_queue #(
     endgenerate
 
     // Find the coalescing candidate of each port
-    wire [15:0] port0_candidate = youngest & is_queued & port0_bank_member;
-    wire [15:0] port1_candidate = youngest & is_queued & port1_bank_member;
+    wire [15:0] port0_candidate = youngest & waiting & port0_bank_member;
+    wire [15:0] port1_candidate = youngest & waiting & port1_bank_member;
 
     reg [1:0] candidate0_repeat;
     reg [1:0] candidate1_repeat;
@@ -595,7 +576,6 @@ module btb_update_queue #(
             reg [31:2] target;
             reg        wait_dispatch;
             reg        flight;
-            reg        split_tail;
             reg        packet;
             reg [1:0]  repeat_count;
 
@@ -641,13 +621,11 @@ module btb_update_queue #(
                 if (rst) begin
                     wait_dispatch <= 1'b0;
                     flight <= 1'b0;
-                    split_tail <= 1'b0;
                     packet <= 1'b0;
                     repeat_count <= 2'd0;
                 end else if (free) begin
                     wait_dispatch <= !stored_packet;
                     flight <= 1'b0;
-                    split_tail <= 1'b0;
                     packet <= stored_packet;
                     repeat_count <= {1'b0, at_first & first_repeat};
                 end else if (dispatched) begin
@@ -656,16 +634,11 @@ module btb_update_queue #(
                 end else if (cancelled) begin
                     wait_dispatch <= 1'b1;
                     flight <= 1'b0;
-                    split_tail <= 1'b0;
                 end else if (completed) begin
                     flight <= 1'b0;
-                    if (split_tail) begin
-                        wait_dispatch <= repeat_count != 2'd0;
-                        split_tail <= 1'b0;
+                    wait_dispatch <= requeue_hit[g];
+                    if (requeue_hit[g]) begin
                         repeat_count <= repeat_count - 2'd1;
-                    end else begin
-                        wait_dispatch <= split_hit[g];
-                        split_tail <= split_hit[g];
                     end
                 end else if (config_freed) begin
                     packet <= 1'b0;
@@ -684,7 +657,6 @@ module btb_update_queue #(
             assign entry_bank[BB*g +: BB] = addr[6 +: BB];
             assign waiting[g] = wait_dispatch;
             assign in_flight[g] = flight;
-            assign tail_piece[g] = split_tail;
             assign is_config[g] = packet;
         end
     endgenerate

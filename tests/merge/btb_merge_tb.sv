@@ -16,7 +16,6 @@ module btb_merge_tb;
   localparam FREE = 0;
   localparam QUEUED = 1;
   localparam IN_FLIGHT = 2;
-  localparam TAIL = 3;
 
   reg clk = 1'b0;
   reg rst = 1'b1;
@@ -36,7 +35,6 @@ module btb_merge_tb;
   reg  [3:0]    way_disable = 4'd0;
   reg           disp_valid = 1'b0;
   reg  [3:0]    disp_entry = 4'd0;
-  reg           disp_tail = 1'b0;
   reg  [SI-1:0] disp_set = '0;
   reg  [20:0]   disp_tag = 21'd0;
   reg  [3:0]    disp_offset = 4'd0;
@@ -48,7 +46,7 @@ module btb_merge_tb;
   wire          disp_ready;
   wire          done_valid;
   wire [3:0]    done_entry;
-  wire          done_split;
+  wire          done_requeue;
   wire [15:0]   cancel_mask;
   wire          busy;
 
@@ -68,7 +66,6 @@ module btb_merge_tb;
     .way_disable(way_disable),
     .disp_valid(disp_valid),
     .disp_entry(disp_entry),
-    .disp_tail(disp_tail),
     .disp_set(disp_set),
     .disp_tag(disp_tag),
     .disp_offset(disp_offset),
@@ -80,7 +77,7 @@ module btb_merge_tb;
     .disp_ready(disp_ready),
     .done_valid(done_valid),
     .done_entry(done_entry),
-    .done_split(done_split),
+    .done_requeue(done_requeue),
     .cancel_mask(cancel_mask),
     .busy(busy)
   );
@@ -184,7 +181,6 @@ module btb_merge_tb;
 
   // Golden model of one M step, written from the rules
   typedef struct {
-    logic        tail_install;
     logic [20:0] tag;
     logic [3:0]  offset;
     logic [3:0]  start;
@@ -192,9 +188,6 @@ module btb_merge_tb;
     logic        taken;
     logic [29:0] target;
   } update_t;
-
-  logic [63:0] golden_tail_desc;
-  logic [29:0] golden_tail_target;
 
   function automatic int pick_victim(input logic [383:0] s, input logic [3:0] disabled);
     logic [2:0] plru;
@@ -214,6 +207,35 @@ module btb_merge_tb;
     return -1;
   endfunction
 
+  // Write one way with fresh parity and touch the PLRU
+  function automatic void golden_write(inout logic [383:0] s, input int written, input logic [63:0] new_desc,
+                                       input logic [29:0] new_target, input bit target_changed);
+    logic [2:0] plru;
+    for (int w = 0; w < 4; w++) begin
+      logic [29:0] value;
+      logic        parity;
+      value = s[256 + 31*w +: 30];
+      parity = s[256 + 31*w + 30];
+      if (w == written && target_changed)
+        value = new_target;
+      if (w == written || entry_good(s, w))
+        parity = ^value;
+      s[256 + 31*w +: 31] = {parity, value};
+    end
+    s[64*written +: 64] = {new_desc[63:2], ^new_desc[63:32], ^new_desc[31:2]};
+    plru = s[382:380];
+    if (written < 2) begin
+      plru[0] = 1'b1;
+      plru[1] = (written == 0);
+    end
+    else begin
+      plru[0] = 1'b0;
+      plru[2] = (written == 2);
+    end
+    s[383:380] = {^plru, plru};
+  endfunction
+
+  // Apply one update, a split writing its head and then installing its tail
   function automatic void golden_step(inout logic [383:0] s, input update_t u, input logic [3:0] disabled,
                                       output bit wrote, output bit did_split);
     logic [63:0] d [4];
@@ -224,23 +246,23 @@ module btb_merge_tb;
     bit          target_changed;
     logic [3:0]  a;
     int          covering_way;
+    logic [63:0] tail_desc;
     wrote = 0;
     did_split = 0;
     written = -1;
     new_desc = '0;
     new_target = '0;
     target_changed = 0;
+    tail_desc = '0;
     a = (u.start > u.offset) ? u.offset : u.start;
     for (int w = 0; w < 4; w++) begin
       d[w] = s[64*w +: 64];
       usable[w] = !disabled[w] && d[w][63] && desc_good(d[w]) && entry_good(s, w);
     end
     covering_way = -1;
-    if (!u.tail_install) begin
-      for (int w = 3; w >= 0; w--) begin
-        if (usable[w] && d[w][62:42] == u.tag && d[w][41:38] <= u.offset && u.offset <= d[w][41:38] + d[w][37:34])
-          covering_way = w;
-      end
+    for (int w = 3; w >= 0; w--) begin
+      if (usable[w] && d[w][62:42] == u.tag && d[w][41:38] <= u.offset && u.offset <= d[w][41:38] + d[w][37:34])
+        covering_way = w;
     end
     if (covering_way >= 0) begin
       int start;
@@ -349,60 +371,35 @@ module btb_merge_tb;
                                {offs[3][3:0], offs[2][3:0], offs[1][3:0], offs[0][3:0]},
                                {types[3][1:0], types[2][1:0], types[1][1:0], types[0][1:0]},
                                exit_index, conf);
-          golden_tail_desc = make_desc(u.tag, tail_first, last - tail_first, 5 - head_count,
-                                       tail_offs, tail_types, 2'd0, 2'd0);
+          tail_desc = make_desc(u.tag, tail_first, last - tail_first, 5 - head_count,
+                                tail_offs, tail_types, 2'd0, 2'd0);
         end
         else begin
           new_desc = make_desc(u.tag, start, head_last - start, head_count,
                                {offs[3][3:0], offs[2][3:0], offs[1][3:0], offs[0][3:0]},
                                {types[3][1:0], types[2][1:0], types[1][1:0], types[0][1:0]},
                                2'd0, 2'd0);
-          golden_tail_desc = make_desc(u.tag, tail_first, last - tail_first, 5 - head_count,
-                                       tail_offs, tail_types, exit_index - head_count, conf);
+          tail_desc = make_desc(u.tag, tail_first, last - tail_first, 5 - head_count,
+                                tail_offs, tail_types, exit_index - head_count, conf);
         end
-        golden_tail_target = new_target;
         did_split = 1;
       end
       written = covering_way;
     end
-    else if (u.tail_install || u.taken) begin
+    else if (u.taken) begin
       written = pick_victim(s, disabled);
-      if (u.tail_install) begin
-        new_desc = golden_tail_desc;
-        new_target = golden_tail_target;
-      end
-      else begin
-        new_desc = make_desc(u.tag, a, 4'd15 - a, 1, {12'd0, u.offset}, {6'd0, u.branch_type}, 2'd0, 2'd2);
-        new_target = u.target;
-      end
+      new_desc = make_desc(u.tag, a, 4'd15 - a, 1, {12'd0, u.offset}, {6'd0, u.branch_type}, 2'd0, 2'd2);
+      new_target = u.target;
       target_changed = 1;
     end
     if (written >= 0) begin
-      logic [2:0] plru;
       wrote = 1;
-      for (int w = 0; w < 4; w++) begin
-        logic [29:0] value;
-        logic        parity;
-        value = s[256 + 31*w +: 30];
-        parity = s[256 + 31*w + 30];
-        if (w == written && target_changed)
-          value = new_target;
-        if (w == written || entry_good(s, w))
-          parity = ^value;
-        s[256 + 31*w +: 31] = {parity, value};
-      end
-      s[64*written +: 64] = {new_desc[63:2], ^new_desc[63:32], ^new_desc[31:2]};
-      plru = s[382:380];
-      if (written < 2) begin
-        plru[0] = 1'b1;
-        plru[1] = (written == 0);
-      end
-      else begin
-        plru[0] = 1'b0;
-        plru[2] = (written == 2);
-      end
-      s[383:380] = {^plru, plru};
+      golden_write(s, written, new_desc, new_target, target_changed);
     end
+
+    // Install the tail in a victim chosen after the head write
+    if (did_split)
+      golden_write(s, pick_victim(s, disabled), tail_desc, new_target, 1'b1);
   endfunction
 
   // Bench queue, one bank
@@ -411,14 +408,13 @@ module btb_merge_tb;
   logic [SI-1:0] q_set [16];
   update_t     q_update [16];
   logic [1:0]  q_repeat [16];
-  bit          q_dispatched_tail [16];
   int          next_age = 0;
   logic [383:0] golden_mem [SETS];
-  int          golden_tail_entry = -1;
 
   // Statistics
   int done_count = 0;
   int split_count = 0;
+  int requeue_count = 0;
   int cancel_count = 0;
   int forward_count = 0;
   int lookup_checks = 0;
@@ -456,7 +452,7 @@ module btb_merge_tb;
     int best;
     best = -1;
     for (int i = 0; i < 16; i++) begin
-      if ((q_state[i] == QUEUED || q_state[i] == TAIL) && (best < 0 || q_age[i] < q_age[best]))
+      if (q_state[i] == QUEUED && (best < 0 || q_age[i] < q_age[best]))
         best = i;
     end
     return best;
@@ -476,7 +472,6 @@ module btb_merge_tb;
     q_state[slot] = QUEUED;
     q_age[slot] = next_age++;
     q_set[slot] = set;
-    q_update[slot].tail_install = 1'b0;
     q_update[slot].tag = tag;
     q_update[slot].offset = offset;
     q_update[slot].start = start;
@@ -486,17 +481,16 @@ module btb_merge_tb;
     q_repeat[slot] = repeat_count;
   endtask
 
-  // Apply one queue entry to the golden memory
+  // Apply one queue entry to the golden memory, one application only when it splits
   task automatic golden_entry(input int e, output bit wrote, output bit did_split);
     update_t u;
     logic [383:0] s;
     bit more_wrote;
     bit more_split;
     u = q_update[e];
-    u.tail_install = q_dispatched_tail[e];
     s = golden_mem[q_set[e]];
     golden_step(s, u, way_disable, wrote, did_split);
-    if (!u.tail_install && !did_split) begin
+    if (!did_split) begin
       for (int k = 0; k < q_repeat[e]; k++) begin
         golden_step(s, u, way_disable, more_wrote, more_split);
         if (more_split)
@@ -514,7 +508,6 @@ module btb_merge_tb;
     if (!rst && e >= 0) begin
       disp_valid <= 1'b1;
       disp_entry <= e[3:0];
-      disp_tail <= (q_state[e] == TAIL);
       disp_set <= q_set[e];
       disp_tag <= q_update[e].tag;
       disp_offset <= q_update[e].offset;
@@ -556,7 +549,7 @@ module btb_merge_tb;
     if (!rst) begin
       if ($isunknown({lk0_grant, lk1_grant, disp_ready, done_valid, cancel_mask, busy}))
         check(0, "unknown control output");
-      if (done_valid && $isunknown({done_entry, done_split}))
+      if (done_valid && $isunknown({done_entry, done_requeue}))
         check(0, "unknown completion");
       for (int p = 0; p < 2; p++) begin
         if (read_check_pending[p]) begin
@@ -601,23 +594,21 @@ module btb_merge_tb;
         if (e != oldest_busy())
           $display("  oldest %0d state %0d age %0d, done age %0d", oldest_busy(), q_state[oldest_busy()], q_age[oldest_busy()], q_age[e]);
         golden_entry(e, wrote, did_split);
-        check(done_split == did_split, $sformatf("split flag of entry %0d", e));
+        check(done_requeue == (did_split && q_repeat[e] != 2'd0), $sformatf("requeue flag of entry %0d", e));
         done_count++;
         done_cycles.push_back(cycle);
         memory_check_pending = 1;
         memory_check_set = q_set[e];
-        if (did_split) begin
+        if (did_split)
           split_count++;
-          q_state[e] = TAIL;
-        end
-        else if (q_dispatched_tail[e] && q_repeat[e] != 2'd0) begin
+        if (did_split && q_repeat[e] != 2'd0) begin
           q_repeat[e] = q_repeat[e] - 2'd1;
           q_state[e] = QUEUED;
+          requeue_count++;
         end
         else begin
           q_state[e] = FREE;
         end
-        q_dispatched_tail[e] = 0;
       end
       for (int i = 0; i < 16; i++) begin
         if (cancel_mask[i]) begin
@@ -627,8 +618,7 @@ module btb_merge_tb;
         end
       end
       if (disp_valid && disp_ready) begin
-        check(q_state[disp_entry] == QUEUED || q_state[disp_entry] == TAIL, "dispatch of a busy entry");
-        q_dispatched_tail[disp_entry] = (q_state[disp_entry] == TAIL);
+        check(q_state[disp_entry] == QUEUED, "dispatch of a busy entry");
         q_state[disp_entry] = IN_FLIGHT;
         dispatch_cycles.push_back(cycle);
       end
@@ -772,8 +762,16 @@ module btb_merge_tb;
     // Split at word 0
     $display("test split at word 0");
     build_full(20, 21'h0f0f, 30'h4444);
-    push_update(20, 21'h0f0f, 4'd0, 4'd0, 2'd3, 1'b1, 30'h5555, 2'd0);
-    wait_idle();
+    begin
+      int done_before;
+      int cancel_before;
+      done_before = done_cycles.size();
+      cancel_before = cancel_count;
+      push_update(20, 21'h0f0f, 4'd0, 4'd0, 2'd3, 1'b1, 30'h5555, 2'd0);
+      wait_idle();
+      check(done_cycles.size() - done_before == 1 && cancel_count == cancel_before,
+            "split at 0: head and tail in one write, nothing cancelled");
+    end
     expect_range(20, 0, 0, 0, "split at 0: head");
     expect_slots(20, 0, 1, {12'd0, 4'd0}, "split at 0: head");
     expect_exit(20, 0, 0, 0, "split at 0: head");
@@ -785,8 +783,13 @@ module btb_merge_tb;
     // Split at word 12, two applications
     $display("test split at word 12");
     build_full(21, 21'h0f0f, 30'h4444);
-    push_update(21, 21'h0f0f, 4'd12, 4'd0, 2'd1, 1'b1, 30'h6666, 2'd1);
-    wait_idle();
+    begin
+      int requeue_before;
+      requeue_before = requeue_count;
+      push_update(21, 21'h0f0f, 4'd12, 4'd0, 2'd1, 1'b1, 30'h6666, 2'd1);
+      wait_idle();
+      check(requeue_count - requeue_before == 1, "split at 12: entry requeued once for its second application");
+    end
     expect_range(21, 0, 0, 11, "split at 12: head");
     expect_slots(21, 0, 4, {4'd10, 4'd8, 4'd6, 4'd4}, "split at 12: head");
     expect_exit(21, 0, 0, 1, "split at 12: head");
@@ -794,6 +797,38 @@ module btb_merge_tb;
     expect_slots(21, 1, 1, {12'd0, 4'd12}, "split at 12: tail");
     expect_exit(21, 1, 0, 1, "split at 12: tail after the second application");
     check(way_target(21, 1) == 30'h6666, "split at 12: second application retargets the tail");
+
+    // Split with only way 0 enabled, so that the tail replaces the head
+    $display("test split into its own way");
+    build_full(22, 21'h0f0f, 30'h4444);
+    way_disable = 4'b1110;
+    push_update(22, 21'h0f0f, 4'd12, 4'd0, 2'd1, 1'b0, 30'h6666, 2'd0);
+    wait_idle();
+    way_disable = 4'b0000;
+    expect_range(22, 0, 12, 3, "own way: tail in way 0");
+    expect_slots(22, 0, 1, {12'd0, 4'd12}, "own way: tail in way 0");
+    check(read_set(22) === golden_mem[22], "own way: whole set");
+    check(read_set(22) >> 380 == 4'b0011, "own way: PLRU touched with way 0");
+
+    // Split with every way full, so that the tail goes to the PLRU victim of the other pair
+    $display("test split into the PLRU victim");
+    begin
+      logic [383:0] s;
+      s = '0;
+      for (int w = 0; w < 4; w++) begin
+        s[64*w +: 64] = make_desc(21'h0a00 + w, 4'd0, 4'd15, 4, {4'd10, 4'd8, 4'd6, 4'd4}, 8'd0, 2'd0, 2'd2);
+        s[256 + 31*w +: 31] = make_entry(30'h500 + w);
+      end
+      // Point the PLRU at way 2 before the head, so that the tail victim differs from it
+      s[383:380] = {1'b1, 3'b001};
+      load_set(23, s);
+      push_update(23, 21'h0a03, 4'd5, 4'd0, 2'd2, 1'b1, 30'h777, 2'd0);
+      wait_idle();
+      expect_range(23, 3, 0, 5, "PLRU victim: head in way 3");
+      expect_range(23, 0, 6, 9, "PLRU victim: tail in way 0");
+      check(way_target(23, 0) == way_target(23, 3), "PLRU victim: both pieces share the target");
+      check(read_set(23) === golden_mem[23], "PLRU victim: whole set");
+    end
 
     // Corrupt parity
     $display("test parity errors");
@@ -871,6 +906,30 @@ module btb_merge_tb;
         end
       end
       check(gaps_ok && done_cycles.size() - first == 12, "one update per two cycles, different sets");
+
+      // Split every update of a run of full descriptors
+      for (int i = 0; i < 12; i++) begin
+        logic [383:0] s;
+        s = '0;
+        s[63:0] = make_desc(21'h0600 + i, 4'd0, 4'd15, 4, {4'd10, 4'd8, 4'd6, 4'd4}, 8'd0, 2'd0, 2'd2);
+        s[256 +: 31] = make_entry(30'h600 + i);
+        load_set(100 + i, s);
+      end
+      first = done_cycles.size();
+      for (int i = 0; i < 12; i++)
+        push_update(100 + i, 21'h0600 + i, 4'd12, 4'd0, 2'd0, 1'b1, 30'h700 + i, 2'd0);
+      wait_idle();
+      gaps_ok = 1;
+      for (int i = first + 1; i < done_cycles.size(); i++) begin
+        if (done_cycles[i] - done_cycles[i-1] != 2) begin
+          gaps_ok = 0;
+          $display("  done gap %0d at %0d", done_cycles[i] - done_cycles[i-1], i);
+        end
+      end
+      check(gaps_ok && done_cycles.size() - first == 12, "one update per two cycles, every update splits");
+      for (int i = 0; i < 12; i++)
+        expect_range(100 + i, 1, 12, 3, "split run: tail");
+
       first = done_cycles.size();
       for (int i = 0; i < 12; i++)
         push_update(80, 21'h0300 + i, 4'd2 + i, 4'd0, 2'd0, 1'b1, 30'h200 + i, 2'd0);
@@ -969,11 +1028,12 @@ module btb_merge_tb;
     end
     check(split_count > 20, $sformatf("random traffic split %0d times", split_count));
     check(cancel_count > 5, $sformatf("random traffic cancelled %0d entries", cancel_count));
+    check(requeue_count > 5, $sformatf("random traffic requeued %0d entries", requeue_count));
     check(forward_count > 100, $sformatf("random traffic forwarded %0d times", forward_count));
     check(forced_count > 100, $sformatf("random traffic forced %0d accesses", forced_count));
 
-    $display("updates done %0d, splits %0d, cancels %0d, forwards %0d, forced accesses %0d, lookup reads checked %0d",
-             done_count, split_count, cancel_count, forward_count, forced_count, lookup_checks);
+    $display("updates done %0d, splits %0d, requeues %0d, cancels %0d, forwards %0d, forced accesses %0d, lookup reads checked %0d",
+             done_count, split_count, requeue_count, cancel_count, forward_count, forced_count, lookup_checks);
     $display("%0d passed, %0d failed", checks - failures, failures);
     if (failures != 0)
       $fatal(1, "merge unit bench failed");

@@ -20,7 +20,6 @@ module btb_update_queue_tb;
 
     typedef struct packed {
         bit [3:0]  entry;
-        bit        tail;
         bit [1:0]  repeat_count;
         bit [47:2] addr;
         bit [3:0]  start;
@@ -56,14 +55,13 @@ module btb_update_queue_tb;
     reg [BANKS-1:0]    disp_ready;
     reg [BANKS-1:0]    done_valid;
     reg [4*BANKS-1:0]  done_entry;
-    reg [BANKS-1:0]    done_split;
+    reg [BANKS-1:0]    done_requeue;
     reg [16*BANKS-1:0] cancel_mask;
     reg [BANKS-1:0]    busy;
     reg [1:0]          ack_taken;
 
     wire [BANKS-1:0]    disp_valid;
     wire [4*BANKS-1:0]  disp_entry;
-    wire [BANKS-1:0]    disp_tail;
     wire [46*BANKS-1:0] disp_addr;
     wire [4*BANKS-1:0]  disp_start;
     wire [2*BANKS-1:0]  disp_type;
@@ -109,7 +107,6 @@ module btb_update_queue_tb;
         .update1_ready(update_ready[1]),
         .disp_valid(disp_valid),
         .disp_entry(disp_entry),
-        .disp_tail(disp_tail),
         .disp_addr(disp_addr),
         .disp_start(disp_start),
         .disp_type(disp_type),
@@ -119,7 +116,7 @@ module btb_update_queue_tb;
         .disp_ready(disp_ready),
         .done_valid(done_valid),
         .done_entry(done_entry),
-        .done_split(done_split),
+        .done_requeue(done_requeue),
         .cancel_mask(cancel_mask),
         .busy(busy),
         .walk_active(walk_valid),
@@ -179,8 +176,8 @@ module btb_update_queue_tb;
     // Bank model state
     integer  split_phase [BANKS];
     integer  split_wait [BANKS];
-    bit      need_tail [BANKS];
-    bit [3:0] tail_entry [BANKS];
+    bit      need_requeue [BANKS];
+    bit [3:0] requeue_entry [BANKS];
     flight_t split_record [BANKS];
 
     // Expected settings
@@ -236,13 +233,13 @@ module btb_update_queue_tb;
             flight[bank].delete();
             split_phase[bank] = 0;
             split_wait[bank] = 0;
-            need_tail[bank] = 1'b0;
+            need_requeue[bank] = 1'b0;
         end
         packets.delete();
         applied_packets.delete();
         disp_ready <= '0;
         done_valid <= '0;
-        done_split <= '0;
+        done_requeue <= '0;
         cancel_mask <= '0;
         busy <= '0;
         ack_taken <= 2'b00;
@@ -423,13 +420,12 @@ module btb_update_queue_tb;
             for (int bank = 0; bank < BANKS; bank++) begin
                 flight_t f;
                 bit done_now;
-                bit split_now;
+                bit requeue_now;
                 bit [15:0] cancel_now;
 
                 // Take a dispatch
                 if (disp_valid[bank] && disp_ready[bank]) begin
                     f.entry = disp_entry[4*bank +: 4];
-                    f.tail = disp_tail[bank];
                     f.repeat_count = disp_repeat[2*bank +: 2];
                     f.addr = disp_addr[46*bank +: 46];
                     f.start = disp_start[4*bank +: 4];
@@ -440,13 +436,20 @@ module btb_update_queue_tb;
                     if (f.addr[6 +: BB] != bank) begin
                         fail($sformatf("bank %0d took an entry of another bank", bank));
                     end
-                    if (need_tail[bank]) begin
-                        if (!f.tail || f.entry != tail_entry[bank] || f.repeat_count != split_record[bank].repeat_count) begin
-                            fail($sformatf("bank %0d expected tail entry %0d, got %0d tail %0d", bank, tail_entry[bank], f.entry, f.tail));
+                    // Coalescing may raise the count of a requeued entry again, never lower it
+                    if (need_requeue[bank]) begin
+                        if (f.entry != requeue_entry[bank] || f.repeat_count < split_record[bank].repeat_count - 2'd1) begin
+                            fail($sformatf("bank %0d expected requeued entry %0d, got %0d with repeat %0d", bank, requeue_entry[bank], f.entry, f.repeat_count));
                         end
-                        need_tail[bank] = 1'b0;
-                    end else if (f.tail) begin
-                        fail($sformatf("bank %0d got an unexpected tail", bank));
+                        need_requeue[bank] = 1'b0;
+                    end
+                    foreach (flight[bank][k]) begin
+                        if (flight[bank][k].entry == f.entry) begin
+                            fail($sformatf("bank %0d got entry %0d again while it is in flight", bank, f.entry));
+                        end
+                    end
+                    if (split_phase[bank] != 0 && split_record[bank].entry == f.entry) begin
+                        fail($sformatf("bank %0d got entry %0d again before its requeue", bank, f.entry));
                     end
                     if (f.repeat_count != 0) begin
                         coalesced_dispatches = coalesced_dispatches + 1;
@@ -457,10 +460,10 @@ module btb_update_queue_tb;
 
                 // Decide the next cycle of this bank
                 done_now = 1'b0;
-                split_now = 1'b0;
+                requeue_now = 1'b0;
                 cancel_now = 16'h0000;
                 if (split_phase[bank] == 1) begin
-                    // Cancel every younger entry the cycle after the split
+                    // Cancel every younger entry the cycle after a split that owes repeats
                     for (int k = 0; k < flight[bank].size(); k++) begin
                         cancel_now[flight[bank][k].entry] = 1'b1;
                     end
@@ -469,10 +472,10 @@ module btb_update_queue_tb;
                 end else if (split_phase[bank] == 2) begin
                     if (split_wait[bank] == 0) begin
                         done_now = 1'b1;
-                        split_now = 1'b1;
+                        requeue_now = 1'b1;
                         split_phase[bank] = 0;
-                        need_tail[bank] = 1'b1;
-                        tail_entry[bank] = split_record[bank].entry;
+                        need_requeue[bank] = 1'b1;
+                        requeue_entry[bank] = split_record[bank].entry;
                         apply_entry(bank, split_record[bank], 1);
                         splits = splits + 1;
                     end else begin
@@ -483,25 +486,23 @@ module btb_update_queue_tb;
                         flight[bank][0].countdown = flight[bank][0].countdown - 1;
                     end else begin
                         f = flight[bank].pop_front();
-                        if (!f.tail && $urandom_range(0, 99) < split_percent) begin
+                        if (f.repeat_count != 0 && $urandom_range(0, 99) < split_percent) begin
                             split_record[bank] = f;
                             split_phase[bank] = 1;
                             split_wait[bank] = $urandom_range(0, 2);
                         end else begin
                             done_now = 1'b1;
-                            if (!f.tail) begin
-                                apply_entry(bank, f, f.repeat_count + 1);
-                            end
+                            apply_entry(bank, f, f.repeat_count + 1);
                         end
                     end
                 end
 
                 done_valid[bank] <= done_now;
-                done_split[bank] <= split_now;
-                done_entry[4*bank +: 4] <= split_now ? split_record[bank].entry : f.entry;
+                done_requeue[bank] <= requeue_now;
+                done_entry[4*bank +: 4] <= requeue_now ? split_record[bank].entry : f.entry;
                 cancel_mask[16*bank +: 16] <= cancel_now;
-                busy[bank] <= (flight[bank].size() != 0) || (split_phase[bank] != 0) || need_tail[bank] || done_now;
-                disp_ready[bank] <= !hold_banks && (split_phase[bank] == 0) && !split_now && ($urandom_range(0, 99) < ready_percent);
+                busy[bank] <= (flight[bank].size() != 0) || (split_phase[bank] != 0) || done_now;
+                disp_ready[bank] <= !hold_banks && (split_phase[bank] == 0) && !requeue_now && ($urandom_range(0, 99) < ready_percent);
             end
 
             // Offer random traffic
@@ -544,7 +545,7 @@ module btb_update_queue_tb;
             @(negedge clk);
             idle = !walk_valid && !update_valid[0] && !update_valid[1] && (packets.size() == 0) && (applied_packets.size() == 0) && (ack_req == 2'b00) && !cfg_done;
             for (int bank = 0; bank < BANKS; bank++) begin
-                idle = idle && (expected[bank].size() == 0) && (flight[bank].size() == 0) && !busy[bank] && !need_tail[bank];
+                idle = idle && (expected[bank].size() == 0) && (flight[bank].size() == 0) && !busy[bank] && !need_requeue[bank];
             end
             if (idle && u_queue.occupied_count == 0) begin
                 return;
@@ -600,7 +601,7 @@ module btb_update_queue_tb;
         update_valid[1] = 1'b0;
         disp_ready = '0;
         done_valid = '0;
-        done_split = '0;
+        done_requeue = '0;
         done_entry = '0;
         cancel_mask = '0;
         busy = '0;
