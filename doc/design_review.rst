@@ -37,9 +37,10 @@ of the base layout with the ECO's budgets are planned.
        hits two ways and the update is lost. Forwarding also let one bank owe
        two tails.
      - high
-     - Entries stay in the queue until written. A split cancels the younger
-       entries of its bank already dispatched, and they return behind the
-       tail. A bank holds at most one tail.
+     - Entries stay in the queue until written, and a split writes its head
+       and tail in one write, so the forwarded set holds both pieces (row 19
+       replaced the first fix, a tail register with cancelled younger
+       entries).
      - ``test=split`` and the merge-engine unit bench, ``tests/merge``
        (exist)
    * - 2
@@ -143,9 +144,9 @@ of the base layout with the ECO's budgets are planned.
        tails, because the readies and the reserve count the queue
        differently. A split then waits on a full queue.
      - high
-     - A tail takes its parent's own entry, so no reserve is needed, and an
-       entry counts as taken from its handshake (Update queue, Dispatch and
-       completion).
+     - No split needs a second entry: its tail is written with its head,
+       and a split that owes repeats keeps its own entry. An entry counts as
+       taken from its handshake (Update queue, Dispatch and completion).
      - ``test=split``, ``test=coalesce`` and ``tests/queue`` (exist)
    * - 13
      - A fetch that enters a region before an existing descriptor's start
@@ -206,6 +207,29 @@ of the base layout with the ECO's budgets are planned.
      - Floorplan trial runs 04 and 05 and the floorplan check of
        ``make test`` (exist). Independent review of the changed floorplan
        (planned)
+   * - 19
+     - The workload's update window reached 90.3% of one update per bank per
+       two cycles. Each split spent a read and a write on its tail install
+       and re-read the younger entries that it cancelled, about three bank
+       slots, and the queue then dropped the readies for every bank.
+     - high
+     - Both pieces of a split lie in one set, so M writes the head into C's
+       way and the tail into its victim in one write, with the victim found
+       in parallel with the split (Merge rules, Split). Only a split that
+       owes repeats is queued again.
+     - ``test=workload`` (100.0), ``test=split``, ``tests/merge`` and
+       ``tests/queue`` (exist)
+   * - 20
+     - With the ECO revision's budgets, setup behind ``predict0_ready`` and
+       ``predict1_ready`` missed by 31.2 and 16.8 ps on the base layout
+       (run 11), because each passed 7 to 10 cells into the response
+       buffer's pop and the port's credit test.
+     - medium
+     - The response buffer and the port compute the outcome for a head that
+       stays and for one that is popped, with and without a flush, and the
+       pop and the flush select at the last gate.
+     - ECO-budget trial ``make eco-budget-trial`` and ``tests/lookup``
+       (exist)
 
 The first review also checked these and found them sound: the descriptor and
 target word formats, the predicted target and fall-through address, slot

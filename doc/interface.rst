@@ -475,8 +475,8 @@ Update readies
 The update queue holds 16 entries. Each accepted update and packet counts
 against the queue from its handshake, first in its port register and then in
 its entry. An update that coalesces returns its count when it is stored, and
-the tail of a split uses its parent's entry. The entry of a finished update
-is freed at the edge at which the macros take its write, and an update with
+a split that still owes repeats keeps its own entry. The entry of a finished
+update is freed at the edge at which the macros take its write, and an update with
 nothing to write is freed at the edge that ends its merge step (Robin-BTB
 specification, section Dispatch and completion). A packet's entry is freed
 at the edge after the one at which its acknowledgement enters the pipeline.
@@ -571,8 +571,7 @@ bank or resource, or states that their order is free.
    * - A lookup against an update to its set that is queued or in flight
      - The order is free. The lookup sees the set either without or with the
        whole update, since one write updates the descriptor and its target
-       together. Between the write of a split's head and the install of its
-       tail, the branches of the tail are missing from the set.
+       together. A split writes its head and its tail in the same write.
    * - Ordering lookups after updates
      - Send a packet that changes nothing (for example enable with its
        current value) after the updates and wait for its acknowledgement. A
@@ -587,12 +586,12 @@ bank or resource, or states that their order is free.
    * - Coalescing
      - Has no effect on the memory contents. It only uses fewer queue entries.
    * - A split and the updates behind it
-     - The tail is installed before any later update of that bank is
+     - Both pieces are written before any later update of that bank is
        written. The result equals the updates applied one by one.
    * - A packet against updates
      - A fence in both directions. All updates accepted before the packet are
-       written, tails included, before the packet takes effect. No update
-       accepted after it is written before it has taken effect, in any bank.
+       written before the packet takes effect. No update accepted after it
+       is written before it has taken effect, in any bank.
    * - A packet against lookups
      - A lookup in flight while the packet takes effect may see the old or
        the new setting, and the order is free. A lookup accepted after the
