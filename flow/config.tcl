@@ -48,6 +48,10 @@ set south_pin_pitch 0.192
 set eco_pin_room 70.0
 set north_pin_pitch 0.96
 
+# Core width and height in um once the RTL is frozen; empty, the outline
+# follows the synthesized area
+set frozen_core {}
+
 # Fetch unit's pin order along the south edge, west to east, each bus LSB first
 set south_pin_order {
     lookup0 {valid addr ready}

@@ -121,12 +121,28 @@ set core_width [expr {max($core_width, $columns_width + $pairs * 8.0)}]
 set core_width [snap_up $core_width $macro_step]
 set core_height [snap_up [expr {$core_area / $core_width}] $row_height]
 
+# Take the outline frozen with the RTL, which must still hold the columns
+set area_width $core_width
+set area_height $core_height
+if {[llength $frozen_core]} {
+    lassign $frozen_core core_width core_height
+    if {$core_width < $columns_width + $pairs * 8.0} {
+        error "frozen core is narrower than the macro columns and their channels"
+    }
+}
+puts [format "floorplan: outline from the area %.3f x %.3f um, used %.3f x %.3f um, starting utilization %.1f%%" \
+    $area_width $area_height $core_width $core_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
 # Keep a strip of rows along the north edge for the reset register and the
 # ends of the scan chains, and at least 20 um at the south edge for the port
 # pipelines and the update queue
 set north_strip [snap_up [expr {$macro_halo + 4.0}] $row_height]
 set stack [expr {$north_strip + $column_height + $macro_halo + 20.0}]
 if {$core_height < $stack} {
+    if {[llength $frozen_core]} {
+        error "frozen core is lower than the macro columns and their strips"
+    }
     set core_height [snap_up $stack $row_height]
 }
 
