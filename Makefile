@@ -148,13 +148,7 @@ test-floorplan: $(PLACE_DB)
 
 # The check must reject a layout that breaks its rules
 test-bad-case:
-	@mkdir -p $(BUILD)
-	@if DEF=tests/cases/floorplan_bad/bad.def $(CHECK) flow/check_floorplan.tcl \
-			> $(BUILD)/bad_case.log 2>&1; then \
-		cat $(BUILD)/bad_case.log; echo "test-bad-case: the check passed a bad layout"; exit 1; \
-	else \
-		grep -E "^(PASS|FAIL)" $(BUILD)/bad_case.log; echo "test-bad-case: rejected as expected"; \
-	fi
+	sh tests/cases/floorplan_bad/run.sh
 
 # The routed layout: macros, supplies, routing and slack. A miss fails unless
 # signoff/pending lists it. Unconstrained endpoints and constraints that match

@@ -1,6 +1,11 @@
 # Floorplan and scan check
 
-source [file join [file dirname [info script]] config.tcl]
+set config_file [file join [file dirname [info script]] config.tcl]
+if {[info exists ::env(FLOORPLAN_CONFIG)] && $::env(FLOORPLAN_CONFIG) ne ""} {
+    set config_file $::env(FLOORPLAN_CONFIG)
+    puts "check_floorplan: settings from $config_file"
+}
+source $config_file
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef

@@ -11,9 +11,9 @@ COMPONENTS 5 ;
     - u_bank[0].fill_buffer BUFx2_ASAP7_75t_L + PLACED ( 19440 10260 ) N ;
     - u_port0.stage[0] SDFHx1_ASAP7_75t_L + PLACED ( 50004 90180 ) N ;
     - u_port0.stage[1] SDFHx1_ASAP7_75t_L + PLACED ( 53028 90180 ) N ;
-    - u_port0.stage[2] SDFHx1_ASAP7_75t_L + PLACED ( 56052 90180 ) N ;
+    - u_port0.stage[2] SDFHx1_ASAP7_75t_L + PLACED ( 56052 40500 ) N ;
 END COMPONENTS
-PINS 18 ;
+PINS 21 ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
       + PORT + LAYER M5 ( -12 0 ) ( 12 48 ) + PLACED ( 40000 100980 ) S ;
     - scan_in[1] + NET scan_in[1] + DIRECTION INPUT + USE SIGNAL
@@ -47,17 +47,27 @@ PINS 18 ;
     - scan_out[7] + NET scan_out[7] + DIRECTION OUTPUT + USE SIGNAL
       + PORT + LAYER M5 ( -12 0 ) ( 12 48 ) + PLACED ( 66720 100980 ) S ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
-      + PORT + LAYER M5 ( -12 0 ) ( 12 48 ) + PLACED ( 50544 0 ) N ;
+      + PORT + LAYER M5 ( -12 0 ) ( 12 48 ) + PLACED ( 80544 0 ) N ;
     - lookup0_valid + NET lookup0_valid + DIRECTION INPUT + USE SIGNAL
       + PORT + LAYER M5 ( -12 0 ) ( 12 48 ) + PLACED ( 30000 100980 ) S ;
+    - lookup1_valid + NET lookup1_valid + DIRECTION INPUT + USE SIGNAL
+      + PORT + LAYER M5 ( -12 0 ) ( 12 48 ) + PLACED ( 10000 0 ) N ;
+    - update0_valid + NET update0_valid + DIRECTION INPUT + USE SIGNAL
+      + PORT + LAYER M5 ( -12 0 ) ( 12 48 ) + PLACED ( 70000 0 ) N ;
+    - flush_valid + NET flush_valid + DIRECTION INPUT + USE SIGNAL
+      + PORT + LAYER M5 ( -12 0 ) ( 12 48 ) + PLACED ( 72016 0 ) N ;
 END PINS
-NETS 20 ;
+NETS 23 ;
     - scan_in[0] ( PIN scan_in[0] ) ( u_port0.stage[0] SI ) ;
     - chain_0_1 ( u_port0.stage[0] QN ) ( u_port0.stage[1] SI ) ;
     - chain_1_2 ( u_port0.stage[1] QN ) ( u_port0.stage[2] SI ) ;
     - scan_out[0] ( PIN scan_out[0] ) ( u_port0.stage[2] QN ) ;
     - clk ( PIN clk ) ( u_port0.stage[0] CLK ) ( u_port0.stage[1] CLK ) ( u_port0.stage[2] CLK ) ( u_bank[0].u_way[0].u_ram clk ) ;
-    - lookup0_valid ( PIN lookup0_valid ) ( u_bank[0].fill_buffer A ) ;
+    - lookup0_valid ( PIN lookup0_valid ) ( u_bank[0].fill_buffer A )
+      + ROUTED M8 ( 19440 60000 ) ( 30000 * ) ;
+    - lookup1_valid ( PIN lookup1_valid ) ;
+    - update0_valid ( PIN update0_valid ) ;
+    - flush_valid ( PIN flush_valid ) ;
     - scan_in[1] ( PIN scan_in[1] ) ;
     - scan_out[1] ( PIN scan_out[1] ) ;
     - scan_in[2] ( PIN scan_in[2] ) ;
