@@ -37,15 +37,22 @@ foreach inst [$block getInsts] {
 }
 set count [llength $flops]
 
+# Take the flops nearest the scan pins as the chains' ends, two a chain from
+# west to east, so that every chain starts and ends beside its pins wherever
+# the macros leave room for flops near the north edge
+set flops [lsort -real -increasing -index 2 $flops]
+set ends [lsort -real -decreasing -index 1 [lrange $flops 0 [expr {2 * $scan_chains - 1}]]]
+set flops [lrange $flops [expr {2 * $scan_chains}] end]
+
 # Cut the half plane below the scan pins into wedges of equal flop count, one
 # chain a wedge from west to east. Each wedge is cut again into an even number
-# of thin slices that the chain runs out and back along, so that it starts and
-# ends next to its pins.
+# of thin slices that the chain runs out and back along.
 set flops [lsort -real -decreasing -index 1 $flops]
+set body_count [llength $flops]
 set chains {}
 set first 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set last [expr {($chain + 1) * $count / $scan_chains}]
+    set last [expr {($chain + 1) * $body_count / $scan_chains}]
     set wedge [lrange $flops $first [expr {$last - 1}]]
     set first $last
     set slices [expr {max(2, 2 * round([llength $wedge] / 256.0))}]
@@ -60,11 +67,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         }
     }
 
-    # Begin and end at the two flops of the wedge nearest the scan pins
-    set nearest [lrange [lsort -real -increasing -index 2 $order] 0 1]
-    set order [lsearch -all -inline -not -exact $order [lindex $nearest 0]]
-    set order [lsearch -all -inline -not -exact $order [lindex $nearest 1]]
-    set order [concat [lrange $nearest 0 0] $order [lrange $nearest 1 1]]
+    # Begin and end at the chain's two end flops, west one first
+    set pair [lrange $ends [expr {2 * $chain}] [expr {2 * $chain + 1}]]
+    set order [concat [lrange $pair 0 0] $order [lrange $pair 1 1]]
     lappend chains [lmap flop $order { lindex $flop 0 }]
 }
 
