@@ -87,6 +87,64 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_cells \
     -apply_ndr root_only {*}$tree_options
 
+# Find the leaves of the scan_en tree and their enable pins
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set leaves {}
+set nets [list [[$block findBTerm scan_en] getNet]]
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[$iterm isInputSignal]} {
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } else {
+                lappend pins $iterm
+            }
+        }
+    }
+    if {[llength $pins]} {
+        lappend leaves [list $net {*}[centre $driver] $pins]
+    }
+}
+
+# Move enable pins that are now over 40 um from their leaf to the nearest
+# leaf. The tree builder moves clock gates towards their registers, far from
+# the scan_en leaf that was chosen for them at stitching.
+set leaf_reach [expr {40 * [$block getDefUnits]}]
+set moved 0
+foreach leaf $leaves {
+    lassign $leaf net x y pins
+    foreach pin $pins {
+        lassign [centre [$pin getInst]] pin_x pin_y
+        if {abs($pin_x - $x) + abs($pin_y - $y) <= $leaf_reach} {
+            continue
+        }
+        set nearest $net
+        set distance inf
+        foreach other $leaves {
+            lassign $other other_net other_x other_y
+            set d [expr {abs($pin_x - $other_x) + abs($pin_y - $other_y)}]
+            if {$d < $distance} {
+                set distance $d
+                set nearest $other_net
+            }
+        }
+        if {$nearest ne $net} {
+            $pin disconnect
+            $pin connect $nearest
+            incr moved
+        }
+    }
+}
+puts "cts: [llength $leaves] scan_en leaves, $moved enable pins moved to a nearer leaf"
+
 # Count port budgets from the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

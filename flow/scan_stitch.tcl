@@ -20,6 +20,61 @@ proc centre {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
 }
 
+proc plain {name} {
+    string map {[ _ ] {}} $name
+}
+
+# Place a buffer centred on a point inside the core, between two nets. It is
+# kept from repair, whose buffer removal took the scan_en tree apart.
+proc add_buffer {name cell input output x y} {
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL"} {
+        error "no buffer cell $cell"
+    }
+    set buffer [odb::dbInst_create $::block $master $name]
+    set core [$::block getCoreArea]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set left [expr {min(max(round($x - $width / 2.0), [$core xMin]), [$core xMax] - $width)}]
+    set bottom [expr {min(max(round($y - $height / 2.0), [$core yMin]), [$core yMax] - $height)}]
+    $buffer setLocation $left $bottom
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    $buffer setDoNotTouch 1
+    return $buffer
+}
+
+proc is_buffer {inst} {
+    regexp {^BUF} [[$inst getMaster] getName]
+}
+
+# Return the net behind a port's input buffer. buffer_ports passes over the
+# scan inputs, which have no loads before stitching, so a buffer is added
+# here where the port has none, and every load moves behind it.
+proc port_input {name cell} {
+    set net [port_net $name]
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [is_buffer [[lindex $iterms 0] getInst]]} {
+        set buffer [[lindex $iterms 0] getInst]
+        set output [$buffer findITerm Y]
+        if {[$output getNet] eq "NULL"} {
+            $output connect [odb::dbNet_create $::block "[plain $name]_buffered"]
+        }
+        $buffer setDoNotTouch 1
+        return [$output getNet]
+    }
+    set buffered [odb::dbNet_create $::block "[plain $name]_buffered"]
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    lassign [centre [[$::block findBTerm $name] getBBox]] x y
+    add_buffer "[plain $name]_buffer" $cell $net $buffered $x $y
+    incr ::port_buffers
+    return $buffered
+}
+
 # Measure every scan flop from the middle of the scan pins
 set west [[$block findBTerm "scan_in\[0\]"] getBBox]
 set east [[$block findBTerm "scan_out\[[expr {$scan_chains - 1}]\]"] getBBox]
@@ -74,7 +129,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 
 # Connect the chains: scan_in, SI, QN to the next SI, and the last QN to scan_out
-set scan_enable [port_net scan_en]
+set port_cell BUFx2_ASAP7_75t_L
+set port_buffers 0
+set scan_enable [port_input scan_en BUFx4_ASAP7_75t_L]
 set tie_net [$block findNet scan_tie_low]
 set lengths {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -89,7 +146,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     set flops [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
 
-    set previous [port_net "scan_in\[$chain\]"]
+    set previous [port_input "scan_in\[$chain\]" $port_cell]
     foreach inst $flops {
         set scan_input [$inst findITerm SI]
         $scan_input disconnect
@@ -104,8 +161,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set previous [$output getNet]
     }
 
-    # Free scan_out from its tie and drive it from the chain
-    set bterm [$block findBTerm "scan_out\[$chain\]"]
+    # Free scan_out from its tie and drive it from the chain through a buffer
+    set port "scan_out\[$chain\]"
+    set bterm [$block findBTerm $port]
     set old [$bterm getNet]
     if {$old ne "NULL"} {
         $bterm disconnect
@@ -115,7 +173,15 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             odb::dbNet_destroy $old
         }
     }
-    $bterm connect $previous
+    set port_name $port
+    if {[$block findNet $port_name] ne "NULL"} {
+        set port_name "[plain $port]_port"
+    }
+    set output [odb::dbNet_create $block $port_name]
+    $bterm connect $output
+    lassign [centre [$bterm getBBox]] x y
+    add_buffer "[plain $port]_buffer" $port_cell $previous $output $x $y
+    incr port_buffers
     lappend lengths [llength $flops]
 }
 
@@ -134,4 +200,159 @@ odb::dbNet_destroy $tie_net
 puts "scan stitch: $count flops in $scan_chains chains of [join $lengths {, }]"
 if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
     error "scan chains differ by more than one flop"
+}
+puts "scan stitch: $port_buffers port buffers added"
+
+# Build the scan_en tree by location, because repair alone left the net just
+# over the slew limit after routing. Each branch splits its sinks four ways
+# by count until a group fits one leaf buffer, and wires over one hop get
+# repeaters. Buffers start on a sink's spot, so that none starts on a macro.
+set leaf_cell BUFx6f_ASAP7_75t_L
+set trunk_cell BUFx4_ASAP7_75t_L
+set leaf_sinks 40
+set leaf_span [expr {40 * $dbu}]
+set hop [expr {80 * $dbu}]
+
+proc span {sinks} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+proc halves {sinks} {
+    if {[llength $sinks] < 2} {
+        return [list $sinks]
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set middle [expr {[llength $sorted] / 2}]
+    list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]
+}
+
+# Return the spot of the sink nearest a point
+proc nearest {sinks x y} {
+    set best {}
+    set distance inf
+    foreach sink $sinks {
+        set d [expr {abs([lindex $sink 1] - $x) + abs([lindex $sink 2] - $y)}]
+        if {$d < $distance} {
+            set distance $d
+            set best [lrange $sink 1 2]
+        }
+    }
+    return $best
+}
+
+proc middle {sinks} {
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / double([llength $sinks])}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / double([llength $sinks])}]
+    nearest $sinks $x $y
+}
+
+proc tree_buffer {cell input x y} {
+    set index [incr ::tree_buffers]
+    set output [odb::dbNet_create $::block "scan_en_$index"]
+    add_buffer "scan_en_buffer_$index" $cell $input $output $x $y
+    return $output
+}
+
+# Carry a net from its driver towards a point, with a repeater every hop,
+# first along x, then along y. A repeater that would land on a macro, away
+# from every sink, is left for the legalizer to move.
+proc reach {net x y to_x to_y} {
+    while {[set distance [expr {abs($to_x - $x) + abs($to_y - $y)}]] > $::hop} {
+        set along [expr {min($::hop, abs($to_x - $x))}]
+        set next_x [expr {$x + ($to_x >= $x ? $along : -$along)}]
+        set rest [expr {min($::hop - $along, abs($to_y - $y))}]
+        set next_y [expr {$y + ($to_y >= $y ? $rest : -$rest)}]
+        lassign [nearest $::tree_sinks $next_x $next_y] x y
+        if {abs($to_x - $x) + abs($to_y - $y) > $distance - $::hop / 2} {
+            set x $next_x
+            set y $next_y
+        }
+        set net [tree_buffer $::trunk_cell $net $x $y]
+    }
+    return $net
+}
+
+proc branch {net x y sinks} {
+    set groups {}
+    foreach half [halves $sinks] {
+        lappend groups {*}[halves $half]
+    }
+    foreach group $groups {
+        lassign [middle $group] group_x group_y
+        set input [reach $net $x $y $group_x $group_y]
+        if {[llength $group] <= $::leaf_sinks && [span $group] <= $::leaf_span} {
+            set leaf [tree_buffer $::leaf_cell $input $group_x $group_y]
+            foreach sink $group {
+                set iterm [lindex $sink 0]
+                $iterm disconnect
+                $iterm connect $leaf
+            }
+            incr ::tree_leaves
+        } else {
+            branch [tree_buffer $::trunk_cell $input $group_x $group_y] $group_x $group_y $group
+        }
+    }
+}
+
+# Collect the enable pins behind the port buffer. Buffers that synthesis or
+# buffer_ports put on the net are taken out, and their pins join the tree.
+set tree_sinks {}
+set old_buffers {}
+set nets [list $scan_enable]
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[is_buffer $inst] && ![$inst isDoNotTouch]} {
+            lappend old_buffers $inst
+            lappend nets [[$inst findITerm Y] getNet]
+        } else {
+            lappend tree_sinks [list $iterm {*}[centre [$inst getBBox]]]
+        }
+    }
+}
+foreach inst $old_buffers {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+    }
+}
+foreach sink $tree_sinks {
+    [lindex $sink 0] disconnect
+}
+set driver [lindex [lmap iterm [$scan_enable getITerms] \
+    {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+lassign [centre [[$driver getInst] getBBox]] root_x root_y
+
+# Build the tree and check that a leaf drives every enable pin
+set tree_buffers 0
+set tree_leaves 0
+branch $scan_enable $root_x $root_y $tree_sinks
+set driven 0
+foreach sink $tree_sinks {
+    set net [[lindex $sink 0] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $leaf_cell} {
+            incr driven
+        }
+    }
+}
+puts "scan stitch: scan_en tree of $tree_buffers buffers, $tree_leaves leaves, over [llength $tree_sinks] enable pins,\
+    [llength $old_buffers] old buffers removed"
+if {$driven != [llength $tree_sinks]} {
+    error "scan_en tree drives [expr {[llength $tree_sinks] - $driven}] enable pins without a leaf buffer"
 }
