@@ -501,6 +501,100 @@ module btb_merge_tb;
     golden_mem[q_set[e]] = s;
   endtask
 
+  // Reference model as a second golden
+  // Bank 0 of the model stands in for the bank under test, and addresses are built so that they land in the bench set.
+  btb_model_pkg::btb_model model;
+  int model_compares = 0;
+  int model_final_compares = 0;
+  int model_mismatches = 0;
+  int model_skips = 0;
+  int model_final_skips = 0;
+  int model_updates = 0;
+
+  function automatic logic [383:0] model_set(input int s);
+    logic [383:0] v;
+    for (int w = 0; w < 4; w++)
+      v[64*w +: 64] = model.desc_mem[0][s][w];
+    v[383:256] = model.target_mem[0][s];
+    return v;
+  endfunction
+
+  function automatic void model_load(input int s, input logic [383:0] value);
+    for (int w = 0; w < 4; w++)
+      model.desc_mem[0][s][w] = value[64*w +: 64];
+    model.target_mem[0][s] = value[383:256];
+  endfunction
+
+  // Find a descriptor that passes parity but that no merge writes
+  // Two bit flips in one word can leave such a descriptor, and the model does not mirror the engine's 4-bit arithmetic on it.
+  function automatic bit model_malformed(input int s);
+    btb_model_pkg::descriptor_t d;
+    int count;
+    int last;
+    for (int w = 0; w < 4; w++) begin
+      d = btb_model_pkg::decode(model.desc_mem[0][s][w]);
+      if (d.valid && model.way_good(0, s, w)) begin
+        count = btb_model_pkg::slot_count(d);
+        last = btb_model_pkg::range_end(d);
+        if (count == 0 || last > 15 || int'(d.exit_index) >= count)
+          return 1;
+        for (int k = 0; k < 4; k++) begin
+          if (d.slot_valid[k] != (k < count))
+            return 1;
+          if (!d.slot_valid[k] && (d.slot_offset[k] != 4'd0 || d.slot_type[k] != 2'd0))
+            return 1;
+          if (d.slot_valid[k] && (d.slot_offset[k] < d.start || int'(d.slot_offset[k]) > last))
+            return 1;
+          if (k > 0 && d.slot_valid[k] && d.slot_offset[k] <= d.slot_offset[k-1])
+            return 1;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  // Apply one queue entry to the model, stopping after the application that splits
+  task automatic model_entry(input int e, output bit did_split);
+    logic [47:0] addr;
+    int splits_before;
+    did_split = 0;
+    addr = model.address(0, int'(q_set[e]), {11'd0, q_update[e].tag}, int'(q_update[e].offset));
+    check(model.bank_of(addr) == 0 && model.set_of(addr) == int'(q_set[e]) && model.tag_of(addr) == q_update[e].tag,
+          $sformatf("model: address of entry %0d lands in set %0d", e, q_set[e]));
+    model.way_disable = way_disable;
+    splits_before = model.splits;
+    for (int k = 0; k <= int'(q_repeat[e]); k++) begin
+      model.apply_update(addr, q_update[e].start, q_update[e].branch_type, q_update[e].taken,
+                         {16'd0, q_update[e].target, 2'b00});
+      model_updates++;
+      if (model.splits != splits_before) begin
+        did_split = 1;
+        return;
+      end
+    end
+  endtask
+
+  // Compare one stored set with the model, field by field
+  task automatic model_compare(input int s, input logic [383:0] stored, input string what);
+    logic [383:0] expected;
+    expected = model_set(s);
+    check(stored === expected, $sformatf("model: %s of set %0d", what, s));
+    if (stored !== expected) begin
+      model_mismatches++;
+      for (int w = 0; w < 4; w++) begin
+        if (stored[64*w +: 64] !== expected[64*w +: 64])
+          $display("  way %0d descriptor got %h, model %h", w, stored[64*w +: 64], expected[64*w +: 64]);
+        if (stored[256 + 31*w +: 31] !== expected[256 + 31*w +: 31])
+          $display("  way %0d target entry got %h, model %h", w, stored[256 + 31*w +: 31], expected[256 + 31*w +: 31]);
+      end
+      if (stored[383:380] !== expected[383:380])
+        $display("  PLRU got %b, model %b", stored[383:380], expected[383:380]);
+
+      // Take the stored set, so that one fault is reported once
+      model_load(s, stored);
+    end
+  endtask
+
   // Drive dispatch and lookups between edges
   always @(negedge clk) begin
     int e;
@@ -540,6 +634,8 @@ module btb_merge_tb;
   // Check completions, cancels, dispatches and lookup reads at each edge
   bit           memory_check_pending = 0;
   int           memory_check_set = 0;
+  bit           model_check_pending = 0;
+  bit           model_skip_pending = 0;
   bit           read_check_pending [2];
   int           read_check_set [2];
 
@@ -567,6 +663,16 @@ module btb_merge_tb;
           $display("  golden %h", golden_mem[memory_check_set]);
         end
         memory_check_pending = 0;
+        if (model_skip_pending) begin
+          model_skips++;
+          model_load(memory_check_set, stored);
+        end
+        else if (model_check_pending) begin
+          model_compare(memory_check_set, stored, "memory after a write");
+          model_compares++;
+        end
+        model_check_pending = 0;
+        model_skip_pending = 0;
       end
       if (lk0_grant) begin
         read_check_pending[0] = 1;
@@ -595,6 +701,17 @@ module btb_merge_tb;
           $display("  oldest %0d state %0d age %0d, done age %0d", oldest_busy(), q_state[oldest_busy()], q_age[oldest_busy()], q_age[e]);
         golden_entry(e, wrote, did_split);
         check(done_requeue == (did_split && q_repeat[e] != 2'd0), $sformatf("requeue flag of entry %0d", e));
+
+        // Apply the entry to the model
+        if (model_malformed(q_set[e])) begin
+          model_skip_pending = 1;
+        end
+        else begin
+          bit model_split;
+          model_entry(e, model_split);
+          check(done_requeue == (model_split && q_repeat[e] != 2'd0), $sformatf("model: requeue flag of entry %0d", e));
+          model_check_pending = 1;
+        end
         done_count++;
         done_cycles.push_back(cycle);
         memory_check_pending = 1;
@@ -641,6 +758,7 @@ module btb_merge_tb;
   task automatic load_set(input int s, input logic [383:0] value);
     write_set(s, value);
     golden_mem[s] = value;
+    model_load(s, value);
   endtask
 
   function automatic logic [63:0] way_desc(input int s, input int w);
@@ -708,6 +826,7 @@ module btb_merge_tb;
 
     // Reset
     $display("merge unit bench, %0d banks", BANKS);
+    model = new(BANKS);
     repeat (8) @(posedge clk);
     @(negedge clk);
     rst = 1'b0;
@@ -730,6 +849,7 @@ module btb_merge_tb;
       if (read_set(s) !== 384'd0)
         check(0, $sformatf("set %0d not cleared by the walk", s));
     end
+    model.clear();
     check(failures == failures_before, "walk clears every set");
 
     // Insert in offset order
@@ -956,6 +1076,7 @@ module btb_merge_tb;
     walk_valid = 1'b0;
     for (int s = 0; s < SETS; s++)
       golden_mem[s] = '0;
+    model.clear();
     push_update(80, 21'h0300, 4'd2, 4'd0, 2'd0, 1'b1, 30'h0abc, 2'd0);
     wait_idle();
     expect_range(80, 0, 0, 15, "walk after merges: fresh descriptor");
@@ -1026,6 +1147,17 @@ module btb_merge_tb;
       if (read_set(s) !== golden_mem[s])
         check(0, $sformatf("final contents of set %0d", s));
     end
+
+    // Compare every set with the model
+    for (int s = 0; s < SETS; s++) begin
+      if (model_malformed(s)) begin
+        model_final_skips++;
+      end
+      else begin
+        model_compare(s, read_set(s), "final contents");
+        model_final_compares++;
+      end
+    end
     check(split_count > 20, $sformatf("random traffic split %0d times", split_count));
     check(cancel_count > 5, $sformatf("random traffic cancelled %0d entries", cancel_count));
     check(requeue_count > 5, $sformatf("random traffic requeued %0d entries", requeue_count));
@@ -1034,6 +1166,14 @@ module btb_merge_tb;
 
     $display("updates done %0d, splits %0d, requeues %0d, cancels %0d, forwards %0d, forced accesses %0d, lookup reads checked %0d",
              done_count, split_count, requeue_count, cancel_count, forward_count, forced_count, lookup_checks);
+    $display("model comparisons %0d after writes and %0d of final sets, %0d mismatches",
+             model_compares, model_final_compares, model_mismatches);
+    $display("model comparisons skipped %0d after writes and %0d of final sets, on a descriptor that passes parity but no merge writes",
+             model_skips, model_final_skips);
+    $display("model applied %0d updates: %0d allocations, %0d insertions, %0d splits, %0d lowered starts, %0d dropped",
+             model_updates, model.allocations, model.insertions, model.splits, model.lowered_starts, model.dropped);
+    check(model_compares > 0 && model_compares + model_skips == done_count,
+          $sformatf("model compared %0d of %0d completions", model_compares, done_count));
     $display("%0d passed, %0d failed", checks - failures, failures);
     if (failures != 0)
       $fatal(1, "merge unit bench failed");
