@@ -21,3 +21,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 09_power_grid,2026-12-24,uncommitted,sign-off grid macros lvs drc (new grid),,,,,0 judged deck markers (87 windows),25408,58838
 12_signoff_full,2026-12-24,f5dced0,make signoff (verdict FAIL: ir goals record),49.8,0.0,7.5,0,0 judged deck markers,25263,57496
 13_signoff_full,2026-12-24,0b122ef,make signoff --record (verdict FAIL: electrical; goals open),53.8,0.0,8.0,0,0 judged deck markers,25408,58838
+14_signoff_frozen,2026-12-24,4d24eca,place (frozen RTL and outline),55.3,0.0,11.5,0,not routed,24438,48630
+14_signoff_frozen,2026-12-24,4d24eca,route and final,46.1,0.0,6.9,0,0,25331,58205
+14_signoff_frozen,2026-12-24,4d24eca,make signoff --record (verdict PASS),62.1,0.0,8.6,0,0 judged deck markers,25173,58205
+15_eco_budget_trial_frozen,2026-12-24,4d24eca,final layout timed with ECO port budgets,9.2,0.0,6.9,0 (run 14),0 (run 14),25331,58205
