@@ -204,9 +204,8 @@ of the base layout with the ECO's budgets are planned.
        the site grid with their pins on M4 tracks, in a core of 276.9 by
        138.5 um (Floorplan). The probe then routes with no violation
        (run 05).
-     - Floorplan trial runs 04 and 05 and the floorplan check of
-       ``make test`` (exist). Independent review of the changed floorplan
-       (planned)
+     - Floorplan trial runs 04 and 05, the floorplan check of
+       ``make test`` and the review of the floorplan and grid below (exist)
    * - 19
      - The workload's update window reached 90.3% of one update per bank per
        two cycles. Each split spent a read and a write on its tail install
@@ -230,6 +229,38 @@ of the base layout with the ECO's budgets are planned.
        pop and the flush select at the last gate.
      - ECO-budget trial ``make eco-budget-trial`` and ``tests/lookup``
        (exist)
+   * - 21
+     - The prediction port registers and the response buffers sit 43 to
+       118 um from their pins, against the 20 um of the timing budget, and
+       with the ECO budgets ``predict1_ready`` missed by 37.2 ps and
+       ``predict0_ready`` by 22.9 ps on the layout of run 13. Moving the
+       south pins 50 um west in a trial build only brought them to -30.5
+       and -26.2 ps, because the placer moved the buffers too.
+     - high
+     - The last-gate select of row 20. On the frozen layout the ECO budgets
+       leave +9.2 ps behind ``predict1_ready`` and +25.5 ps behind
+       ``predict0_ready`` (run 15). The response buffers still sit about
+       80 to 116 um from their pins, and nothing holds them nearer.
+     - ``make eco-budget-trial`` (exist)
+   * - 22
+     - The timing budget's port rows assume 20 um from port registers to
+       pins and 150 um for the flush, where the layout has 80 to 116 um and
+       207 um, and the ECO table quoted run 08.
+     - low
+     - The ECO table now gives the frozen layout's measured slack for each
+       port group beside the estimates, and explains the largest gap: the
+       prediction readies have 100.2 ps at the base budgets against the 292
+       ps estimated (ECO revision). The budget table itself keeps its
+       estimates.
+     - Runs 14 and 15 (exist)
+   * - 23
+     - The floorplan check's bad layout never failed four of its items
+       (pin order, clock centring, scan chain ends, routing layers), nor
+       the five items that read the layout settings.
+     - low
+     - A second bad layout and a bad settings file, and a script that
+       requires every one of the 20 items to fail on its case.
+     - ``make test-bad-case`` (exist)
 
 The first review also checked these and found them sound: the descriptor and
 target word formats, the predicted target and fall-through address, slot
@@ -239,6 +270,16 @@ cycle, the clock gates' test enables on ``scan_en``, the count of about 436
 south-edge pins, the macro area of 16,853.8 um2, the crossbar's wires against
 the tracks, and a static current of about 126 mA a rail.
 
-The changed floorplan of row 18 was reviewed only as far as the rows of this
-table show. Its independent review, with the same rules as the reviews of
-the plan, is planned.
+The changed floorplan of row 18 and the power grid of run 09 were reviewed
+afterwards with the same rules, by a reader who had no part in them, on the
+layout of run 13. Rows 21 to 23 come from that review. It also measured
+these and found them sound: the outline and its utilization, the macro
+columns on the site grid with every pin on an M4 track and every pin edge
+facing a channel, the channels' routing (no overflow, no router violation),
+no cell in a halo, taps within 24.9 um in a row against 30 um, the south pin
+order and the room for the ECO's 60 um move (10.2 um left before the flush
+pins), the grid's straps against the script, every M9 source point on a
+strap of its own net, the drop of each rail (7.40 and 7.04 mV against
+17.5 mV) and similar timing and drop in all four banks. It did not judge
+current density, because the kit gives no limit, and it did not rerun the
+DRC.

@@ -6,10 +6,9 @@ Robin-BTB is the fetch-block branch target buffer of one core, and the chip
 places eight of them. Each is one hardened block, ``btb`` for the base
 revision and ``btb_eco`` for the ECO revision, with one clock, one reset, the
 fetch and update channels on its south edge and its supply pins on M9. The
-die is 280.368 by 141.75 um in the floorplan of run 05 of the run records.
-The design has been routed and filled (run 08), and sign-off has run on the
-routed layout, except the netlist simulation and equivalence checks (runs 09
-and 10). The hand-off views have not been built yet. A timing, latency or
+die is 281.232 by 142.02 um. The RTL and the outline are frozen, and the
+base revision has passed the whole sign-off (run 14 of the run records). The
+hand-off views have not been built yet. A timing, latency or
 current figure that names no run is an estimate.
 
 
@@ -19,7 +18,7 @@ Clocking
 The block has one clock, ``clk``. It runs at 909.09 ps (1.1 GHz) in the
 functional mode and at 10 ns in scan shift, synchronous to the memory fabric.
 There are no other clocks and no crossings. The clock pin is at the centre of
-the north edge, at x = 140.17 um.
+the north edge, at x = 140.60 um.
 
 The insertion delay inside the block is estimated at about 300 ps. The timing
 model gives the measured latency. Balance the chip's clock to the fetch unit
@@ -86,7 +85,7 @@ Every signal pin is on M5, and the supply pins are the M9 straps. All wide
 interfaces are on the south edge, in the fetch unit's order, which is given
 in the interface specification, section Pin order. The south pins are
 0.192 um apart, four M5 tracks. The positions below are the pin centres in
-die coordinates, as the floorplan of run 05 places them.
+die coordinates, as the frozen floorplan places them (run 14).
 
 .. list-table::
    :header-rows: 1
@@ -97,31 +96,31 @@ die coordinates, as the floorplan of run 05 places them.
      - Die x (um)
    * - ``lookup0_*``, ``lookup1_*``
      - 100
-     - 118.86 to 137.87
+     - 119.29 to 138.30
    * - ``predict0_*``, ``predict1_*``
      - 122
-     - 138.06 to 161.29
+     - 138.49 to 161.72
    * - ``update0_*``, ``update1_*``
      - 212
-     - 161.48 to 202.00
+     - 161.92 to 202.43
    * - Free edge
      -
-     - 202.00 to 272.22
+     - 202.43 to 272.65
    * - ``flush_valid``, ``flush_ready``
      - 2
-     - 272.22 and 272.41
+     - 272.65 and 272.84
 
 The north edge holds 19 pins at a pitch of 0.96 um, from west to east:
-``scan_in[7:0]`` (LSB first) from x = 130.57 um, ``scan_en``, ``rst_n``,
-``clk`` at x = 140.17 um and ``scan_out[7:0]`` up to x = 147.85 um.
+``scan_in[7:0]`` (LSB first) from x = 131.00 um, ``scan_en``, ``rst_n``,
+``clk`` at x = 140.60 um and ``scan_out[7:0]`` up to x = 148.28 um.
 
-The floorplan centres the lookup and prediction pins on the die and sizes the
-die from the synthesized area, so these positions hold for the netlist of
-run 05 and move if the area changes before the RTL is frozen. The Robin-BTB
-specification, section Floorplan, derives them.
+The floorplan centres the lookup and prediction pins on the die. The die was
+sized from the synthesized area of the frozen RTL, and the outline and these
+positions are frozen with it. The Robin-BTB specification, section
+Floorplan, derives them.
 
-In the ECO revision the update buses sit 60 um further east, at 221.48 to
-262.00 um, in the same order and inside the 70.2 um of free edge that the
+In the ECO revision the update buses sit 60 um further east, at 221.92 to
+262.43 um, in the same order and inside the 70.2 um of free edge that the
 base leaves east of them. No other pin moves.
 
 
@@ -151,36 +150,37 @@ comes on top of that and must fit the chip's share of the budget.
      - Value
      - Run
    * - Power on the testbench's workload, TT
-     - 144.2 mW
-     - 10
+     - 145.0 mW
+     - 14
    * - SRAMs, part of that power
-     - 133.3 mW
-     - 10
+     - 133.4 mW
+     - 14
    * - Current on each rail, at 0.7 V
-     - 206 mA
-     - 10
+     - 207 mA
+     - 14
    * - Static drop, VDD
-     - 1.06%, 7.40 mV
-     - 09
+     - 1.063%, 7.44 mV
+     - 14
    * - Static drop, VSS
-     - 1.01%, 7.04 mV
-     - 09
+     - 1.056%, 7.39 mV
+     - 14
 
 The total power and the drop were measured by sign-off on the routed layout.
 The SRAM part is each macro's Liberty power plus the requirements' 3 mW for
 each 256x64 macro and 5 mW for each 256x128 macro, so it is an estimate, and
 the drop rests on it. The earlier estimate was 88 mW, with 68 mW in the
-SRAMs. The layout with the final grid draws 144.7 mW (run 09).
+SRAMs.
 
 
 Scan
 ====
 
 The block has eight scan chains of SDFH flops, from ``scan_in[i]`` to
-``scan_out[i]``. The 8,762 flops make six chains of 1,095 and two of 1,096,
+``scan_out[i]``. The 8,358 flops make two chains of 1,044 and six of 1,045,
 and every chain begins and ends within 40 um of the north edge, near the scan
-pins (run 05). Shift with ``scan_en`` high and ``clk`` at 100 MHz, so a
-load takes 1,096 shift cycles, about 11 us. In shift each port has 40% of the
+pins (run 14). Each scan port has a buffer, and ``scan_en`` drives the enable
+pins through a buffer tree. Shift with ``scan_en`` high and ``clk`` at
+100 MHz, so a load takes 1,045 shift cycles, about 10.5 us. In shift each port has 40% of the
 10 ns period. While ``scan_en`` is high the clock gates pass the clock. The
 SRAM macros are not in the chains. In the functional mode hold ``scan_en``
 low, and its budget is 40% of the period.
@@ -217,20 +217,15 @@ database. None has been built yet.
 Open items
 ==========
 
-* Sign-off has not passed yet. The first run failed the static drop, the
-  DRC at the SRAM pins and a list of unread inputs (run 10). The layout with
-  the final power grid passes the drop, power, routing, timing, grid, macro,
-  DRC and LVS checks (run 09). The other checks have not run on it.
-* With the ECO budgets, the base layout misses setup behind
-  ``predict0_ready`` by 31.2 ps and behind ``predict1_ready`` by 16.8 ps
-  (run 11). The Robin-BTB specification, section ECO revision, gives the
-  recovery.
-* ``BANKS`` stays 4. At that value the design has 42,441 cells after
-  synthesis (run 05), about half of the requirements' estimate of 80,000.
-* The outline and the pin positions follow the synthesized area until the
-  RTL is frozen.
+* The ECO revision has not been started. On the frozen base layout the ECO
+  budgets leave every port group positive, with +9.2 ps behind
+  ``predict1_ready`` as the thinnest (run 15, the flow's own extraction).
+* The hand-off views of the table above have not been built.
+* ``BANKS`` stays 4. At that value the design has 44,343 cells after
+  synthesis (run 14), about half of the requirements' estimate of 80,000.
 * The SRAMs stand upright in columns, because turned rows gave no clean pin
   access (run 04). The change is inside the block and kept the pin edges and
-  the pin order. Its independent review is planned.
+  the pin order. It was reviewed with the power grid on the layout of run 13
+  (Robin-BTB design review).
 * The ECO awaits the execution cluster owner's approval, so both revisions
   are delivered.

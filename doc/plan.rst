@@ -8,14 +8,13 @@ it learns from the branches that the core resolves. Two lookup ports and two
 update ports run every cycle, and configuration packets travel on the update
 channel. The block is one flat level, ``btb``, in ASAP7 at 1.1 GHz. Four banks
 of 256 sets and four ways hold 4,096 fetch-block descriptors in 20 SRAM macros,
-next to 42,441 standard cells after synthesis (run 05).
+next to 44,343 standard cells after synthesis (run 14, the frozen RTL).
 
 The ports, their encodings, the handshake rules and the order of requests that
-meet are given in the Robin-BTB interface specification. The design has been
-synthesized, placed, given its clock tree, routed and filled (runs 05 to 08
-of the run records), and sign-off has run on the routed layout, except the
-netlist simulation and equivalence checks (runs 09 and 10). A measured
-figure below names the run that made it. Every other delay, density and
+meet are given in the Robin-BTB interface specification. The RTL and the
+outline are frozen, and the base revision has passed the whole sign-off
+(run 14 of the run records). A measured figure below names the run that
+made it. Every other delay, density and
 current is an estimate.
 
 
@@ -72,7 +71,7 @@ read data is selected by a registered copy of that bit. The macro count and
 the capacity stay the same.
 
 The requirements estimated the block at about 80,000 cells. At ``BANKS`` = 4,
-the largest accepted value, synthesis gives 42,441 cells (run 05), so the
+the largest accepted value, synthesis gives 44,343 cells (run 14), so the
 design is about half that size, and ``BANKS`` stays 4. Two banks would remove
 about a third of the cells, by the requirements' estimate, and add port
 conflicts. No logic is added to reach a size.
@@ -679,17 +678,18 @@ The routed tree was measured at each corner on extracted parasitics
      - 40.9 ps
 
 Sign-off's clock checks (the built tree, the clock-pin slew and the skew at
-the port registers) pass on the filled layout of run 08 (run 10). The
-layout with the final power grid has its own placement and tree, with 961
-clock buffers against 831 and a mean insertion delay of 350 ps against
-312 ps at the tree step (run 09). Its routed clock figures have not been
-recorded.
+the port registers) pass on the frozen layout (run 14): the worst
+clock-pin slew at TT is 32.7 ps, and the port registers lie within 5.2 ps of
+the mean arrival. The routed tree of that layout, measured at TT by the
+project's clock report, gives a register insertion delay of 235.7 to
+251.0 ps, a skew of 15.4 ps, SRAM clock pins at 233.7 to 248.9 ps and a worst
+slew on the tree of 51.2 ps.
 
-Hold repair adds about 10,300 buffers, 8,535 after the tree (run 06) and
-1,803 on the global routes (run 07). Most of them sit on the scan hops from
-one flop's QN to the next flop's SI, where the clock derates leave less than
-the flop's hold time. A hold margin of 5 ps instead of 10 ps saves only 511
-of them (run 06).
+Hold repair adds 8,628 buffers on the frozen layout (run 14), 15% of its
+cells. Most of them sit on the scan hops from one flop's QN to the next
+flop's SI, where the clock derates leave less than the flop's hold time. A
+hold margin of 5 ps instead of 10 ps saved only 511 of them on an earlier
+layout (run 06).
 
 
 Scan
@@ -698,13 +698,17 @@ Scan
 All registers are scan flops of the SDFH family. These have no asynchronous
 reset, which is why the reset is synchronous. Eight chains are stitched by
 location after global placement, balanced within one flop, and start and end
-on the north edge at ``scan_in[7:0]`` and ``scan_out[7:0]``. The 8,762
-registers make six chains of 1,095 flops and two of 1,096, and every chain
-end lies within 40 um of the north edge (run 05). Each chain begins and ends
-at the two flops of its part of the die nearest the scan pins. In shift mode
-``scan_en`` is high, the clock gates pass the clock, and ``clk`` runs at
-100 MHz, so one load takes about 11 us. In the RTL the scan ports stand
-unconnected, with ``scan_out`` tied low until stitching.
+on the north edge at ``scan_in[7:0]`` and ``scan_out[7:0]``. The 8,358
+registers make two chains of 1,044 flops and six of 1,045, and every chain
+end lies within 40 um of the north edge (run 14). The sixteen flops nearest
+the scan pins are set aside as the chains' ends, two a chain from west to
+east, and the rest are cut into one wedge a chain. Each scan port has a
+buffer. ``scan_en`` drives the 8,358 flops and 73 clock gates through a
+buffer tree built by location (groups of at most 40 pins within 40 um under
+one leaf, 453 buffers in run 14), which timing repair may not change. In
+shift mode ``scan_en`` is high, the clock gates pass the clock, and ``clk``
+runs at 100 MHz, so one load takes about 10.5 us. In the RTL the scan ports
+stand unconnected, with ``scan_out`` tied low until stitching.
 
 
 Timing budget
@@ -875,24 +879,26 @@ The macros take 16 x 702.24 um2 (``fakeram_256x64``, 16.72 by 42 um) plus
 4 x 1,404.48 um2 (``fakeram_256x128``, 16.72 by 84 um), which is
 16,853.8 um2.
 
-Synthesis gives 42,441 cells, 8,762 of them registers, in 22,754 um2 with the
-macros, so the logic takes 5,901 um2 (run 05). The floorplan measures the
-cells by their outlines and counts each register as the scan flop that
-replaces it, which gives 6,882 um2 of cells (run 05). At the starting
-utilization of 62%, the core needs (6,882 + 16,854) / 0.62 = 38,284 um2, which
-at 2:1 is 276.7 um wide. The width is rounded up to a multiple of 0.432 um (8
-sites, also a multiple of the M5 pitch) and the height to whole rows, so the
-core is 276.912 by 138.51 um (2.0:1) and starts 61.9% used. With margins of
-1.728 um on the sides and 1.62 um at the top and bottom, the die is 280.368 by
-141.75 um, with its long edges north and south. After placement, which adds
-port buffers and timing repair, the block has 46,753 cells in 24,220 um2 with
-the macros, 63% of the core (run 05).
+The outline is frozen with the RTL. Synthesis of the frozen RTL gives 44,363
+cells, 8,358 of them registers, in 22,944.9 um2 with the macros, so the logic
+takes 6,091 um2. The floorplan measures the cells by their outlines and counts
+each register as the scan flop that replaces it, which gives 7,043 um2 of
+cells. At the starting utilization of 62%, the core needs
+(7,043 + 16,854) / 0.62 = 38,543 um2, which at 2:1 is 277.6 um wide. The
+width is rounded up to a multiple of 0.432 um (8 sites, also a multiple of the
+M5 pitch) and the height to whole rows, so the core is 277.776 by 138.78 um
+(2.0:1) and starts 62.0% used. With margins of 1.728 um on the sides and
+1.62 um at the top and bottom, the die is 281.232 by 142.02 um, with its long
+edges north and south. After placement, which adds port buffers, the scan
+enable tree and timing repair, the block has 48,630 cells, 63% of the core,
+and after the clock tree and routing 58,205 cells, 66% (run 14).
 
 The macro columns need 268.6 um of width at least: twelve columns of
 16.72 um, 4 um between the backs of neighbouring pairs and six channels of
-8 um. The area gives more, so it sets the outline. The floorplan script
-sizes the outline from the synthesized area in every run, so the outline
-follows the RTL until it is frozen.
+8 um. The area gives more, so it sets the outline. The frozen core stands in
+``frozen_core`` of the layout settings, and the floorplan script still
+reports the outline that the synthesized area would give and stops if the
+macro columns no longer fit.
 
 Macro columns and channels
 --------------------------
@@ -923,34 +929,34 @@ west and east edges of the core.
      - West column, pins east (MY)
      - East column, pins west (R0)
    * - 1
-     - 18.45 to 27.76
+     - 18.45 to 27.92
      - Bank 0, ways 0 and 1
      - Bank 0, target
    * - 2
-     - 65.21 to 74.52
+     - 65.37 to 74.84
      - Bank 0, ways 2 and 3
      - Bank 1, ways 0 and 1
    * - 3
-     - 111.98 to 121.34
+     - 112.30 to 121.82
      - Bank 1, target
      - Bank 1, ways 2 and 3
    * - 4
-     - 158.79 to 168.10
+     - 159.28 to 168.75
      - Bank 2, ways 0 and 1
      - Bank 2, target
    * - 5
-     - 205.56 to 214.87
+     - 206.21 to 215.68
      - Bank 2, ways 2 and 3
      - Bank 3, ways 0 and 1
    * - 6
-     - 252.32 to 261.68
+     - 253.13 to 262.66
      - Bank 3, target
      - Bank 3, ways 2 and 3
 
 The six channels share the width that the columns and the 4 um gaps between
-pairs leave, (276.91 - 12 x 16.72 - 5 x 4) / 6 = 9.38 um, or 9.34 um on the
-site grid. Putting every macro on the site grid leaves them 9.31 to 9.36 um
-wide between macro edges, and 5.3 um wide between the halos. Each channel
+pairs leave, (277.78 - 12 x 16.72 - 5 x 4) / 6 = 9.52 um, or 9.50 um on the
+site grid. Putting every macro on the site grid leaves them 9.47 to 9.52 um
+wide between macro edges, and 5.5 um wide between the halos. Each channel
 takes 545 or 556 signal pins from the two columns that face it, 139 for each
 ``fakeram_256x64`` and 267 for each ``fakeram_256x128``. The pins of a bank
 therefore face two channels 47 um apart, and channels 2 and 5 each serve two
@@ -959,10 +965,10 @@ banks.
 The columns hang from a north strip of 6.21 um, the halo and 4 um in whole
 rows, which keeps the rows along the north edge free for the cells at the
 north pins. With the column height of 84 um, that leaves a south strip of
-138.51 - 6.21 - 84 = 48.3 um. Each macro is then moved down by up to four
+138.78 - 6.21 - 84 = 48.57 um. Each macro is then moved down by up to four
 rows until its pins lie on M4 tracks. In die coordinates the target macros
 sit at y = 49.68 to 133.68 um, and the way macros at 47.52 to 89.52 um and
-90.72 to 132.72 um, so the way columns reach 2.4 um into the planned south
+90.72 to 132.72 um, so the way columns reach 2.7 um into the planned south
 strip. Every macro sits on the site and row grid.
 
 Every macro has a 2 um halo, and the rows are cut around it. A soft placement
@@ -1002,31 +1008,31 @@ the ECO fit in 154 um.
      - Die x (um)
    * - Lookup, two ports (1 + 48 + 1 each)
      - 100
-     - 118.86 to 137.87
+     - 119.29 to 138.30
    * - Prediction, two ports (61 each)
      - 122
-     - 138.06 to 161.29
+     - 138.49 to 161.72
    * - Update, two ports (106 each)
      - 212
-     - 161.48 to 202.00
+     - 161.92 to 202.43
    * - Free edge for the ECO
      -
-     - 202.00 to 272.22
+     - 202.43 to 272.65
    * - Flush
      - 2
-     - 272.22 to 272.41
+     - 272.65 to 272.84
 
 The 222 lookup and prediction pins are centred on the die, so ``lookup0_valid``
-goes to 140.18 - 222 x 0.192 / 2 = 118.87 um, on the nearest track at
-118.86 um. The update pins follow, then 70.2 um of free edge, which lets the
+goes to 140.62 - 222 x 0.192 / 2 = 119.30 um, on the nearest track at
+119.29 um. The update pins follow, then 70.2 um of free edge, which lets the
 ECO move the update buses by 60 um, and then the two flush pins. The group is
 moved west if it would come within 2 um of the east edge of the core. As
 built it ends 8 um from the south-east corner of the die.
 
 The north edge holds 19 pins on M5 at a pitch of 0.96 um, from west to east:
-``scan_in[7:0]`` (LSB first) from x = 130.57 um, ``scan_en``, ``rst_n``,
-``clk`` at the centre of the die (x = 140.17 um) and ``scan_out[7:0]`` up to
-x = 147.85 um.
+``scan_in[7:0]`` (LSB first) from x = 131.00 um, ``scan_en``, ``rst_n``,
+``clk`` at the centre of the die (x = 140.60 um) and ``scan_out[7:0]`` up to
+x = 148.28 um.
 
 
 Power
@@ -1143,8 +1149,8 @@ Vt use
 ======
 
 Synthesis and the clock tree use LVT cells. Timing repair may use SLVT, up to
-25% of the cells. No other Vt is used. After placement 4.6% of the cells are
-SLVT (run 05).
+25% of the cells. No other Vt is used. On the frozen layout 2.6% of the
+cells are SLVT (run 14).
 
 
 ECO revision
@@ -1160,16 +1166,17 @@ script on the routed base database. It moves the 212 update pins, keeps the
 update port registers where they are so that no clock sink moves, and
 reroutes and rebuffers the 60 um between each register and its new pin. It
 adds, resizes or moves at most 3% of the other instances and changes no clock
-cell. The pin move is estimated at about 450 changed instances. The final
-layout has 57,496 cells (run 08), so the limit of 3% allows about 1,700.
+cell. The pin move is estimated at about 450 changed instances. The frozen
+base layout has 58,205 cells (run 14), so the limit of 3% allows about
+1,740.
 
-The base layout of run 08 was timed with the ECO budgets, without the pin
-move, for setup at SS and hold at FF (run 11). Only the ``-max`` delays
-changed, so every port group lost exactly 91 ps of setup slack and hold did
-not move. The timing comes from the flow's own extraction, and sign-off's
-timing has not been run with these budgets. The estimates in the table count
-the pin move on the update inputs, and the measured figures do not. Where
-the two ports differ, the worse one is given.
+The frozen base layout was timed with the ECO budgets, without the pin move,
+for setup at SS and hold at FF (run 15). Only the ``-max`` delays change, so
+every port group loses exactly 91 ps of setup slack and hold does not move.
+The timing comes from the flow's own extraction, and sign-off's timing has
+not been run with these budgets. The estimates in the table count the pin
+move on the update inputs, and the measured figures do not. Where the two
+ports differ, the worse one is given.
 
 .. list-table::
    :header-rows: 1
@@ -1183,51 +1190,47 @@ the two ports differ, the worse one is given.
    * - Update pin to port register, 80 um and buffers
      - 670
      - 212
-     - 187.7
-     - 96.7
+     - 210.2
+     - 119.2
    * - Port register to ``updateN_ready`` pin
      - 620
      - 262
-     - 269.1
-     - 178.1
+     - 238.1
+     - 147.1
    * - Response register to prediction pin
      - 575
      - 307
-     - 238.1
-     - 147.1
+     - 221.8
+     - 130.8
    * - ``predict0_ready`` pin to buffer registers
      - 680
      - 202
-     - 59.8
-     - -31.2
+     - 116.5
+     - 25.5
    * - ``predict1_ready`` pin to buffer registers
      - 680
      - 202
-     - 74.2
-     - -16.8
+     - 100.2
+     - 9.2
 
-The update paths and the prediction outputs start or end at port registers
-beside their pins and keep at least 96.7 ps. The prediction readies do not.
-Each ``predictN_ready`` enters the response buffer's pop and credit logic at
-once and passes seven to ten cells before it reaches a register or a clock
-gate enable, at 29 failing endpoints in all. Only 12 to 16 ps of these paths
-is wire. The estimate counted about 226 ps of logic, with no clock offset
-and no setup time, and the worst path measures 390 ps of cells and wire.
+Every group keeps positive slack with the ECO budgets. The prediction readies
+are the thinnest, although the response buffer and the port select the pop
+and the flush at the last gate (review table, row 20). The worst path, from
+``predict1_ready`` to ``u_port1.u_buffer.predict_type[1]``, spends 52 ps in
+two hold buffers at the pin, 51 ps in the input buffer and the wire to the
+response buffer, which sits 80 to 116 um from its pins, 84 ps in a fanout
+tree of 30 and 29 loads and 142 ps in the four cells of the select. The
+buffer's registers are also clocked about 50 ps before the register that the
+budgets count from. The run before the last-gate select missed by 31.2 and
+16.8 ps (run 11).
 
 The pin move has not been modelled. At 1.3 ps/um of buffered wire, 60 um
-more on the update inputs would take about 78 ps and leave about 19 ps on
-``update0_valid`` (estimate).
+more on the update inputs would take about 78 ps and leave about 41 ps on
+the update inputs (estimate).
 
-The ECO cannot recover the readies from the clock, because no clock cell
-may change. A change to the response buffer and the credit logic is being
-prepared. It builds the next state both for a head that stays and for a
-popped head from registers and early inputs, so that ``predictN_ready``
-only selects between them at the last logic level. No run of it has been
-recorded, so its gain is not known. The ECO needs that change or another
-recovery from cells, of 31.2 ps behind ``predict0_ready`` and 16.8 ps behind
-``predict1_ready``. Run 11 names the candidates. The hold buffer at
-``predict0_ready`` costs 26.9 ps at SS, and by its reported delays removing
-it would leave about 10 ps of hold at that port (estimate). A net of 45
-loads behind that pin can be split, and the slow AO and OA cells on these
-paths can be upsized or swapped to SLVT. The ECO database must prove
-equivalent to the frozen RTL.
+The ECO cannot recover the readies from the clock, because no clock cell may
+change. If the ECO's own timing falls short behind ``predict1_ready``, hold
+at that pin is +44.4 ps at FF, so one of its two hold buffers can go (22.9 ps
+of hold at FF by their reported delays, estimate), and the fanout tree and
+the select's AO cells can be resized or swapped to SLVT. The ECO database
+must prove equivalent to the frozen RTL.
