@@ -9,74 +9,74 @@ eight chains. The specification is [doc/plan.rst](doc/plan.rst), the ports
 and their rules are in [doc/interface.rst](doc/interface.rst), and the review
 table is [doc/design_review.rst](doc/design_review.rst).
 
-![Routed layout of run 08](runs/img/08_final.png)
+![Routed layout of run 14](runs/img/14_final.png)
 
-The base revision is **not signed off**. The whole sign-off (run 13, commit
-0b122ef, same RTL and layout as 0336ad6) gives SIGNOFF FAIL: 26 checks pass,
-electrical fails on two scan_en slews and four scan_out ports without a
-buffer, and the update rate goal of the testbench's workload is open. All
-three stand in signoff/pending.
+The base revision is **signed off**: the whole sign-off of run 14 (a clean
+checkout of commit 4d24eca, `make signoff`) gives SIGNOFF PASS with 28
+checks passed, and the project's own checks pass in the same run. The RTL is
+frozen at commit bc409fd, and the outline with it: a core of 277.776 by
+138.78 um in a die of 281.232 by 142.02 um, with the pin order of the
+interface specification, section Pin order. signoff/pending is empty.
+Later commits change only tests and documents.
 
 ## Targets and results
 
 Figures come from the run named in each row; the runs are recorded in
-[runs/](runs/). The RTL of every row is that of commit 4a8d505, which is
-unchanged since.
+[runs/](runs/). Runs 14 and 15 are of commit 4d24eca, whose RTL is that of
+the freeze.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Clock, func mode | 909.09 ps at SS, 0.63 V, 100 C, 5% OCV | setup +53.8 ps, hold +8.0 ps (worst of both modes, all corners) | 09, 13 | met |
-| Clock, shift mode | 10 ns | slack met at every corner | 09, 13 | met |
+| Clock, func mode | 909.09 ps at SS, 0.63 V, 100 C, 5% OCV | setup +62.1 ps, hold +8.6 ps (worst of both modes, all corners) | 14 | met |
+| Clock, shift mode | 10 ns | setup +5.50 ns, hold +8.6 ps | 14 | met |
 | Lookup latency | at most 5 cycles | response at n+4, taken at n+5, asserted on every response | bench, every run | met |
-| Sustained lookup rate | 100% of two per cycle | 100.0 | bench test=workload | met |
-| Sustained update rate | one per bank per two cycles (100%) | 90.3 | bench test=workload | **open** |
-| Cells | about 80,000 (BANKS 2 to 4) | 42,441 synthesized, 58,838 placed with repair and tree | 00, 09 | BANKS = 4, below the estimate |
-| SLVT share | at most 25% of cells | 1.6% | 13 (`make vt-share`) | met |
-| Outline | about 2:1, starting utilization 62% | core 276.9 x 138.5 um (2.0:1), placed 66.2% | 05, 13 | met |
-| Layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, supply pins on M9 | 07, 09 | met |
-| Static IR drop | 2.5% per rail | VDD 1.06%, VSS 1.01% (144.7 mW) | 09 | met |
-| Clock-pin slew | 60 ps at TT | 53.5 ps | 13 (`make clock-report`) | met |
-| Clock skew | tree with a skew bound (30 ps) | 20.8 ps at TT, insertion 252 to 273 ps | 13 | met |
-| Scan | eight chains, balanced within one flop | 1,095 or 1,096 flops; every chain shifts its pattern | 13 (`make scan-shift`) | met |
-| Slew, capacitance, port buffers | Liberty's and the SDC's limits | two scan_en pins at 0.3248 ns (limit 0.32); scan_out 0, 3, 4, 6 unbuffered | 13 | **open** |
-| DRC, LVS | no class beyond a stock block's | no judged marker; every pin traced | 13 | met |
-| Equivalence | final netlist equal to the RTL | proved, synthesized and final netlist | 13, `make equiv` | met |
-| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | 12, 13 | met |
-| Coverage | 90% lines and branches | 100% lines, 99.65% branches | 12, 13 | met |
-| ECO budgets on the base layout | update 500 ps, prediction 455 ps | predictN_ready inputs miss by 31.2 and 16.8 ps | 11 | **open** |
+| Sustained lookup rate | 100% of two per cycle | 100.0 | 14 (bench test=workload) | met |
+| Sustained update rate | one per bank per two cycles (100%) | 100.0 | 14 (bench test=workload) | met |
+| Cells | about 80,000 (BANKS 2 to 4) | 44,343 synthesized, 58,205 placed with repair, tree and scan_en tree | 14 | BANKS = 4, below the estimate |
+| SLVT share | at most 25% of cells | 2.6% | 14 (`make vt-share`) | met |
+| Outline | about 2:1, starting utilization 62% | core 277.776 x 138.78 um (2.0:1), starting 62.0%, placed 65.7% | 14 | met, frozen |
+| Layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, supply pins on M9 | 14 | met |
+| Static IR drop | 2.5% per rail | VDD 1.063%, VSS 1.056% (145.0 mW) | 14 | met |
+| Clock-pin slew | 60 ps at TT | 32.7 ps (sign-off), 51.2 ps on the tree (own report) | 14 | met |
+| Clock skew | tree with a skew bound (30 ps) | 15.4 ps at TT, register insertion 236 to 251 ps | 14 (`make clock-report`) | met |
+| Port registers | within 30 ps of the mean arrival | 5.2 ps | 14 | met |
+| Scan | eight chains, balanced within one flop | 1,044 or 1,045 flops; every chain shifts its pattern | 14 (`make scan-shift`) | met |
+| Slew, capacitance, port buffers | Liberty's and the SDC's limits | worst slew 0.2149 ns (limit 0.32); every port buffered | 14 | met |
+| DRC, LVS | no class beyond a stock block's | no judged marker; every pin traced | 14 | met |
+| Equivalence | final netlist equal to the RTL | proved, synthesized and final netlist | 14, `make equiv` | met |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 | 14 | met |
+| Coverage | 90% lines and branches | 100% lines, 99.67% branches | 14 | met |
+| ECO budgets on the base layout | update 500 ps, prediction 455 ps | every port group positive, worst +9.2 ps behind `predict1_ready` | 15 | met, thin |
 
 ## What is closed and what is open
 
 Closed: the specification and review table, the reference model, the RTL
-and its testbench (every run passes, at 4 and at 2 banks), mutants and
-coverage, the four-state runs after reset, the flow from synthesis through
-routing to GDS, timing in both modes at every corner, static drop, DRC,
-LVS, gate-level simulation and equivalence in the sign-off command, the scan shift and the equivalence proofs.
+(frozen) and its testbench (every run passes, at 4 and at 2 banks), the
+unit benches (the merge engine's also against the reference model),
+mutants and coverage, the four-state runs after reset, the flow from
+synthesis through routing to GDS with the scan_en tree, the whole sign-off
+of the base revision (SIGNOFF PASS, run 14), the scan shift, the
+equivalence proofs, and the base layout timed with the ECO's budgets (run
+15).
 
 Open:
-- Electrical (run 13): after the grid change two clock-gate SE pins on the
-  scan_en net are 4.8 ps over the slew limit, and four scan_out ports have
-  no buffer. The scan stitching needs a scan_en buffer tree and port buffers.
-- The sustained update rate of the workload is 90.3% of one update per bank
-  per two cycles (listed in signoff/pending). The workload mixes inserts,
-  splits and same-set pairs; a split costs its tail install and the re-read
-  of the younger entries that it cancels. The rate of a stream without
-  splits has not been measured by a run of the repository.
-- With the ECO revision's budgets the base layout misses on the
-  predictN_ready inputs (run 11): each passes 7 to 10 cells into the
-  response buffer's pop and credit logic. An RTL change that selects the pop
-  at the last level is needed before the RTL is frozen; it has not landed.
-- The RTL is not frozen, the ECO revision has not been started, and no
-  hand-off views (LEF, Liberty, SPEF, SDC) are built yet.
-- Five mutant survivors are taken as unreachable from the ports: parity-good
-  flags of memories that only hold good parity after the walk, and holds that
-  other logic makes redundant. They stay survivors.
-- The tree keeps the SRAM clock pins on the clock net; the tree builder
-  balances them with the registers (run 06). About 10,300 hold buffers, most
-  on scan hops, are 18% of the cells.
-- The floorplan's change from turned rows to upright columns (runs 04 and 05)
-  and the new power grid (run 09) have not had their own independent review.
-- CI takes about 34 minutes against the 30 aimed at (run of commit 0b122ef).
+- The ECO revision (`btb_eco`: update pins moved 60 um, tighter budgets,
+  its own sign-off configuration with a frozen table) has not been started,
+  and no hand-off views (LEF, Liberty at each corner, SPEF, SDC) are built.
+- The ECO budgets leave +9.2 ps behind `predict1_ready` on the base layout
+  (run 15), measured by the flow's own extraction, not by sign-off. The
+  response buffers sit 80 to 116 um from their pins, and nothing in the flow
+  holds them nearer.
+- Mutant survivors of run 14: 18 (a good flag that needs a stored parity
+  error, which the ports cannot make), 95 and 106 (equivalent by reading,
+  not proved by the command) and 99 (a cancel term that the requeue hold
+  makes redundant). They stay survivors.
+- Hold repair adds 8,628 buffers (15% of the cells), most on scan hops.
+- The frozen outline is recorded in the layout settings and the
+  specification. The locked limits have no key for an outline, so it does
+  not stand in them.
+- The hold slack at FF is +8.6 ps, and a top that times this block flat may
+  see a few ps less.
 
 ## Building and testing
 
@@ -88,13 +88,18 @@ It runs the sign-off command on the RTL and testbench (lock, design, bench,
 coverage and mutants), the unit benches and the two-bank testbench, the
 four-state runs after reset at both bank counts with a lost-reset case that
 must fail, synthesis, floorplan and placement at full size, the check of the
-placed design against the floorplan and scan targets with a bad case that
-must fail, and the sign-off command's early check on the placed DEF.
+placed design against the floorplan and scan targets with bad cases on which
+every item must fail, the sign-off command's early check on the placed DEF,
+the flow through detailed routing to GDS with the sign-off command's
+placement, macro, grid, routing, parasitics and slack checks, and the
+equivalence proofs of the synthesized and final netlists with a bad netlist
+that must fail. On a clean checkout of commit 4d24eca it took 20 minutes.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`
-(GDS), `clock-report`, `scan-shift`, `vt-share`, `utilization` and
-`make signoff`, which rebuilds to GDS and runs the sign-off command and the
-project's own checks.
+(GDS), `clock-report`, `scan-shift`, `vt-share`, `utilization`,
+`eco-budget-trial` and `make signoff`, which rebuilds to GDS and runs the
+sign-off command and the project's own checks (`make signoff
+SIGNOFF_ARGS=--record` also writes runs/signoff.csv).
 
 The project needs the sign-off command `signoff` (the project's sign-off:
 only its SIGNOFF PASS is signed off), Verilator, Yosys, OpenROAD and KLayout
