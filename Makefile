@@ -93,6 +93,9 @@ include flow/checks.mk
 # The base layout timed with the ECO revision's port budgets
 include flow/eco_trial.mk
 
+# Hand-off views of the final layout
+include flow/views.mk
+
 # Equivalence of the synthesized and the last netlist with the RTL
 include tools/equiv.mk
 
@@ -100,9 +103,12 @@ include tools/equiv.mk
 # and the project's own checks of what the command does not measure
 SIGNOFF_FULL := $(BUILD)/signoff/full
 SIGNOFF_ARGS :=
-signoff: final
-	$(MAKE) -k scan-shift vt-share utilization clock-report test-clock-report fourstate
-	signoff run signoff/btb.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_FULL) $(SIGNOFF_ARGS)
+signoff: final views
+	@status=0; \
+	$(MAKE) -k scan-shift vt-share utilization clock-report test-clock-report fourstate \
+		check-views test-check-views || status=1; \
+	signoff run signoff/btb.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_FULL) $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
 
 # Tests of CI, in the order that fails earliest
 test: test-function test-units fourstate test-fourstate-bad place test-floorplan \
