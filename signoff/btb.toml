@@ -17,6 +17,23 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram_256x128"
 
+# Hand-off views, committed and rebuilt from the final layout by make views
+[[rebuilt]]
+committed = "views/btb.lef"
+built = "$build/views/btb.lef"
+
+[[rebuilt]]
+committed = "views/btb_SS.lib"
+built = "$build/views/btb_SS.lib"
+
+[[rebuilt]]
+committed = "views/btb_TT.lib"
+built = "$build/views/btb_TT.lib"
+
+[[rebuilt]]
+committed = "views/btb_FF.lib"
+built = "$build/views/btb_FF.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/btb_func.sdc"]
