@@ -7,8 +7,8 @@ places eight of them. Each is one hardened block, ``btb`` for the base
 revision and ``btb_eco`` for the ECO revision, with one clock, one reset, the
 fetch and update channels on its south edge and its supply pins on M9. The
 die is 281.232 by 142.02 um. The RTL and the outline are frozen, and the
-base revision has passed the whole sign-off (run 14 of the run records). The
-hand-off views have not been built yet. A timing, latency or
+base revision has passed the whole sign-off (run 14 of the run records). Its
+hand-off views are built by ``make views``. A timing, latency or
 current figure that names no run is an estimate.
 
 
@@ -189,8 +189,11 @@ low, and its budget is 40% of the period.
 Hand-off views
 ==============
 
-The Makefile will build these views for each revision from the routed
-database. None has been built yet.
+``make views`` builds these views of the base revision from the final
+database into ``build/btb/views``, each in a session of its own with one
+corner loaded. The LEF and the Liberty files are also committed in
+``views/``, where sign-off compares them with fresh ones. The guide in that
+folder says how to read the models.
 
 .. list-table::
    :header-rows: 1
@@ -201,17 +204,25 @@ database. None has been built yet.
    * - GDS
      - The full layout, merged with the standard cells and the SRAM macros
    * - LEF
-     - The abstract, with the outline, signal pins on M5, supply pins on M9
-       and obstructions
+     - The abstract (``views/btb.lef``), with the outline, 455 signal pins on
+       M5, the supply pins on the M9 straps and every used layer blocked
    * - Liberty
-     - Timing model of the ports at the SS and FF corners, including the
-       clock latency
+     - Timing models of the ports at SS, TT and FF (``views/btb_SS.lib`` and
+       the others), with the clock latency, written from the functional
+       constraints without the clock port's driving cell
    * - Netlist
      - Verilog netlist with the scan chains stitched
    * - SPEF
      - Parasitics of the routed block at each corner
    * - SDC
-     - Constraints of the functional and scan shift modes
+     - Constraints of the functional and scan shift modes. Both source the
+       port-budget helper of the sign-off installation
+       (``/opt/signoff/sdc.tcl``), which the top needs as well
+
+The models agree with flat timing of the block within 2.7 ps on the ports
+that ``make check-views`` compares, except the hold of ``predict0_ready``,
+which they give 4.2 to 6.6 ps more pessimistic than flat timing in OpenSTA.
+The ECO revision's views have not been built.
 
 
 Open items
@@ -220,7 +231,9 @@ Open items
 * The ECO revision has not been started. On the frozen base layout the ECO
   budgets leave every port group positive, with +9.2 ps behind
   ``predict1_ready`` as the thinnest (run 15, the flow's own extraction).
-* The hand-off views of the table above have not been built.
+* The hand-off views of the ECO revision have not been built. The models of
+  the base miss the views check on the hold of ``predict0_ready`` (pessimistic
+  by up to 6.6 ps).
 * ``BANKS`` stays 4. At that value the design has 44,343 cells after
   synthesis (run 14), about half of the requirements' estimate of 80,000.
 * The SRAMs stand upright in columns, because turned rows gave no clean pin
