@@ -96,11 +96,15 @@ include flow/eco_trial.mk
 # Hand-off views of the final layout
 include flow/views.mk
 
+# ECO revision on the final layout
+include flow/eco.mk
+
 # Equivalence of the synthesized and the last netlist with the RTL
 include tools/equiv.mk
 
-# Sign-off of the base revision: the sign-off command on the final layout,
-# and the project's own checks of what the command does not measure
+# Sign-off of both revisions: the sign-off command on the base's final layout
+# and on the ECO's, and the project's own checks of what the command does not
+# measure
 SIGNOFF_FULL := $(BUILD)/signoff/full
 SIGNOFF_ARGS :=
 signoff: final views
@@ -108,6 +112,7 @@ signoff: final views
 	$(MAKE) -k scan-shift vt-share utilization clock-report test-clock-report fourstate \
 		check-views test-check-views || status=1; \
 	signoff run signoff/btb.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_FULL) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 # Tests of CI, in the order that fails earliest
