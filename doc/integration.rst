@@ -228,9 +228,10 @@ The ECO revision's views have not been built.
 Open items
 ==========
 
-* The ECO revision has not been started. On the frozen base layout the ECO
-  budgets leave every port group positive, with +9.2 ps behind
-  ``predict1_ready`` as the thinnest (run 15, the flow's own extraction).
+* The ECO revision ``btb_eco`` moves the update pins to 221.92 to 262.43 um
+  and passes its own sign-off with no cell changed (run 16). Its thinnest
+  port path is ``predict1_ready``, at +15.6 ps. Its views have not been
+  built.
 * The hand-off views of the ECO revision have not been built. The models of
   the base miss the views check on the hold of ``predict0_ready`` (pessimistic
   by up to 6.6 ps).

@@ -1234,3 +1234,11 @@ at that pin is +44.4 ps at FF, so one of its two hold buffers can go (22.9 ps
 of hold at FF by their reported delays, estimate), and the fanout tree and
 the select's AO cells can be resized or swapped to SLVT. The ECO database
 must prove equivalent to the frozen RTL.
+
+The ECO as built (run 16) moves the update pins on their own M5 tracks and
+reroutes only their nets. Nothing failed after the move, so no cell was
+added, resized or moved, and 206 nets were routed again. The unbuffered
+60 um cost the update inputs 39 to 42 ps, less than the estimate for
+buffered wire. Sign-off of ``btb_eco`` passes with the ECO budgets: setup
++15.6 ps at SS behind ``predict1_ready``, hold +8.6 ps at FF, update inputs
+at least +78.8 ps, and the database proved equivalent to the RTL.

@@ -25,3 +25,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 14_signoff_frozen,2026-12-24,4d24eca,route and final,46.1,0.0,6.9,0,0,25331,58205
 14_signoff_frozen,2026-12-24,4d24eca,make signoff --record (verdict PASS),62.1,0.0,8.6,0,0 judged deck markers,25173,58205
 15_eco_budget_trial_frozen,2026-12-24,4d24eca,final layout timed with ECO port budgets,9.2,0.0,6.9,0 (run 14),0 (run 14),25331,58205
+16_eco_trial,2026-12-24,cdf7b8f + ECO files (landed as d3932aa),ECO pin move and make eco-signoff --record (verdict PASS),15.6,0.0,8.6,0,0 judged deck markers,25173,58205

@@ -48,6 +48,7 @@ the freeze.
 | Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 | 14 | met |
 | Coverage | 90% lines and branches | 100% lines, 99.67% branches | 14 | met |
 | ECO budgets on the base layout | update 500 ps, prediction 455 ps | every port group positive, worst +9.2 ps behind `predict1_ready` | 15 | met, thin |
+| ECO revision `btb_eco` | update pins 60 um east, budgets 500/455 ps, no clock cell changed, at most 3% of cells changed, equivalent to the RTL | SIGNOFF PASS (29 checks); 0 cells changed, 206 nets rerouted; setup +15.6 ps, hold +8.6 ps; `predict1_ready` +15.6 ps | 16 | met |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all built by `make views`; LEF and Liberty (SS, TT, FF) committed and equal to a rebuild; models within 2.7 ps of flat timing but for one hold | `make views check-views`, commit 495da7e | built; one listed miss |
 
 ## What is closed and what is open
@@ -62,9 +63,13 @@ equivalence proofs, and the base layout timed with the ECO's budgets (run
 15).
 
 Open:
-- The ECO revision (`btb_eco`: update pins moved 60 um, tighter budgets,
-  its own sign-off configuration with a frozen table) has not landed, and
-  its views are not built.
+- The ECO revision passes its own sign-off (run 16, `make eco-signoff`
+  in a checkout with the ECO files, before they landed), but no whole
+  `make signoff` of both revisions from a clean checkout has run yet, the
+  ECO is not in CI, and its views are not built. Its port budgets are held
+  by the slack check on its constraints only: the locked limits have no ECO
+  entries, and the ECO configuration's own port entries do not bind, since
+  the locked ones for the same ports come first.
 - The views check (`make check-views`) fails on the hold of
   `predict0_ready`: the timing models give it 6.6, 5.0 and 4.2 ps more
   pessimistic than flat timing of the block at SS, TT and FF, against a
