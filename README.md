@@ -16,9 +16,10 @@ checkout of commit 4d24eca, `make signoff`) gives SIGNOFF PASS with 28
 checks passed, and the project's own checks pass in the same run. The RTL is
 frozen at commit bc409fd, and the outline with it: a core of 277.776 by
 138.78 um in a die of 281.232 by 142.02 um, with the pin order of the
-interface specification, section Pin order. Later commits change only
-tests, documents and the hand-off views, which `make views` builds and
-[views/](views/) holds; their own check has one listed miss (below).
+interface specification, section Pin order. Later commits add tests,
+documents, the hand-off views (`make views`, [views/](views/); their own
+check has one listed miss, below) and the ECO revision `btb_eco` (run 16,
+SIGNOFF PASS); none changes the base's RTL or layout scripts.
 
 ## Targets and results
 
