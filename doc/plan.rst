@@ -76,6 +76,12 @@ design is about half that size, and ``BANKS`` stays 4. Two banks would remove
 about a third of the cells, by the requirements' estimate, and add port
 conflicts. No logic is added to reach a size.
 
+The planned size was therefore corrected to the design at RTL freeze. The
+specification's cell ceiling is 90,000, twice the frozen RTL's count in
+place of twice the estimate (160,000), because the frozen RTL at four banks is
+the largest design that the requirements accept. The frozen outline is a
+limit of its own, a die of at most 39,941 um2 (281.232 by 142.02 um).
+
 
 Address split and hashing
 =========================

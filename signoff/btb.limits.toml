@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling at twice the 80,000-cell estimate
-cells = 160000
+# Ceiling at twice the planned size: the frozen RTL synthesizes to about
+# 45,000 cells at four banks, the largest count that the specification accepts
+cells = 90000
 
 [limits]
 ir_drop_pct = 2.5
@@ -92,3 +93,9 @@ min = 100.0
 [[goal]]
 figure = "bench_update_rate_pct"
 min = 100.0
+
+# Outline frozen at RTL freeze: 2:1 at 62% starting utilization gives a core
+# of 277.776 by 138.78 um in a die of 281.232 by 142.02 um (39,940.6 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 39941.0
