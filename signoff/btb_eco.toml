@@ -1,5 +1,5 @@
 # Robin-BTB sign-off, ECO revision
-include = "signoff/btb.limits.toml"
+include = ["signoff/btb_eco.limits.toml", "signoff/btb.limits.toml"]
 name = "btb_eco"
 design = "design.json"
 patience = 3
@@ -28,29 +28,6 @@ sdc = ["constraints/btb_eco_budgets.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/btb_shift.sdc"]
-
-# ECO budgets. The locked entries for the same names come first and bind, so
-# these do not tighten the sdc check: a 480 ps update input delay still
-# passed it. The slack check times the ECO's own SDC at these budgets.
-
-# The ECO's port budgets. The locked entries for the same ports come first
-# and bind, so these do not tighten the sdc check (a scratch run with the
-# update inputs at 480 ps still passed it); the ECO's functional constraints
-# carry the budgets, and the slack check holds them.
-
-# Prediction responses and their ready at the ECO budget
-[[timing.port]]
-name = ["predict*"]
-modes = ["func"]
-input_ns = [0.0, 0.455]
-output_ns = [0.0, 0.455]
-
-# Branch updates and their ready at the ECO budget
-[[timing.port]]
-name = ["update*"]
-modes = ["func"]
-input_ns = [0.0, 0.500]
-output_ns = [0.0, 0.500]
 
 # The base's final layout is the start. Its DEF stands for the database,
 # because the sign-off tools read DEF. Pins are left out of keep because the
