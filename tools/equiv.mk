@@ -6,7 +6,21 @@ EQUIV_STAGES := $(BUILD)/synth/stages
 EQUIV_WALL := 1200
 EQUIV_RUN = EQUIV_WALL=$(EQUIV_WALL) tools/equiv.sh
 
-.PHONY: equiv-synth equiv test-equiv-bad
+.PHONY: equiv-synth equiv eco-equiv test-equiv-bad
+
+# Write the netlist of a layout without fill and taps, and prove it with
+# scan_en held low. The arguments are the DEFs to try, in order, and the
+# work folder.
+define equiv_layout
+	@mkdir -p $(2)
+	@def=""; \
+	for candidate in $(1); do [ -r $$candidate ] && { def=$$candidate; break; }; done; \
+	[ -n "$$def" ] || { echo "equiv: none of $(1) can be read"; exit 1; }; \
+	echo "equiv: writing the netlist of $$def"; \
+	DEF=$$def NETLIST=$(2)/layout.v $(CHECK) tests/scan/write_netlist.tcl \
+		> $(2)/layout.log 2>&1 || { tail -20 $(2)/layout.log; exit 1; }
+	$(EQUIV_RUN) --scan $(2)/layout.v $(EQUIV_STAGES) $(2)/final
+endef
 
 # Synthesized netlist
 equiv-synth: $(EQUIV_NETLIST)
@@ -14,14 +28,11 @@ equiv-synth: $(EQUIV_NETLIST)
 
 # Last netlist of the layout: the final DEF, or the routed one before fill
 equiv: $(EQUIV_NETLIST)
-	@mkdir -p $(EQUIV_DIR)
-	@def=$(BUILD)/final/$(DESIGN).def; \
-	[ -r $$def ] || def=$(BUILD)/route/$(DESIGN).def; \
-	[ -r $$def ] || { echo "equiv: no final or routed DEF in $(BUILD)"; exit 1; }; \
-	echo "equiv: writing the netlist of $$def"; \
-	DEF=$$def NETLIST=$(EQUIV_DIR)/layout.v $(CHECK) tests/scan/write_netlist.tcl \
-		> $(EQUIV_DIR)/layout.log 2>&1 || { tail -20 $(EQUIV_DIR)/layout.log; exit 1; }
-	$(EQUIV_RUN) --scan $(EQUIV_DIR)/layout.v $(EQUIV_STAGES) $(EQUIV_DIR)/final
+	$(call equiv_layout,$(BUILD)/final/$(DESIGN).def $(BUILD)/route/$(DESIGN).def,$(EQUIV_DIR))
+
+# Final netlist of the ECO, against the same RTL and synthesis stages
+eco-equiv: $(EQUIV_NETLIST) $(ECO_DEF)
+	$(call equiv_layout,$(ECO_DEF),$(ECO_BUILD)/eq)
 
 # One AND gate of the synthesized netlist turned into an OR must end in a
 # difference (exit 1), not in a pass or in no answer

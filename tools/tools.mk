@@ -4,6 +4,10 @@
 SYNTH_TOOL := gatesyn
 SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3)
 
+# Print the cell count, the area and the timing estimate (FLOW-040) of a
+# synthesis log
+SYNTH_SUMMARY = grep -E "FLOW-040|^cells|^area" $(1)
+
 # Floorplan, placement and later layout steps: laypnr, which runs the
 # OpenROAD scripts in flow/ and reads THREADS from the environment
 LAYOUT_TOOL := laypnr
