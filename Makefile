@@ -40,7 +40,7 @@ $(SYNTH_DIR)/inputs.sha256: $(RTL) $(SDC_FUNC) tools/synth.tcl FORCE
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(call SYNTH_RUN,$(SYNTH_DIR),$(SDC_FUNC),$(RTL)) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	@grep -E "FLOW-040|^cells|^area" $(SYNTH_DIR)/synth.log
+	@$(call SYNTH_SUMMARY,$(SYNTH_DIR)/synth.log)
 
 synth: $(SYNTH_NETLIST)
 
@@ -104,7 +104,7 @@ include tools/equiv.mk
 
 # Sign-off of both revisions: the sign-off command on the base's final layout
 # and on the ECO's, and the project's own checks of what the command does not
-# measure
+# measure on each
 SIGNOFF_FULL := $(BUILD)/signoff/full
 SIGNOFF_ARGS :=
 signoff: final views
@@ -112,12 +112,14 @@ signoff: final views
 	$(MAKE) -k scan-shift vt-share utilization clock-report test-clock-report fourstate \
 		check-views test-check-views || status=1; \
 	signoff run signoff/btb.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_FULL) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k eco-scan-shift eco-vt-share eco-utilization eco-clock-report test-clock-compare \
+		|| status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 # Tests of CI, in the order that fails earliest
 test: test-function test-units fourstate test-fourstate-bad place test-floorplan \
-	test-bad-case test-early test-routed equiv-synth equiv test-equiv-bad
+	test-bad-case test-early test-routed test-eco equiv-synth equiv eco-equiv test-equiv-bad
 
 # Sign-off of the RTL and testbench: lock, design, bench, coverage, mutants
 SIGNOFF_FUNCTION := $(BUILD)/signoff/function

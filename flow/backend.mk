@@ -61,23 +61,29 @@ $(FINAL_DIR)/$(DESIGN).png: $(FINAL_DEF) flow/image.tcl
 
 final: $(FINAL_GDS) $(FINAL_DIR)/$(DESIGN).png
 
-# Clock skew, insertion delay and clock slew of the routed design at the
-# typical corner
+# Clock skew, insertion delay and clock slew of a routed layout at the
+# typical corner. The arguments are the DEF, the constraints and the output
+# folder, and CLOCK_REPORT_RUN is the bare run for a test with other limits.
+CLOCK_REPORT_RUN = DEF=$(1) SDC=$(2) OUT_DIR=$(3) $(CHECK) flow/clock_report.tcl > $(3)/clock_report.log 2>&1
+
+define clock_report
+	@mkdir -p $(3)
+	$(call CLOCK_REPORT_RUN,$(1),$(2),$(3)) \
+		|| { grep "^clock report" $(3)/clock_report.log; exit 1; }
+	@grep "^clock report" $(3)/clock_report.log
+endef
+
 clock-report: $(ROUTE_DB)
-	DEF=$(ROUTE_DIR)/$(DESIGN).def SDC=$(SDC_FUNC) OUT_DIR=$(ROUTE_DIR) \
-		$(CHECK) flow/clock_report.tcl > $(ROUTE_DIR)/clock_report.log 2>&1 \
-		|| { grep "^clock report" $(ROUTE_DIR)/clock_report.log; exit 1; }
-	@grep "^clock report" $(ROUTE_DIR)/clock_report.log
+	$(call clock_report,$(ROUTE_DIR)/$(DESIGN).def,$(SDC_FUNC),$(ROUTE_DIR))
 
 # The report must fail where a clock slew is over its limit
+CLOCK_REPORT_BAD := $(BUILD)/clock_report_bad
 test-clock-report: $(ROUTE_DB)
-	@mkdir -p $(BUILD)/clock_report_bad
-	@if DEF=$(ROUTE_DIR)/$(DESIGN).def SDC=$(SDC_FUNC) OUT_DIR=$(BUILD)/clock_report_bad \
-			CLOCK_SLEW_LIMIT=1 $(CHECK) flow/clock_report.tcl \
-			> $(BUILD)/clock_report_bad/clock_report.log 2>&1; then \
-		grep "^clock report" $(BUILD)/clock_report_bad/clock_report.log; \
+	@mkdir -p $(CLOCK_REPORT_BAD)
+	@if CLOCK_SLEW_LIMIT=1 $(call CLOCK_REPORT_RUN,$(ROUTE_DIR)/$(DESIGN).def,$(SDC_FUNC),$(CLOCK_REPORT_BAD)); then \
+		grep "^clock report" $(CLOCK_REPORT_BAD)/clock_report.log; \
 		echo "test-clock-report: a 1 ps slew limit passed"; exit 1; \
 	else \
-		grep "^clock report: FAIL" $(BUILD)/clock_report_bad/clock_report.log; \
+		grep "^clock report: FAIL" $(CLOCK_REPORT_BAD)/clock_report.log; \
 		echo "test-clock-report: rejected as expected"; \
 	fi

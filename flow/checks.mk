@@ -7,23 +7,38 @@ SCAN_BAD := $(BUILD)/scan_bad
 
 .PHONY: scan-shift vt-share utilization test-scan-shift-bad test-vt-share-bad
 
-# Shift patterns through every scan chain of the final netlist
-scan-shift: $(CHECKS_DEF)
-	SCAN_DEF=$(CHECKS_DEF) SCAN_BUILD=$(SCAN_DIR) CHECK="$(CHECK)" tests/scan/run.sh
+# Each check takes a layout's DEF and the folder for its logs, so that the
+# ECO revision runs the same recipes on its own layout
+
+# Shift patterns through every scan chain of the layout's netlist
+define scan_shift
+	SCAN_DEF=$(1) SCAN_BUILD=$(2) CHECK="$(CHECK)" tests/scan/run.sh
+endef
 
 # SLVT share of the standard cells, at most 25%
-vt-share: $(CHECKS_DEF)
-	@mkdir -p $(CHECKS_DIR)
-	DEF=$(CHECKS_DEF) $(CHECK) flow/vt_share.tcl > $(CHECKS_DIR)/vt_share.log 2>&1 \
-		|| { tail -3 $(CHECKS_DIR)/vt_share.log; exit 1; }
-	@grep "^vt share" $(CHECKS_DIR)/vt_share.log
+define vt_share
+	@mkdir -p $(2)
+	DEF=$(1) $(CHECK) flow/vt_share.tcl > $(2)/vt_share.log 2>&1 \
+		|| { tail -3 $(2)/vt_share.log; exit 1; }
+	@grep "^vt share" $(2)/vt_share.log
+endef
 
 # Placed utilization against the starting target
+define utilization
+	@mkdir -p $(2)
+	DEF=$(1) $(CHECK) flow/utilization.tcl > $(2)/utilization.log 2>&1 \
+		|| { tail -3 $(2)/utilization.log; exit 1; }
+	@grep "^utilization" $(2)/utilization.log
+endef
+
+scan-shift: $(CHECKS_DEF)
+	$(call scan_shift,$(CHECKS_DEF),$(SCAN_DIR))
+
+vt-share: $(CHECKS_DEF)
+	$(call vt_share,$(CHECKS_DEF),$(CHECKS_DIR))
+
 utilization: $(CHECKS_DEF)
-	@mkdir -p $(CHECKS_DIR)
-	DEF=$(CHECKS_DEF) $(CHECK) flow/utilization.tcl > $(CHECKS_DIR)/utilization.log 2>&1 \
-		|| { tail -3 $(CHECKS_DIR)/utilization.log; exit 1; }
-	@grep "^utilization" $(CHECKS_DIR)/utilization.log
+	$(call utilization,$(CHECKS_DEF),$(CHECKS_DIR))
 
 # Two swapped scan hops must fail both the trace and the shift. The shift
 # runs with the good netlist's lengths, so that it sees the lost flops.

@@ -1,6 +1,7 @@
 # Robin-BTB ECO revision
 
-.PHONY: eco eco-signoff test-eco
+.PHONY: eco eco-signoff test-eco eco-scan-shift eco-vt-share eco-utilization eco-clock-report \
+	test-clock-compare
 
 # The ECO starts from the base's final database and writes its own layout
 ECO_BUILD := $(BUILD)_eco
@@ -38,3 +39,44 @@ test-eco: eco
 	signoff run signoff/btb_eco.toml \
 		--only frozen,placement,macros,grid,routing,parasitics,slack \
 		-j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_ROUTED)
+
+# Own checks of the ECO layout, with the base's recipes
+eco-scan-shift: $(ECO_DEF)
+	$(call scan_shift,$(ECO_DEF),$(ECO_BUILD)/scan)
+
+eco-vt-share: $(ECO_DEF)
+	$(call vt_share,$(ECO_DEF),$(ECO_BUILD)/checks)
+
+eco-utilization: $(ECO_DEF)
+	$(call utilization,$(ECO_DEF),$(ECO_BUILD)/checks)
+
+# The clock tree is frozen, so its insertion delay and skew must equal the
+# base's
+eco-clock-report: clock-report $(ECO_DEF)
+	$(call clock_report,$(ECO_DEF),$(SDC_ECO),$(ECO_DIR))
+	tclsh flow/clock_compare.tcl $(ROUTE_DIR) $(ECO_DIR)
+
+# The comparison must fail on a skew 0.2 ps over the base's and on a clock
+# pin that is missing
+CLOCK_COMPARE_BAD := $(ECO_BUILD)/clock_compare_bad
+test-clock-compare: eco-clock-report
+	@rm -rf $(CLOCK_COMPARE_BAD)
+	@mkdir -p $(CLOCK_COMPARE_BAD)/skew $(CLOCK_COMPARE_BAD)/pin
+	@cp $(ECO_DIR)/clock_report.log $(ECO_DIR)/clock_latency.tsv $(CLOCK_COMPARE_BAD)/skew/
+	@cp $(ECO_DIR)/clock_report.log $(CLOCK_COMPARE_BAD)/pin/
+	@awk '/^clock report: skew / {$$4 = sprintf("%.1f", $$4 + 0.2)} {print}' $(ECO_DIR)/clock_report.log \
+		> $(CLOCK_COMPARE_BAD)/skew/clock_report.log
+	@sed '2d' $(ECO_DIR)/clock_latency.tsv > $(CLOCK_COMPARE_BAD)/pin/clock_latency.tsv
+	@if cmp -s $(ECO_DIR)/clock_report.log $(CLOCK_COMPARE_BAD)/skew/clock_report.log; then \
+		echo "test-clock-compare: the skew did not change"; exit 1; fi
+	@for case in skew pin; do \
+		if tclsh flow/clock_compare.tcl $(ROUTE_DIR) $(CLOCK_COMPARE_BAD)/$$case \
+				> $(CLOCK_COMPARE_BAD)/$$case.log 2>&1; then \
+			cat $(CLOCK_COMPARE_BAD)/$$case.log; \
+			echo "test-clock-compare: the $$case case passed"; exit 1; \
+		fi; \
+	done
+	@grep -h "^clock compare: register skew .*(+0.2)" $(CLOCK_COMPARE_BAD)/skew.log
+	@grep -h "^clock compare: 1 clock pins of the base are missing" $(CLOCK_COMPARE_BAD)/pin.log
+	@grep -h "^clock compare: FAIL" $(CLOCK_COMPARE_BAD)/skew.log $(CLOCK_COMPARE_BAD)/pin.log
+	@echo "test-clock-compare: rejected as expected"

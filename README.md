@@ -66,11 +66,16 @@ equivalence proofs, and the base layout timed with the ECO's budgets (run
 Open:
 - The ECO revision passes its own sign-off (run 16, `make eco-signoff`
   in a checkout with the ECO files, before they landed), but no whole
-  `make signoff` of both revisions from a clean checkout has run yet, the
-  ECO is not in CI, and its views are not built. Its port budgets are held
+  `make signoff` of both revisions from a clean checkout has run yet, and
+  its views are not built. Its port budgets are held
   by the slack check on its constraints only: the locked limits have no ECO
   entries, and the ECO configuration's own port entries do not bind, since
   the locked ones for the same ports come first.
+- The ECO's clock tree keeps its cells, insertion delay (235.7 to 251.0 ps
+  at TT) and skew (15.4 ps), and `make eco-clock-report` passes. The
+  router of the ECO still redrew parts of three clock nets near the update
+  queue, so 305 of the 8,378 clock pins arrive up to 3.8 ps later than in
+  the base. The comparison lists those pins but does not fail on them.
 - The views check (`make check-views`) fails on the hold of
   `predict0_ready`: the timing models give it 6.6, 5.0 and 4.2 ps more
   pessimistic than flat timing of the block at SS, TT and FF, against a
@@ -105,17 +110,29 @@ must fail, synthesis, floorplan and placement at full size, the check of the
 placed design against the floorplan and scan targets with bad cases on which
 every item must fail, the sign-off command's early check on the placed DEF,
 the flow through detailed routing to GDS with the sign-off command's
-placement, macro, grid, routing, parasitics and slack checks, and the
-equivalence proofs of the synthesized and final netlists with a bad netlist
-that must fail. On a clean checkout of commit 4d24eca it took 20 minutes.
+placement, macro, grid, routing, parasitics and slack checks, the ECO
+revision on that layout with the same checks and its frozen check, and the
+equivalence proofs of the synthesized, final and ECO netlists with a bad
+netlist that must fail. On a clean checkout of commit 4d24eca it took 20
+minutes. With the ECO steps added on commit c4a18ba it took 33 minutes at
+four threads and `SIGNOFF_CORES=4`, of which the ECO took about 9.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`
 (GDS), `clock-report`, `scan-shift`, `vt-share`, `utilization`,
 `eco-budget-trial`, `views` (hand-off views), `check-views`,
 `update-views` (copies the LEF and Liberty views into views/) and
 `make signoff`, which rebuilds to GDS, builds the views and runs the
-sign-off command and the project's own checks (`make signoff
-SIGNOFF_ARGS=--record` also writes runs/signoff.csv).
+sign-off command and the project's own checks on both revisions (`make
+signoff SIGNOFF_ARGS=--record` also writes runs/signoff.csv).
+
+The ECO revision has its own targets: `eco` (layout and GDS), `eco-signoff`,
+`test-eco`, `eco-equiv`, and the own checks `eco-scan-shift`,
+`eco-vt-share`, `eco-utilization` and `eco-clock-report`. The last one runs
+the clock report on both layouts and fails where the ECO's insertion delay or
+skew differs from the base's by more than the report's rounding of 0.1 ps.
+It also lists the clock pins whose own latency moved, without failing on
+them. `test-clock-compare` shows that the comparison fails on a changed skew
+and on a missing clock pin.
 
 The project needs the sign-off command `signoff` (the project's sign-off:
 only its SIGNOFF PASS is signed off), Verilator, Yosys, OpenROAD and KLayout
