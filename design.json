@@ -36,7 +36,8 @@
       "+test=coalesce",
       "+test=workload",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=parity +fakeram_256x64_fault=91:3:2:u_way[0] +fakeram_256x128_fault=37:7:2:u_target"
     ]
   },
   "spec": "doc/plan.rst",

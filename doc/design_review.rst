@@ -99,8 +99,8 @@ of the base layout with the ECO's budgets are planned.
      - The merge step checks parity on all ways and target entries and treats
        a bad one as invalid. The write keeps the stored parity of entries
        that are not good and unchanged.
-     - Merge-engine unit bench, ``tests/merge``, since the top-level bench
-       cannot reach the memories (exists)
+     - ``test=parity``, with errors planted by the SRAM models (row 24),
+       and the merge-engine unit bench, ``tests/merge`` (exist)
    * - 8
      - With two banks the walk clears set i in cycle i for 256 cycles, so
        sets 256 to 511 keep their power-up contents.
@@ -162,7 +162,8 @@ of the base layout with the ECO's budgets are planned.
      - Good flags travel with the merged set, and the write renews the
        parity of all good target entries and of the PLRU (Merge rules,
        Parity).
-     - Merge-engine unit bench, ``tests/merge`` (exists)
+     - ``test=parity``, whose reallocations read the forwarded set, and the
+       merge-engine unit bench, ``tests/merge`` (exist)
    * - 15
      - The merge path has no wire delay in its budget, yet a bank row is
        252 um long. At 1.3 ps/um the read, merge and register no longer fit
@@ -261,6 +262,25 @@ of the base layout with the ECO's budgets are planned.
      - A second bad layout and a bad settings file, and a script that
        requires every one of the 20 items to fail on its case.
      - ``make test-bad-case`` (exist)
+   * - 24
+     - No top-level run stored a parity error, because the ports always
+       write good parity. A merge engine whose good flag for way 0's target
+       entry was stuck at 1 (mutant 18 of the sign-off mutant check) renewed
+       the parity of a bad entry and still passed every run of run 14.
+     - medium
+     - The project's SRAM models, which sign-off takes as the macros'
+       models for RTL and netlists, invert one bit of a chosen write on
+       request (``+fakeram_256x64_fault`` and ``+fakeram_256x128_fault``,
+       given as address, bit, count of nonzero writes and instance name).
+       ``test=parity`` plants an error in way 0's descriptor and in way 0's
+       target entry in every bank. It checks that the lookups miss, that a
+       write of way 1 keeps both errors, and that a taken update
+       reallocates way 0 ahead of the invalid ways.
+     - ``test=parity``, in which the mutant check of ``make test-function``
+       catches mutant 18, scratch RTL with the way select's parity check
+       removed, which fails it, and the sign-off gate-level runs of the
+       synthesized and final netlists, in which the models plant the same
+       errors (exist)
 
 The first review also checked these and found them sound: the descriptor and
 target word formats, the predicted target and fall-through address, slot
@@ -283,3 +303,6 @@ strap of its own net, the drop of each rail (7.40 and 7.04 mV against
 17.5 mV) and similar timing and drop in all four banks. It did not judge
 current density, because the kit gives no limit, and it did not rerun the
 DRC.
+
+Row 24 comes from a survivor of the sign-off mutant check, not from a
+review, and changes only the testbench and the SRAM models.

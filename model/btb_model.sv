@@ -249,6 +249,15 @@ package btb_model_pkg;
       writes++;
     endfunction
 
+    // Invert one stored bit, as a planted macro fault does
+    function void flip_descriptor(int bank, int set, int way, int bit_index);
+      desc_mem[bank][set][way][bit_index] = ~desc_mem[bank][set][way][bit_index];
+    endfunction
+
+    function void flip_target(int bank, int set, int bit_index);
+      target_mem[bank][set][bit_index] = ~target_mem[bank][set][bit_index];
+    endfunction
+
     // Victim for an allocation or a tail install
     function int victim(int bank, int set);
       descriptor_t d;

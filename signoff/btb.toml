@@ -11,11 +11,15 @@ synth = "$build/synth/btb.v"
 def = "$build/final/btb.def"
 gds = "$build/final/btb.gds"
 
+# The project's own models store exactly the written word, and plant one
+# wrong bit on request for the parity test
 [[macro]]
 name = "fakeram_256x64"
+model = ["tb/cells/fakeram_256x64.v"]
 
 [[macro]]
 name = "fakeram_256x128"
+model = ["tb/cells/fakeram_256x128.v"]
 
 # Hand-off views, committed and rebuilt from the final layout by make views
 [[rebuilt]]

@@ -15,11 +15,15 @@ synth = "$base/synth/btb.v"
 def = "$build/final/btb.def"
 gds = "$build/final/btb.gds"
 
+# The project's own models store exactly the written word, and plant one
+# wrong bit on request for the parity test
 [[macro]]
 name = "fakeram_256x64"
+model = ["tb/cells/fakeram_256x64.v"]
 
 [[macro]]
 name = "fakeram_256x128"
+model = ["tb/cells/fakeram_256x128.v"]
 
 [[mode]]
 name = "func"

@@ -2050,6 +2050,142 @@ module btb_tb;
     sweep_all();
   endtask
 
+  // Look up one word alone and compare it exactly, once the model gives the status
+  task automatic probe(bit [47:0] region, int word, bit [1:0] status, string what);
+    response_t predicted;
+    int checked;
+    predicted = model.lookup({region[47:6], 4'(word), 2'b00});
+    if (predicted.status != status)
+      fail($sformatf("%s: the model gives status %0d for word %0d of %h, not %0d", what,
+                     predicted.status, word, region, status));
+    checked = exact_checks;
+    push_lookup(0, branch(region, word));
+    drain();
+    if (exact_checks != checked + 1)
+      fail($sformatf("%s: word %0d of %h was not compared exactly", what, word, region));
+  endtask
+
+  // Faults planted by the macro models. Each option is ADDRESS:BIT:WRITE:INSTANCE, and this
+  // test expects the second data write to a descriptor word of way 0 and to a target word.
+  task automatic test_parity();
+    string text;
+    string desc_instance;
+    string target_instance;
+    int desc_set;
+    int desc_bit;
+    int desc_write;
+    int target_set;
+    int target_bit;
+    int target_write;
+    int spare_set;
+    bit [47:0] target_first [4];
+    bit [47:0] target_second [4];
+    bit [47:0] desc_first [4];
+    bit [47:0] desc_second [4];
+    bit [47:0] spare [4];
+
+    start_run();
+
+    // Read the fault options
+    if (!$value$plusargs("fakeram_256x64_fault=%s", text) ||
+        $sscanf(text, "%d:%d:%d:%s", desc_set, desc_bit, desc_write, desc_instance) != 4 ||
+        !$value$plusargs("fakeram_256x128_fault=%s", text) ||
+        $sscanf(text, "%d:%d:%d:%s", target_set, target_bit, target_write, target_instance) != 4) begin
+      fail("the parity test needs +fakeram_256x64_fault and +fakeram_256x128_fault");
+      return;
+    end
+    if (desc_instance != "u_way[0]" || target_instance != "u_target" || desc_write != 2 ||
+        target_write != 2 || desc_set == target_set || desc_set > 255 || target_set > 255 ||
+        desc_bit > 63 || target_bit > 30) begin
+      fail("the faults must hit write 2 of way 0's descriptor and way 0's target entry in two sets below 256");
+      return;
+    end
+    spare_set = 0;
+    while (spare_set == desc_set || spare_set == target_set)
+      spare_set++;
+    note($sformatf("faults: descriptor set %0d bit %0d, target set %0d bit %0d", desc_set,
+                   desc_bit, target_set, target_bit));
+
+    for (int k = 0; k < bank_count; k++) begin
+      target_first[k] = region_at(k, target_set, 32'h00a0_0000 + 32'(k));
+      target_second[k] = region_at(k, target_set, 32'h00a4_0000 + 32'(k));
+      desc_first[k] = region_at(k, desc_set, 32'h00a8_0000 + 32'(k));
+      desc_second[k] = region_at(k, desc_set, 32'h00ac_0000 + 32'(k));
+      spare[k] = region_at(k, spare_set, 32'h00b0_0000 + 32'(k));
+    end
+
+    // Allocate ways 0 and 1 in both sets; only the target word's second write is still due
+    note("allocating the first descriptors");
+    for (int k = 0; k < bank_count; k++) begin
+      push_update(k % 2, branch(target_first[k], 3), 0, 1, 1'b1, target_for(target_first[k], 3));
+      push_update(k % 2, branch(desc_first[k], 3), 0, 2, 1'b1, target_for(desc_first[k], 3));
+      push_update(k % 2, branch(desc_second[k], 9), 0, 3, 1'b1, target_for(desc_second[k], 9));
+    end
+    settle_and_check();
+
+    // Make the second writes, then write the spare set. Forwarding hands the next update
+    // of a set the data as written, not as stored, so the merged set must move on.
+    note("second writes store a wrong bit");
+    for (int k = 0; k < bank_count; k++) begin
+      push_update(k % 2, branch(target_second[k], 9), 0, 0, 1'b1, target_for(target_second[k], 9));
+      push_update(k % 2, branch(desc_first[k], 3), 0, 2, 1'b1, target_for(desc_first[k], 3));
+      push_update(k % 2, branch(spare[k], 5), 0, 1, 1'b1, target_for(spare[k], 5));
+    end
+    wait_until_sent();
+    for (int k = 0; k < bank_count; k++) begin
+      model.flip_target(k, target_set, target_bit);
+      model.flip_descriptor(k, desc_set, 0, desc_bit);
+    end
+    settle_and_check();
+    for (int k = 0; k < bank_count; k++) begin
+      probe(target_first[k], 3, STATUS_MISS, "target entry with a parity error");
+      probe(target_second[k], 9, STATUS_HIT, "good way beside a target entry error");
+      probe(desc_first[k], 3, STATUS_MISS, "descriptor with a parity error");
+      probe(desc_second[k], 9, STATUS_HIT, "good way beside a descriptor error");
+    end
+
+    // Rewrite the target word through way 1; way 0's entry keeps its wrong parity
+    note("a write of way 1 keeps the target entry error");
+    for (int k = 0; k < bank_count; k++)
+      push_update(k % 2, branch(target_second[k], 9), 0, 0, 1'b1, target_for(target_second[k], 9));
+    settle_and_check();
+    for (int k = 0; k < bank_count; k++) begin
+      probe(target_first[k], 3, STATUS_MISS, "target entry error after a write of way 1");
+      probe(target_second[k], 9, STATUS_HIT, "way 1 after its write");
+    end
+
+    // Reallocate way 0 from the forwarded set, whose good flags carry the error
+    note("a taken update reallocates the way with the target entry error");
+    for (int k = 0; k < bank_count; k++)
+      push_update(k % 2, branch(target_first[k], 3), 0, 1, 1'b1, target_for(target_first[k], 3));
+    settle_and_check();
+    for (int k = 0; k < bank_count; k++) begin
+      probe(target_first[k], 3, STATUS_HIT, "way 0 after its reallocation");
+      probe(target_second[k], 9, STATUS_HIT, "way 1 after the reallocation of way 0");
+    end
+
+    // Write way 1 of the descriptor set; way 0's macro is not written
+    note("a write of way 1 keeps the descriptor error");
+    for (int k = 0; k < bank_count; k++)
+      push_update(k % 2, branch(desc_second[k], 9), 0, 3, 1'b1, target_for(desc_second[k], 9));
+    settle_and_check();
+    for (int k = 0; k < bank_count; k++) begin
+      probe(desc_first[k], 3, STATUS_MISS, "descriptor error after a write of way 1");
+      probe(desc_second[k], 9, STATUS_HIT, "way 1 after its write");
+    end
+
+    // Allocate from the forwarded set: way 0 is taken ahead of the invalid ways 2 and 3
+    note("a taken update reallocates the way with the descriptor error");
+    for (int k = 0; k < bank_count; k++)
+      push_update(k % 2, branch(desc_first[k], 12), 12, 0, 1'b1, target_for(desc_first[k], 12));
+    settle_and_check();
+    for (int k = 0; k < bank_count; k++) begin
+      probe(desc_first[k], 12, STATUS_HIT, "new descriptor in way 0");
+      probe(desc_first[k], 3, STATUS_MISS, "word before the new descriptor");
+      probe(desc_second[k], 9, STATUS_HIT, "way 1 after the reallocation of way 0");
+    end
+  endtask
+
   // Main
 
   initial begin
@@ -2072,6 +2208,7 @@ module btb_tb;
       "coalesce": test_coalesce();
       "workload": test_workload();
       "random": test_random();
+      "parity": test_parity();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

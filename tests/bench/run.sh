@@ -20,11 +20,14 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
     exit 1
 }
 
-# Run every entry from the repository root
+# Run every entry from the repository root, with globbing off for the
+# brackets of instance names in the fault options
+set -f
 failed=0
 for args in "+test=basic" "+test=rules" "+test=split" "+test=conflict" "+test=config" "+test=flush" \
             "+test=reset" "+test=coalesce" "+test=workload" "+test=random +seed=1" \
-            "+test=random +seed=2"; do
+            "+test=random +seed=2" \
+            "+test=parity +fakeram_256x64_fault=91:3:2:u_way[0] +fakeram_256x128_fault=37:7:2:u_target"; do
     name=$(echo "$args" | sed 's/+//g; s/ /,/g')
     log="$build/$name.log"
     start=$(date +%s.%N)

@@ -89,7 +89,10 @@ Open:
 - Mutant survivors of run 14: 18 (a good flag that needs a stored parity
   error, which the ports cannot make), 95 and 106 (equivalent by reading,
   not proved by the command) and 99 (a cancel term that the requeue hold
-  makes redundant). They stay survivors.
+  makes redundant). Since then the SRAM models plant stored parity errors
+  for `test=parity`, and the mutant check of `make test-function` catches
+  18 with it (review row 24). 95, 99 and 106 stay survivors. The gate-level
+  runs of the sign-off command plant the same errors in both netlists.
 - Hold repair adds 8,628 buffers (15% of the cells), most on scan hops.
 - The frozen outline is recorded in the layout settings and the
   specification. The locked limits have no key for an outline, so it does
