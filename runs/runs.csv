@@ -27,3 +27,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 15_eco_budget_trial_frozen,2026-12-24,4d24eca,final layout timed with ECO port budgets,9.2,0.0,6.9,0 (run 14),0 (run 14),25331,58205
 16_eco_trial,2026-12-24,cdf7b8f + ECO files (landed as d3932aa),ECO pin move and make eco-signoff --record (verdict PASS),15.6,0.0,8.6,0,0 judged deck markers,25173,58205
 18_eco_limits,2026-12-24,uncommitted (landed with the ECO limits file),sdc check of btb_eco with update inputs at 480 ps (FAIL) and 500 ps (PASS),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+17_ready_margin_A,2026-12-24,d3932aa flow + trunk lock in route stage (not kept),final + ECO budget trial + partial sign-off,50.0,0.0,6.4,0,not run,n/a,58209
+17_ready_margin_B,2026-12-24,d3932aa flow + response-buffer regions (not kept),final + ECO budget trial,44.5,0.0,6.4,n/a,not run,n/a,59967
+17_ready_margin_C,2026-12-24,d3932aa flow + double-spaced trunk nets (not kept),final + ECO budget trial,n/a,n/a,n/a,n/a,not run,n/a,58286
