@@ -72,8 +72,10 @@ Decision
 A lifts the worst ECO port path from +9.2 to +20.7 ps (flow) and from +15.6
 to +27.9 ps (sign-off), but ``predict0_ready`` drops from +25.5 to +20.7 ps,
 because its 76 um trunk wire was routed with 23.8 fF in place of 17.5, and
-the sign-off hold slack drops from +8.6 to +7.6 ps. Those two figures limit
-it, so the flow stays as it was, and the frozen layout of run 14 stays the
+the sign-off hold slack drops from +8.6 to +7.6 ps, on a scan path in the
+update queue that the different hold repair reaches. The port register spread
+(5.2 to 5.5 ps), the worst slew (0.2149 to 0.2332 ns) and the hold buffers
+(8,628 to 8,632) also moved the wrong way. Hold limits it, so the flow stays as it was, and the frozen layout of run 14 stays the
 base. The margins of both revisions remain those of runs 15 and 16.
 
 Not checked
