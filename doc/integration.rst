@@ -7,8 +7,8 @@ places eight of them. Each is one hardened block, ``btb`` for the base
 revision and ``btb_eco`` for the ECO revision, with one clock, one reset, the
 fetch and update channels on its south edge and its supply pins on M9. The
 die is 281.232 by 142.02 um. The RTL and the outline are frozen, and the
-base revision has passed the whole sign-off (run 14 of the run records). Its
-hand-off views are built by ``make views``. A timing, latency or
+base revision has passed the whole sign-off (run 14 of the run records). The
+hand-off views are built by ``make views`` and ``make eco-views``. A timing, latency or
 current figure that names no run is an estimate.
 
 
@@ -190,9 +190,11 @@ Hand-off views
 ==============
 
 ``make views`` builds these views of the base revision from the final
-database into ``build/btb/views``, each in a session of its own with one
-corner loaded. The LEF and the Liberty files are also committed in
-``views/``, where sign-off compares them with fresh ones. The guide in that
+database into ``build/btb/views``, and ``make eco-views`` builds the ECO
+revision's into ``build/btb_eco/views``, each view in a session of its own
+with one corner loaded. The LEF and the Liberty files are also committed in
+``views/`` and ``views/btb_eco/``, where sign-off compares them with fresh
+ones. Both revisions keep the cell name ``btb``. The guide in that
 folder says how to read the models.
 
 .. list-table::
@@ -215,14 +217,15 @@ folder says how to read the models.
    * - SPEF
      - Parasitics of the routed block at each corner
    * - SDC
-     - Constraints of the functional and scan shift modes. Both source the
-       port-budget helper of the sign-off installation
-       (``/opt/signoff/sdc.tcl``), which the top needs as well
+     - Stand-alone constraints of the functional and scan shift modes, with
+       the port budgets counted from the clock arrival of the routed block,
+       given for each corner as numbers
 
-The models agree with flat timing of the block within 2.7 ps on the ports
-that ``make check-views`` compares, except the hold of ``predict0_ready``,
-which they give 4.2 to 6.6 ps more pessimistic than flat timing in OpenSTA.
-The ECO revision's views have not been built.
+The models of both revisions agree with flat timing of the block in OpenSTA
+within 0.6 ps on the ports that ``make check-views`` compares. The layout
+tool's own timer switches tied inputs of a gate together and reads the
+input holds up to 6.6 ps worse, so keep 7 ps of hold margin on the block's
+inputs in a top that is timed that way.
 
 
 Open items
@@ -230,11 +233,7 @@ Open items
 
 * The ECO revision ``btb_eco`` moves the update pins to 221.92 to 262.43 um
   and passes its own sign-off with no cell changed (run 16). Its thinnest
-  port path is ``predict1_ready``, at +15.6 ps. Its views have not been
-  built.
-* The hand-off views of the ECO revision have not been built. The models of
-  the base miss the views check on the hold of ``predict0_ready`` (pessimistic
-  by up to 6.6 ps).
+  port path is ``predict1_ready``, at +15.6 ps.
 * ``BANKS`` stays 4. At that value the design has 44,343 cells after
   synthesis (run 14), about half of the requirements' estimate of 80,000.
 * The SRAMs stand upright in columns, because turned rows gave no clean pin

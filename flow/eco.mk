@@ -30,7 +30,7 @@ eco: $(ECO_GDS)
 
 # Sign-off of the ECO revision against its own configuration
 ECO_SIGNOFF_FULL := $(ECO_BUILD)/signoff/full
-eco-signoff: eco
+eco-signoff: eco eco-views
 	signoff run signoff/btb_eco.toml -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_FULL) $(SIGNOFF_ARGS)
 
 # The ECO's layout in CI: what it froze, and its placement, routing and slack

@@ -48,6 +48,7 @@ switch $view {
         write_spef $out
     }
     liberty {
+        source $::env(SETTINGS)
         read_spef $::env(SPEF)
 
         # Read the constraints on the extracted wires, so that the clock tree

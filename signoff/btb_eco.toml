@@ -25,6 +25,24 @@ model = ["tb/cells/fakeram_256x64.v"]
 name = "fakeram_256x128"
 model = ["tb/cells/fakeram_256x128.v"]
 
+# Hand-off views, committed and rebuilt from the ECO's final layout by make
+# eco-views
+[[rebuilt]]
+committed = "views/btb_eco/btb.lef"
+built = "$build/views/btb.lef"
+
+[[rebuilt]]
+committed = "views/btb_eco/btb_SS.lib"
+built = "$build/views/btb_SS.lib"
+
+[[rebuilt]]
+committed = "views/btb_eco/btb_TT.lib"
+built = "$build/views/btb_TT.lib"
+
+[[rebuilt]]
+committed = "views/btb_eco/btb_FF.lib"
+built = "$build/views/btb_FF.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/btb_eco_budgets.sdc"]

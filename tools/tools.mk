@@ -15,3 +15,7 @@ LAYOUT_RUN = $(LAYOUT_TOOL) -exit $(1)
 
 # Clock tree: the tree builder's own options, with the skew bound in ps
 CTS_ARGS := -max_skew 30
+
+# Timing views: settings of the layout tool that the view script sources
+# before it times the block
+VIEW_SETTINGS := tools/views_timing.tcl

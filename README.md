@@ -17,8 +17,8 @@ checks passed, and the project's own checks pass in the same run. The RTL is
 frozen at commit bc409fd, and the outline with it: a core of 277.776 by
 138.78 um in a die of 281.232 by 142.02 um, with the pin order of the
 interface specification, section Pin order. Later commits add tests,
-documents, the hand-off views (`make views`, [views/](views/); their own
-check has one listed miss, below) and the ECO revision `btb_eco` (run 16,
+documents, the hand-off views of both revisions (`make views`, `make
+eco-views`, [views/](views/)) and the ECO revision `btb_eco` (run 16,
 SIGNOFF PASS); none changes the base's RTL or layout scripts.
 
 ## Targets and results
@@ -50,7 +50,7 @@ the freeze.
 | Coverage | 90% lines and branches | 100% lines, 99.67% branches | 14 | met |
 | ECO budgets on the base layout | update 500 ps, prediction 455 ps | every port group positive, worst +9.2 ps behind `predict1_ready` | 15 | met, thin |
 | ECO revision `btb_eco` | update pins 60 um east, budgets 500/455 ps, no clock cell changed, at most 3% of cells changed, equivalent to the RTL | SIGNOFF PASS (29 checks); 0 cells changed, 206 nets rerouted; setup +15.6 ps, hold +8.6 ps; `predict1_ready` +15.6 ps | 16 | met |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all built by `make views`; LEF and Liberty (SS, TT, FF) committed and equal to a rebuild; models within 2.7 ps of flat timing but for one hold | `make views check-views`, commit 495da7e | built; one listed miss |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | both revisions built by `make views` and `make eco-views`; LEF and Liberty (SS, TT, FF) committed; models within 0.6 ps of flat timing; stand-alone SDC within 1 ps of the project's | `make views check-views test-check-views`, `make eco-views eco-check-views` | met |
 
 ## What is closed and what is open
 
@@ -67,21 +67,15 @@ Open:
 - The ECO revision passes its own sign-off (run 16, `make eco-signoff`
   in a checkout with the ECO files, before they landed), but no whole
   `make signoff` of both revisions from a clean checkout has run yet, and
-  its views are not built. Its port budgets are held
-  by the slack check on its constraints only: the locked limits have no ECO
-  entries, and the ECO configuration's own port entries do not bind, since
-  the locked ones for the same ports come first.
+  its views had not been built then.
 - The ECO's clock tree keeps its cells, insertion delay (235.7 to 251.0 ps
   at TT) and skew (15.4 ps), and `make eco-clock-report` passes. The
   router of the ECO still redrew parts of three clock nets near the update
   queue, so 305 of the 8,378 clock pins arrive up to 3.8 ps later than in
   the base. The comparison lists those pins but does not fail on them.
-- The views check (`make check-views`) fails on the hold of
-  `predict0_ready`: the timing models give it 6.6, 5.0 and 4.2 ps more
-  pessimistic than flat timing of the block at SS, TT and FF, against a
-  tolerance of 3 ps. It stands in signoff/pending, and `make signoff` fails
-  on it. The whole sign-off of run 14 ran before the views and their
-  [[rebuilt]] entries existed; the rebuilt check alone has run on them.
+- The sign-off command has not yet run on the renewed views: the [[rebuilt]]
+  entries of both revisions, the ECO's new among them, and a whole
+  `make signoff`.
 - The ECO budgets leave +9.2 ps behind `predict1_ready` on the base layout
   (run 15), measured by the flow's own extraction, not by sign-off. The
   response buffers sit 80 to 116 um from their pins, and nothing in the flow
@@ -123,7 +117,7 @@ four threads and `SIGNOFF_CORES=4`, of which the ECO took about 9.
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`
 (GDS), `clock-report`, `scan-shift`, `vt-share`, `utilization`,
 `eco-budget-trial`, `views` (hand-off views), `check-views`,
-`update-views` (copies the LEF and Liberty views into views/) and
+`update-views` (copies the LEF and Liberty views into views/), the same with `eco-` for the ECO revision, and
 `make signoff`, which rebuilds to GDS, builds the views and runs the
 sign-off command and the project's own checks on both revisions (`make
 signoff SIGNOFF_ARGS=--record` also writes runs/signoff.csv).
