@@ -17,7 +17,8 @@ CHECK := openroad -no_init -threads $(THREADS) -exit
 include tools/tools.mk
 
 .PHONY: all synth floorplan place picture test test-function test-units fourstate \
-	test-fourstate-bad test-floorplan test-bad-case test-early test-routed signoff clean FORCE
+	test-fourstate-bad test-floorplan test-bad-case test-early test-routed signoff signoff-runs \
+	own-checks clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -107,14 +108,27 @@ include tools/equiv.mk
 # measure on each
 SIGNOFF_FULL := $(BUILD)/signoff/full
 SIGNOFF_ARGS :=
-signoff: final views
+signoff: final views eco-views
+	$(MAKE) -k -j 2 signoff-runs own-checks
+
+# The sign-off command on each revision, one after the other
+signoff-runs:
 	@status=0; \
-	$(MAKE) -k scan-shift vt-share utilization clock-report test-clock-report fourstate \
-		check-views test-check-views || status=1; \
 	signoff run signoff/btb.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_FULL) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k eco-scan-shift eco-vt-share eco-utilization eco-clock-report test-clock-compare \
+	signoff run signoff/btb_eco.toml -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_FULL) $(SIGNOFF_ARGS) \
 		|| status=1; \
-	$(MAKE) eco-signoff || status=1; \
+	exit $$status
+
+# The own checks of both revisions, three at a time beside the sign-off
+# command. The ECO's two views checks run one after the other, because each
+# starts a make of its own in the same build folder.
+own-checks:
+	@status=0; \
+	$(MAKE) -k -j 3 scan-shift vt-share utilization clock-report test-clock-report fourstate \
+		check-views test-check-views || status=1; \
+	$(MAKE) -k -j 3 eco-scan-shift eco-vt-share eco-utilization eco-clock-report test-clock-compare \
+		eco-check-views || status=1; \
+	$(MAKE) eco-test-check-views || status=1; \
 	exit $$status
 
 # Tests of CI, in the order that fails earliest
