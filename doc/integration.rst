@@ -20,10 +20,40 @@ functional mode and at 10 ns in scan shift, synchronous to the memory fabric.
 There are no other clocks and no crossings. The clock pin is at the centre of
 the north edge, at x = 140.60 um.
 
-The insertion delay inside the block is estimated at about 300 ps. The timing
-model gives the measured latency. Balance the chip's clock to the fetch unit
-and to branch resolution against that latency, because the port budgets count
-from the mean clock arrival at the block's registers.
+Balance the chip's clock to the fetch unit and to branch resolution against
+the block's insertion delay, because the port budgets count from the mean
+clock arrival at the block's registers. The timing models carry the latency
+in their ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. With an
+ideal slew at the clock pin they give:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Corner
+     - Early (ps)
+     - Late (ps)
+     - Minimum period (ps)
+   * - SS
+     - 274.7
+     - 304.3
+     - 857.4
+   * - TT
+     - 209.4
+     - 230.6
+     - 699.8
+   * - FF
+     - 169.9
+     - 189.9
+     - 676.4
+
+The early and late figures include the 5% derate. Without derate, on the
+extracted wires at TT, the 8,358 registers are clocked 235.7 to 251.0 ps after
+the clock pin, a spread of 15.4 ps, and the SRAMs 233.7 to 248.9 ps
+(``make clock-report``). The ECO revision keeps every clock cell, and its
+models and clock report give the same figures, although its router redrew
+parts of three clock nets near the update queue and moved 305 register clock
+pins by up to 3.8 ps.
 
 
 Reset
@@ -119,9 +149,33 @@ sized from the synthesized area of the frozen RTL, and the outline and these
 positions are frozen with it. The Robin-BTB specification, section
 Floorplan, derives them.
 
-In the ECO revision the update buses sit 60 um further east, at 221.92 to
-262.43 um, in the same order and inside the 70.2 um of free edge that the
-base leaves east of them. No other pin moves.
+In the ECO revision the update buses sit 60 um further east, in the same
+order and inside the 70.2 um of free edge that the base leaves east of them.
+No other pin moves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Group, in the fetch unit's order
+     - ``btb``, die x (um)
+     - ``btb_eco``, die x (um)
+   * - ``lookup0_*``, ``lookup1_*``
+     - 119.29 to 138.30
+     - 119.29 to 138.30
+   * - ``predict0_*``, ``predict1_*``
+     - 138.49 to 161.72
+     - 138.49 to 161.72
+   * - ``update0_*``, ``update1_*``
+     - 161.92 to 202.43
+     - 221.92 to 262.43
+   * - ``flush_valid``, ``flush_ready``
+     - 272.65 and 272.84
+     - 272.65 and 272.84
+
+All of them are on M5 on the south edge, and the north pins are the same in
+both revisions. The LEF of each revision (``views/btb.lef``,
+``views/btb_eco/btb.lef``) gives every pin's shape.
 
 
 Power
@@ -176,9 +230,12 @@ Scan
 ====
 
 The block has eight scan chains of SDFH flops, from ``scan_in[i]`` to
-``scan_out[i]``. The 8,358 flops make two chains of 1,044 and six of 1,045,
-and every chain begins and ends within 40 um of the north edge, near the scan
-pins (run 14). Each scan port has a buffer, and ``scan_en`` drives the enable
+``scan_out[i]``. The 8,358 flops make chains 0 and 4 of 1,044 flops and the
+other six of 1,045, and every chain begins and ends within 40 um of the north
+edge, near the scan pins (run 14). SDFH has only an inverted output, and each
+hop runs from one flop's ``QN`` to the next flop's ``SI``, so a chain inverts
+its pattern when its number of inversions is odd. ``make scan-shift`` traces
+every chain, prints whether it inverts, and shifts a pattern through it. The ECO revision keeps the chains as they are. Each scan port has a buffer, and ``scan_en`` drives the enable
 pins through a buffer tree. Shift with ``scan_en`` high and ``clk`` at
 100 MHz, so a load takes 1,045 shift cycles, about 10.5 us. In shift each port has 40% of the
 10 ns period. While ``scan_en`` is high the clock gates pass the clock. The

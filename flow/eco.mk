@@ -1,6 +1,6 @@
 # Robin-BTB ECO revision
 
-.PHONY: eco eco-signoff test-eco eco-scan-shift eco-vt-share eco-utilization eco-clock-report \
+.PHONY: eco eco-picture eco-signoff test-eco eco-scan-shift eco-vt-share eco-utilization eco-clock-report \
 	test-clock-compare
 
 # The ECO starts from the base's final database and writes its own layout
@@ -80,3 +80,14 @@ test-clock-compare: eco-clock-report
 	@grep -h "^clock compare: 1 clock pins of the base are missing" $(CLOCK_COMPARE_BAD)/pin.log
 	@grep -h "^clock compare: FAIL" $(CLOCK_COMPARE_BAD)/skew.log $(CLOCK_COMPARE_BAD)/pin.log
 	@echo "test-clock-compare: rejected as expected"
+
+# Picture of the ECO's layout, with a grey bar where the update pins were and
+# a red one where they are
+ECO_PICTURE := $(ECO_DIR)/$(DESIGN)_pins.png
+$(ECO_PICTURE): $(ECO_DEF) $(FINAL_DEF) flow/image.tcl flow/eco_picture.tcl
+	DEF=$(ECO_DEF) IMAGE=$(ECO_DIR)/$(DESIGN).png RESOLUTION=0.3 \
+		$(PICTURE) flow/image.tcl > $(ECO_DIR)/picture.log 2>&1
+	BASE_DEF=$(FINAL_DEF) ECO_DEF=$(ECO_DEF) RESOLUTION=0.3 IMAGE=$(ECO_DIR)/$(DESIGN).png OUT=$@ \
+		tclsh flow/eco_picture.tcl
+
+eco-picture: $(ECO_PICTURE)
