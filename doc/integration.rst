@@ -105,7 +105,39 @@ The ECO revision changes two budgets and their readies.
      - 364
      - 455
 
-The other budgets are the same in both revisions.
+The other budgets are the same in both revisions: lookup requests and
+``lookupN_ready`` 364 ps, ``flush_valid`` and ``flush_ready`` 409 ps,
+``rst_n`` 25% of the period, and the scan pins 40% of the period.
+
+The mean clock arrival that the budgets count from is measured on the routed
+layout at each corner, with the 5% derate, at the register nearest the mean
+(``make views``, in OpenSTA):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Corner
+     - Early (ps)
+     - Late (ps)
+     - Mean (ps)
+   * - SS
+     - 273.5
+     - 320.7
+     - 297.1
+   * - TT
+     - 208.5
+     - 242.2
+     - 225.3
+   * - FF
+     - 170.4
+     - 198.3
+     - 184.3
+
+A lookup input at SS may therefore arrive at its pin up to 364 ps after
+the late arrival, 684.7 ps after the clock edge at the block's clock pin. The
+stand-alone SDC of the hand-off views holds these figures for both
+revisions, whose trees are the same.
 
 
 Pins
