@@ -18,7 +18,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan place picture test test-function test-units fourstate \
 	test-fourstate-bad test-floorplan test-bad-case test-early test-routed signoff signoff-runs \
-	own-checks clean FORCE
+	own-checks release clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -130,6 +130,13 @@ own-checks:
 		eco-check-views || status=1; \
 	$(MAKE) eco-test-check-views || status=1; \
 	exit $$status
+
+# Release: the sign-off command with the release bars on both revisions,
+# after make signoff. The command compares the figures with the record in
+# runs/signoff.csv and takes no --record with --release.
+release:
+	signoff run signoff/btb.toml --release -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/release
+	signoff run signoff/btb_eco.toml --release -j $(SIGNOFF_CORES) --out $(ECO_BUILD)/signoff/release
 
 # Tests of CI, in the order that fails earliest
 test: test-function test-units fourstate test-fourstate-bad place test-floorplan \
