@@ -6,10 +6,11 @@ Robin-BTB is the fetch-block branch target buffer of one core, and the chip
 places eight of them. Each is one hardened block, ``btb`` for the base
 revision and ``btb_eco`` for the ECO revision, with one clock, one reset, the
 fetch and update channels on its south edge and its supply pins on M9. The
-die is 281.232 by 142.02 um. The RTL and the outline are frozen, and the
-base revision has passed the whole sign-off (run 14 of the run records). The
-hand-off views are built by ``make views`` and ``make eco-views``. A timing, latency or
-current figure that names no run is an estimate.
+die is 281.232 by 142.02 um. The RTL and the outline are frozen, and both
+revisions passed sign-off with the release bars in run 19 of the run
+records, release 1.0. The hand-off views are built by ``make views`` and
+``make eco-views``. A timing, latency or current figure that names no run
+is an estimate.
 
 
 Clocking
@@ -147,7 +148,7 @@ Every signal pin is on M5, and the supply pins are the M9 straps. All wide
 interfaces are on the south edge, in the fetch unit's order, which is given
 in the interface specification, section Pin order. The south pins are
 0.192 um apart, four M5 tracks. The positions below are the pin centres in
-die coordinates, as the frozen floorplan places them (run 14).
+die coordinates, as the frozen floorplan places them (runs 14 and 19).
 
 .. list-table::
    :header-rows: 1
@@ -236,20 +237,20 @@ comes on top of that and must fit the chip's share of the budget.
      - Value
      - Run
    * - Power on the testbench's workload, TT
-     - 145.0 mW
-     - 14
+     - 144.8 mW
+     - 19
    * - SRAMs, part of that power
-     - 133.4 mW
-     - 14
+     - 133.3 mW
+     - 19
    * - Current on each rail, at 0.7 V
      - 207 mA
-     - 14
+     - 19
    * - Static drop, VDD
      - 1.063%, 7.44 mV
-     - 14
+     - 19
    * - Static drop, VSS
-     - 1.056%, 7.39 mV
-     - 14
+     - 1.055%, 7.38 mV
+     - 19
 
 The total power and the drop were measured by sign-off on the routed layout.
 The SRAM part is each macro's Liberty power plus the requirements' 3 mW for
@@ -264,7 +265,7 @@ Scan
 The block has eight scan chains of SDFH flops, from ``scan_in[i]`` to
 ``scan_out[i]``. The 8,358 flops make chains 0 and 4 of 1,044 flops and the
 other six of 1,045, and every chain begins and ends within 40 um of the north
-edge, near the scan pins (run 14). SDFH has only an inverted output, and each
+edge, near the scan pins (runs 14 and 19). SDFH has only an inverted output, and each
 hop runs from one flop's ``QN`` to the next flop's ``SI``, so a chain inverts
 its pattern when its number of inversions is odd. ``make scan-shift`` traces
 every chain, prints whether it inverts, and shifts a pattern through it. The ECO revision keeps the chains as they are. Each scan port has a buffer, and ``scan_en`` drives the enable
@@ -317,14 +318,59 @@ input holds up to 6.6 ps worse, so keep 7 ps of hold margin on the block's
 inputs in a top that is timed that way.
 
 
+Hold margin at the top
+======================
+
+The block's own hold slack is +8.6 ps at FF (run 19). The timing models of
+both revisions agree with flat OpenSTA timing of the block within 0.6 ps on
+the ports that the views check compares. In the models of run 14, written
+with the layout tool's joint switching of tied gate inputs, the hold of
+``predict0_ready`` was 6.6, 5.0 and 4.2 ps more pessimistic than flat timing
+at SS, TT and FF. That setting is now off in the views. A top that is timed
+with joint switching on can still see the block's input holds up to 6.6 ps
+worse than the models, so keep 7 ps of hold margin on the block's inputs
+there. A block timed flat inside a top can also lose a few ps of hold to the
+top's wires and drivers, so do not spend the block's +8.6 ps at the top.
+
+
+What was not checked
+====================
+
+* The DRC deck of the sign-off command ran on 87 of the die's 435 windows,
+  which it draws at random. Markers of the 13 rules that stock blocks break
+  too are not judged.
+* The SRAMs have typical timing views only, so every path that touches a
+  macro is an estimate, with twice the cell derate. Their power is the
+  Liberty's figure plus the specification's 3 and 5 mW, so the power and the
+  static drop are estimates. The activity comes from a run without cell
+  delays, so glitch power is left out.
+* One set of RC rules serves every corner, so the three SPEF files carry the
+  same parasitics.
+* The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
+  cells' pins and extracted no device, and the SRAMs are black boxes taken
+  as their LEF pins.
+* Equivalence was proved with ``scan_en`` at 0 and without the scan
+  outputs. The chains are checked by ``make scan-shift``.
+* Three mutants of the update queue survive the testbench: 95 and 106 set a
+  state field to the value that it already holds in that branch, so they are
+  equivalent by reading, which the command did not prove, and 99 removes a
+  cancel term that the requeue's own withdraw makes redundant.
+* In the ECO revision the router redrew parts of three clock nets near the
+  update queue. No clock cell changed and the clock report's figures equal
+  the base's, but 305 register clock pins arrive up to 3.8 ps later.
+
+
 Open items
 ==========
 
 * The ECO revision ``btb_eco`` moves the update pins to 221.92 to 262.43 um
-  and passes its own sign-off with no cell changed (run 16). Its thinnest
-  port path is ``predict1_ready``, at +15.6 ps.
+  and passes sign-off with no cell changed. Its thinnest port path is
+  ``predict1_ready``, at +15.6 ps (runs 16 and 19). The trials of run 17
+  found no change that widened it without losing elsewhere.
 * ``BANKS`` stays 4. At that value the design has 44,343 cells after
-  synthesis (run 14), about half of the requirements' estimate of 80,000.
+  synthesis (runs 14 and 19), about half of the requirements' estimate of
+  80,000, so the specification's cell ceiling was corrected to 90,000 at RTL
+  freeze.
 * The SRAMs stand upright in columns, because turned rows gave no clean pin
   access (run 04). The change is inside the block and kept the pin edges and
   the pin order. It was reviewed with the power grid on the layout of run 13

@@ -12,8 +12,9 @@ next to 44,343 standard cells after synthesis (run 14, the frozen RTL).
 
 The ports, their encodings, the handshake rules and the order of requests that
 meet are given in the Robin-BTB interface specification. The RTL and the
-outline are frozen, and the base revision has passed the whole sign-off
-(run 14 of the run records). A measured figure below names the run that
+outline are frozen. The base revision passed the whole sign-off in run 14 of
+the run records, and both revisions passed it with the release bars in run
+19, release 1.0. A measured figure below names the run that
 made it. Every other delay, density and
 current is an estimate.
 
