@@ -66,6 +66,28 @@ clock tree stage padded the port net and the trunk, and the select nets got
 weak drivers. The update logic that it pushed aside lost 35 ps. C raised the
 cell count and helped less than A.
 
+Every port group of trial A, in the flow's timing, setup at SS and hold at
+FF, against run 15:
+
+==================================  =============  =============  ===========
+Port group                          Base budgets   ECO budgets    Hold, FF
+==================================  =============  =============  ===========
+``update0_*`` inputs                210.2 / 210.9  119.2 / 119.9  17.0 / 19.4
+``update1_*`` inputs                215.0 / 216.5  124.0 / 125.5  19.4 / 19.3
+``update0_ready``                   274.2 / 277.0  183.2 / 186.0  39.1 / 39.3
+``update1_ready``                   238.1 / 243.2  147.1 / 152.2  55.3 / 54.1
+``predict0_*`` outputs              256.6 / 263.1  165.6 / 172.1  56.6 / 57.1
+``predict1_*`` outputs              221.8 / 223.8  130.8 / 132.8  55.5 / 55.5
+``predict0_ready``                  116.5 / 111.7  25.5 / 20.7    36.1 / 35.8
+``predict1_ready``                  100.2 / 157.6  9.2 / 66.6     44.4 / 40.6
+==================================  =============  =============  ===========
+
+Each cell gives run 15, then trial A, in ps. After ``make eco`` on trial A's
+base, the ECO revision's readies stood at +20.7 (``predict0_ready``) and
++66.6 ps (``predict1_ready``), against +25.4 and +9.1 ps on the frozen
+base, its update inputs at +80.6 and +76.3 ps (+77.2 and +84.8), and the
+ECO changed none of the 58,209 cells.
+
 Decision
 --------
 
