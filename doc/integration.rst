@@ -357,7 +357,7 @@ What was not checked
   cancel term that the requeue's own withdraw makes redundant.
 * In the ECO revision the router redrew parts of three clock nets near the
   update queue. No clock cell changed and the clock report's figures equal
-  the base's, but 305 register clock pins arrive up to 3.8 ps later.
+  the base's, but 305 clock pins arrive up to 3.8 ps later.
 
 
 Open items

@@ -132,7 +132,7 @@ Known weaknesses
   80 um of wire to the response buffer. The trials of run 17 did not widen
   it without losing elsewhere.
 * The ECO's router redrew parts of three clock nets near the update queue.
-  No clock cell changed, but 305 register clock pins arrive up to 3.8 ps
+  No clock cell changed, but 305 clock pins arrive up to 3.8 ps
   later than in the base.
 * Mutants 95, 99 and 106 of the update queue survive, as the Robin-BTB
   integration notes explain.

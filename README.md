@@ -84,7 +84,7 @@ Open, and known weaknesses:
   losing hold or another port, so the frozen layout stays.
 - The ECO's router redrew parts of three clock nets near the update queue.
   No clock cell changed and the clock report's figures equal the base's,
-  but 305 of 8,378 register clock pins arrive up to 3.8 ps later.
+  but 305 of the 8,378 clock pins arrive up to 3.8 ps later.
 - Mutant survivors 95 and 106 (equivalent by reading, not proved by the
   command) and 99 (a cancel term that the requeue's own withdraw makes
   redundant). Mutant 18 is now caught by `test=parity`, whose errors the
