@@ -53,7 +53,7 @@ extracted wires at TT, the 8,358 registers are clocked 235.7 to 251.0 ps after
 the clock pin, a spread of 15.4 ps, and the SRAMs 233.7 to 248.9 ps
 (``make clock-report``). The ECO revision keeps every clock cell, and its
 models and clock report give the same figures, although its router redrew
-parts of three clock nets near the update queue and moved 305 register clock
+parts of three clock nets near the update queue and moved 305 clock
 pins by up to 3.8 ps.
 
 
