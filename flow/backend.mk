@@ -2,7 +2,7 @@
 
 PYTHON_EXE ?= python3
 
-.PHONY: cts route final clock-report test-clock-report
+.PHONY: cts route hold-fix final clock-report test-clock-report
 
 # Clock tree, with repair of setup and hold behind it. CTS_ARGS carries the
 # tree builder's own options, the skew bound first, from tools/tools.mk.
@@ -35,16 +35,32 @@ $(ROUTE_DB): $(ROUTE_DIR)/inputs.sha256
 
 route: $(ROUTE_DB)
 
+# Hold repair of the last misses on the extracted wires, as an ECO of the
+# routed design
+HOLD_DIR := $(BUILD)/hold
+HOLD_DB := $(HOLD_DIR)/$(DESIGN).odb
+
+$(HOLD_DIR)/inputs.sha256: $(ROUTE_DB) $(SDC_FUNC) flow/hold_fix.tcl $(FLOW_CONFIG) FORCE
+	$(call content_stamp,$(call LAYOUT_RUN,flow/hold_fix.tcl))
+
+$(HOLD_DB): $(HOLD_DIR)/inputs.sha256
+	ROUTE_DB=$(ROUTE_DB) SDC=$(SDC_FUNC) OUT_DIR=$(HOLD_DIR) \
+		$(call LAYOUT_RUN,flow/hold_fix.tcl) > $(HOLD_DIR)/hold_fix.log 2>&1 \
+		|| { tail -20 $(HOLD_DIR)/hold_fix.log; exit 1; }
+	@grep -E "^hold fix:" $(HOLD_DIR)/hold_fix.log
+
+hold-fix: $(HOLD_DB)
+
 # Fill, the final database and DEF, and the GDS merged with the kit's cells
 FINAL_DIR := $(BUILD)/final
 FINAL_DEF := $(FINAL_DIR)/$(DESIGN).def
 FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
 
-$(FINAL_DIR)/inputs.sha256: $(ROUTE_DB) $(SDC_FUNC) flow/final.tcl $(FLOW_CONFIG) FORCE
+$(FINAL_DIR)/inputs.sha256: $(HOLD_DB) $(SDC_FUNC) flow/final.tcl $(FLOW_CONFIG) FORCE
 	$(call content_stamp,$(call LAYOUT_RUN,flow/final.tcl))
 
 $(FINAL_DEF): $(FINAL_DIR)/inputs.sha256
-	ROUTE_DB=$(ROUTE_DB) SDC=$(SDC_FUNC) OUT_DIR=$(FINAL_DIR) \
+	ROUTE_DB=$(HOLD_DB) SDC=$(SDC_FUNC) OUT_DIR=$(FINAL_DIR) \
 		$(call LAYOUT_RUN,flow/final.tcl) > $(FINAL_DIR)/final.log 2>&1 \
 		|| { tail -20 $(FINAL_DIR)/final.log; exit 1; }
 	@grep -E "^final:" $(FINAL_DIR)/final.log
@@ -73,14 +89,14 @@ define clock_report
 	@grep "^clock report" $(3)/clock_report.log
 endef
 
-clock-report: $(ROUTE_DB)
-	$(call clock_report,$(ROUTE_DIR)/$(DESIGN).def,$(SDC_FUNC),$(ROUTE_DIR))
+clock-report: $(HOLD_DB)
+	$(call clock_report,$(HOLD_DIR)/$(DESIGN).def,$(SDC_FUNC),$(HOLD_DIR))
 
 # The report must fail where a clock slew is over its limit
 CLOCK_REPORT_BAD := $(BUILD)/clock_report_bad
-test-clock-report: $(ROUTE_DB)
+test-clock-report: $(HOLD_DB)
 	@mkdir -p $(CLOCK_REPORT_BAD)
-	@if CLOCK_SLEW_LIMIT=1 $(call CLOCK_REPORT_RUN,$(ROUTE_DIR)/$(DESIGN).def,$(SDC_FUNC),$(CLOCK_REPORT_BAD)); then \
+	@if CLOCK_SLEW_LIMIT=1 $(call CLOCK_REPORT_RUN,$(HOLD_DIR)/$(DESIGN).def,$(SDC_FUNC),$(CLOCK_REPORT_BAD)); then \
 		grep "^clock report" $(CLOCK_REPORT_BAD)/clock_report.log; \
 		echo "test-clock-report: a 1 ps slew limit passed"; exit 1; \
 	else \

@@ -32,6 +32,23 @@ foreach vt {LVT SLVT} {
 # DFFHQx4 has no scan twin, and clock gates come only from the RTL.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* ICG* DHL* DLL*}
 set slvt_cells {*_ASAP7_75t_SL}
+
+# Delay cells for hold repair alone. They are fractional drives too, but
+# they have two pins, so the reason above does not hold for them. Hold
+# repair takes the smallest cell that it may use, so the plain buffers are
+# barred while it runs, and HB1 and HB2, which delay no more than a buffer.
+set hold_cells {HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+proc repair_hold {options barred} {
+    set_dont_use [get_lib_cells */BUF*]
+    unset_dont_use [get_lib_cells $::hold_cells]
+    repair_timing -hold {*}$options
+    unset_dont_use [get_lib_cells */BUF*]
+    set_dont_use [get_lib_cells $::hold_cells]
+    foreach cells $barred {
+        set_dont_use $cells
+    }
+}
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
 set tie_low {TIELOx1_ASAP7_75t_L L}

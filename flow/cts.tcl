@@ -87,6 +87,12 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_cells \
     -apply_ndr root_only {*}$tree_options
 
+# Order the chains again now that the tree stands, so that each hop runs
+# between flops of one clock leaf where it can. A hop across leaves or gates
+# pays their skew and the variation of their own branches, and that cost one
+# hold buffer a hop when the chains followed location alone.
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # Find the leaves of the scan_en tree and their enable pins
 proc centre {inst} {
     set box [$inst getBBox]
@@ -180,7 +186,11 @@ set_dont_touch [get_cells $tree_names]
 unset_dont_use $slvt_cells
 set_dont_use $dont_use_cells
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+# Hold repair pads every end that meets hold narrowly unless its margin is
+# under 0. That padding cost over 1,000 cells a stage, so it is left out
+# here and after global routing, and the misses of the routed wires are
+# mended in the hold stage.
+repair_hold {-hold_margin -0.1} [list $dont_use_cells]
 detailed_placement
 global_connect
 check_placement

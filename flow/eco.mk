@@ -54,7 +54,7 @@ eco-utilization: $(ECO_DEF)
 # base's
 eco-clock-report: clock-report $(ECO_DEF)
 	$(call clock_report,$(ECO_DEF),$(SDC_ECO),$(ECO_DIR))
-	tclsh flow/clock_compare.tcl $(ROUTE_DIR) $(ECO_DIR)
+	tclsh flow/clock_compare.tcl $(HOLD_DIR) $(ECO_DIR)
 
 # The comparison must fail on a skew 0.2 ps over the base's and on a clock
 # pin that is missing
@@ -70,7 +70,7 @@ test-clock-compare: eco-clock-report
 	@if cmp -s $(ECO_DIR)/clock_report.log $(CLOCK_COMPARE_BAD)/skew/clock_report.log; then \
 		echo "test-clock-compare: the skew did not change"; exit 1; fi
 	@for case in skew pin; do \
-		if tclsh flow/clock_compare.tcl $(ROUTE_DIR) $(CLOCK_COMPARE_BAD)/$$case \
+		if tclsh flow/clock_compare.tcl $(HOLD_DIR) $(CLOCK_COMPARE_BAD)/$$case \
 				> $(CLOCK_COMPARE_BAD)/$$case.log 2>&1; then \
 			cat $(CLOCK_COMPARE_BAD)/$$case.log; \
 			echo "test-clock-compare: the $$case case passed"; exit 1; \

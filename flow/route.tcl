@@ -56,7 +56,7 @@ set_dont_use $slvt_cells
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_hold {-hold_margin 2 -hold_missed_only} [list $dont_use_cells $slvt_cells]
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repaired.rpt
