@@ -28,7 +28,7 @@ equiv-synth: $(EQUIV_NETLIST)
 
 # Last netlist of the layout: the final DEF, or the routed one before fill
 equiv: $(EQUIV_NETLIST)
-	$(call equiv_layout,$(BUILD)/final/$(DESIGN).def $(BUILD)/route/$(DESIGN).def,$(EQUIV_DIR))
+	$(call equiv_layout,$(BUILD)/final/$(DESIGN).def $(BUILD)/hold/$(DESIGN).def,$(EQUIV_DIR))
 
 # Final netlist of the ECO, against the same RTL and synthesis stages
 eco-equiv: $(EQUIV_NETLIST) $(ECO_DEF)
