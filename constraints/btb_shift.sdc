@@ -7,8 +7,11 @@ create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Hold scan on so that every flop shifts and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Hold scan on at the SE pins of the scan flops rather than at scan_en. A
+# clock gate whose test enable is held at 1 passes no clock edge in a timer
+# that reads the kit's gate model, so scan_en is left a timed input of the
+# gates.
+set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
 
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

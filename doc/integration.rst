@@ -275,6 +275,21 @@ pins through a buffer tree. Shift with ``scan_en`` high and ``clk`` at
 SRAM macros are not in the chains. In the functional mode hold ``scan_en``
 low, and its budget is 40% of the period.
 
+The scan shift constraints hold the ``SE`` pins of the scan flops at 1
+rather than the ``scan_en`` port, because a timer that reads the kit's clock
+gate model passes no clock edge through a gate whose test enable is held at
+1. ``scan_en`` is then timed to the test enables of the clock gates. With
+the kit's libraries at SS and FF, the 1.0 layout has no unconstrained
+endpoint in either mode (``make check-endpoints``), and the stand-alone shift
+constraints give the scan ports the same slack as the project's. With the
+shift constraints of release 1.0, which held ``scan_en`` at 1, 11,836
+endpoints were unconstrained and no path from ``scan_in`` or to ``scan_out``
+was timed in such a timer. The sign-off command's own shift timing passed
+through the gates with either file. Its timing checks pass with the new
+constraints on both revisions. The worst shift setup slack at SS is now
+5.13 ns, down from 5.50 ns, because the worst path now runs from
+``scan_en`` to the test enable of a clock gate. The hold slack is unchanged.
+
 
 Hand-off views
 ==============

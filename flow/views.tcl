@@ -58,8 +58,6 @@ switch $view {
         read_sdc $::env(SDC)
         set_propagated_clock [all_clocks]
         read_spef $::env(SPEF)
-        puts [format "views: %s setup %.1f ps, hold %.1f ps" $corner \
-            [worst_slack -max] [worst_slack -min]]
 
         write_timing_model -library_name ${design}_$corner -cell_name $design $out
     }

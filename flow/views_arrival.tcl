@@ -19,6 +19,23 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 read_spef $views/${design}_$corner.spef
 
+# See that the clock reaches every register, so that the mean counts them
+# all. A mode that holds the clock gates' test enable at 1 stops the clock
+# at every gate in OpenSTA.
+set registers [all_registers -edge_triggered -clock_pins]
+set unclocked {}
+foreach pin $registers {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || [string match *INF* $arrival]} {
+        lappend unclocked [get_full_name $pin]
+    }
+}
+if {[llength $unclocked]} {
+    error "views: [llength $unclocked] of [llength $registers] register clock pins have no clock arrival,\
+        such as [lindex $unclocked 0]"
+}
+puts "views: clock arrival at all [llength $registers] register clock pins"
+
 # Record the register that the port budgets count from, its clock pin's
 # early and late arrival and the mean arrival of the registers
 set reference [dict get [at_mean_arrival clk] -reference_pin]

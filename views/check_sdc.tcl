@@ -71,13 +71,14 @@ set_propagated_clock [all_clocks]
 read_spef $views/btb_$corner.spef
 set project [port_groups]
 
-# Compare each group
+# Compare each group. Every group must have a timed path in both files, the
+# scan ports in scan shift included.
 set failures 0
 set timed 0
 dict for {figure value} $project {
     set other [dict get $alone $figure]
     if {$value eq "none" || $other eq "none"} {
-        set same [expr {$value eq $other}]
+        set same 0
         set text "project $value, stand-alone $other"
     } else {
         incr timed
@@ -89,8 +90,8 @@ dict for {figure value} $project {
         incr failures
     }
 }
-if {$timed < 18} {
-    puts "check sdc: FAIL, only $timed figures timed"
+if {$timed < [dict size $project]} {
+    puts "check sdc: FAIL, only $timed of [dict size $project] figures timed"
     exit 1
 }
 if {$failures} {
