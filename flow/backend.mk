@@ -2,7 +2,7 @@
 
 PYTHON_EXE ?= python3
 
-.PHONY: cts route hold-fix final clock-report test-clock-report
+.PHONY: cts route hold-fix final units-picture clock-report test-clock-report
 
 # Clock tree, with repair of setup and hold behind it. CTS_ARGS carries the
 # tree builder's own options, the skew bound first, from tools/tools.mk.
@@ -76,6 +76,16 @@ $(FINAL_DIR)/$(DESIGN).png: $(FINAL_DEF) flow/image.tcl
 		$(PICTURE) flow/image.tcl > $(FINAL_DIR)/picture.log 2>&1
 
 final: $(FINAL_GDS) $(FINAL_DIR)/$(DESIGN).png
+
+# Placement coloured by unit, with the macros and pin groups marked. The
+# picture reads the DEF as it is and does not start the flow, so UNITS_DEF can
+# name the final DEF of another build, the ECO's for example.
+UNITS_DEF := $(FINAL_DEF)
+UNITS_PICTURE := $(FINAL_DIR)/$(DESIGN)_units.png
+units-picture:
+	DEF=$(UNITS_DEF) OUT=$(UNITS_PICTURE) \
+		LEFS="$$(echo 'source $(FLOW_CONFIG); puts [concat $$cell_lefs $$macro_lefs]' | tclsh)" \
+		$(PYTHON_EXE) flow/units_picture.py
 
 # Clock skew, insertion delay and clock slew of a routed layout at the
 # typical corner. The arguments are the DEF, the constraints and the output
