@@ -18,7 +18,7 @@ $(ECO_DEF): $(ECO_DIR)/inputs.sha256
 	BASE_DB=$(FINAL_DIR)/$(DESIGN).odb SDC=$(SDC_ECO) OUT_DIR=$(ECO_DIR) \
 		$(call LAYOUT_RUN,flow/eco.tcl) > $(ECO_DIR)/eco.log 2>&1 \
 		|| { tail -20 $(ECO_DIR)/eco.log; exit 1; }
-	@grep -E "^eco: (base|moved pins|final) (setup|update|predict)|^eco: [0-9]+ (update|cells|changed)" $(ECO_DIR)/eco.log
+	@grep -E "^eco: (base|moved pins|final) (setup|update|predict)|^eco: [0-9]+ (update|cells|changed|of|router)" $(ECO_DIR)/eco.log
 
 $(ECO_GDS): $(ECO_DEF) flow/gds_merge.py
 	DEF=$(ECO_DEF) VIEWS=$(ECO_DIR)/views.txt GDS=$@ \

@@ -26,6 +26,18 @@ proc um {value} {
     format %.3f [expr {double($value) / $::dbu}]
 }
 
+proc wire_data {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return {}
+    }
+    set data {}
+    for {set index 0} {$index < [$wire count]} {incr index} {
+        lappend data [$wire getOpcode $index] [$wire getData $index]
+    }
+    return $data
+}
+
 proc is_filler {inst} {
     string match FILLER* [[$inst getMaster] getName]
 }
@@ -119,6 +131,15 @@ puts "eco: [llength $clock_nets] clock nets, [llength $clock_cells] clock cells,
 # load changes under the frozen tree.
 set_dont_touch [get_nets $clock_nets]
 set_dont_touch [get_cells [concat $clock_cells $clock_sinks]]
+
+# Hold the clock wires too. The router moves wires under dont_touch to make
+# way for new routes, but it leaves a net of wire type FIXED as it is.
+set clock_wires [dict create]
+foreach name $clock_nets {
+    set net [$block findNet $name]
+    dict set clock_wires $name [list [$net getWireType] [wire_data $net]]
+    $net setWireType FIXED
+}
 
 global_route -start_incremental
 
@@ -283,6 +304,21 @@ filler_placement $fillers
 global_connect
 check_placement
 
+# Give the clock nets their own wire type back, so that the saved layout
+# reads as the base's, and compare their wires
+set redrawn {}
+dict for {name was} $clock_wires {
+    set net [$block findNet $name]
+    $net setWireType [lindex $was 0]
+    if {[wire_data $net] ne [lindex $was 1]} {
+        lappend redrawn $name
+    }
+}
+puts "eco: [llength $redrawn] of [llength $clock_nets] clock nets redrawn"
+if {[llength $redrawn]} {
+    puts "eco: redrawn clock nets [join [lrange $redrawn 0 4] {, }]"
+}
+
 # Save the ECO layout before extraction, which drops the router's patches
 write_db $out_dir/$design.odb
 write_def $out_dir/$design.def
@@ -394,6 +430,9 @@ if {$violations > 0} {
 }
 if {$clock > 0} {
     error "eco: $clock clock cells or nets changed"
+}
+if {[llength $redrawn]} {
+    error "eco: [llength $redrawn] clock nets redrawn"
 }
 if {$share >= 3.0} {
     error [format "eco: %.2f%% of the cells changed, not under 3%%" $share]
