@@ -16,8 +16,8 @@ CHECK := openroad -no_init -threads $(THREADS) -exit
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place picture test test-function test-units fourstate \
-	test-fourstate-bad test-floorplan test-bad-case test-early test-routed signoff signoff-runs \
+.PHONY: all synth floorplan place picture test test-signoff-chain test-flow-chain test-function test-units fourstate \
+	test-fourstate-bad test-floorplan test-floorplan-final test-bad-case test-early test-routed signoff signoff-runs \
 	own-checks release clean FORCE
 .DELETE_ON_ERROR:
 
@@ -125,7 +125,7 @@ signoff-runs:
 own-checks:
 	@status=0; \
 	$(MAKE) -k -j 3 scan-shift vt-share utilization clock-report test-clock-report fourstate \
-		check-views test-check-views || status=1; \
+		check-views test-check-views test-check-endpoints || status=1; \
 	$(MAKE) -k -j 3 eco-scan-shift eco-vt-share eco-utilization eco-clock-report test-clock-compare \
 		eco-check-views || status=1; \
 	$(MAKE) eco-test-check-views || status=1; \
@@ -138,9 +138,23 @@ release:
 	signoff run signoff/btb.toml --release -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/release
 	signoff run signoff/btb_eco.toml --release -j $(SIGNOFF_CORES) --out $(ECO_BUILD)/signoff/release
 
-# Tests of CI, in the order that fails earliest
-test: test-function test-units fourstate test-fourstate-bad place test-floorplan \
-	test-bad-case test-early test-routed test-eco equiv-synth equiv eco-equiv test-equiv-bad
+# Tests of CI, in two chains side by side. The sign-off command's runs go
+# one at a time with SIGNOFF_CORES each, and the flow and the other tests run
+# beside them on THREADS, so that 12 cores at most are in use. Each chain
+# keeps the order that fails earliest, and the first failure in either stops
+# the run. The chains need GNU Make 4.4 or later for .WAIT.
+test:
+	$(MAKE) -j 2 --output-sync=target test-signoff-chain test-flow-chain
+
+# Sign-off of the RTL and bench, then of the placed, the routed and the ECO
+# layout
+test-signoff-chain: test-function .WAIT test-early .WAIT test-routed .WAIT test-eco
+
+# The layout that the sign-off chain waits for, then the unit benches, the
+# four-state runs and the equivalence proofs
+test-flow-chain: place .WAIT test-floorplan .WAIT test-bad-case .WAIT final .WAIT test-floorplan-final .WAIT eco \
+	.WAIT test-units .WAIT fourstate .WAIT test-fourstate-bad \
+	.WAIT equiv-synth .WAIT equiv .WAIT eco-equiv .WAIT test-equiv-bad
 
 # Sign-off of the RTL and testbench: lock, design, bench, coverage, mutants
 SIGNOFF_FUNCTION := $(BUILD)/signoff/function
@@ -148,13 +162,14 @@ test-function:
 	signoff run signoff/btb.toml --only lock,design,bench,coverage,mutants \
 		-j $(SIGNOFF_CORES) --out $(SIGNOFF_FUNCTION)
 
-# Unit benches and the two-bank build of the testbench
+# Unit benches and the two-bank build of the testbench. Their compiler runs
+# its own make with -j 4, so it must not share the job slots of the chains.
 test-units:
-	tests/merge/run.sh
-	tests/lookup/run.sh
-	tests/queue/run.sh
-	tests/smoke/run.sh
-	tests/bench/run_banks2.sh
+	MAKEFLAGS= tests/merge/run.sh
+	MAKEFLAGS= tests/lookup/run.sh
+	MAKEFLAGS= tests/queue/run.sh
+	MAKEFLAGS= tests/smoke/run.sh
+	MAKEFLAGS= tests/bench/run_banks2.sh
 
 # Four-state runs after reset at both bank counts
 fourstate:
@@ -176,9 +191,13 @@ test-fourstate-bad:
 		grep "FAIL" $(FOURSTATE_BAD).log | head -3; echo "test-fourstate-bad: rejected as expected"; \
 	fi
 
-# Checks of the placed design against the floorplan and scan targets
+# Checks of the placed design against the floorplan and scan targets, and of
+# the final layout, whose chains were ordered again after the clock tree
 test-floorplan: $(PLACE_DB)
 	DEF=$(PLACE_DIR)/$(DESIGN).def $(CHECK) flow/check_floorplan.tcl
+
+test-floorplan-final: $(FINAL_DEF)
+	DEF=$(FINAL_DEF) $(CHECK) flow/check_floorplan.tcl
 
 # The check must reject a layout that breaks its rules
 test-bad-case:

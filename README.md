@@ -118,7 +118,15 @@ the flow through detailed routing to GDS with the sign-off command's
 placement, macro, grid, routing, parasitics and slack checks, the ECO
 revision on that layout with the same checks and its frozen check, and the
 equivalence proofs of the synthesized, final and ECO netlists with a bad
-netlist that must fail. It took 30 minutes 10 seconds in run 19.
+netlist that must fail.
+
+The tests run in two chains side by side, so `make test` needs GNU Make 4.4
+or later and 12 cores. The sign-off command's runs go one after the other
+with SIGNOFF_CORES (8), and the flow, the unit benches, the four-state runs
+and the equivalence proofs run beside them with THREADS (4). The first
+failure in either chain stops the run, and `make test` then exits with a
+failing status. A clean run of the two chains took 21 minutes 3 seconds
+(run 20), against 30 minutes 10 seconds in one chain (run 19).
 
 The release commands, after `make test` in the same checkout:
 
