@@ -7,8 +7,7 @@ places eight of them. Each is one hardened block, ``btb`` for the base
 revision and ``btb_eco`` for the ECO revision, with one clock, one reset, the
 fetch and update channels on its south edge and its supply pins on M9. The
 die is 281.232 by 142.02 um. The RTL and the outline are frozen, and both
-revisions passed sign-off with the release bars in run 19 of the run
-records, release 1.0. The hand-off views are built by ``make views`` and
+revisions passed sign-off in run 22 of the run records, release 1.1. The hand-off views are built by ``make views`` and
 ``make eco-views``. A timing, latency or current figure that names no run
 is an estimate.
 
@@ -36,25 +35,25 @@ ideal slew at the clock pin they give:
      - Late (ps)
      - Minimum period (ps)
    * - SS
-     - 274.7
-     - 304.3
-     - 857.4
+     - 274.2
+     - 304.8
+     - 860.6
    * - TT
-     - 209.4
-     - 230.6
-     - 699.8
+     - 209.1
+     - 230.9
+     - 763.1
    * - FF
-     - 169.9
-     - 189.9
-     - 676.4
+     - 169.5
+     - 189.7
+     - 738.7
 
 The early and late figures include the 5% derate. Without derate, on the
-extracted wires at TT, the 8,358 registers are clocked 235.7 to 251.0 ps after
-the clock pin, a spread of 15.4 ps, and the SRAMs 233.7 to 248.9 ps
-(``make clock-report``). The ECO revision keeps every clock cell, and its
-models and clock report give the same figures, although its router redrew
-parts of three clock nets near the update queue and moved 305 clock
-pins by up to 3.8 ps.
+extracted wires at TT, the 8,358 registers are clocked 234.6 to 249.8 ps after
+the clock pin, a spread of 15.2 ps, and the SRAMs 233.3 to 247.5 ps
+(``make clock-report``). The ECO revision keeps every clock cell and every
+clock wire, and its models and clock report give the same figures, although
+the moved update nets run beside the update queue's clock trunk and 426
+clock pins arrive up to 5.7 ps later.
 
 
 Reset
@@ -123,20 +122,20 @@ layout at each corner, with the 5% derate, at the register nearest the mean
      - Late (ps)
      - Mean (ps)
    * - SS
-     - 273.5
-     - 320.7
-     - 297.1
+     - 271.7
+     - 321.1
+     - 296.4
    * - TT
-     - 208.5
-     - 242.2
-     - 225.3
+     - 207.4
+     - 241.8
+     - 224.6
    * - FF
-     - 170.4
-     - 198.3
-     - 184.3
+     - 169.7
+     - 197.5
+     - 183.6
 
 A lookup input at SS may therefore arrive at its pin up to 364 ps after
-the late arrival, 684.7 ps after the clock edge at the block's clock pin. The
+the late arrival, 685.1 ps after the clock edge at the block's clock pin. The
 stand-alone SDC of the hand-off views holds these figures for both
 revisions, whose trees are the same.
 
@@ -237,20 +236,20 @@ comes on top of that and must fit the chip's share of the budget.
      - Value
      - Run
    * - Power on the testbench's workload, TT
-     - 144.8 mW
-     - 19
+     - 144.5 mW
+     - 22
    * - SRAMs, part of that power
      - 133.3 mW
-     - 19
+     - 22
    * - Current on each rail, at 0.7 V
-     - 207 mA
-     - 19
+     - 206 mA
+     - 22
    * - Static drop, VDD
-     - 1.063%, 7.44 mV
-     - 19
+     - 1.062%, 7.44 mV
+     - 22
    * - Static drop, VSS
      - 1.055%, 7.38 mV
-     - 19
+     - 22
 
 The total power and the drop were measured by sign-off on the routed layout.
 The SRAM part is each macro's Liberty power plus the requirements' 3 mW for
@@ -265,7 +264,9 @@ Scan
 The block has eight scan chains of SDFH flops, from ``scan_in[i]`` to
 ``scan_out[i]``. The 8,358 flops make chains 0 and 4 of 1,044 flops and the
 other six of 1,045, and every chain begins and ends within 40 um of the north
-edge, near the scan pins (runs 14 and 19). SDFH has only an inverted output, and each
+edge, near the scan pins (runs 21 and 22). The chains are ordered after the
+clock tree, so that 7,726 of the 8,350 hops run between flops of one clock
+leaf. SDFH has only an inverted output, and each
 hop runs from one flop's ``QN`` to the next flop's ``SI``, so a chain inverts
 its pattern when its number of inversions is odd. ``make scan-shift`` traces
 every chain, prints whether it inverts, and shifts a pattern through it. The ECO revision keeps the chains as they are. Each scan port has a buffer, and ``scan_en`` drives the enable
@@ -279,7 +280,7 @@ The scan shift constraints hold the ``SE`` pins of the scan flops at 1
 rather than the ``scan_en`` port, because a timer that reads the kit's clock
 gate model passes no clock edge through a gate whose test enable is held at
 1. ``scan_en`` is then timed to the test enables of the clock gates. With
-the kit's libraries at SS and FF, the 1.0 layout has no unconstrained
+the kit's libraries at SS and FF, the layouts of both revisions have no unconstrained
 endpoint in either mode (``make check-endpoints``), and the stand-alone shift
 constraints give the scan ports the same slack as the project's. With the
 shift constraints of release 1.0, which held ``scan_en`` at 1, 11,836
@@ -336,7 +337,7 @@ inputs in a top that is timed that way.
 Hold margin at the top
 ======================
 
-The block's own hold slack is +8.6 ps at FF (run 19). The timing models of
+The block's own hold slack is +5.4 ps at FF (run 22). The timing models of
 both revisions agree with flat OpenSTA timing of the block within 0.6 ps on
 the ports that the views check compares. In the models of run 14, written
 with the layout tool's joint switching of tied gate inputs, the hold of
@@ -345,7 +346,7 @@ at SS, TT and FF. That setting is now off in the views. A top that is timed
 with joint switching on can still see the block's input holds up to 6.6 ps
 worse than the models, so keep 7 ps of hold margin on the block's inputs
 there. A block timed flat inside a top can also lose a few ps of hold to the
-top's wires and drivers, so do not spend the block's +8.6 ps at the top.
+top's wires and drivers, so do not spend the block's +5.4 ps at the top.
 
 
 What was not checked
@@ -370,20 +371,20 @@ What was not checked
   state field to the value that it already holds in that branch, so they are
   equivalent by reading, which the command did not prove, and 99 removes a
   cancel term that the requeue's own withdraw makes redundant.
-* In the ECO revision the router redrew parts of three clock nets near the
-  update queue. No clock cell changed and the clock report's figures equal
-  the base's, but 305 clock pins arrive up to 3.8 ps later.
+* In the ECO revision the moved update nets pass the update queue's clock
+  trunk on M6 beside its wires, which stay as they are. No clock cell or
+  wire changed and the clock report's figures equal the base's, but
+  426 clock pins arrive up to 5.7 ps later through the coupling.
 
 
 Open items
 ==========
 
 * The ECO revision ``btb_eco`` moves the update pins to 221.92 to 262.43 um
-  and passes sign-off with no cell changed. Its thinnest port path is
-  ``predict1_ready``, at +15.6 ps (runs 16 and 19). The trials of run 17
-  found no change that widened it without losing elsewhere.
+  and passes sign-off with no cell changed. Its thinnest path is
+  ``update0_valid`` to ``update1_ready``, at +20.8 ps (run 22).
 * ``BANKS`` stays 4. At that value the design has 44,343 cells after
-  synthesis (runs 14 and 19), about half of the requirements' estimate of
+  synthesis (runs 14 and 22), about half of the requirements' estimate of
   80,000, so the specification's cell ceiling was corrected to 90,000 at RTL
   freeze.
 * The SRAMs stand upright in columns, because turned rows gave no clean pin

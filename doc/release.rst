@@ -1,12 +1,31 @@
 =====================
-Robin-BTB release 1.0
+Robin-BTB release 1.1
 =====================
 
-Release 1.0 delivers the fetch-block branch target buffer ``btb`` in two
-revisions: the base revision at the specification's targets, and the ECO
-revision ``btb_eco``, which moves the update buses 60 um east and tightens
-their budgets as the specification's ECO section asks. Both come from commit
-9aba22b and were signed off from one clean checkout of it in run 19.
+Release 1.1 delivers the fetch-block branch target buffer ``btb`` in two
+revisions on the frozen RTL, outline, floorplan, macros and pins of release
+1.0: the base revision, and the ECO revision ``btb_eco``, which moves the
+update buses 60 um east and tightens their budgets. It recovers the area and
+power that hold repair spent on the scan hops, and it corrects the scan shift
+constraints. Both revisions come from commit 6b1b88e and were signed off from
+one clean checkout of it in run 22. Release 1.0 stays buildable from commit
+9aba22b.
+
+
+Changes from release 1.0
+========================
+
+* The scan chains are ordered again after the clock tree, so that 7,726 of
+  the 8,350 hops run between flops of one clock leaf. Hold repair uses the
+  kit's HB3 and HB4 delay cells, pads no end before detailed routing, and a
+  hold stage on the routed design mends the ends under 8 ps (run 21).
+* The scan shift constraints hold scan on at the scan flops' ``SE`` pins, so
+  that a timer that reads the kit's clock gate model clocks every register.
+  ``make check-endpoints`` finds no unconstrained endpoint in either mode at
+  SS and FF, and it rejects the 1.0 shift constraints.
+* The ECO holds the clock nets' wires as they are while the moved pins' nets
+  are routed, and fails if a clock net's wires change.
+* CI runs its tests in two chains side by side (run 20).
 
 
 Revisions
@@ -37,42 +56,26 @@ Revisions
      - ``views/btb.lef``, ``views/btb_SS.lib``, ``btb_TT.lib``,
        ``btb_FF.lib``
      - ``views/btb_eco/`` with the same names
-   * - Verdict in run 19
-     - SIGNOFF PASS
-     - SIGNOFF PASS
 
 Both revisions share the RTL (frozen at commit bc409fd), the outline, the
 clock tree and the scan chains. The ECO changed no cell.
 
 
-Views
-=====
-
-``make views`` and ``make eco-views`` write the views of each revision into
-its build folder: the GDS, the LEF abstract, Liberty timing models at SS, TT
-and FF (each corner in a session of its own), the netlist without fillers
-and taps, the SPEF of each corner, and stand-alone SDC of the functional and
-scan shift modes. The LEF and Liberty files are committed, and sign-off
-compares them with fresh ones. The guide in ``views/`` says how to read
-them, and the Robin-BTB integration notes give the pins, budgets, clock,
-power and scan figures.
-
-
 Checks
 ======
 
-Run 19 ran, on a clean checkout of commit 9aba22b with an empty HOME:
+Run 22 ran, on a clean checkout of commit 6b1b88e with an empty HOME:
 
-1. ``.ci/run``, which calls ``make test``: passed in 30 minutes 10 seconds.
-2. ``make signoff SIGNOFF_ARGS="--record --release" SIGNOFF_CORES=12``,
-   which built both revisions' views and ran the project's own checks of
-   both. Its sign-off runs stopped at once, because the command takes no
-   ``--record`` with ``--release``.
-3. ``signoff run signoff/btb.toml --release`` and ``signoff run
-   signoff/btb_eco.toml --release``, by hand in the same checkout, which
-   ``make release`` now holds.
+1. ``.ci/run``, which calls ``make test``: passed in 18 minutes 20 seconds,
+   with a whole sign-off running beside it.
+2. ``make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=12``, which built both
+   revisions' views, ran the sign-off command on each, wrote runs/signoff.csv,
+   and ran the project's own checks of both. A first start of it stopped
+   when the disk filled during the DRC check; it was started again in the
+   same checkout after other build folders were removed.
+3. ``make release``, after the record was committed, in the same checkout.
 
-The sign-off command gave, with the release bars:
+The sign-off command gave, in step 2:
 
 .. list-table::
    :header-rows: 1
@@ -82,62 +85,47 @@ The sign-off command gave, with the release bars:
      - ``btb``
      - ``btb_eco``
    * - Verdict
+     - SIGNOFF PASS, 29 checks passed
      - SIGNOFF PASS, 30 checks passed
-     - SIGNOFF PASS, 31 checks passed
    * - Setup, worst of both modes and all corners
-     - +62.1 ps
-     - +15.6 ps, ``predict1_ready`` at 455 ps
+     - +59.1 ps
+     - +20.8 ps, ``update0_valid`` at 500 ps
    * - Hold, at FF
-     - +8.6 ps
-     - +8.6 ps
+     - +5.4 ps
+     - +5.4 ps
    * - Frozen against the base
      - not applicable
      - ports, clock tree, logic, pin order and outline unchanged; 0 cells
-       changed, 206 nets rerouted
+       changed, 212 nets rerouted, no clock wire changed
    * - Mutants, coverage
      - 30 of 30 and 17 of 20; 100% lines, 99.67% branches
      - the same
    * - Static drop, power at TT
-     - 1.063% and 1.055%, 144.8 mW
+     - 1.062% and 1.055%, 144.5 mW
      - the same
    * - Views compared with a rebuild
      - 4 of 4
      - 4 of 4
-   * - Figures against runs/signoff.csv
-     - 17 within 2%
-     - 18 within 2%
 
-Every own check of ``make signoff`` passed on both revisions, and each
-check's bad case was rejected:
-
-==========================  ===========================================  ============================
-Own check                   ``btb``                                      ``btb_eco``
-==========================  ===========================================  ============================
-scan shift                  8 chains of 1,044 or 1,045 flops shift       the same
-SLVT share                  1,515 of 58,205 cells, 2.60%                 the same
-utilization                 placed 65.7%                                 the same
-clock report, TT            registers 235.7 to 251.0 ps, skew 15.4 ps,   equal to the base's, 305
-                            worst tree slew 51.2 ps                      pins moved up to 3.8 ps
-views check                 within 3 ps of flat timing at SS, TT, FF     the same
-stand-alone SDC             within 1 ps, 6 mode and corner pairs         the same
-four-state runs             banks 4 and 2, after reset                   (RTL, shared)
-==========================  ===========================================  ============================
+The record of run 22 has the own checks, the before-and-after table and the
+worst paths. Step 3 was still running when these notes were committed.
 
 
 Known weaknesses
 ================
 
-* The ECO revision's thinnest port path is ``predict1_ready``, +15.6 ps
-  with the ECO's budgets, behind two hold buffers on the ready's trunk and
-  80 um of wire to the response buffer. The trials of run 17 did not widen
-  it without losing elsewhere.
-* The ECO's router redrew parts of three clock nets near the update queue.
-  No clock cell changed, but 305 clock pins arrive up to 3.8 ps
-  later than in the base.
+* Hold at FF is +5.4 ps, down from +8.6 ps in release 1.0, because no stage
+  pads narrow ends any more and the hold stage judges its 8 ps floor in the
+  flow's own timing, which read the worst end 2.7 ps better than sign-off.
+* The worst data slew rose from 0.2149 to 0.2296 ns, under the 0.32 ns
+  limit.
+* In the ECO revision 426 clock pins arrive up to 5.7 ps later than in the
+  base, through the coupling of the moved update nets to the update queue's
+  clock trunk. No clock cell or wire changed.
+* The rtl check proved all but 2 of 26,955 compare points, which rest on
+  20,000 random cycles.
 * Mutants 95, 99 and 106 of the update queue survive, as the Robin-BTB
   integration notes explain.
-* Hold repair adds 8,628 buffers, 15% of the cells, and the hold slack at FF
-  is +8.6 ps.
 * The SRAMs have typical timing views only, so their paths, the power and
   the drop are estimates.
 
@@ -145,12 +133,6 @@ Known weaknesses
 Not run
 =======
 
-* ``--record``: the command refuses it together with ``--release``, and
-  ``make signoff`` was started with both, so its two sign-off runs stopped
-  at once and the release runs followed by hand. runs/signoff.csv still
-  holds runs 14 and 16, which the release runs matched within 2%.
 * The DRC deck on the die's other 348 windows; the command draws 87 of 435.
 * ``test=parity`` at two banks: the two-bank build of the testbench runs the
   other tests only.
-* Sign-off of the trial layouts of run 17 beyond slack, clocks and
-  electrical.

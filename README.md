@@ -10,97 +10,108 @@ and their rules are in [doc/interface.rst](doc/interface.rst), the
 integration notes are in [doc/integration.rst](doc/integration.rst), and the
 review table is [doc/design_review.rst](doc/design_review.rst).
 
-![Routed layout of the base revision, run 19](runs/img/19_btb.png)
+![Placed cells of the base revision by unit, with the macros and pin groups marked, run 22](runs/img/21_btb_units.png)
 
-The ECO revision's layout, with a grey bar where the update pins were and a
-red one where they are, is [runs/img/19_btb_eco.png](runs/img/19_btb_eco.png).
-The record of the release run is [runs/19_release.rst](runs/19_release.rst).
+The routed layout of the base revision is
+[runs/img/21_btb.png](runs/img/21_btb.png), and the ECO revision's, with a
+grey bar where the update pins were and a red one where they are, is
+[runs/img/21_btb_eco.png](runs/img/21_btb_eco.png). `make units-picture`
+draws the picture above from any final DEF.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 9aba22b. It holds two revisions: the base revision
-`btb`, and the ECO revision `btb_eco`, which moves the update buses 60 um
-east and tightens their budgets, built by a script on the base's final
-database. In run 19, on one clean checkout of that commit with an empty
-HOME, CI passed, `make signoff` ran the project's own checks of both
-revisions (every one passed), and the sign-off command with the release
-bars gave:
+Release 1.1 is commit 6b1b88e, on the RTL, outline, floorplan, macros and
+pins of release 1.0. It holds the base revision `btb` and the ECO revision
+`btb_eco`, which moves the update buses 60 um east and tightens their
+budgets, built by a script on the base's final database. Against release
+1.0 it recovers the hold cells that the scan hops needed (run 21), holds
+scan on at the scan flops' SE pins so that the shift constraints clock every
+register in a timer that reads the kit's libraries, keeps the clock nets'
+wires in the ECO, and runs CI in two chains (run 20). In run 22, on one
+clean checkout of that commit with an empty HOME, CI passed and
+`make signoff SIGNOFF_ARGS=--record` gave:
 
-    SIGNOFF PASS btb: 30 passed; not applicable: frozen, antenna, levels, faults
-    SIGNOFF PASS btb_eco: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS btb: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS btb_eco: 30 passed; not applicable: antenna, levels, faults, record
 
-The signoff/pending list is empty. The planned size was corrected at RTL
-freeze: the cell ceiling of the specification's limits went from twice the
-80,000-cell estimate to 90,000, about twice the frozen RTL's 44,343 cells,
-because four banks are the largest count that the requirements accept, and
-the frozen die area became a limit too. What release 1.0 holds, and what
-was not run, is listed in [doc/release.rst](doc/release.rst). Later commits
-change only documents, run records, the ECO picture target and `make
-release`.
+Every own check of both revisions passed, and each bad case was rejected. The signoff/pending list is empty. What release 1.1
+holds, and what was not run, is in [doc/release.rst](doc/release.rst), and
+the record of run 22 is [runs/22_release.rst](runs/22_release.rst).
+
+Release 1.0 (commit 9aba22b, run 19) stays buildable from that commit.
 
 ## Targets and results
 
-Every figure comes from run 19 (commit 9aba22b) unless its row names
+Every figure comes from run 22 (commit 6b1b88e) unless its row names
 another run; the runs are recorded in [runs/](runs/).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Clock, func mode | 909.09 ps at SS, 0.63 V, 100 C, 5% OCV, hold also at FF | setup +62.1 ps at SS, hold +8.6 ps at FF (worst of both modes) | 19 | met |
-| Clock, shift mode | 10 ns | setup +5.50 ns, hold +8.6 ps | 19 | met |
-| Lookup latency | at most 5 cycles | response at n+4, taken at n+5, asserted on every response | 19 (bench) | met |
-| Sustained lookup rate | one per port per cycle (100%) | 100.0 | 19 (bench test=workload) | met |
-| Sustained update rate | one per bank per two cycles (100%) | 100.0 | 19 (bench test=workload) | met |
-| Cells | about 80,000 estimated; ceiling 90,000 after the correction at RTL freeze | 44,343 synthesized (44,103 without buffers and ties), 58,205 placed | 19 | met, BANKS = 4 |
-| SLVT share | at most 25% of cells | 2.60% | 19 (`make vt-share`) | met |
-| Outline | about 2:1, starting utilization 62%; die at most 39,941 um2 | die 281.232 x 142.02 um (39,941 um2), core 2.0:1, starting 62.0%, placed 65.7% | 19 | met, frozen |
-| Layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, supply pins on M9 | 19 | met |
-| Static IR drop | 2.5% per rail | VDD 1.063%, VSS 1.055% (144.8 mW at TT, an estimate) | 19 | met |
-| Clock-pin slew | 60 ps at TT | 32.7 ps | 19 | met |
-| Clock skew | tree with a skew bound (30 ps) | 15.4 ps at TT, register insertion 235.7 to 251.0 ps | 19 (`make clock-report`) | met |
-| Port registers | within 30 ps of the mean arrival | 5.2 ps | 19 | met |
-| Scan | eight chains, balanced within one flop | 1,044 or 1,045 flops; every chain shifts its pattern | 19 (`make scan-shift`) | met |
-| Slew, capacitance, port buffers | Liberty's and the SDC's limits | worst slew 0.2149 ns (limit 0.32); every port buffered | 19 | met |
-| DRC, LVS | no class beyond a stock block's | no judged marker; every pin traced | 19 | met |
-| Equivalence | final netlist equal to the RTL | proved for the synthesized, final and ECO netlists | 19 | met |
-| Mutants | 85% of all mutants, 70% of the control mutants | 30 of 30 and 17 of 20 | 19 | met |
-| Coverage | 90% lines and branches | 100% lines, 99.67% branches | 19 | met |
-| ECO revision `btb_eco` | update pins about 60 um east, update 500 ps, prediction 455 ps, no clock cell changed, under 3% of cells changed, equivalent to the RTL | SIGNOFF PASS with the release bars (31 checks); pins 221.92 to 262.43 um; frozen ports, clock tree, logic, pin order and outline unchanged; 0 cells changed, 206 nets rerouted; setup +15.6 ps (`predict1_ready`), hold +8.6 ps; equivalence proved | 19 | met, thin margin |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC for each revision | all built; LEF and Liberty committed and equal to a rebuild; models within 0.6 ps of flat timing; stand-alone SDC within 1 ps of the project's | 19 | met |
+| Clock, func mode | 909.09 ps at SS, 0.63 V, 100 C, 5% OCV, hold also at FF | setup +59.1 ps at SS, hold +5.4 ps at FF (worst of both modes) | 22 | met |
+| Clock, shift mode | 10 ns | setup +5.12 ns (`scan_en` to a clock gate's test enable), hold +5.4 ps | 22 | met |
+| Lookup latency | at most 5 cycles | response at n+4, taken at n+5, asserted on every response | 22 (bench) | met |
+| Sustained lookup rate | one per port per cycle (100%) | 100.0 | 22 (bench test=workload) | met |
+| Sustained update rate | one per bank per two cycles (100%) | 100.0 | 22 (bench test=workload) | met |
+| Cells | about 80,000 estimated; ceiling 90,000 after the correction at RTL freeze | 44,343 synthesized (44,103 without buffers and ties), 51,822 placed (58,205 in 1.0), 2,067 of them hold cells (8,628) | 21, 22 | met, BANKS = 4 |
+| Cell area | less than release 1.0 | 7,839.3 um2 (8,319.3 in 1.0) | 22 | met |
+| SLVT share | at most 25% of cells | 2.03% | 22 (`make vt-share`) | met |
+| Outline | about 2:1, starting utilization 62%; die at most 39,941 um2 | die 281.232 x 142.02 um (39,941 um2), core 2.0:1, starting 62.0%, placed 64.5% | 22 | met, frozen |
+| Layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, supply pins on M9 | 22 | met |
+| Power | less than release 1.0 (144.82 mW) | 144.51 mW at TT on test=workload, an estimate | 22 | met |
+| Static IR drop | 2.5% per rail | VDD 1.062%, VSS 1.055% | 22 | met |
+| Clock-pin slew | 60 ps at TT | 32.5 ps | 22 | met |
+| Clock skew | tree with a skew bound (30 ps) | 15.2 ps at TT, register insertion 234.6 to 249.8 ps | 22 (`make clock-report`) | met |
+| Port registers | within 30 ps of the mean arrival | 5.0 ps | 22 | met |
+| Scan | eight chains, balanced within one flop, ends near the north edge | 1,044 or 1,045 flops, ordered by clock leaf after the tree; every chain shifts its pattern | 22 (`make scan-shift`, `make test-floorplan-final`) | met |
+| Slew, capacitance, port buffers | Liberty's and the SDC's limits | worst slew 0.2296 ns (limit 0.32; 0.2149 in 1.0); every port buffered | 22 | met |
+| DRC, LVS | no class beyond a stock block's | no judged marker; every pin traced | 22 | met |
+| Equivalence | final netlist equal to the RTL | proved for the synthesized, final and ECO netlists | 22 | met |
+| Mutants | 85% of all mutants, 70% of the control mutants | 30 of 30 and 17 of 20 | 22 | met |
+| Coverage | 90% lines and branches | 100% lines, 99.67% branches | 22 | met |
+| ECO revision `btb_eco` | update pins about 60 um east, update 500 ps, prediction 455 ps, no clock cell changed, under 3% of cells changed, equivalent to the RTL | SIGNOFF PASS (30 checks); pins 221.92 to 262.43 um; frozen ports, clock tree, logic, pin order and outline unchanged; 0 cells changed, 212 nets rerouted, 0 of 908 clock nets redrawn; setup +20.8 ps (`update0_valid` to `update1_ready`), hold +5.4 ps; equivalence proved | 22 | met |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC for each revision | all built; LEF and Liberty committed and equal to a rebuild; stand-alone SDC within 1 ps of the project's in both modes, scan ports included; no unconstrained endpoint at SS and FF in either mode | 22 | met |
 
 ## What is closed and what is open
 
 Closed: the specification and review table, the reference model, the RTL
 (frozen at commit bc409fd) and its testbench, the unit benches, mutants and
 coverage, the four-state runs after reset, the flow from synthesis to GDS,
-the ECO revision, the hand-off views of both revisions with their check,
-the stand-alone SDC, the scan shift, the clock reports, the equivalence
-proofs, and sign-off with the release bars of both revisions (run 19).
+the ECO revision, the hand-off views of both revisions with their checks,
+the stand-alone SDC of both modes with no unconstrained endpoint, the scan
+shift, the clock reports, the equivalence proofs, the hold recovery of
+release 1.1, and sign-off of both revisions (run 22).
 
 Open, and known weaknesses:
-- The ECO revision's thinnest port path is `predict1_ready`, +15.6 ps with
-  the ECO's budgets. The response buffers stand 80 to 116 um from their
-  pins. The trials of run 17 (trunks held out of repair, regions near the
-  pins, double-spaced trunks) found no change that widened it without
-  losing hold or another port, so the frozen layout stays.
-- The ECO's router redrew parts of three clock nets near the update queue.
-  No clock cell changed and the clock report's figures equal the base's,
-  but 305 of the 8,378 clock pins arrive up to 3.8 ps later.
+- `make release` (the release bars) runs after the record of run 22 was
+  committed; this README names its verdicts once they are in.
+- The hold slack at FF fell from +8.6 ps in release 1.0 to +5.4 ps. The
+  flow no longer pads ends that meet hold narrowly, and its hold stage
+  judges the 8 ps floor with both corners in one session, which read the
+  worst end, an SRAM's write data, 2.7 ps better than sign-off. A top timed
+  with joint switching of tied gate inputs should keep 7 ps of hold margin
+  on the block's inputs (see the integration notes).
+- The worst data slew rose from 0.2149 to 0.2296 ns (limit 0.32), at one
+  logic pin; the net was not read further. The timing models' minimum
+  period at TT and FF rose by 63 ps, set by an SRAM read path that the
+  typical-only SRAM view does not speed up (run 22).
+- The ECO revision's thinnest path is `update0_valid` to `update1_ready`,
+  +20.8 ps with the ECO's budgets (`predict1_ready` at +15.6 ps in release
+  1.0). Its clock wires are now held as they are, but the
+  moved update nets pass the update queue's clock trunk, and 426 of the
+  8,378 clock pins arrive up to 5.7 ps later than in the base (305 pins up
+  to 3.8 ps in release 1.0, when the router redrew three clock nets).
+- 2,067 hold cells remain, 1,167 of them before SRAM write data, whose hold
+  time is 50 ps.
+- The rtl check proved all but 2 of 26,955 compare points
+  (`u_port0.l3_hit`, `u_port0.l3_status[0]` rest on 20,000 random cycles),
+  which release 1.0 proved in full; the equivalence check and the project's
+  own proofs are complete.
 - Mutant survivors 95 and 106 (equivalent by reading, not proved by the
   command) and 99 (a cancel term that the requeue's own withdraw makes
-  redundant). Mutant 18 is now caught by `test=parity`, whose errors the
-  project's SRAM models plant in the RTL and both netlists.
-- Hold repair adds 8,628 buffers (15% of the cells), most on scan hops, and
-  the hold slack at FF is +8.6 ps. A top timed with joint switching of tied
-  gate inputs should keep 7 ps of hold margin on the block's inputs (see the
-  integration notes).
+  redundant).
 - The SRAMs have typical timing views only, so paths through them, the
   power and the drop are estimates. The DRC deck ran on 87 of the die's 435
   windows.
-- runs/signoff.csv holds the figures of runs 14 and 16. The command refuses
-  `--record` with `--release`, so run 19 did not write the record again; its
-  release runs compared every main figure with it, within 2%, on layouts
-  byte-identical to those runs'.
-- CI took 30 minutes 10 seconds in run 19, at the aim of 30.
 
 ## Building and testing
 
@@ -126,7 +137,9 @@ with SIGNOFF_CORES (8), and the flow, the unit benches, the four-state runs
 and the equivalence proofs run beside them with THREADS (4). The first
 failure in either chain stops the run, and `make test` then exits with a
 failing status. A clean run of the two chains took 21 minutes 3 seconds
-(run 20), against 30 minutes 10 seconds in one chain (run 19).
+(run 20), and 18 minutes 20 seconds on the release commit with a whole
+sign-off running beside it (run 22), against 30 minutes 10 seconds in one
+chain (run 19).
 
 The release commands, after `make test` in the same checkout:
 
@@ -142,8 +155,9 @@ release` runs the sign-off command with the release bars on both
 revisions; it compares the figures with runs/signoff.csv, and the command
 takes no `--record` with `--release`.
 
-Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`
-(GDS), `clock-report`, `scan-shift`, `vt-share`, `utilization`,
+Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`,
+`hold-fix`, `final` (GDS), `units-picture`, `test-floorplan-final`,
+`check-endpoints`, `clock-report`, `scan-shift`, `vt-share`, `utilization`,
 `eco-budget-trial`, `views`, `check-views`, `update-views` (copies the LEF
 and Liberty views into views/), and for the ECO revision `eco`,
 `eco-picture`, `eco-signoff`, `test-eco`, `eco-equiv`, `eco-views`,
