@@ -118,7 +118,8 @@ Known weaknesses
   pads narrow ends any more and the hold stage judges its 8 ps floor in the
   flow's own timing, which read the worst end 2.7 ps better than sign-off.
 * The worst data slew rose from 0.2149 to 0.2296 ns, under the 0.32 ns
-  limit.
+  limit, on a full adder's 25 um net in bank 0's read parity, whose path has
+  135 ps of slack.
 * In the ECO revision 426 clock pins arrive up to 5.7 ps later than in the
   base, through the coupling of the moved update nets to the update queue's
   clock trunk. No clock cell or wire changed.

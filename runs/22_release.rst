@@ -67,7 +67,10 @@ Three figures got worse:
   sign-off end, the write data of ``u_bank[0].u_way[2]`` from
   ``u_bank[0].ms_data[186]``, read 8.1 ps there and 5.4 ps in sign-off.
 * The worst data slew rose from 0.2149 to 0.2296 ns, at pin ``A1`` of
-  ``_076161_``, under the 0.32 ns limit. The net was not read further.
+  ``_076161_``, under the 0.32 ns limit. Its driver is the ``SN`` output of
+  a full adder (FAx1) in bank 0's read parity, 25 um away, and the path from
+  the SRAM to ``u_bank[0].rd_good[1]`` has 135 ps of slack at SS, so repair
+  left the net as it was.
 * Shift setup fell from 5.50 to 5.12 ns, because the shift constraints now
   time ``scan_en`` to the clock gates' test enables.
 

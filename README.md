@@ -90,8 +90,9 @@ Open, and known weaknesses:
   worst end, an SRAM's write data, 2.7 ps better than sign-off. A top timed
   with joint switching of tied gate inputs should keep 7 ps of hold margin
   on the block's inputs (see the integration notes).
-- The worst data slew rose from 0.2149 to 0.2296 ns (limit 0.32), at one
-  logic pin; the net was not read further. The timing models' minimum
+- The worst data slew rose from 0.2149 to 0.2296 ns (limit 0.32): a full
+  adder of bank 0's read parity (FAx1, whose SN output is weak) drives 25 um
+  to its AND-OR gate, and the path has 135 ps of slack, so repair left it. The timing models' minimum
   period at TT and FF rose by 63 ps, set by an SRAM read path that the
   typical-only SRAM view does not speed up (run 22).
 - The ECO revision's thinnest path is `update0_valid` to `update1_ready`,
