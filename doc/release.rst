@@ -108,7 +108,9 @@ The sign-off command gave, in step 2:
      - 4 of 4
 
 The record of run 22 has the own checks, the before-and-after table and the
-worst paths. Step 3 was still running when these notes were committed.
+worst paths. Step 3, with the release bars, gave SIGNOFF PASS for ``btb``
+(30 checks, 17 figures within 2% of the record) and for ``btb_eco`` (31
+checks, 18 figures within 2%).
 
 
 Known weaknesses

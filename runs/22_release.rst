@@ -25,8 +25,14 @@ Verdicts
 
 The ``record`` check wrote 15 figures of ``btb`` and 16 of
 ``btb_eco`` to runs/signoff.csv instead of comparing them.
-``make release`` was started after the record was committed, in the same
-checkout. It was still running when this record was committed.
+``make release`` ran after the record was committed (commit ebd9ddc), in
+the same checkout, and took 45 minutes::
+
+    SIGNOFF PASS btb: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS btb_eco: 31 passed; not applicable: antenna, levels, faults
+
+Its record check found 17 of 17 and 18 of 18 figures within 2% of
+runs/signoff.csv.
 
 Before and after
 ----------------

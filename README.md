@@ -34,7 +34,15 @@ clean checkout of that commit with an empty HOME, CI passed and
     SIGNOFF PASS btb: 29 passed; not applicable: frozen, antenna, levels, faults, record
     SIGNOFF PASS btb_eco: 30 passed; not applicable: antenna, levels, faults, record
 
-Every own check of both revisions passed, and each bad case was rejected. The signoff/pending list is empty. What release 1.1
+Every own check of both revisions passed, and each bad case was rejected.
+With that record committed (commit ebd9ddc), `make release` in the same
+checkout gave, with the release bars and every figure within 2% of the
+record:
+
+    SIGNOFF PASS btb: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS btb_eco: 31 passed; not applicable: antenna, levels, faults
+
+Later commits change only documents and run records. The signoff/pending list is empty. What release 1.1
 holds, and what was not run, is in [doc/release.rst](doc/release.rst), and
 the record of run 22 is [runs/22_release.rst](runs/22_release.rst).
 
@@ -82,8 +90,6 @@ shift, the clock reports, the equivalence proofs, the hold recovery of
 release 1.1, and sign-off of both revisions (run 22).
 
 Open, and known weaknesses:
-- `make release` (the release bars) runs after the record of run 22 was
-  committed; this README names its verdicts once they are in.
 - The hold slack at FF fell from +8.6 ps in release 1.0 to +5.4 ps. The
   flow no longer pads ends that meet hold narrowly, and its hold stage
   judges the 8 ps floor with both corners in one session, which read the
