@@ -64,7 +64,7 @@ floorplan: $(FLOORPLAN_DB)
 # Global placement, scan stitching, legalization and repair
 PLACE_DIR := $(BUILD)/place
 PLACE_DB := $(PLACE_DIR)/$(DESIGN).odb
-PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl $(FLOW_CONFIG)
+PLACE_SCRIPTS := flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl $(FLOW_CONFIG)
 
 $(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DB) $(SDC_FUNC) $(PLACE_SCRIPTS) FORCE
 	$(call content_stamp,$(call LAYOUT_RUN,flow/place.tcl))
@@ -124,8 +124,8 @@ signoff-runs:
 # starts a make of its own in the same build folder.
 own-checks:
 	@status=0; \
-	$(MAKE) -k -j 3 scan-shift vt-share utilization clock-report test-clock-report fourstate \
-		check-views test-check-views test-check-endpoints || status=1; \
+	$(MAKE) -k -j 3 scan-shift vt-share utilization spare-reach test-spare-reach clock-report \
+		test-clock-report fourstate check-views test-check-views test-check-endpoints || status=1; \
 	$(MAKE) -k -j 3 eco-scan-shift eco-vt-share eco-utilization eco-clock-report test-clock-compare \
 		eco-check-views || status=1; \
 	$(MAKE) eco-test-check-views || status=1; \
@@ -152,7 +152,8 @@ test-signoff-chain: test-function .WAIT test-early .WAIT test-routed .WAIT test-
 
 # The layout that the sign-off chain waits for, then the unit benches, the
 # four-state runs and the equivalence proofs
-test-flow-chain: place .WAIT test-floorplan .WAIT test-bad-case .WAIT final .WAIT test-floorplan-final .WAIT eco \
+test-flow-chain: place .WAIT test-floorplan .WAIT test-bad-case .WAIT final .WAIT test-floorplan-final \
+	.WAIT test-spare-reach .WAIT eco \
 	.WAIT test-units .WAIT fourstate .WAIT test-fourstate-bad \
 	.WAIT equiv-synth .WAIT equiv .WAIT eco-equiv .WAIT test-equiv-bad
 

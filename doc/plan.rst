@@ -1160,6 +1160,152 @@ Synthesis and the clock tree use LVT cells. Timing repair may use SLVT, up to
 cells are SLVT (run 14).
 
 
+Spare cells
+===========
+
+Release 1.2 adds spare modules to the base revision, so that a logic change
+made after the base layers are fixed can be wired in metal alone. The RTL is
+unchanged. The modules are placed by ``flow/spares.tcl``, which the
+placement step runs after the macros are placed and before global
+placement. Every spare instance is named ``spare_<k>_<role>``, and no other
+instance uses that prefix.
+
+Each module holds the cells below, all LVT at whole drives, and its own
+tie cell. Every gate input and both flop D pins are on the module's tie
+(net ``spare_<k>_low``), and the gate outputs are left open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Role
+     - Cell
+     - Use
+   * - ``inv0``, ``inv1``
+     - ``INVx2_ASAP7_75t_L``
+     - inversion, select of a mux
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_L``
+     - buffer, delay
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
+     - two-input logic
+   * - ``and2``, ``or2``
+     - ``AND2x2_ASAP7_75t_L``, ``OR2x2_ASAP7_75t_L``
+     - two-input logic
+   * - ``ao21``, ``oa21``
+     - ``AO21x1_ASAP7_75t_L``, ``OA21x2_ASAP7_75t_L``
+     - enable and hold terms
+   * - ``xor2``
+     - ``XOR2x1_ASAP7_75t_L``
+     - compare, parity
+   * - ``ao22``
+     - ``AO22x1_ASAP7_75t_L``
+     - 2:1 select, with an inverter
+   * - ``flop0``, ``flop1``
+     - ``SDFHx1_ASAP7_75t_L``
+     - new state
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_L``
+     - ties every input above
+
+Every module is placed FIXED. The gates and ties are dont_touch from
+placement on, so that no repair resizes, moves or removes them. The flops
+must be connected by scan stitching, by the clock tree and by hold repair,
+and the database refuses to connect a pin of a dont_touch instance, so they
+become dont_touch only at the end of the hold stage. Every stage from
+placement to the final layout stops if a spare cell has changed its master
+or lost its FIXED status.
+
+Placement
+---------
+
+The script reads the standard-cell area from the rows, which the floorplan
+cut around the macros and their halos: the south strip, the six channels
+(5.4 um of rows each) and the north strip. It samples the rows every
+2.16 um and every four rows, and chooses module places until every sample
+point lies within the reach of a module. The reach is 25 um, planned at
+22 um to leave room for the sampling grid and for the module's cells around
+its centre.
+
+Modules are placed closer together where late changes are likeliest. A
+global placement is run first and then undone, to show where the registers
+of the configuration unit, the update queue, the lookup port pipelines and
+the merged-set registers of the merge engines (``u_config.*``,
+``u_queue.*``, ``u_port?.l*``, ``u_bank*.ms_*``) will lie. Sample points
+near those registers must lie within 16 um of a module.
+
+The count follows from the two reaches. In run 23 the 25 um reach alone
+needs 42 modules, and the closer reach at the late-change units raises that
+to 49: 25 in the south strip, 17 between the macros and 7 in the north
+strip. Each module takes two rows of about 3.4 um.
+
+Scan and clock
+--------------
+
+The spare flops are stitched into the eight scan chains like every other
+flop, with SE on the ``scan_en`` tree, so the chains grow to 1,057 flops
+each (run 23). Each spare flop is clocked from an ungated leaf of the
+register tree, so that a flop taken into use needs no clock cell. A spare
+flop within 15 um of an ungated register or SRAM is held off the clock while
+the tree is built and is then hung on the leaf of that register. The others
+stay on ``clk``, and the tree builder gives them leaves of their own. In
+run 23, 60 of the 98 spare flops were hung, and 21 clock buffers serve
+spare flops alone.
+
+Checks
+------
+
+``make test-floorplan-final`` holds every module to its cells, masters,
+FIXED status and tie (``spares.modules``), every spare flop to a scan chain
+and the ``scan_en`` tree (``spares.chains``) and to an ungated leaf
+(``spares.clock``). ``make spare-reach`` measures every placed standard
+cell of the final DEF to the centre of the nearest module and fails if one
+lies beyond 25 um. ``make test-spare-reach`` removes the module that alone
+reaches the most cells and must see exactly those cells fail.
+
+Cost
+----
+
+The figures are those of run 23, the base layout of release 1.2, against
+release 1.1 (run 22).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Spare modules, cells
+     - none
+     - 49, 686 (1.3% of the placed cells)
+   * - Spare cell area
+     - none
+     - 88.6 um2
+   * - Clock buffers for spare flops alone
+     - none
+     - 21, 1.7 um2
+   * - Placed cells
+     - 51,822
+     - 52,414
+   * - Cell area
+     - 7,839.3 um2
+     - 7,886.2 um2
+   * - Power of the spare cells at TT on the workload
+     - none
+     - 0.137 mW, nearly all in the flops' clock pins
+   * - Power of the clock buffers for spare flops alone
+     - none
+     - 0.058 mW
+   * - Power at TT on the workload
+     - 144.51 mW
+     - 144.53 mW
+
+The gates and ties draw leakage alone (0.6 uW in all), because their inputs
+never toggle.
+
+
 ECO revision
 ============
 

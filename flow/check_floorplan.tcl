@@ -316,6 +316,7 @@ set lengths {}
 set chained 0
 set broken 0
 set far 0
+set on_chain [dict create]
 for {set chain 0} {$chain < 8} {incr chain} {
     set bterm [$block findBTerm "scan_in\[$chain\]"]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -331,6 +332,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
         lassign [next_step $net] flops ports
         if {[llength $flops] == 1} {
             set flop [lindex $flops 0]
+            dict set on_chain $flop 1
             incr length
             if {$length == 1} {
                 lappend ends $flop
@@ -366,6 +368,142 @@ result scan.chains [expr {$broken == 0 && $chained == $scan_flops && $scan_flops
     "$chained of $scan_flops scan flops in chains of [join $lengths {, }]"
 result scan.balance [expr {$spread <= 1}] "chain lengths differ by $spread"
 result scan.ends [expr {$far == 0}] "$far chain ends more than 40 um from the north edge"
+
+# Spare modules: each holds its cells with their masters, FIXED, with every
+# gate input and flop D on the module's own tie and every output but the
+# flops' QN open
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+set spare_masters [dict create {*}$spare_gates {*}$spare_flops tie [lindex $tie_low 0]]
+set spare_gate_roles [dict keys [dict create {*}$spare_gates]]
+set modules [dict create]
+set spare_flop_cells {}
+foreach inst $cells {
+    if {[regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> module role]} {
+        dict set modules $module $role $inst
+        if {[$inst findITerm SI] ne "NULL"} {
+            lappend spare_flop_cells $inst
+        }
+    }
+}
+set faulty 0
+dict for {module members} $modules {
+    set faults {}
+    set tie_net NULL
+    if {[dict exists $members tie]} {
+        set tie_net [[dict get $members tie] findITerm [lindex $tie_low 1]]
+        set tie_net [expr {$tie_net eq "NULL" ? "NULL" : [$tie_net getNet]}]
+    }
+    dict for {role master} $spare_masters {
+        if {![dict exists $members $role]} {
+            lappend faults "no $role"
+        }
+    }
+    dict for {role inst} $members {
+        set master [[$inst getMaster] getName]
+        if {![dict exists $spare_masters $role] || [dict get $spare_masters $role] ne $master} {
+            lappend faults "[$inst getName] is $master"
+        }
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+            lappend faults "[$inst getName] is not FIXED"
+        }
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {[$iterm isInputSignal] && ($role in $spare_gate_roles || $pin eq "D")
+                    && ($tie_net eq "NULL" || [$iterm getNet] ne $tie_net)} {
+                lappend faults "[$inst getName]/$pin is off the tie"
+            }
+            if {[$iterm isOutputSignal] && $role in $spare_gate_roles && [$iterm getNet] ne "NULL"
+                    && [llength [[$iterm getNet] getITerms]] > 1} {
+                lappend faults "[$inst getName]/$pin drives a load"
+            }
+        }
+    }
+    if {[llength $faults]} {
+        incr faulty
+        if {$faulty <= 5} {
+            puts "  spare_$module: [join [lrange $faults 0 2] {, }]"
+        }
+    }
+}
+result spares.modules [expr {$faulty == 0 && [dict size $modules] > 0}] \
+    "$faulty of [dict size $modules] spare modules incomplete, resized, loose or in use"
+
+# Spare flops: each on a scan chain, with SE on the scan_en tree
+set off_chain 0
+foreach flop $spare_flop_cells {
+    set net [[$flop findITerm SE] getNet]
+    set steps 0
+    while {$net ne "NULL" && [$block findBTerm scan_en] ni [$net getBTerms] && [incr steps] < 64} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+            set net NULL
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    if {![dict exists $on_chain $flop] || $net eq "NULL" || $steps >= 64} {
+        incr off_chain
+        if {$off_chain <= 5} {
+            puts "  [plain_name $flop] is off the scan chains or the scan_en tree"
+        }
+    }
+}
+result spares.chains [expr {$off_chain == 0 && [llength $spare_flop_cells] > 0}] \
+    "$off_chain of [llength $spare_flop_cells] spare flops off the scan chains or the scan_en tree"
+
+# Spare flops: each clocked through buffers and inverters alone from clk,
+# and, once the tree is built, from a leaf buffer of it
+set clock_port [$block findBTerm clk]
+set tree_built [expr {$clock_port ne "NULL" && [$clock_port getNet] ne "NULL"}]
+if {$tree_built} {
+    foreach iterm [[$clock_port getNet] getITerms] {
+        if {[$iterm isInputSignal] && ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+            set tree_built 0
+        }
+    }
+}
+set gated 0
+foreach flop $spare_flop_cells {
+    set net [[$flop findITerm CLK] getNet]
+    set leaf [expr {$net eq "NULL" ? "NULL" : [net_driver $net]}]
+    set fault [expr {$net eq "NULL" ? "has no clock" : ""}]
+    set steps 0
+    while {$fault eq "" && $clock_port ni [$net getBTerms]} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || [incr steps] > 64} {
+            set fault "is not clocked from clk"
+        } elseif {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+            set fault "is clocked through [plain_name $driver] ([[$driver getMaster] getName])"
+        } else {
+            set net [[lindex [lmap iterm [$driver getITerms] {
+                expr {[$iterm isInputSignal] ? $iterm : [continue]}
+            }] 0] getNet]
+            if {$net eq "NULL"} {
+                set fault "is not clocked from clk"
+            }
+        }
+    }
+    if {$fault eq "" && $tree_built && $leaf eq "NULL"} {
+        set fault "hangs from no leaf buffer of the tree"
+    }
+    if {$fault ne ""} {
+        incr gated
+        if {$gated <= 5} {
+            puts "  [plain_name $flop] $fault"
+        }
+    }
+}
+result spares.clock [expr {$gated == 0 && [llength $spare_flop_cells] > 0}] \
+    "$gated of [llength $spare_flop_cells] spare flops off an ungated leaf of clk,\
+    [expr {$tree_built ? "tree built" : "no tree yet"}]"
 
 # Supply on M8 and M9, and no signal wire outside M2 to M7. Vias and patches
 # on the cells' M1 pins are no wires and are passed over.

@@ -5,7 +5,7 @@ CHECKS_DIR := $(BUILD)/checks
 SCAN_DIR := $(BUILD)/scan
 SCAN_BAD := $(BUILD)/scan_bad
 
-.PHONY: scan-shift vt-share utilization test-scan-shift-bad test-vt-share-bad
+.PHONY: scan-shift vt-share utilization spare-reach test-scan-shift-bad test-vt-share-bad test-spare-reach
 
 # Each check takes a layout's DEF and the folder for its logs, so that the
 # ECO revision runs the same recipes on its own layout
@@ -31,6 +31,18 @@ define utilization
 	@grep "^utilization" $(2)/utilization.log
 endef
 
+# Distance from every placed cell to the nearest spare module, at most the
+# reach in the layout settings
+SPARE_REACH_RUN = DEF=$(1) REACH="$$(echo 'source $(FLOW_CONFIG); puts $$spare_reach' | tclsh)" \
+	LEFS="$$(echo 'source $(FLOW_CONFIG); puts [concat $$cell_lefs $$macro_lefs]' | tclsh)" \
+	$(PYTHON_EXE) flow/spare_reach.py > $(2)/spare_reach.log 2>&1
+
+define spare_reach
+	@mkdir -p $(2)
+	$(call SPARE_REACH_RUN,$(1),$(2)) || { cat $(2)/spare_reach.log; exit 1; }
+	@cat $(2)/spare_reach.log
+endef
+
 scan-shift: $(CHECKS_DEF)
 	$(call scan_shift,$(CHECKS_DEF),$(SCAN_DIR))
 
@@ -39,6 +51,9 @@ vt-share: $(CHECKS_DEF)
 
 utilization: $(CHECKS_DEF)
 	$(call utilization,$(CHECKS_DEF),$(CHECKS_DIR))
+
+spare-reach: $(CHECKS_DEF)
+	$(call spare_reach,$(CHECKS_DEF),$(CHECKS_DIR))
 
 # Two swapped scan hops must fail both the trace and the shift. The shift
 # runs with the good netlist's lengths, so that it sees the lost flops.
@@ -69,4 +84,29 @@ test-vt-share-bad: $(CHECKS_DEF)
 	else \
 		grep "^vt share: FAIL" $(CHECKS_DIR)/vt_share_bad.log; \
 		echo "test-vt-share-bad: rejected as expected"; \
+	fi
+
+# The layout without the module that alone reaches the most cells must fail
+# the reach, and name exactly the cells that only that module reached. The
+# copy keeps the DEF up to its components, which is all the check reads.
+SPARE_REACH_BAD := $(BUILD)/spare_reach_bad
+test-spare-reach: spare-reach
+	@rm -rf $(SPARE_REACH_BAD)
+	@mkdir -p $(SPARE_REACH_BAD)
+	@set -- $$(sed -n 's/^spare reach: \(spare_[0-9]*\) alone reaches \([0-9]*\) cells.*/\1 \2/p' \
+		$(CHECKS_DIR)/spare_reach.log); \
+	if [ $$# -ne 2 ] || [ "$$2" -eq 0 ]; then \
+		echo "test-spare-reach: no module alone reaches a cell"; exit 1; fi; \
+	echo "test-spare-reach: removing $$1, which alone reaches $$2 cells"; \
+	awk -v prefix="$$1_" '/^END COMPONENTS/ { print; print "END DESIGN"; exit } \
+		!($$1 == "-" && index($$2, prefix) == 1)' $(CHECKS_DEF) > $(SPARE_REACH_BAD)/btb.def; \
+	if $(call SPARE_REACH_RUN,$(SPARE_REACH_BAD)/btb.def,$(SPARE_REACH_BAD)); then \
+		cat $(SPARE_REACH_BAD)/spare_reach.log; echo "test-spare-reach: a layout without $$1 passed"; exit 1; \
+	elif ! grep -q "^spare reach: FAIL $$2 cells lie beyond" $(SPARE_REACH_BAD)/spare_reach.log; then \
+		cat $(SPARE_REACH_BAD)/spare_reach.log; \
+		echo "test-spare-reach: the check did not name the $$2 cells that only $$1 reached"; exit 1; \
+	else \
+		grep -E "^spare reach: [0-9]+ modules|^  " $(SPARE_REACH_BAD)/spare_reach.log | head -4; \
+		grep "^spare reach: FAIL" $(SPARE_REACH_BAD)/spare_reach.log; \
+		echo "test-spare-reach: rejected as expected"; \
 	fi

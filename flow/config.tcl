@@ -94,3 +94,54 @@ set scan_chains 8
 set scan_flop_twins {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
     DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
     DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
+
+# Spare modules: the gates and scan flops of one module by role, the reach
+# that every placed cell must keep to a module, and the closer reach for the
+# registers of the units that late changes touch most
+set spare_gates {
+    inv0 INVx2_ASAP7_75t_L
+    inv1 INVx2_ASAP7_75t_L
+    buf BUFx2_ASAP7_75t_L
+    nand2 NAND2x1_ASAP7_75t_L
+    nor2 NOR2x1_ASAP7_75t_L
+    and2 AND2x2_ASAP7_75t_L
+    or2 OR2x2_ASAP7_75t_L
+    ao21 AO21x1_ASAP7_75t_L
+    oa21 OA21x2_ASAP7_75t_L
+    xor2 XOR2x1_ASAP7_75t_L
+    ao22 AO22x1_ASAP7_75t_L
+}
+set spare_flops {flop0 SDFHx1_ASAP7_75t_L flop1 SDFHx1_ASAP7_75t_L}
+set spare_reach 25.0
+set spare_hot_reach 16.0
+set spare_hot_units {u_config.* u_queue.* u_port?.l* u_bank*.ms_*}
+
+# Stop when a step has changed a spare cell. Every one keeps its master and
+# stays FIXED, the gates and ties are dont_touch throughout, and the flops
+# from the hold stage on, once their pins are connected.
+proc check_spares {stage {flops_kept 0}} {
+    set masters [dict create {*}$::spare_gates {*}$::spare_flops tie [lindex $::tie_low 0]]
+    set gates [concat [dict keys [dict create {*}$::spare_gates]] tie]
+    set modules [dict create]
+    set changed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> module role]} {
+            continue
+        }
+        dict lappend modules $module $role
+        set kept [expr {$role in $gates || $flops_kept}]
+        if {![dict exists $masters $role] || [dict get $masters $role] ne [[$inst getMaster] getName]
+                || [$inst getPlacementStatus] ni {FIRM LOCKED} || ($kept && ![$inst isDoNotTouch])} {
+            lappend changed [$inst getName]
+        }
+    }
+    dict for {module roles} $modules {
+        if {[llength $roles] != [dict size $masters]} {
+            lappend changed "spare_${module} ([llength $roles] cells)"
+        }
+    }
+    puts "$stage: [dict size $modules] spare modules checked, [llength $changed] changed"
+    if {![dict size $modules] || [llength $changed]} {
+        error "$stage: spare cells missing or changed: [lrange $changed 0 9]"
+    }
+}

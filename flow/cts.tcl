@@ -83,9 +83,62 @@ if {![info exists ::env(CTS_ARGS)] || [string trim $::env(CTS_ARGS)] eq ""} {
 }
 set tree_options $::env(CTS_ARGS)
 puts "cts: tree options $tree_options"
+
+# Take each spare flop within 15 um of an ungated register or SRAM off the
+# clock while the tree is built, and hang it afterwards on the leaf of that
+# register. As sinks of their own the spare flops cost 89 clock cells and
+# split branches that paths of the update queue shared, and hung on the
+# nearest leaf at any distance they overloaded single leaves (run 23), so
+# the farther ones are left to the tree builder.
+set clock_net [[$block findBTerm clk] getNet]
+set anchors {}
+set spare_clocks {}
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(SDF|fakeram)} [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        lappend spare_clocks $iterm
+    } else {
+        set box [$iterm getBBox]
+        lappend anchors [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] \
+            [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+}
+set hang_reach [expr {15 * [$block getDefUnits]}]
+set hung {}
+foreach pin $spare_clocks {
+    set box [[$pin getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest NULL
+    set distance inf
+    foreach anchor $anchors {
+        lassign $anchor iterm anchor_x anchor_y
+        set d [expr {hypot($anchor_x - $x, $anchor_y - $y)}]
+        if {$d < $distance} {
+            set distance $d
+            set nearest $iterm
+        }
+    }
+    if {$distance <= $hang_reach} {
+        $pin disconnect
+        lappend hung [list $pin $nearest]
+    }
+}
+
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_cells \
     -apply_ndr root_only {*}$tree_options
+
+# Hang the near spare flops on the leaves of their registers
+foreach item $hung {
+    lassign $item pin anchor
+    $pin connect [$anchor getNet]
+}
+puts "cts: [llength $hung] of [llength $spare_clocks] spare flops hung on the leaves of registers within 15 um,\
+    the others clocked by the tree builder"
 
 # Order the chains again now that the tree stands, so that each hop runs
 # between flops of one clock leaf where it can. A hop across leaves or gates
@@ -238,6 +291,7 @@ puts [format "cts: %d cells, %d SLVT (%.1f%%), %d clock cells, %d of them SLVT" 
     $cells $slvt $slvt_share [llength $tree_cells] $clock_slvt]
 
 # Save the tree
+check_spares cts
 write_db $out_dir/$design.odb
 write_def $out_dir/$design.def
 

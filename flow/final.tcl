@@ -39,6 +39,7 @@ global_connect
 check_placement
 
 # Save the final design before extraction, which drops the router's patches
+check_spares final 1
 write_db $out_dir/$design.odb
 write_def $out_dir/$design.def
 

@@ -128,6 +128,15 @@ foreach line [split [read $file] \n] {
 close $file
 puts "hold fix: $violations router DRC violations"
 
+# Keep the spare flops from later steps, now that the chains, the tree and
+# hold repair have connected them
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst findITerm SI] ne "NULL"} {
+        $inst setDoNotTouch 1
+    }
+}
+check_spares "hold fix" 1
+
 # Save the design before extraction, which drops the router's patches
 write_db $out_dir/$design.odb
 write_def $out_dir/$design.def

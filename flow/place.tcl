@@ -28,6 +28,9 @@ set dbu [$block getDefUnits]
 # Buffer the ports before the cells are spread
 buffer_ports -inputs -outputs
 
+# Place the spare modules, which the placer then works around
+source [file join [file dirname [info script]] spares.tcl]
+
 # Spread the cells, weighting nets by slack
 global_placement -timing_driven -density $place_density
 
@@ -77,6 +80,7 @@ foreach inst [$block getInsts] {
 puts [format "place: %d cells, %d SLVT (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
 
 # Save the placement
+check_spares place
 write_db $out_dir/$design.odb
 write_def $out_dir/$design.def
 

@@ -108,6 +108,7 @@ close $file
 puts "route: $violations router DRC violations"
 
 # Save the routed design before extraction
+check_spares route
 write_db $out_dir/$design.odb
 write_def $out_dir/$design.def
 

@@ -57,6 +57,11 @@ check_case settings $cases/bad.def $cases/bad_config.tcl \
 check_case pin_layer $cases/pin_layer.def "" \
     routing.layers
 
+# Take a spare gate off its tie, one spare flop off the chains and the
+# other onto a gated leaf
+check_case spares $cases/spares.def "" \
+    spares.modules spares.chains spares.clock
+
 # Find items that no case expects to fail
 uncovered=""
 for item in $(printf '%s\n' $reported | sort -u); do

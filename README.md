@@ -156,7 +156,7 @@ The release commands, after `make test` in the same checkout:
 `make signoff` builds the views of both revisions, runs the sign-off
 command on each (`SIGNOFF_ARGS=--record` also writes runs/signoff.csv) and
 the project's own checks beside it: scan shift, SLVT share, utilization,
-clock report, four-state runs and the views check for both revisions, the
+the reach of the spare modules, clock report, four-state runs and the views check for both revisions, the
 ECO's clock report against the base's, and each check's bad case. `make
 release` runs the sign-off command with the release bars on both
 revisions; it compares the figures with runs/signoff.csv, and the command
@@ -165,7 +165,7 @@ takes no `--record` with `--release`.
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`,
 `hold-fix`, `final` (GDS), `units-picture`, `test-floorplan-final`,
 `check-endpoints`, `clock-report`, `scan-shift`, `vt-share`, `utilization`,
-`eco-budget-trial`, `views`, `check-views`, `update-views` (copies the LEF
+`spare-reach`, `test-spare-reach`, `eco-budget-trial`, `views`, `check-views`, `update-views` (copies the LEF
 and Liberty views into views/), and for the ECO revision `eco`,
 `eco-picture`, `eco-signoff`, `test-eco`, `eco-equiv`, `eco-views`,
 `eco-check-views`, `eco-update-views`, `eco-scan-shift`, `eco-vt-share`,
