@@ -100,6 +100,9 @@ include flow/views.mk
 # ECO revision on the final layout
 include flow/eco.mk
 
+# Metal-only revision: patched sources, synthesis and testbench
+include eco/meco.mk
+
 # Equivalence of the synthesized and the last netlist with the RTL
 include tools/equiv.mk
 

@@ -281,6 +281,31 @@ of the base layout with the ECO's budgets are planned.
        removed, which fails it, and the sign-off gate-level runs of the
        synthesized and final netlists, in which the models plant the same
        errors (exist)
+   * - 25
+     - In ``btb_meco``, an enable packet with port bits 01 waits in the queue
+       behind ten updates to bank 0. The queue keeps only bits 31:2 of an
+       update's target, so bits 1:0 might be gone by the time the packet is
+       applied.
+     - not a fault
+     - None needed. Every queued packet keeps ``target[7:0]`` for the seed's
+       operand, and the configuration unit receives it with every opcode.
+     - ``test=portoff`` of the patched testbench, which queues the packet
+       behind ten updates that both ports hold up on bank 0 and then looks
+       up on both ports (exist)
+   * - 26
+     - In ``btb_meco``, port 0 is off while both ports look up different
+       sets of one bank in the same cycle. In the base both ports are
+       always disabled together, so synthesis may have folded the disable
+       term of port 0's request into port 1's grant in each bank. A change
+       made only in port 0's request path would leave port 1 answering bank
+       conflict.
+     - medium
+     - The patch points are found by comparing the base netlist with the
+       netlist synthesized from the patched RTL, and the off condition may
+       need gates in the arbitration of every bank.
+     - ``test=portoff``, which requires 100 hits and no conflict on port 1
+       beside port 0 off and checks port 0 the other way round (exist). The
+       sign-off bench and equivalence check of ``btb_meco`` (planned).
 
 The first review also checked these and found them sound: the descriptor and
 target word formats, the predicted target and fall-through address, slot
@@ -306,3 +331,11 @@ DRC.
 
 Row 24 comes from a survivor of the sign-off mutant check, not from a
 review, and changes only the testbench and the SRAM models.
+
+Rows 25 and 26 come from the review of the release 1.2 change, in which one
+reader who had no part in it read the metal-only revision against the
+requirements and the rest of the plan, and a second reader took up what the
+first had not reached. The second reader also followed the port bits
+through lookups in flight, both ports off, a flush, a reset, the walk and the
+configuration fence, found no fault that a case could show, and judged that
+the new paths can meet timing at the planned spacing of the spare modules.

@@ -615,6 +615,85 @@ bank or resource, or states that their order is free.
      - As in section Reset.
 
 
+Lookup ports off (``btb_meco``)
+===============================
+
+This section applies to the metal-only revision ``btb_meco`` alone. In
+``btb`` and ``btb_eco`` the enable packet has no operand, as section
+Encodings gives.
+
+In ``btb_meco`` the enable packet also carries one off bit for each lookup
+port, and you can turn either port off while the other keeps working.
+
+.. list-table:: Enable packet (opcode 0) in ``btb_meco``
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - Field
+     - Reset
+     - Effect
+   * - ``updateN_taken``
+     - 1
+     - Sets enable, as in the base revision
+   * - ``updateN_target[0]``
+     - 0
+     - 1 turns lookup port 0 off, 0 turns it on
+   * - ``updateN_target[1]``
+     - 0
+     - 1 turns lookup port 1 off, 0 turns it on
+
+Bits 47:2 of the operand are ignored. A packet with bits 1:0 clear leaves
+both ports on, so a packet written for the base revision keeps its meaning.
+Every enable packet writes both bits, so a packet that changes only enable
+must repeat the bits that are set. The same holds for the fence of section
+Where requests meet, where an enable packet that changes nothing carries the
+current bits. The other opcodes never change the bits, whatever bits 1:0 of
+their operand hold.
+
+While port N is off, every lookup accepted on port N answers disabled
+(status 3) with the next region as its address, and makes no bank access.
+Its latency, its credit and its place among the responses of port N are
+those of any other lookup, so sections Latency and order and Credits apply
+unchanged. With ``predictN_ready`` held high the port still takes one lookup
+every cycle. Acknowledgements on port N are not affected. The other port works as before, except that it
+never meets a bank conflict from port N. It can still answer bank conflict
+when a forced merge-engine access takes its bank.
+
+With both bits set, every lookup answers disabled, as with enable at 0, and
+updates are still merged and written. While enable is 0, both ports answer
+disabled whatever the bits hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Port 0 off, both ports on one bank in different sets at the same
+       edge
+     - Port 1 reads and answers normally. Port 0 answers disabled.
+   * - Port 1 off, both ports on one bank in different sets at the same
+       edge
+     - Port 0 reads. Port 1 answers disabled.
+   * - A packet that changes the bits, against lookups
+     - The bits take effect when the packet is applied, as enable does. A
+       lookup in flight at that time may see the old or the new bits. A
+       lookup accepted after the acknowledgement is taken sees the new bits.
+       The acknowledgement is unchanged.
+   * - A packet that changes the bits, waiting behind updates
+     - The ports keep the old bits until the packet is applied, after all
+       earlier updates are written.
+   * - Flush
+     - The bits stay as they are. A flush kills the lookups of a port that
+       is off like any other lookups.
+   * - Reset
+     - Clears both bits, so both ports are on. A packet that is still in the
+       queue is discarded, as every packet is.
+   * - The walk (invalidate-all, a seed change, the end of reset)
+     - Leaves the bits as they are. While the walk runs, both ports answer
+       disabled, as in the base revision.
+
+
 Pin order
 =========
 

@@ -1395,3 +1395,95 @@ added, resized or moved, and 206 nets were routed again. The unbuffered
 buffered wire. Sign-off of ``btb_eco`` passes with the ECO budgets: setup
 +15.6 ps at SS behind ``predict1_ready``, hold +8.6 ps at FF, update inputs
 at least +78.8 ps, and the database proved equivalent to the RTL.
+
+
+Metal-only revision
+===================
+
+Release 1.2 adds a third revision, ``btb_meco``, whose only change of
+function is made in metal, on spare cells of the base layout. Its RTL, model
+and testbench are the frozen files with the patches of ``eco/meco``
+applied, which ``make meco-src`` writes to ``build/btb_meco/src``. The
+frozen files themselves do not change. The revision is described by
+``design_meco.json``, and everything in this section applies to it alone.
+
+Port off bits
+-------------
+
+The enable packet turns each lookup port off or on with bits 1:0 of its
+operand, as the interface specification gives in section Lookup ports off.
+The operand reaches the configuration unit already in the base, because
+every queued packet keeps ``target[7:0]`` for the seed's operand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - Register
+     - Reset
+     - Function
+   * - ``u_config.port_off_q[1:0]``
+     - 0
+     - Loaded from ``cfg_operand[1:0]`` when an enable packet is applied,
+       in the same cycle as the enable register. The walk never writes it.
+
+The register is clocked from the ungated clock, unlike the other settings,
+so that it can be built from two spare flops, which sit on ungated leaves of
+the register tree. Port N takes bit N into the condition that blocks its
+bank request in L1:
+
+``block_off = !enable | port_off | walk_active``
+
+A lookup of a blocked port makes no bank request and gets status 3 in L1, so
+it answers disabled at the fixed latency and holds its credit like any other
+lookup. While port 0 is off it raises no request, so the arbitration of
+section Bank arbitration never makes port 1 lose to it. Turning port 1 off
+changes nothing for port 0, which wins every conflict between the ports
+anyway. Nothing else in the pipeline, the response buffers or the credits
+changes.
+
+The bits are written when the packet is applied, which is after every
+earlier update has been written, and the acknowledgement follows as for any
+packet. A lookup accepted at the edge at which the packet is applied, or
+later, sees the new bits. Reset clears the bits together with the other
+settings, and a flush does not touch them.
+
+Verification
+------------
+
+The patched model holds the two bits, writes them with every enable packet
+and clears them at reset, and a lookup of a port that is off gets the
+disabled response. The patched testbench compares every lookup with the
+model as before, and port 1 expects a bank conflict against port 0 only when
+port 0 is on. Its fence and the other enable packets that must change
+nothing carry the current bits. ``test=portoff`` covers the new function and
+checks these rules:
+
+* A packet that turns port 0 off, queued behind ten updates to bank 0 that
+  both ports keep busy, waits at least 60 cycles, and port 0 answers
+  normally until it applies. After it applies, port 0 answers disabled and
+  port 1 hits bank 0 without a conflict.
+* With one port off, 100 pairs of lookups to one bank in different sets, at
+  the same edges, give 100 hits on the port that is on and no conflict. With
+  both ports on, the same pairs give 100 conflicts on port 1.
+* A pair of lookups accepted at one edge, one port off, answers after
+  exactly 4 edges on both ports.
+* With its responses held, the port that is off takes exactly 6 lookups, and
+  with ``predictN_ready`` held high it takes one lookup every cycle.
+* Eight updates to bank 0 under a lookup loop of the port that is off take
+  at most 4 cycles more than with no lookups, so the port makes no bank
+  access. Under the same loop with the port on they must take at least
+  40 cycles more.
+* Under streaming lookups, flushes and held responses, each lookup accepted
+  from the edge at which the acknowledgement of the last packet enters L0
+  must see that packet's bits, even while updates are in flight.
+* Both ports off, enable 0 with and without bits, way-disable and seed
+  packets whose operand has bits 1:0 set, the invalidate walk and a seed
+  change leave or set the bits as the interface specification gives, and a
+  reset clears them, with a packet applied or still queued.
+
+``make meco-bench`` runs every test of the base and ``test=portoff`` with
+the patched testbench on the patched RTL. ``design_meco.json`` can hold
+twelve runs only, so it joins ``test=rules`` and ``test=split`` into one
+run, ``+test=rules,split``, which runs the two tests one after the other,
+each from its own reset.

@@ -1,6 +1,6 @@
 # Robin-BTB metal-only revision: the functional patch
 
-.PHONY: meco-patch test-meco-patch-bad
+.PHONY: meco-patch test-meco-check-bad
 
 MECO_PATCH_DIR := $(MECO_BUILD)/patch
 MECO_PATCH := $(MECO_PATCH_DIR)/patch.json
@@ -23,10 +23,10 @@ meco-patch: $(MECO_PATCH)
 
 # The check must reject a patch with one AND turned into an OR
 MECO_PATCH_BAD := $(MECO_PATCH_DIR)/bad.json
-test-meco-patch-bad: $(MECO_PATCH)
+test-meco-check-bad: $(MECO_PATCH)
 	@sed '0,/"AND2x2_ASAP7_75t_L"/s//"OR2x2_ASAP7_75t_L"/' $(MECO_PATCH) > $(MECO_PATCH_BAD)
-	@if cmp -s $(MECO_PATCH) $(MECO_PATCH_BAD); then echo "test-meco-patch-bad: the edit did not apply"; exit 1; fi
+	@if cmp -s $(MECO_PATCH) $(MECO_PATCH_BAD); then echo "test-meco-check-bad: the edit did not apply"; exit 1; fi
 	@if $(MECO_PATCH_RUN) --check $(MECO_PATCH_BAD) > $(MECO_PATCH_DIR)/bad.log 2>&1; then \
-		tail -5 $(MECO_PATCH_DIR)/bad.log; echo "test-meco-patch-bad: a changed gate passed"; exit 1; fi
+		tail -5 $(MECO_PATCH_DIR)/bad.log; echo "test-meco-check-bad: a changed gate passed"; exit 1; fi
 	@grep "FAIL" $(MECO_PATCH_DIR)/bad.log
-	@echo "test-meco-patch-bad: rejected as expected"
+	@echo "test-meco-check-bad: rejected as expected"

@@ -4,30 +4,35 @@ set -u
 cd "$(dirname "$0")/../.."
 root=$(pwd)
 rtl=${BENCH_RTL:-$root/rtl}
+model=${BENCH_MODEL:-$root/model/btb_model.sv}
+bench=${BENCH_TB:-$root/tb/btb_tb.sv}
+cells=${BENCH_CELLS:-$root/tb/cells}
 build=${BENCH_BUILD:-$root/build/bench}
 extra=${BENCH_PLUSARGS:-}
+more=${BENCH_MORE:-}
 period=0.90909
 
 # Build the bench with the kit-cell models
 mkdir -p "$build"
-echo "bench: building from $rtl in $build"
+echo "bench: building $bench from $rtl in $build"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
     --top-module btb_tb --Mdir "$build/obj" -o btb_tb \
-    "$root/model/btb_model.sv" "$root/tb/btb_tb.sv" \
-    "$rtl"/*.v "$root"/tb/cells/*.v > "$build/build.log" 2>&1 || {
+    "$model" "$bench" "$rtl"/*.v "$cells"/*.v > "$build/build.log" 2>&1 || {
     tail -40 "$build/build.log"
     echo "bench: build failed"
     exit 1
 }
 
 # Run every entry from the repository root, with globbing off for the
-# brackets of instance names in the fault options
+# brackets of instance names in the fault options. BENCH_MORE adds runs of
+# one word each, such as +test=portoff.
 set -f
 failed=0
 for args in "+test=basic" "+test=rules" "+test=split" "+test=conflict" "+test=config" "+test=flush" \
             "+test=reset" "+test=coalesce" "+test=workload" "+test=random +seed=1" \
             "+test=random +seed=2" \
-            "+test=parity +fakeram_256x64_fault=91:3:2:u_way[0] +fakeram_256x128_fault=37:7:2:u_target"; do
+            "+test=parity +fakeram_256x64_fault=91:3:2:u_way[0] +fakeram_256x128_fault=37:7:2:u_target" \
+            $more; do
     name=$(echo "$args" | sed 's/+//g; s/ /,/g')
     log="$build/$name.log"
     start=$(date +%s.%N)

@@ -169,7 +169,11 @@ Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`,
 and Liberty views into views/), and for the ECO revision `eco`,
 `eco-picture`, `eco-signoff`, `test-eco`, `eco-equiv`, `eco-views`,
 `eco-check-views`, `eco-update-views`, `eco-scan-shift`, `eco-vt-share`,
-`eco-utilization` and `eco-clock-report`.
+`eco-utilization` and `eco-clock-report`. For the metal-only revision
+`btb_meco`, `meco-src` patches copies of the RTL, model and testbench into
+build/btb_meco/src, `meco-synth` synthesizes the patched RTL, `meco-bench`
+runs the patched testbench on it, and `test-meco-src-bad` checks that a
+patch which needs fuzz is refused.
 
 The project needs the sign-off command `signoff` (the project's sign-off:
 only its SIGNOFF PASS is signed off), Verilator, Yosys, OpenROAD, OpenSTA,
@@ -183,6 +187,7 @@ and the team's synthesis, layout, simulation and equivalence tools that
 |---|---|
 | rtl/ | the RTL, one module per file |
 | model/, tb/ | reference model and top-level testbench; tb/cells holds the project's simulation models of the SRAMs, which can plant a parity error, and of the clock gate |
+| eco/ | patches of the RTL, model and testbench for the metal-only revision, and their make include |
 | tests/ | unit benches, scan shift, bench scripts, and test cases |
 | constraints/ | SDC for the func and shift modes, and the ECO's functional mode |
 | flow/ | floorplan, power grid, scan, placement, clock tree, routing, final, ECO, views and check scripts |
