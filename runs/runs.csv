@@ -35,3 +35,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 21_hold_recovery,2026-12-24,dc6a565 (trials uncommitted),final (flow only; trials of hold cells and margins),48.4,0.0,8.1,0,0,24845,51822
 22_release,2026-12-24,6b1b88e,CI + make signoff --record + make release on btb and btb_eco (all PASS),59.1 (btb) / 20.8 (btb_eco),0.0,5.4,0,0 judged deck markers,24693,51822
 23_spare_cells,2026-12-25,704dd3a + spare cells (uncommitted),final + signoff --only timing layout logic (all PASS),60.5,0.0,6.8,0,0,24740,52414
+24_eco_budget_trial_1.2,2026-12-25,6f6edbc,make eco-budget-trial on the 1.2 base (flow timing; every port group positive),54.1 (base budgets) / 39.3 (ECO budgets),0.0,8.1,n/a,n/a,n/a,52414
