@@ -100,18 +100,22 @@ include flow/views.mk
 # ECO revision on the final layout
 include flow/eco.mk
 
-# Metal-only revision: patched sources, synthesis and testbench
+# Metal-only revision: the patched copies and their synthesis, the patch
+# that the comparison with the base's final netlist gives, and the layout on
+# the base's final layout
 include eco/meco.mk
+include flow/meco_patch.mk
+include flow/meco.mk
 
 # Equivalence of the synthesized and the last netlist with the RTL
 include tools/equiv.mk
 
-# Sign-off of both revisions: the sign-off command on the base's final layout
-# and on the ECO's, and the project's own checks of what the command does not
-# measure on each
+# Sign-off of the three revisions: the sign-off command on the base's final
+# layout, on the ECO's and on the metal-only revision's, and the project's own
+# checks of what the command does not measure on each
 SIGNOFF_FULL := $(BUILD)/signoff/full
 SIGNOFF_ARGS :=
-signoff: final views eco-views
+signoff: final views eco-views meco-views
 	$(MAKE) -k -j 2 signoff-runs own-checks
 
 # The sign-off command on each revision, one after the other
@@ -120,11 +124,13 @@ signoff-runs:
 	signoff run signoff/btb.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_FULL) $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/btb_eco.toml -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_FULL) $(SIGNOFF_ARGS) \
 		|| status=1; \
+	signoff run signoff/btb_meco.toml -j $(SIGNOFF_CORES) --out $(MECO_SIGNOFF_FULL) $(SIGNOFF_ARGS) \
+		|| status=1; \
 	exit $$status
 
-# The own checks of both revisions, three at a time beside the sign-off
-# command. The ECO's two views checks run one after the other, because each
-# starts a make of its own in the same build folder.
+# The own checks of the three revisions, three at a time beside the sign-off
+# command. The two views checks of each ECO revision run one after the
+# other, because each starts a make of its own in the same build folder.
 own-checks:
 	@status=0; \
 	$(MAKE) -k -j 3 scan-shift vt-share utilization spare-reach test-spare-reach clock-report \
@@ -132,14 +138,18 @@ own-checks:
 	$(MAKE) -k -j 3 eco-scan-shift eco-vt-share eco-utilization eco-clock-report test-clock-compare \
 		eco-check-views || status=1; \
 	$(MAKE) eco-test-check-views || status=1; \
+	$(MAKE) -k -j 3 meco-scan-shift test-meco-scan-shift-bad meco-vt-share meco-utilization \
+		meco-clock-report meco-check-views || status=1; \
+	$(MAKE) meco-test-check-views test-meco-equiv-bad test-meco-check-bad || status=1; \
 	exit $$status
 
-# Release: the sign-off command with the release bars on both revisions,
-# after make signoff. The command compares the figures with the record in
-# runs/signoff.csv and takes no --record with --release.
+# Release: the sign-off command with the release bars on the three
+# revisions, after make signoff. The command compares the figures with the
+# record in runs/signoff.csv and takes no --record with --release.
 release:
 	signoff run signoff/btb.toml --release -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/release
 	signoff run signoff/btb_eco.toml --release -j $(SIGNOFF_CORES) --out $(ECO_BUILD)/signoff/release
+	signoff run signoff/btb_meco.toml --release -j $(SIGNOFF_CORES) --out $(MECO_BUILD)/signoff/release
 
 # Tests of CI, in two chains side by side. The sign-off command's runs go
 # one at a time with SIGNOFF_CORES each, and the flow and the other tests run
@@ -149,16 +159,16 @@ release:
 test:
 	$(MAKE) -j 2 --output-sync=target test-signoff-chain test-flow-chain
 
-# Sign-off of the RTL and bench, then of the placed, the routed and the ECO
-# layout
-test-signoff-chain: test-function .WAIT test-early .WAIT test-routed .WAIT test-eco
+# Sign-off of the RTL and bench, then of the placed, the routed and the two
+# ECO layouts
+test-signoff-chain: test-function .WAIT test-early .WAIT test-routed .WAIT test-eco .WAIT test-meco
 
 # The layout that the sign-off chain waits for, then the unit benches, the
 # four-state runs and the equivalence proofs
 test-flow-chain: place .WAIT test-floorplan .WAIT test-bad-case .WAIT final .WAIT test-floorplan-final \
-	.WAIT test-spare-reach .WAIT eco \
+	.WAIT test-spare-reach .WAIT eco .WAIT meco .WAIT test-meco-bad .WAIT test-meco-src-bad .WAIT test-meco-check-bad \
 	.WAIT test-units .WAIT fourstate .WAIT test-fourstate-bad \
-	.WAIT equiv-synth .WAIT equiv .WAIT eco-equiv .WAIT test-equiv-bad
+	.WAIT equiv-synth .WAIT equiv .WAIT eco-equiv .WAIT meco-equiv .WAIT test-equiv-bad
 
 # Sign-off of the RTL and testbench: lock, design, bench, coverage, mutants
 SIGNOFF_FUNCTION := $(BUILD)/signoff/function

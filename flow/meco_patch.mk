@@ -22,11 +22,11 @@ $(MECO_PATCH): $(MECO_BASE_NETLIST) $(MECO_NETLIST) flow/meco_patch.py flow/meco
 meco-patch: $(MECO_PATCH)
 
 # The check must reject a patch with one AND turned into an OR
-MECO_PATCH_BAD := $(MECO_PATCH_DIR)/bad.json
+MECO_CHECK_BAD := $(MECO_PATCH_DIR)/bad.json
 test-meco-check-bad: $(MECO_PATCH)
-	@sed '0,/"AND2x2_ASAP7_75t_L"/s//"OR2x2_ASAP7_75t_L"/' $(MECO_PATCH) > $(MECO_PATCH_BAD)
-	@if cmp -s $(MECO_PATCH) $(MECO_PATCH_BAD); then echo "test-meco-check-bad: the edit did not apply"; exit 1; fi
-	@if $(MECO_PATCH_RUN) --check $(MECO_PATCH_BAD) > $(MECO_PATCH_DIR)/bad.log 2>&1; then \
+	@sed '0,/"AND2x2_ASAP7_75t_L"/s//"OR2x2_ASAP7_75t_L"/' $(MECO_PATCH) > $(MECO_CHECK_BAD)
+	@if cmp -s $(MECO_PATCH) $(MECO_CHECK_BAD); then echo "test-meco-check-bad: the edit did not apply"; exit 1; fi
+	@if $(MECO_PATCH_RUN) --check $(MECO_CHECK_BAD) > $(MECO_PATCH_DIR)/bad.log 2>&1; then \
 		tail -5 $(MECO_PATCH_DIR)/bad.log; echo "test-meco-check-bad: a changed gate passed"; exit 1; fi
 	@grep "FAIL" $(MECO_PATCH_DIR)/bad.log
 	@echo "test-meco-check-bad: rejected as expected"

@@ -7,6 +7,7 @@ def=${SCAN_DEF:-$root/build/btb/final/btb.def}
 build=${SCAN_BUILD:-$root/build/btb/scan}
 netlist=${SCAN_NETLIST:-}
 extra=${SCAN_PLUSARGS:-}
+required=${SCAN_REQUIRED:-}
 threads=${THREADS:-4}
 check=${CHECK:-openroad -no_init -threads $threads -exit}
 
@@ -41,7 +42,8 @@ echo "scan shift: netlist $netlist ($(elapsed "$start"))"
 # Trace the chains from scan_in to scan_out
 start=$(date +%s)
 rm -f "$build/chain.args"
-NETLIST=$netlist CHAIN_ARGS=$build/chain.args tclsh tests/scan/trace_chains.tcl > "$build/trace.log" 2>&1
+NETLIST=$netlist CHAIN_ARGS=$build/chain.args REQUIRED_FLOPS=$required tclsh tests/scan/trace_chains.tcl \
+    > "$build/trace.log" 2>&1
 traced=$?
 cat "$build/trace.log"
 [ -r "$build/chain.args" ] || fail "the chain trace gave no lengths"

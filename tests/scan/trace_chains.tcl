@@ -138,6 +138,7 @@ puts "scan trace: scan_en reaches [dict size $enable_pins] SE pins, $gates of th
 
 # Walk each chain from scan_in to scan_out
 set results {}
+set positions [dict create]
 for {set chain 0} {$chain < $chains} {incr chain} {
     set net "scan_in\[$chain\]"
     set inversions 0
@@ -177,6 +178,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         }
         dict set scan_flops $inst [expr {$chain + 1}]
         incr length
+        dict set positions $inst $length
         set pins [dict get $pins_of $inst]
         if {[dict exists $pins QN]} {
             set net [dict get $pins QN]
@@ -204,6 +206,30 @@ if {$lost} {
     fail "$lost scan flops are on no chain"
 }
 set lengths [lmap {chain length invert} $results { set length }]
+
+# Find the flops that must be on a chain, such as spares taken into use
+if {[info exists ::env(REQUIRED_FLOPS)] && $::env(REQUIRED_FLOPS) ne ""} {
+    if {![file readable $::env(REQUIRED_FLOPS)]} {
+        fail "cannot read the list of flops $::env(REQUIRED_FLOPS)"
+    } else {
+        set file [open $::env(REQUIRED_FLOPS)]
+        set required [lsearch -all -inline -not [split [read $file] \n] {}]
+        close $file
+        if {![llength $required]} {
+            fail "the list of flops $::env(REQUIRED_FLOPS) is empty"
+        }
+        foreach name $required {
+            if {![dict exists $scan_flops $name]} {
+                fail "$name is no scan flop"
+            } elseif {![dict get $scan_flops $name]} {
+                fail "$name is on no chain"
+            } else {
+                puts "scan trace: $name is flop [dict get $positions $name] of chain\
+                    [expr {[dict get $scan_flops $name] - 1}]"
+            }
+        }
+    }
+}
 if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
     fail "chain lengths [join $lengths {, }] differ by more than one flop"
 }

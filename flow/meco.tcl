@@ -1,0 +1,882 @@
+# Robin-BTB metal-only revision
+
+source [file join [file dirname [info script]] config.tcl]
+set_thread_count $threads
+set out_dir $::env(OUT_DIR)
+file mkdir $out_dir
+
+# Read the base layout at the slow corner for setup and the fast one for hold
+set fast_libs [string map {_SS_ _FF_} $slow_libs]
+define_corners slow fast
+foreach lib [concat $slow_libs $macro_libs] {
+    read_liberty -corner slow $lib
+}
+foreach lib [concat $fast_libs $macro_libs] {
+    read_liberty -corner fast $lib
+}
+read_db $::env(BASE_DB)
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+define_process_corner -ext_model_index 0 X
+
+proc um {value} {
+    format %.2f [expr {double($value) / $::dbu}]
+}
+
+proc wire_data {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return {}
+    }
+    set data {}
+    for {set index 0} {$index < [$wire count]} {incr index} {
+        lappend data [$wire getOpcode $index] [$wire getData $index]
+    }
+    return $data
+}
+
+# Read the patch, a JSON file, into dicts and lists. The layout tool has no
+# JSON package, and the patch holds only objects, arrays and strings.
+set json_token {"(?:[^"\\]|\\.)*"|-?[0-9][0-9.eE+-]*|true|false|null|[][{}:,]}
+
+proc json_value {tokens name} {
+    upvar $name index
+    set token [lindex $tokens $index]
+    incr index
+    switch -- $token {
+        "\{" - "\[" {
+            set object [expr {$token eq "\{"}]
+            set close [expr {$object ? "\}" : "\]"}]
+            set value {}
+            if {[lindex $tokens $index] eq $close} {
+                incr index
+                return $value
+            }
+            while {1} {
+                if {$object} {
+                    lappend value [json_value $tokens index]
+                    if {[lindex $tokens $index] ne ":"} {
+                        error "meco: the patch has no ':' after key [lindex $value end]"
+                    }
+                    incr index
+                }
+                lappend value [json_value $tokens index]
+                set token [lindex $tokens $index]
+                incr index
+                if {$token eq $close} {
+                    return $value
+                }
+                if {$token ne ","} {
+                    error "meco: the patch has '$token' where ',' or '$close' belongs"
+                }
+            }
+        }
+        true {
+            return 1
+        }
+        false - null {
+            return 0
+        }
+        default {
+            if {[string index $token 0] eq "\""} {
+                return [subst -nocommands -novariables [string range $token 1 end-1]]
+            }
+            if {[string is double -strict $token]} {
+                return $token
+            }
+            error "meco: the patch has '$token' where a value belongs"
+        }
+    }
+}
+
+set patch_file $::env(PATCH)
+set file [open $patch_file]
+set text [read $file]
+close $file
+if {[string trim [regsub -all $json_token $text ""]] ne ""} {
+    error "meco: $patch_file holds text that is not JSON"
+}
+set tokens [regexp -all -inline $json_token $text]
+set index 0
+set patch [json_value $tokens index]
+if {$index != [llength $tokens]} {
+    error "meco: $patch_file holds more than one value"
+}
+foreach key [dict keys $patch] {
+    if {$key ni {flops gates rewire}} {
+        error "meco: unknown key $key in $patch_file"
+    }
+}
+foreach key {flops gates rewire} {
+    if {![dict exists $patch $key]} {
+        dict set patch $key {}
+    }
+}
+puts "meco: patch $patch_file with [llength [dict get $patch flops]] flops,\
+    [llength [dict get $patch gates]] gates and [llength [dict get $patch rewire]] rewired pins"
+
+# Record every cell of the base, fill included, and the supply wires
+set base [dict create]
+foreach inst [$block getInsts] {
+    dict set base [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
+        [$inst getOrient] [$inst getPlacementStatus]]
+}
+
+proc supply_wires {} {
+    set boxes {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    set via [$box getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$box getBlockVia]
+                    }
+                    set layer [$via getName]
+                } else {
+                    set layer [[$box getTechLayer] getName]
+                }
+                lappend boxes [list [$net getName] $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    return [lsort $boxes]
+}
+set base_supply [supply_wires]
+puts "meco: base has [dict size $base] cells with fill, [llength $base_supply] supply wire shapes"
+
+# Find the clock nets and hold them, as the ECO revision does: dont_touch,
+# and wire type FIXED, which the router leaves as it is
+set clock_nets [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        dict set clock_nets [$net getName] [list [$net getWireType] [wire_data $net]]
+    }
+}
+if {![dict size $clock_nets]} {
+    error "meco: the base layout has no clock net"
+}
+set_dont_touch [get_nets [dict keys $clock_nets]]
+puts "meco: [dict size $clock_nets] clock nets held"
+
+# Find the nets by their names in the database. A name from a netlist may
+# carry escaped brackets, or lack them.
+proc find_net {name} {
+    foreach candidate [list $name [string map {\\[ [ \\] ]} $name] [string map {[ \\[ ] \\]} $name]] {
+        set net [$::block findNet $candidate]
+        if {$net ne "NULL"} {
+            return $net
+        }
+    }
+    return NULL
+}
+
+proc find_inst {name} {
+    foreach candidate [list $name [string map {\\[ [ \\] ]} $name] [string map {[ \\[ ] \\]} $name]] {
+        set inst [$::block findInst $candidate]
+        if {$inst ne "NULL"} {
+            return $inst
+        }
+    }
+    return NULL
+}
+
+proc is_tie {net} {
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc signal_pins {master direction} {
+    set pins {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq $direction} {
+            lappend pins [$mterm getName]
+        }
+    }
+    return [lsort $pins]
+}
+
+# Find the spare cells by master. A spare is free while its data inputs are
+# on a tie and, for a gate, its output is open.
+set spares [dict create]
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        dict lappend spares [[$inst getMaster] getName] $inst
+    }
+}
+if {![dict size $spares]} {
+    error "meco: the base layout has no spare cells"
+}
+
+proc is_flop {master} {
+    expr {[$master isSequential]}
+}
+
+proc data_inputs {master} {
+    if {[is_flop $master]} {
+        return D
+    }
+    signal_pins $master INPUT
+}
+
+proc is_free {inst} {
+    set master [$inst getMaster]
+    foreach pin [data_inputs $master] {
+        if {![is_tie [[$inst findITerm $pin] getNet]]} {
+            return 0
+        }
+    }
+    if {![is_flop $master]} {
+        foreach pin [signal_pins $master OUTPUT] {
+            set net [[$inst findITerm $pin] getNet]
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+dict for {master insts} $spares {
+    if {![llength [data_inputs [[ord::get_db] findMaster $master]]]} {
+        dict unset spares $master
+        continue
+    }
+    set free {}
+    foreach inst $insts {
+        if {[is_free $inst]} {
+            lappend free $inst
+        }
+    }
+    dict set spares $master $free
+    puts "meco: [llength $free] of [llength $insts] spare $master free"
+}
+
+# Check every patch item against its master, and find the driver of each
+# new net. Items without an id are named by their place in the patch.
+set items {}
+set drivers [dict create]
+foreach kind {flops gates} {
+    set count 0
+    foreach item [dict get $patch $kind] {
+        foreach key {cell inputs outputs} {
+            if {![dict exists $item $key]} {
+                error "meco: a patch item has no $key: $item"
+            }
+        }
+        if {![dict exists $item id]} {
+            dict set item id [string index $kind 0]$count
+        }
+        incr count
+        set id [dict get $item id]
+        if {[dict exists $items $id]} {
+            error "meco: the patch holds two items $id"
+        }
+        set master [[ord::get_db] findMaster [dict get $item cell]]
+        if {$master eq "NULL"} {
+            error "meco: $id needs [dict get $item cell], which no library holds"
+        }
+        if {[is_flop $master] != ($kind eq "flops")} {
+            error "meco: $id of the patch's $kind is a [dict get $item cell]"
+        }
+        set outputs [expr {[is_flop $master] ? "QN" : [signal_pins $master OUTPUT]}]
+        if {[lsort [dict keys [dict get $item inputs]]] ne [data_inputs $master]} {
+            error "meco: $id connects [lsort [dict keys [dict get $item inputs]]], not the inputs\
+                [data_inputs $master] of [dict get $item cell]"
+        }
+        if {[lsort [dict keys [dict get $item outputs]]] ne $outputs} {
+            error "meco: $id connects [lsort [dict keys [dict get $item outputs]]], not the output $outputs"
+        }
+        dict for {pin name} [dict get $item outputs] {
+            if {![string match meco_* $name]} {
+                error "meco: $id drives $name, which is not a new meco_ net"
+            }
+            if {[dict exists $drivers $name]} {
+                error "meco: $name has two drivers, [dict get $drivers $name] and $id"
+            }
+            dict set drivers $name $id
+        }
+        lappend items $id $item
+    }
+}
+
+# Check each net that the patch names: a new one must have a driver in the
+# patch, an existing one must exist and carry no clock
+proc check_net {name user} {
+    if {[string match meco_* $name]} {
+        if {![dict exists $::drivers $name]} {
+            error "meco: $user reads $name, which no patch item drives"
+        }
+        return
+    }
+    set net [find_net $name]
+    if {$net eq "NULL"} {
+        error "meco: $user reads $name, which the base layout does not hold"
+    }
+    if {[$net getSigType] ne "SIGNAL"} {
+        error "meco: $user reads $name, a [string tolower [$net getSigType]] net"
+    }
+}
+dict for {id item} $items {
+    dict for {pin name} [dict get $item inputs] {
+        check_net $name "$id/$pin"
+    }
+}
+
+# Check the rewired pins: base inputs that are no clock pins and sit on no
+# clock net
+set rewires {}
+foreach rewire [dict get $patch rewire] {
+    foreach key {inst pin net} {
+        if {![dict exists $rewire $key]} {
+            error "meco: a rewire has no $key: $rewire"
+        }
+    }
+    set inst [find_inst [dict get $rewire inst]]
+    if {$inst eq "NULL"} {
+        error "meco: rewired cell [dict get $rewire inst] is not in the base layout"
+    }
+    set pin [dict get $rewire pin]
+    set iterm [$inst findITerm $pin]
+    set where "[$inst getName]/$pin"
+    if {$iterm eq "NULL"} {
+        error "meco: rewired pin $where does not exist"
+    }
+    set mterm [$iterm getMTerm]
+    if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL"} {
+        error "meco: rewired pin $where is no data input"
+    }
+    set old [$iterm getNet]
+    if {$old ne "NULL" && ([$old getSigType] ne "SIGNAL" || [dict exists $clock_nets [$old getName]])} {
+        error "meco: rewired pin $where is on the [string tolower [$old getSigType]] net [$old getName]"
+    }
+    if {[string match spare_* [$inst getName]]} {
+        error "meco: rewired pin $where belongs to a spare cell"
+    }
+    check_net [dict get $rewire net] "rewire $where"
+    lappend rewires [list $inst $iterm [dict get $rewire net]]
+}
+
+# The pin positions that an item connects to: the drivers of the existing
+# nets that it reads, the rewired pins on the net that it drives, and the
+# items already mapped on either side
+proc inst_center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc driver_point {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [list [inst_center [$iterm getInst]]]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        return [list [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+    return {}
+}
+
+set mapped [dict create]
+proc anchors {id item} {
+    set points {}
+    dict for {pin name} [dict get $item inputs] {
+        if {[string match meco_* $name]} {
+            set driver [dict get $::drivers $name]
+            if {[dict exists $::mapped $driver]} {
+                lappend points [inst_center [dict get $::mapped $driver]]
+            }
+        } else {
+            lappend points {*}[driver_point [find_net $name]]
+        }
+    }
+    set output [lindex [dict values [dict get $item outputs]] 0]
+    foreach rewire $::rewires {
+        lassign $rewire inst iterm name
+        if {$name eq $output} {
+            lappend points [inst_center $inst]
+        }
+    }
+    dict for {other other_item} $::items {
+        if {[dict exists $::mapped $other] && $output in [dict values [dict get $other_item inputs]]} {
+            lappend points [inst_center [dict get $::mapped $other]]
+        }
+    }
+    return $points
+}
+
+# Map each item onto the nearest free spare of its master, items with pins
+# in the base first, then those that only new nets tie to mapped neighbours.
+# Modules are spread so that every cell lies within 25 um of one, so a spare
+# beyond 60 um means that the modules near the change are used up.
+set reach [expr {60.0 * $dbu}]
+set report [open $out_dir/spares.tsv w]
+puts $report "item\tcell\tspare\tx_um\ty_um\tcentroid_um"
+set pending [dict keys $items]
+while {[llength $pending]} {
+    set waiting {}
+    foreach id $pending {
+        set item [dict get $items $id]
+        set points [anchors $id $item]
+        if {![llength $points]} {
+            lappend waiting $id
+            continue
+        }
+        set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+        set cell [dict get $item cell]
+        set best NULL
+        set best_distance inf
+        foreach inst [expr {[dict exists $spares $cell] ? [dict get $spares $cell] : {}}] {
+            lassign [inst_center $inst] spare_x spare_y
+            set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+            if {$distance < $best_distance} {
+                set best $inst
+                set best_distance $distance
+            }
+        }
+        if {$best eq "NULL"} {
+            error "meco: no free spare $cell is left for $id"
+        }
+        if {$best_distance > $reach} {
+            error "meco: the nearest free spare $cell for $id, [$best getName], lies [um $best_distance] um from\
+                its pins at [um $x] [um $y], beyond [um $reach] um"
+        }
+        dict set mapped $id $best
+        dict set spares $cell [lsearch -all -inline -not -exact [dict get $spares $cell] $best]
+        lassign [inst_center $best] spare_x spare_y
+        set label $id
+        if {[dict exists $item register]} {
+            append label " ([dict get $item register])"
+        }
+        puts "meco: spare $label $cell on [$best getName] at [um $spare_x] [um $spare_y] um,\
+            [um $best_distance] um from its pins"
+        puts $report "$id\t$cell\t[$best getName]\t[um $spare_x]\t[um $spare_y]\t[um $best_distance]"
+    }
+    if {[llength $waiting] == [llength $pending]} {
+        error "meco: [join $waiting {, }] connect to no base pin and no mapped item"
+    }
+    set pending $waiting
+}
+close $report
+
+# List the flops taken into use, which must stay on their scan chains
+set file [open $out_dir/spare_flops.txt w]
+dict for {id inst} $mapped {
+    if {[is_flop [$inst getMaster]]} {
+        puts $file [$inst getName]
+    }
+}
+close $file
+
+global_route -start_incremental
+
+# Create the new nets. A flop drives its new net through the QN net that it
+# already has, because that net carries the scan chain on to the next flop.
+set changed [dict create]
+proc touch {net} {
+    if {$net ne "NULL"} {
+        dict set ::changed [$net getName] $net
+    }
+}
+
+set nets [dict create]
+set created 0
+dict for {name id} $drivers {
+    set inst [dict get $mapped $id]
+    set pin [lindex [dict keys [dict get $items $id outputs]] 0]
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {[is_flop [$inst getMaster]] && $net ne "NULL"} {
+        puts "meco: $name is [$net getName], the scan net of [$inst getName]"
+    } else {
+        if {$net ne "NULL"} {
+            $inst setDoNotTouch 0
+            $iterm disconnect
+            if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+                puts "meco: removing the open net [$net getName] of [$inst getName]/$pin"
+                odb::dbNet_destroy $net
+            }
+        }
+        if {[$block findNet $name] ne "NULL"} {
+            error "meco: the base layout already has a net $name"
+        }
+        set net [odb::dbNet_create $block $name]
+        incr created
+    }
+    dict set nets $name $net
+}
+
+proc net_of {name} {
+    if {[string match meco_* $name]} {
+        return [dict get $::nets $name]
+    }
+    find_net $name
+}
+
+# Connect the spares: cut each used input from its tie and put it on its
+# net. The database refuses to connect pins of a dont_touch cell, so the
+# used spares lose dont_touch until they are connected.
+proc reconnect {iterm net} {
+    set old [$iterm getNet]
+    set held {}
+    foreach each [list $old $net] {
+        if {$each ne "NULL" && [$each isDoNotTouch]} {
+            $each setDoNotTouch 0
+            lappend held $each
+        }
+    }
+    if {$old ne "NULL"} {
+        $iterm disconnect
+    }
+    $iterm connect $net
+    foreach each $held {
+        $each setDoNotTouch 1
+    }
+    touch $old
+    touch $net
+}
+
+dict for {id inst} $mapped {
+    $inst setDoNotTouch 0
+    set item [dict get $items $id]
+    dict for {pin name} [dict get $item inputs] {
+        reconnect [$inst findITerm $pin] [net_of $name]
+    }
+    dict for {pin name} [dict get $item outputs] {
+        set iterm [$inst findITerm $pin]
+        if {[$iterm getNet] eq "NULL"} {
+            reconnect $iterm [net_of $name]
+        }
+        touch [$iterm getNet]
+    }
+}
+
+# Move the rewired pins onto their nets
+foreach rewire $rewires {
+    lassign $rewire inst iterm name
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    reconnect $iterm [net_of $name]
+    $inst setDoNotTouch $held
+}
+
+# Give the used spares dont_touch back
+dict for {id inst} $mapped {
+    $inst setDoNotTouch 1
+}
+
+# Check that no clock net changed and that every patch pin is connected as
+# asked
+dict for {name net} $changed {
+    if {[dict exists $clock_nets $name] || [$net getSigType] ne "SIGNAL"} {
+        error "meco: the patch changes the [string tolower [$net getSigType]] net $name"
+    }
+}
+dict for {id inst} $mapped {
+    set item [dict get $items $id]
+    dict for {pin name} [dict merge [dict get $item inputs] [dict get $item outputs]] {
+        if {[[$inst findITerm $pin] getNet] ne [net_of $name]} {
+            error "meco: [$inst getName]/$pin of $id is not on $name"
+        }
+    }
+}
+puts "meco: $created nets created, [dict size $changed] nets changed"
+puts "meco: changed nets [join [lsort [dict keys $changed]] {, }]"
+
+# Hold every other net as it is drawn. The router leaves a net of wire type
+# FIXED alone, and it would otherwise move wires of the base to make way.
+# Clock nets keep their wire data for the comparison, the rest a summary.
+proc wire_sign {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return {}
+    }
+    set box [$wire getBBox]
+    list [$wire count] [$wire getLength] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+set held_nets [dict create]
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $changed $name]} {
+        continue
+    }
+    dict set held_nets $name [list [$net getWireType] [wire_sign $net]]
+    $net setWireType FIXED
+}
+
+# Lock every cell that is only placed while the router runs
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+
+# Route the changed nets again
+set layers_before [dict create]
+proc wire_layers {net} {
+    set layers {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return $layers
+    }
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            foreach box [$via getBoxes] {
+                lappend layers [[$box getTechLayer] getName]
+            }
+        } else {
+            lappend layers [[$shape getTechLayer] getName]
+        }
+    }
+    lsort -unique $layers
+}
+dict for {name net} $changed {
+    dict set layers_before $name [wire_layers $net]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+file delete $out_dir/drc.rpt
+detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter 64 -verbose 1
+set violations 0
+set file [open $out_dir/drc.rpt]
+foreach line [split [read $file] \n] {
+    if {[string match "violation type:*" [string trim $line]]} {
+        incr violations
+    }
+}
+close $file
+puts "meco: $violations router DRC violations"
+
+# Give every cell its own status back
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $base $name]} {
+        $inst setPlacementStatus [lindex [dict get $base $name] 4]
+    }
+}
+
+# Give the held nets their wire types back and find any that the router
+# redrew
+set redrawn {}
+set clock_redrawn {}
+dict for {name was} $held_nets {
+    set net [$block findNet $name]
+    $net setWireType [lindex $was 0]
+    if {[dict exists $clock_nets $name]} {
+        if {[wire_data $net] ne [lindex [dict get $clock_nets $name] 1]} {
+            lappend clock_redrawn $name
+        }
+    } elseif {[wire_sign $net] ne [lindex $was 1]} {
+        lappend redrawn $name
+    }
+}
+puts "meco: [llength $clock_redrawn] of [dict size $clock_nets] clock nets and [llength $redrawn] other\
+    unchanged nets redrawn"
+
+# List the layers of the changed nets' old and new wires
+set metals [dict create]
+set cuts [dict create]
+set unrouted {}
+dict for {name net} $changed {
+    set after [wire_layers $net]
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {![llength $after] && $pins > 1} {
+        lappend unrouted $name
+    }
+    foreach layer [lsort -unique [concat [dict get $layers_before $name] $after]] {
+        set type [[[$block getTech] findLayer $layer] getType]
+        if {$type eq "CUT"} {
+            dict incr cuts $layer
+        } else {
+            dict incr metals $layer
+        }
+    }
+}
+puts "meco: changed nets on metal [lsort [dict keys $metals]], vias [lsort [dict keys $cuts]]"
+set supply_hit {}
+foreach layer [concat [dict keys $metals] [dict keys $cuts]] {
+    if {$layer in {M8 M9 V7 V8}} {
+        lappend supply_hit $layer
+    }
+}
+
+# Compare every cell with the base: none may be added, removed, moved,
+# resized, turned or freed from FIXED, fill included
+set cell_changes {}
+set now_count 0
+foreach inst [$block getInsts] {
+    incr now_count
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+    if {![dict exists $base $name]} {
+        lappend cell_changes "$name added"
+    } elseif {[dict get $base $name] ne $now} {
+        lappend cell_changes "$name was [dict get $base $name], now $now"
+    }
+}
+if {$now_count != [dict size $base]} {
+    lappend cell_changes "[dict size $base] cells in the base, $now_count now"
+}
+puts "meco: $now_count cells with fill, [llength $cell_changes] changed against the base"
+set supply_changed [expr {[supply_wires] ne $base_supply}]
+
+# Save the layout before extraction, which drops the router's patches
+write_db $out_dir/$design.odb
+write_def $out_dir/$design.def
+
+# List the views for the GDS merge, as the base's final stage does
+set views [open $out_dir/views.txt w]
+foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] {
+    puts $views "lef $lef"
+}
+foreach lef $cell_lefs {
+    set gds [file join $platform_dir gds [string map {_1x_ _} [file rootname [file tail $lef]]].gds]
+    if {![file readable $gds]} {
+        error "meco: no GDS $gds for $lef"
+    }
+    puts $views "gds $gds"
+}
+close $views
+
+# Write the changed nets with their layers
+set report [open $out_dir/nets.tsv w]
+puts $report "net\tpins\tlayers_before\tlayers_after"
+dict for {name net} $changed {
+    puts $report "$name\t[expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]\t[join\
+        [dict get $layers_before $name] ,]\t[join [wire_layers $net] ,]"
+}
+close $report
+
+# Time the layout on extracted wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/$design.spef
+read_spef -corner slow $out_dir/$design.spef
+read_spef -corner fast $out_dir/$design.spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+puts [format "meco: setup %.1f ps, tns %.1f ps at SS, hold %.1f ps, tns %.1f ps at FF" \
+    [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] \
+    [worst_slack -min -corner fast] [total_negative_slack -min -corner fast]]
+
+# Give the distance from each used spare to the pins on its output net
+dict for {id inst} $mapped {
+    lassign [inst_center $inst] x y
+    set distances {}
+    foreach iterm [[[$inst findITerm [lindex [dict keys [dict get $items $id outputs]] 0]] getNet] getITerms] {
+        if {[$iterm getInst] eq $inst || [$iterm isOutputSignal]} {
+            continue
+        }
+        lassign [inst_center [$iterm getInst]] load_x load_y
+        lappend distances [expr {abs($load_x - $x) + abs($load_y - $y)}]
+    }
+    if {[llength $distances]} {
+        puts "meco: load $id [$inst getName] drives [llength $distances] pins at [um [tcl::mathfunc::min\
+            {*}$distances]] to [um [tcl::mathfunc::max {*}$distances]] um"
+    } else {
+        puts "meco: load $id [$inst getName] drives no pin"
+    }
+}
+
+# Time the paths through every used spare and rewired pin, setup at SS and
+# hold at FF. A flop is timed at its D pin and from its clock.
+set paths {}
+dict for {id inst} $mapped {
+    set name [$inst getName]
+    if {[is_flop [$inst getMaster]]} {
+        lappend paths "$id $name/D" [list -to [get_pins $name/D]]
+        lappend paths "$id $name/QN" [list -from [get_pins $name/CLK]]
+    } else {
+        foreach pin [dict keys [dict get $items $id outputs]] {
+            lappend paths "$id $name/$pin" [list -through [get_pins $name/$pin]]
+        }
+    }
+}
+foreach rewire $rewires {
+    lassign $rewire inst iterm name
+    set pin [$inst getName]/[[$iterm getMTerm] getName]
+    lappend paths "rewire $pin" [list -through [get_pins $pin]]
+}
+set report $out_dir/timing.rpt
+set file [open $report w]
+close $file
+set misses 0
+foreach {label options} $paths {
+    set slacks {}
+    foreach {delay corner} {max slow min fast} {
+        set path [lindex [find_timing_paths {*}$options -path_delay $delay -corner $corner] 0]
+        if {$path eq ""} {
+            lappend slacks none
+            continue
+        }
+        set slack [get_property $path slack]
+        lappend slacks [format %.1f $slack]
+        if {$slack < 0} {
+            incr misses
+        }
+        report_checks {*}$options -path_delay $delay -corner $corner -format full_clock_expanded \
+            -fields {slew capacitance fanout input_pin} -digits 1 >> $report
+    }
+    puts [format "meco: path %-60s setup %7s ps at SS, hold %7s ps at FF" $label {*}$slacks]
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+# Fail on anything that a metal-only change must not do
+set faults {}
+if {[llength $cell_changes]} {
+    puts "meco: cell changes [join [lrange $cell_changes 0 9] {; }]"
+    lappend faults "[llength $cell_changes] cell changes"
+}
+if {[llength $clock_redrawn]} {
+    puts "meco: redrawn clock nets [join [lrange $clock_redrawn 0 9] {, }]"
+    lappend faults "[llength $clock_redrawn] clock nets redrawn"
+}
+if {[llength $redrawn]} {
+    puts "meco: redrawn nets [join [lrange $redrawn 0 9] {, }]"
+    lappend faults "[llength $redrawn] unchanged nets redrawn"
+}
+if {[llength $supply_hit]} {
+    lappend faults "changed nets on the supply layers [join $supply_hit {, }]"
+}
+if {$supply_changed} {
+    lappend faults "supply wires changed"
+}
+if {[llength $unrouted]} {
+    lappend faults "[llength $unrouted] changed nets without wires ([join [lrange $unrouted 0 4] {, }])"
+}
+if {$violations} {
+    lappend faults "$violations router DRC violations"
+}
+if {$misses} {
+    lappend faults "$misses timing misses on the new paths"
+}
+if {[llength $faults]} {
+    error "meco: FAIL [join $faults {, }]"
+}
+puts "meco: PASS, [dict size $mapped] spares used, [dict size $changed] nets routed again"
