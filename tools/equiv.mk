@@ -6,11 +6,12 @@ EQUIV_STAGES := $(BUILD)/synth/stages
 EQUIV_WALL := 1200
 EQUIV_RUN = EQUIV_WALL=$(EQUIV_WALL) tools/equiv.sh
 
-.PHONY: equiv-synth equiv eco-equiv test-equiv-bad
+.PHONY: equiv-synth equiv eco-equiv meco-equiv test-meco-equiv-bad test-equiv-bad
 
 # Write the netlist of a layout without fill and taps, and prove it with
-# scan_en held low. The arguments are the DEFs to try, in order, and the
-# work folder.
+# scan_en held low. The arguments are the DEFs to try, in order, the work
+# folder, and optionally the synthesis stages and the options of the proof
+# (the RTL folder).
 define equiv_layout
 	@mkdir -p $(2)
 	@def=""; \
@@ -19,7 +20,7 @@ define equiv_layout
 	echo "equiv: writing the netlist of $$def"; \
 	DEF=$$def NETLIST=$(2)/layout.v $(CHECK) tests/scan/write_netlist.tcl \
 		> $(2)/layout.log 2>&1 || { tail -20 $(2)/layout.log; exit 1; }
-	$(EQUIV_RUN) --scan $(2)/layout.v $(EQUIV_STAGES) $(2)/final
+	$(EQUIV_RUN) --scan $(4) $(2)/layout.v $(or $(3),$(EQUIV_STAGES)) $(2)/final
 endef
 
 # Synthesized netlist
@@ -33,6 +34,29 @@ equiv: $(EQUIV_NETLIST)
 # Final netlist of the ECO, against the same RTL and synthesis stages
 eco-equiv: $(EQUIV_NETLIST) $(ECO_DEF)
 	$(call equiv_layout,$(ECO_DEF),$(ECO_BUILD)/eq)
+
+# Final netlist of the metal-only revision, against the patched RTL itself
+# with the stages of its synthesis as hints. It starts from a reset, because
+# from any power-up state the proof finds no relation between the registers
+# and ends with no answer (exit 2), with the stages of either synthesis.
+MECO_EQUIV_STAGES = $(MECO_BUILD)/synth/stages
+meco-equiv: $(MECO_NETLIST) $(MECO_DEF)
+	$(call equiv_layout,$(MECO_DEF),$(MECO_BUILD)/eq,$(MECO_EQUIV_STAGES),--reset --rtl $(MECO_SRC)/rtl)
+
+# The same netlist against the RTL of the base must end in a difference,
+# which shows that the proof reads the patched RTL
+MECO_EQUIV_BAD := $(MECO_BUILD)/eq_bad
+test-meco-equiv-bad: meco-equiv
+	@$(EQUIV_RUN) --scan --reset $(MECO_BUILD)/eq/layout.v $(MECO_EQUIV_STAGES) $(MECO_EQUIV_BAD) \
+		> $(MECO_EQUIV_BAD).log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ]; then \
+		cat $(MECO_EQUIV_BAD).log; echo "test-meco-equiv-bad: the patched layout passed against the base RTL"; exit 1; \
+	elif [ $$status -ne 1 ] || ! grep -q "^equiv: verdict NOT-EQUIVALENT" $(MECO_EQUIV_BAD).log; then \
+		cat $(MECO_EQUIV_BAD).log; echo "test-meco-equiv-bad: the proof ended with exit $$status, not a difference"; exit 1; \
+	else \
+		grep "^equiv: verdict" $(MECO_EQUIV_BAD).log; echo "test-meco-equiv-bad: rejected as expected"; \
+	fi
 
 # One AND gate of the synthesized netlist turned into an OR must end in a
 # difference (exit 1), not in a pass or in no answer

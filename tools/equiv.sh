@@ -10,11 +10,17 @@ fail() {
 }
 
 scan=0
-if [ "${1:-}" = "--scan" ]; then
-    scan=1
-    shift
-fi
-[ $# -eq 3 ] || fail "usage: tools/equiv.sh [--scan] NETLIST STAGES WORK"
+reset=0
+rtl=rtl
+while [ $# -gt 0 ]; do
+    case $1 in
+        --scan) scan=1; shift ;;
+        --reset) reset=1; shift ;;
+        --rtl) [ $# -ge 2 ] || fail "--rtl needs a folder"; rtl=$2; shift 2 ;;
+        *) break ;;
+    esac
+done
+[ $# -eq 3 ] || fail "usage: tools/equiv.sh [--scan] [--reset] [--rtl DIR] NETLIST STAGES WORK"
 netlist=$1
 stages=$2
 work=$3
@@ -23,6 +29,8 @@ wall=${EQUIV_WALL:-1200}
 
 [ -r "$netlist" ] || fail "no netlist $netlist"
 [ -r "$stages/ladder.txt" ] || fail "no synthesis stages in $stages"
+set -- "$rtl"/*.v
+[ -r "$1" ] || fail "no RTL in $rtl"
 
 # Work in the real folder, with every input one level below it. The checker
 # refuses paths through a symbolic link and inputs beside its job file.
@@ -46,10 +54,10 @@ done
 # Write the reference at the bank count of synthesis
 remove=""
 [ $scan -eq 1 ] && remove="--remove-port scan_out"
-echo "equiv: writing the reference"
+echo "equiv: writing the reference from $rtl"
 # shellcheck disable=SC2086
 gatesyn ref --top btb -G BANKS=4 --threads "$threads" $lib_args $remove \
-    -o "$work/in/ref.v" --findings "$work/in/findings.txt" rtl/*.v \
+    -o "$work/in/ref.v" --findings "$work/in/findings.txt" "$@" \
     > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; fail "the reference could not be written"; }
 grep -Ev '^(wire|module|file|box) ' "$work/in/findings.txt" | head -20 | sed 's/^/equiv: reference finding: /'
 
@@ -71,6 +79,12 @@ cp -r "$stages" "$work/in/stages" || fail "cannot copy $stages"
 constants=""
 [ $scan -eq 1 ] && constants="constants: {scan_en: 0}"
 
+# Start both designs from a reset where asked. rst_n is registered once
+# before it clears the registers, so it is held low for two clock ticks.
+reset_keys=""
+[ $reset -eq 1 ] && reset_keys="reset: {rst_n: 0}
+reset_cycles: 2"
+
 cat > "$work/job.yaml" <<EOF
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -83,6 +97,7 @@ golden_x: free
 coarse_cells: true
 clock: ['clk']
 $constants
+$reset_keys
 hints: ['in/stages']
 threads: $threads
 budget_wall_s: $wall
