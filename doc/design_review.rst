@@ -305,7 +305,45 @@ of the base layout with the ECO's budgets are planned.
        need gates in the arbitration of every bank.
      - ``test=portoff``, which requires 100 hits and no conflict on port 1
        beside port 0 off and checks port 0 the other way round (exist). The
-       sign-off bench and equivalence check of ``btb_meco`` (planned).
+       sign-off bench and equivalence check of ``btb_meco`` (exist).
+   * - 27
+     - Spare modules placed before global placement give a new placement
+       and clock tree, so the 1.2 base is not the signed-off database of
+       release 1.1, and an ECO revision compared with either one is
+       ill-defined.
+     - medium
+     - Release 1.2 is a new base revision. It is signed off in full, timed
+       with the ECO's budgets and delivered with its own views. Both ECO
+       revisions start from the 1.2 base's final database and their frozen
+       checks compare them with it. Release 1.1 is rebuilt from its own
+       commit.
+     - The release 1.2 sign-off of ``btb``, ``btb_eco`` and ``btb_meco``
+       from one clean checkout, and ``make eco-budget-trial`` on the 1.2
+       base, recorded in the run records (exist)
+   * - 28
+     - Spare flops made dont_touch at placement cannot be stitched, hung on
+       an ungated leaf or hold-repaired, because the database refuses to
+       connect pins of a dont_touch instance. The metal-only stage could not
+       cut their ties either.
+     - medium
+     - Spare gates and ties are dont_touch from placement on, spare flops
+       only from the end of the hold stage. The metal-only stage clears
+       dont_touch on the cells that it uses and sets it again.
+     - The placed-design check (``spares.chains`` and ``spares.clock`` in
+       ``make test-floorplan-final``, with a bad case in ``make
+       test-bad-case``), ``make scan-shift`` on both the base and the
+       metal-only layout, and the metal-only stage's log (exist)
+   * - 29
+     - The netlist synthesized from the patched RTL is both the source of
+       the change and the reference of the equivalence check, so an error in
+       it, such as a hold select with its polarity turned round, would pass
+       on both sides.
+     - low
+     - The final ``btb_meco`` netlist is also proved against the patched
+       RTL itself.
+     - The sign-off rtl check of ``btb_meco``, which reads the patched RTL,
+       and the project's own equivalence proof of the final ``btb_meco``
+       netlist against the patched RTL in CI (``make meco-equiv``) (exist)
 
 The first review also checked these and found them sound: the descriptor and
 target word formats, the predicted target and fall-through address, slot
@@ -332,7 +370,7 @@ DRC.
 Row 24 comes from a survivor of the sign-off mutant check, not from a
 review, and changes only the testbench and the SRAM models.
 
-Rows 25 and 26 come from the review of the release 1.2 change, in which one
+Rows 25 to 29 come from the review of the release 1.2 change, in which one
 reader who had no part in it read the metal-only revision against the
 requirements and the rest of the plan, and a second reader took up what the
 first had not reached. The second reader also followed the port bits
