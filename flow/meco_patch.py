@@ -80,10 +80,16 @@ class Patch:
         for net, value in self.value_base.items():
             if value in by_value:
                 self.variants[net] = list(by_value[value].values())
+        # Of equal nets, take the one with the fewest loads, so that new
+        # loads land where the drive has room
         self.base_by_value = {}
         for net, value in self.value_base.items():
-            if value not in (0, self.mask):
-                self.base_by_value.setdefault(value, net)
+            if value in (0, self.mask) or net.startswith("spare_"):
+                continue
+            loads = len(self.sim_base.loads.get(net, ()))
+            if value not in self.base_by_value or loads < self.base_by_value[value][1]:
+                self.base_by_value[value] = (net, loads)
+        self.base_by_value = {value: net for value, (net, _) in self.base_by_value.items()}
         log(f"{len(self.variants)} base nets have a variant in the patched netlist")
 
     def value_at(self, values, net, pin):
