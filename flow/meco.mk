@@ -14,13 +14,26 @@ MECO_GDS := $(MECO_DIR)/$(DESIGN).gds
 $(MECO_DIR)/inputs.sha256: $(FINAL_DEF) $(MECO_PATCH) $(SDC_FUNC) flow/meco.tcl $(FLOW_CONFIG) FORCE
 	$(call content_stamp,$(call LAYOUT_RUN,flow/meco.tcl))
 
-# Map the patch onto spare cells and route the changed nets
 MECO_SUMMARY := ^meco: (patch|spare|load|path|setup|PASS|FAIL|[0-9]+ (nets|router|cells)|[0-9]+ of [0-9]+ clock|changed nets)
+# Map the patch onto spare cells and route the changed nets. Where the
+# router leaves a violation beside a spare cell's pins, the next of at most
+# three attempts leaves those cells out.
 $(MECO_DEF): $(MECO_DIR)/inputs.sha256
-	BASE_DB=$(FINAL_DIR)/$(DESIGN).odb PATCH=$(MECO_PATCH) SDC=$(SDC_FUNC) OUT_DIR=$(MECO_DIR) \
-		$(call LAYOUT_RUN,flow/meco.tcl) > $(MECO_DIR)/meco.log 2>&1 \
-		|| { grep -E "$(MECO_SUMMARY)" $(MECO_DIR)/meco.log; tail -5 $(MECO_DIR)/meco.log; exit 1; }
-	@grep -E "$(MECO_SUMMARY)" $(MECO_DIR)/meco.log
+	@rm -f $(MECO_DIR)/avoid.txt $(MECO_DIR)/avoid_used.txt
+	@for attempt in 1 2 3; do \
+		echo "meco: attempt $$attempt"; \
+		if BASE_DB=$(FINAL_DIR)/$(DESIGN).odb PATCH=$(MECO_PATCH) SDC=$(SDC_FUNC) OUT_DIR=$(MECO_DIR) \
+				AVOID=$(MECO_DIR)/avoid_used.txt $(call LAYOUT_RUN,flow/meco.tcl) > $(MECO_DIR)/meco.log 2>&1; then \
+			grep -E "$(MECO_SUMMARY)" $(MECO_DIR)/meco.log; exit 0; \
+		fi; \
+		grep -E "$(MECO_SUMMARY)|beside the violations" $(MECO_DIR)/meco.log; \
+		if [ ! -s $(MECO_DIR)/avoid.txt ] || cmp -s $(MECO_DIR)/avoid.txt $(MECO_DIR)/avoid_used.txt; then \
+			tail -5 $(MECO_DIR)/meco.log; rm -f $@; exit 1; \
+		fi; \
+		mv $(MECO_DIR)/avoid.txt $(MECO_DIR)/avoid_used.txt; \
+		cp $(MECO_DIR)/meco.log $(MECO_DIR)/meco_attempt$$attempt.log; \
+	done; \
+	rm -f $@; exit 1
 
 $(MECO_GDS): $(MECO_DEF) flow/gds_merge.py
 	DEF=$(MECO_DEF) VIEWS=$(MECO_DIR)/views.txt GDS=$@ \

@@ -232,7 +232,20 @@ proc data_inputs {master} {
     signal_pins $master INPUT
 }
 
+# Leave out the spare cells whose pins the router could not reach in an
+# earlier attempt
+set avoid {}
+if {[info exists ::env(AVOID)] && [file exists $::env(AVOID)]} {
+    set file [open $::env(AVOID)]
+    set avoid [split [string trim [read $file]]]
+    close $file
+    puts "meco: [llength $avoid] spare cells left out after an earlier attempt: [join $avoid {, }]"
+}
+
 proc is_free {inst} {
+    if {[lsearch -exact $::avoid [$inst getName]] >= 0} {
+        return 0
+    }
     set master [$inst getMaster]
     foreach pin [data_inputs $master] {
         if {![is_tie [[$inst findITerm $pin] getNet]]} {
@@ -688,7 +701,7 @@ proc violating_nets {report changed} {
     close $file
     lsort -unique $nets
 }
-for {set round 1} {$violations > 0 && $round <= 3} {incr round} {
+for {set round 1} {$violations > 0 && $round <= 1} {incr round} {
     set again [violating_nets $out_dir/drc.rpt $changed]
     if {![llength $again]} {
         break
@@ -915,6 +928,31 @@ if {[llength $unrouted]} {
 }
 if {$violations} {
     lappend faults "$violations router DRC violations"
+    # Name the used spare cells within 1 um of a violation, for the next attempt
+    set boxes {}
+    set file [open $out_dir/drc.rpt]
+    foreach line [split [read $file] \n] {
+        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+            lappend boxes [list $x1 $y1 $x2 $y2]
+        }
+    }
+    close $file
+    set next $avoid
+    foreach inst [dict values $mapped] {
+        set box [$inst getBBox]
+        foreach violation $boxes {
+            lassign $violation x1 y1 x2 y2
+            if {[um [$box xMin]] - 1.0 <= $x2 && [um [$box xMax]] + 1.0 >= $x1
+                    && [um [$box yMin]] - 1.0 <= $y2 && [um [$box yMax]] + 1.0 >= $y1} {
+                lappend next [$inst getName]
+                break
+            }
+        }
+    }
+    set file [open $out_dir/avoid.txt w]
+    puts $file [join [lsort -unique $next] " "]
+    close $file
+    puts "meco: spare cells beside the violations: [join [lsort -unique $next] {, }]"
 }
 if {$misses} {
     lappend faults "$misses timing misses on the new paths"

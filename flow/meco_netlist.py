@@ -204,7 +204,7 @@ class Simulation:
         for name in order:
             cell, connections = self.netlist.instances[name]
             need = [net for pin, net in connections.items() if not self.is_output(cell, pin) and net not in values]
-            need = [net for net in set(need) if net in self.drivers]
+            need = [net for net in dict.fromkeys(need) if net in self.drivers]
             pending[name] = len(need)
             for net in need:
                 waiting.setdefault(net, []).append(name)
