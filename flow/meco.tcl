@@ -672,6 +672,14 @@ dict for {name net} $changed {
         odb::dbWire_destroy [$net getWire]
     }
 }
+
+# Give the changed nets three times the layers' spacing. At the minimum
+# spacing the new wires beside the clock trunks moved the mean register
+# latency by 0.2 ps, where the clock comparison allows 0.1 ps.
+create_ndr -name meco_spacing -spacing {M2:M7 *3}
+dict for {name net} $changed {
+    assign_ndr -ndr meco_spacing -net $name
+}
 global_route -end_incremental
 file delete $out_dir/drc.rpt
 detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter 64 -verbose 1
@@ -685,48 +693,6 @@ foreach line [split [read $file] \n] {
 close $file
 puts "meco: $violations router DRC violations"
 
-# Route the changed nets on a violation again, as the router can leave a
-# few beside the crowded pins of a spare module
-proc violating_nets {report changed} {
-    set nets {}
-    set file [open $report]
-    foreach line [split [read $file] \n] {
-        foreach source [regexp -all -inline {net:\S+} $line] {
-            set name [string range $source 4 end]
-            if {[dict exists $changed $name]} {
-                lappend nets $name
-            }
-        }
-    }
-    close $file
-    lsort -unique $nets
-}
-for {set round 1} {$violations > 0 && $round <= 1} {incr round} {
-    set again [violating_nets $out_dir/drc.rpt $changed]
-    if {![llength $again]} {
-        break
-    }
-    puts "meco: round $round routes [join $again {, }] again"
-    global_route -start_incremental
-    foreach name $again {
-        set net [dict get $changed $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -end_incremental
-    file delete $out_dir/drc.rpt
-    detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter 64 -verbose 1
-    set violations 0
-    set file [open $out_dir/drc.rpt]
-    foreach line [split [read $file] \n] {
-        if {[string match "violation type:*" [string trim $line]]} {
-            incr violations
-        }
-    }
-    close $file
-    puts "meco: $violations router DRC violations after round $round"
-}
 
 # Give every cell its own status back
 foreach inst [$block getInsts] {
