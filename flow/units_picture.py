@@ -128,13 +128,14 @@ print(f"units picture: read {len(components)} components, {len(pins)} pins and {
 
 # Name the unit of every cell that synthesis named
 units = ["bank 0", "bank 1", "bank 2", "bank 3", "crossbar", "lookup port 0", "lookup port 1",
-         "update queue", "configuration", "top level"]
+         "update queue", "configuration", "top level", "spare cells"]
 unit_patterns = [
     (re.compile(r"u_bank\[(\d)\]\."), lambda found: f"bank {found.group(1)}"),
     (re.compile(r"u_port(\d)\."), lambda found: f"lookup port {found.group(1)}"),
     (re.compile(r"u_queue\."), lambda found: "update queue"),
     (re.compile(r"u_config\."), lambda found: "configuration"),
     (re.compile(r"[^.]*\$_"), lambda found: "top level"),
+    (re.compile(r"spare_\d+_"), lambda found: "spare cells"),
 ]
 anonymous = re.compile(r"_\d+_$")
 unit_of = {}
@@ -274,6 +275,7 @@ colours = {
     "update queue": (232, 96, 192),
     "configuration": (255, 255, 255),
     "top level": (176, 122, 80),
+    "spare cells": (0, 255, 0),
 }
 layout_grey = (128, 128, 128)
 left_out = re.compile(r"(FILLER|TAP|PHY_EDGE)")
