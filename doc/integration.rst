@@ -4,12 +4,15 @@ Robin-BTB integration notes
 
 Robin-BTB is the fetch-block branch target buffer of one core, and the chip
 places eight of them. Each is one hardened block, ``btb`` for the base
-revision and ``btb_eco`` for the ECO revision, with one clock, one reset, the
-fetch and update channels on its south edge and its supply pins on M9. The
-die is 281.232 by 142.02 um. The RTL and the outline are frozen, and both
-revisions passed sign-off in run 22 of the run records, release 1.1. The hand-off views are built by ``make views`` and
-``make eco-views``. A timing, latency or current figure that names no run
-is an estimate.
+revision, ``btb_eco`` for the ECO revision and ``btb_meco`` for the
+metal-only revision, with one clock, one reset, the fetch and update
+channels on its south edge and its supply pins on M9. The die is 281.232 by
+142.02 um. The RTL and the outline are frozen, and the three revisions
+passed sign-off in run 25 of the run records, release 1.2. The two ECO
+revisions are separate changes of one base, so a chip takes one of the
+three. The hand-off views are built by ``make views``, ``make eco-views``
+and ``make meco-views``. A timing, latency or current figure that names no
+run is an estimate.
 
 
 Clocking
@@ -24,36 +27,35 @@ Balance the chip's clock to the fetch unit and to branch resolution against
 the block's insertion delay, because the port budgets count from the mean
 clock arrival at the block's registers. The timing models carry the latency
 in their ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. With an
-ideal slew at the clock pin they give:
+ideal rising slew at the clock pin, the base's models give:
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 34 33 33
 
    * - Corner
      - Early (ps)
      - Late (ps)
-     - Minimum period (ps)
    * - SS
-     - 274.2
-     - 304.8
-     - 860.6
+     - 247.8
+     - 294.4
    * - TT
-     - 209.1
-     - 230.9
-     - 763.1
+     - 186.2
+     - 221.8
    * - FF
-     - 169.5
-     - 189.7
-     - 738.7
+     - 150.9
+     - 180.4
 
-The early and late figures include the 5% derate. Without derate, on the
-extracted wires at TT, the 8,358 registers are clocked 234.6 to 249.8 ps after
-the clock pin, a spread of 15.2 ps, and the SRAMs 233.3 to 247.5 ps
-(``make clock-report``). The ECO revision keeps every clock cell and every
-clock wire, and its models and clock report give the same figures, although
-the moved update nets run beside the update queue's clock trunk and 426
-clock pins arrive up to 5.7 ps later.
+The early and late figures include the 5% derate. The sign-off command
+gives the mean clock arrival at the registers as 279.1 ps at SS, 209.4 ps
+at TT and 170.2 ps at FF (run 25). Without derate, on the extracted wires at
+TT, the 8,456 registers are clocked 210.9 to 240.1 ps after the clock pin,
+a spread of 29.2 ps, and the SRAMs 225.4 to 234.0 ps (``make
+clock-report``). The spread was 15.2 ps in release 1.1. It grew with the
+spare flops, 38 of which are sinks of the tree builder. Both ECO revisions
+keep every clock cell and every clock wire. Their new and moved nets couple
+to the clock wires beside them, so some clock pins arrive later than in the
+base (up to 6.6 ps in ``btb_eco``), which the run record of run 25 lists.
 
 
 Reset
@@ -237,19 +239,22 @@ comes on top of that and must fit the chip's share of the budget.
      - Run
    * - Power on the testbench's workload, TT
      - 144.5 mW
-     - 22
+     - 25
    * - SRAMs, part of that power
-     - 133.3 mW
-     - 22
+     - 133.2 mW
+     - 25
+   * - Spare cells and their clock buffers, part of that power
+     - 0.2 mW
+     - 23
    * - Current on each rail, at 0.7 V
      - 206 mA
-     - 22
+     - 25
    * - Static drop, VDD
-     - 1.062%, 7.44 mV
-     - 22
+     - 1.063%, 7.44 mV
+     - 25
    * - Static drop, VSS
-     - 1.055%, 7.38 mV
-     - 22
+     - 1.040%, 7.28 mV
+     - 25
 
 The total power and the drop were measured by sign-off on the routed layout.
 The SRAM part is each macro's Liberty power plus the requirements' 3 mW for
@@ -262,14 +267,14 @@ Scan
 ====
 
 The block has eight scan chains of SDFH flops, from ``scan_in[i]`` to
-``scan_out[i]``. The 8,358 flops make chains 0 and 4 of 1,044 flops and the
-other six of 1,045, and every chain begins and ends within 40 um of the north
-edge, near the scan pins (runs 21 and 22). The chains are ordered after the
-clock tree, so that 7,726 of the 8,350 hops run between flops of one clock
-leaf. SDFH has only an inverted output, and each
+``scan_out[i]``. The 8,358 flops of the logic and the 98 spare flops make
+eight chains of 1,057 flops, and every chain begins and ends within 40 um of
+the north edge, near the scan pins (run 25). The chains are ordered by clock
+leaf after the clock tree. In ``btb_meco`` two of the spare flops hold the
+port off bits and stay on their chains. SDFH has only an inverted output, and each
 hop runs from one flop's ``QN`` to the next flop's ``SI``, so a chain inverts
 its pattern when its number of inversions is odd. ``make scan-shift`` traces
-every chain, prints whether it inverts, and shifts a pattern through it. The ECO revision keeps the chains as they are. Each scan port has a buffer, and ``scan_en`` drives the enable
+every chain, prints whether it inverts, and shifts a pattern through it. Both ECO revisions keep the chains as they are. Each scan port has a buffer, and ``scan_en`` drives the enable
 pins through a buffer tree. Shift with ``scan_en`` high and ``clk`` at
 100 MHz, so a load takes 1,045 shift cycles, about 10.5 us. In shift each port has 40% of the
 10 ns period. While ``scan_en`` is high the clock gates pass the clock. The
@@ -296,11 +301,13 @@ Hand-off views
 ==============
 
 ``make views`` builds these views of the base revision from the final
-database into ``build/btb/views``, and ``make eco-views`` builds the ECO
-revision's into ``build/btb_eco/views``, each view in a session of its own
-with one corner loaded. The LEF and the Liberty files are also committed in
-``views/`` and ``views/btb_eco/``, where sign-off compares them with fresh
-ones. Both revisions keep the cell name ``btb``. The guide in that
+database into ``build/btb/views``, ``make eco-views`` builds the ECO
+revision's into ``build/btb_eco/views`` and ``make meco-views`` the
+metal-only revision's into ``build/btb_meco/views``, each view in a session
+of its own with one corner loaded. The LEF and the Liberty files are also
+committed in ``views/``, ``views/btb_eco/`` and ``views/btb_meco/``, where
+sign-off compares them with fresh ones. Every revision keeps the cell name
+``btb``. The guide in that
 folder says how to read the models.
 
 .. list-table::
@@ -334,10 +341,34 @@ input holds up to 6.6 ps worse, so keep 7 ps of hold margin on the block's
 inputs in a top that is timed that way.
 
 
+Spare cells and the metal-only revision
+=======================================
+
+The base holds 49 spare modules of 14 cells: two INVx2, BUFx2, NAND2x1,
+NOR2x1, AND2x2, OR2x2, AO21x1, OA21x2, XOR2x1 and AO22x1 in LVT, two
+SDFHx1 scan flops and a TIELOx1 that ties every spare input low. They are
+named ``spare_<k>_<cell>``, lie in the south strip, the six macro channels
+and the north strip, and every placed cell is within 25 um of one (run 23).
+The spare flops are clocked from ungated leaves and sit on the scan chains,
+with D tied low. A later change in metal can take them, as ``btb_meco``
+does.
+
+``btb_meco`` has the base's pins, outline, clock tree, placement and
+supply layers, and the same budgets. Its only change of function is in the
+enable packet: bits 1:0 of ``updateN_target`` turn lookup port 0 or 1 off,
+and a port that is off answers every lookup as disabled, at the same
+latency (interface specification, section Lookup ports off). A packet with
+these bits clear keeps the meaning that it has in the base, so software
+written for the base runs unchanged. The revision uses 17 spare cells and
+routes 34 nets again (run 25). Take its timing models, not the base's, for
+a chip that uses it.
+
+
 Hold margin at the top
 ======================
 
-The block's own hold slack is +5.4 ps at FF (run 22). The timing models of
+The block's own hold slack at FF is +6.8 ps in the base, +6.8 ps in
+``btb_meco`` and +4.1 ps in ``btb_eco`` (run 25). The timing models of
 both revisions agree with flat OpenSTA timing of the block within 0.6 ps on
 the ports that the views check compares. In the models of run 14, written
 with the layout tool's joint switching of tied gate inputs, the hold of
@@ -346,7 +377,7 @@ at SS, TT and FF. That setting is now off in the views. A top that is timed
 with joint switching on can still see the block's input holds up to 6.6 ps
 worse than the models, so keep 7 ps of hold margin on the block's inputs
 there. A block timed flat inside a top can also lose a few ps of hold to the
-top's wires and drivers, so do not spend the block's +5.4 ps at the top.
+top's wires and drivers, so do not spend the block's own hold slack at the top.
 
 
 What was not checked
@@ -372,9 +403,13 @@ What was not checked
   equivalent by reading, which the command did not prove, and 99 removes a
   cancel term that the requeue's own withdraw makes redundant.
 * In the ECO revision the moved update nets pass the update queue's clock
-  trunk on M6 beside its wires, which stay as they are. No clock cell or
-  wire changed and the clock report's figures equal the base's, but
-  426 clock pins arrive up to 5.7 ps later through the coupling.
+  trunk beside its wires, which stay as they are. No clock cell or wire
+  changed and the clock report's figures equal the base's, but 1,267 clock
+  pins move by more than 0.1 ps, up to 6.6 ps later, through the coupling
+  (run 25).
+* The equivalence proof of ``btb_meco`` against the patched RTL starts from
+  a reset (``rst_n`` low for two clock cycles). From any power-up state it
+  gave no answer.
 
 
 Open items
@@ -382,7 +417,7 @@ Open items
 
 * The ECO revision ``btb_eco`` moves the update pins to 221.92 to 262.43 um
   and passes sign-off with no cell changed. Its thinnest path is
-  ``update0_valid`` to ``update1_ready``, at +20.8 ps (run 22).
+  ``predict1_ready`` at 455 ps, at +43.9 ps (run 25).
 * ``BANKS`` stays 4. At that value the design has 44,343 cells after
   synthesis (runs 14 and 22), about half of the requirements' estimate of
   80,000, so the specification's cell ceiling was corrected to 90,000 at RTL
@@ -391,5 +426,5 @@ Open items
   access (run 04). The change is inside the block and kept the pin edges and
   the pin order. It was reviewed with the power grid on the layout of run 13
   (Robin-BTB design review).
-* The ECO awaits the execution cluster owner's approval, so both revisions
-  are delivered.
+* The ECO awaits the execution cluster owner's approval, so the base and
+  both ECO revisions are delivered.

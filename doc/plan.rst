@@ -1487,3 +1487,50 @@ the patched testbench on the patched RTL. ``design_meco.json`` can hold
 twelve runs only, so it joins ``test=rules`` and ``test=split`` into one
 run, ``+test=rules,split``, which runs the two tests one after the other,
 each from its own reset.
+
+Metal-only layout
+-----------------
+
+The change is found, not assumed. ``make meco-patch`` writes the base's
+final netlist without fill and taps, and ``flow/meco_patch.py`` compares it
+with the netlist synthesized from the patched RTL. Both netlists are
+simulated on 4,096 random patterns, with registers, macros and ports paired
+by name and the new off registers free. With the off bits clear every
+endpoint must agree on those patterns, so the off bits are the only change
+that they show. With them set, 272 endpoints differ on the 1.2 base. The script
+then takes the base nets, nearest the registers first, for which the patched
+netlist has a net that equals them with the bits clear, and gives each the
+patched net's value, at all of its loads or at single loads, wherever that
+removes differences without adding one. Five nets were enough:
+
+* the two nets that join the shared enable term into each port's request
+  ahead of its bank decode, now ANDed with that port's bit (four loads for
+  port 0 and three for port 1),
+* the blocked condition that the L1 status registers of both ports shared,
+  now one net for each port,
+* an OR of the blocked condition with other terms at three loads, now with
+  port 1's bit as well.
+
+The new values are then built from nets that the base already has, a new
+gate on the old net and an off register where that is enough, and otherwise
+by copying the patched netlist's gates, which are written in the spare
+kinds. The off registers come with their hold and reset logic. On a second
+set of patterns the patched base must equal the patched netlist at every
+endpoint, and ``make test-meco-check-bad`` shows that the check fails when
+one gate of the patch is changed. The patch holds 15 gates (4 INV, 5 AND2,
+2 AO22, 2 OA21, 2 OR2) and 2 flops, and moves 12 pins.
+
+``flow/meco.tcl`` maps each gate onto the nearest free spare cell of its
+kind, by the centre of the pins that it connects, and each new register
+onto a free spare flop, whose scan connection stays. It clears dont_touch
+on the cells that it uses, cuts their inputs from the module's tie, makes
+the connections, sets dont_touch again, and routes only the changed nets,
+with every instance fixed and the clock wires held. The changed nets are
+routed at three times the minimum spacing, because at the minimum the new
+wires beside the clock trunks moved the mean register clock arrival by more
+than 0.1 ps. Where the router leaves a violation beside a spare cell's pins,
+the stage runs again without the cells beside the violation, up to three
+times. The stage fails if any instance is added, removed, moved or resized,
+fill included, if a clock wire or a supply wire changes, if a new path
+misses timing, or if the nearest free spare of a kind lies more than 60 um
+from its pins.

@@ -1,31 +1,37 @@
 =====================
-Robin-BTB release 1.1
+Robin-BTB release 1.2
 =====================
 
-Release 1.1 delivers the fetch-block branch target buffer ``btb`` in two
-revisions on the frozen RTL, outline, floorplan, macros and pins of release
-1.0: the base revision, and the ECO revision ``btb_eco``, which moves the
-update buses 60 um east and tightens their budgets. It recovers the area and
-power that hold repair spent on the scan hops, and it corrects the scan shift
-constraints. Both revisions come from commit 6b1b88e and were signed off from
-one clean checkout of it in run 22. Release 1.0 stays buildable from commit
-9aba22b.
+Release 1.2 delivers the fetch-block branch target buffer ``btb`` in three
+revisions of one base layout, on the frozen RTL, outline, macros and pins of
+release 1.0. The base now carries spare modules for changes made in metal
+alone, so it is a new base revision with its own placement, clock tree and
+views. The ECO revision ``btb_eco`` moves the update buses 60 um east as
+before, and the metal-only revision ``btb_meco`` lets the enable packet turn
+each lookup port off, built on the base's spare cells. The two ECO
+revisions are separate changes of the same base, and no revision holds
+both. All three come from commit fd09276 and were signed off from one clean
+checkout of it in run 25. Releases 1.0 (commit 9aba22b) and 1.1 (commit
+6b1b88e) stay buildable from their commits.
 
 
-Changes from release 1.0
+Changes from release 1.1
 ========================
 
-* The scan chains are ordered again after the clock tree, so that 7,726 of
-  the 8,350 hops run between flops of one clock leaf. Hold repair uses the
-  kit's HB3 and HB4 delay cells, pads no end before detailed routing, and a
-  hold stage on the routed design mends the ends under 8 ps (run 21).
-* The scan shift constraints hold scan on at the scan flops' ``SE`` pins, so
-  that a timer that reads the kit's clock gate model clocks every register.
-  ``make check-endpoints`` finds no unconstrained endpoint in either mode at
-  SS and FF, and it rejects the 1.0 shift constraints.
-* The ECO holds the clock nets' wires as they are while the moved pins' nets
-  are routed, and fails if a clock net's wires change.
-* CI runs its tests in two chains side by side (run 20).
+* 49 spare modules of 14 cells (11 LVT gates of whole drives, 2 scan flops
+  and a tie cell) are placed by ``flow/spares.tcl`` after the macros and
+  before global placement, in the rows that it finds in the south strip, the
+  six macro channels and the north strip. Every placed cell lies within
+  25 um of a module (``make spare-reach``, with a bad case). The spare flops
+  sit on the scan chains and on ungated clock leaves (runs 23 and 24).
+* ``btb_meco``: patches of the RTL, model and testbench in ``eco/meco``,
+  which make applies to copies; ``test=portoff`` in the patched testbench;
+  the patch finder (``make meco-patch``), which compares the base's final
+  netlist with the patched RTL's; and the stage ``flow/meco.tcl``, which
+  maps the patch onto the nearest free spare cells and routes only the
+  changed nets.
+* The ECO revision is rebuilt by its script on the 1.2 base. The 1.2 base
+  was timed with the ECO's budgets first (run 24).
 
 
 Revisions
@@ -33,99 +39,121 @@ Revisions
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 39 39
+   :widths: 19 27 27 27
 
    * - Item
      - ``btb``
      - ``btb_eco``
+     - ``btb_meco``
    * - Layout
      - ``make final``, ``build/btb/final``
-     - ``make eco``, ``build/btb_eco/final``, a script on the base's final
-       database
+     - ``make eco``, ``build/btb_eco/final``
+     - ``make meco``, ``build/btb_meco/final``
    * - Sign-off configuration
      - ``signoff/btb.toml``
      - ``signoff/btb_eco.toml``, with ``signoff/btb_eco.limits.toml``
        ahead of the locked limits
+     - ``signoff/btb_meco.toml``, with the base's limits
+   * - Function
+     - the frozen RTL
+     - the frozen RTL
+     - the frozen RTL with ``eco/meco/rtl.patch``
    * - Update pins
      - 161.92 to 202.43 um
      - 221.92 to 262.43 um
+     - as the base
    * - Budgets, update and prediction
      - 409 and 364 ps
      - 500 and 455 ps
+     - 409 and 364 ps
    * - Committed views
      - ``views/btb.lef``, ``views/btb_SS.lib``, ``btb_TT.lib``,
        ``btb_FF.lib``
      - ``views/btb_eco/`` with the same names
+     - ``views/btb_meco/`` with the same names
 
-Both revisions share the RTL (frozen at commit bc409fd), the outline, the
-clock tree and the scan chains. The ECO changed no cell.
+The three revisions share the outline, the clock tree, the scan chains and
+every cell's place. The ECO changed no cell, and the metal-only revision
+only connects spare cells that the base already holds.
 
 
 Checks
 ======
 
-Run 22 ran, on a clean checkout of commit 6b1b88e with an empty HOME:
+Run 25 ran, on clean checkouts of commit fd09276 with an empty HOME:
 
-1. ``.ci/run``, which calls ``make test``: passed in 18 minutes 20 seconds,
-   with a whole sign-off running beside it.
-2. ``make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=12``, which built both
-   revisions' views, ran the sign-off command on each, wrote runs/signoff.csv,
-   and ran the project's own checks of both. A first start of it stopped
-   when the disk filled during the DRC check; it was started again in the
-   same checkout after other build folders were removed.
+1. ``.ci/run``, which calls ``make test``: passed in 28 minutes 14 seconds,
+   with the whole sign-off running beside it.
+2. ``make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=12``, which built the
+   three revisions' views, ran the sign-off command on each, wrote
+   runs/signoff.csv, and ran the project's own checks of all three.
 3. ``make release``, after the record was committed, in the same checkout.
 
 The sign-off command gave, in step 2:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 22 26 26 26
 
    * - Check
      - ``btb``
      - ``btb_eco``
+     - ``btb_meco``
    * - Verdict
      - SIGNOFF PASS, 29 checks passed
      - SIGNOFF PASS, 30 checks passed
+     - SIGNOFF PASS, 30 checks passed
    * - Setup, worst of both modes and all corners
-     - +59.1 ps
-     - +20.8 ps, ``update0_valid`` at 500 ps
+     - +60.5 ps
+     - +43.9 ps, ``predict1_ready`` at 455 ps
+     - +60.5 ps
    * - Hold, at FF
-     - +5.4 ps
-     - +5.4 ps
+     - +6.8 ps
+     - +4.1 ps
+     - +6.8 ps
    * - Frozen against the base
      - not applicable
      - ports, clock tree, logic, pin order and outline unchanged; 0 cells
-       changed, 212 nets rerouted, no clock wire changed
+       changed, 200 nets rerouted
+     - ports, pins, pin order, outline, clock tree, placement, base layers
+       and the M8, V7, M9 and V8 layers unchanged; 0 cells added, removed,
+       moved or resized, 34 nets rerouted
+   * - Equivalence
+     - with the RTL and its synthesis
+     - with the RTL and the base's synthesis
+     - with the patched RTL and its synthesis
    * - Mutants, coverage
      - 30 of 30 and 17 of 20; 100% lines, 99.67% branches
      - the same
+     - 30 of 30 and 17 of 20; 100% lines, 99.68% branches
    * - Static drop, power at TT
-     - 1.062% and 1.055%, 144.5 mW
-     - the same
+     - 1.063% and 1.040%, 144.5 mW
+     - 1.063%, 144.5 mW
+     - 1.063% and 1.040%, 144.5 mW
    * - Views compared with a rebuild
      - 4 of 4
      - 4 of 4
+     - 4 of 4
 
-The record of run 22 has the own checks, the before-and-after table and the
-worst paths. Step 3, with the release bars, gave SIGNOFF PASS for ``btb``
-(30 checks, 17 figures within 2% of the record) and for ``btb_eco`` (31
-checks, 18 figures within 2%).
+The record of run 25 has the own checks, the metal-only revision's spare
+cells, nets and new paths, and the before-and-after table against release
+1.1.
 
 
 Known weaknesses
 ================
 
-* Hold at FF is +5.4 ps, down from +8.6 ps in release 1.0, because no stage
-  pads narrow ends any more and the hold stage judges its 8 ps floor in the
-  flow's own timing, which read the worst end 2.7 ps better than sign-off.
-* The worst data slew rose from 0.2149 to 0.2296 ns, under the 0.32 ns
-  limit, on a full adder's 25 um net in bank 0's read parity, whose path has
-  135 ps of slack.
-* In the ECO revision 426 clock pins arrive up to 5.7 ps later than in the
-  base, through the coupling of the moved update nets to the update queue's
-  clock trunk. No clock cell or wire changed.
-* The rtl check proved all but 2 of 26,955 compare points, which rest on
+* The own clock comparison of ``btb_meco`` with the base fails: the new
+  nets couple to the configuration unit's clock leaf, the latest register
+  is clocked 0.7 ps later and the register skew reads 30.0 ps against
+  29.2 ps, where the comparison allows 0.1 ps. No clock cell or wire
+  changed, and three spacings of the new nets missed the tolerance.
+* The spare flops raise the clock skew from 15.2 to 29.2 ps at TT and the
+  port register spread from 5.0 to 17.8 ps at SS, inside their bounds.
+* ``btb_eco``'s hold slack is +4.1 ps at FF, down from +5.4 ps in 1.1.
+* The equivalence proof of ``btb_meco`` against the patched RTL starts from
+  a reset.
+* The rtl check of the base leaves one of 8,404 register next states to
   20,000 random cycles.
 * Mutants 95, 99 and 106 of the update queue survive, as the Robin-BTB
   integration notes explain.
@@ -136,6 +164,8 @@ Known weaknesses
 Not run
 =======
 
-* The DRC deck on the die's other 348 windows; the command draws 87 of 435.
+* The DRC deck on the die's other windows; the command draws 87 of 435.
 * ``test=parity`` at two banks: the two-bank build of the testbench runs the
   other tests only.
+* The patched testbench (``make meco-bench``) runs at make signoff, in the
+  sign-off command's bench check of ``btb_meco``, not in CI.

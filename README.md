@@ -5,114 +5,124 @@ ports that predict where each fetch block ends and where fetch goes next, two
 update ports that learn from resolved branches, four banks of 256 sets and
 four ways held in 20 SRAM macros, and configuration packets on the update
 channel. It is one flat block, `btb`, in ASAP7 at 1.1 GHz with full scan in
-eight chains. The specification is [doc/plan.rst](doc/plan.rst), the ports
-and their rules are in [doc/interface.rst](doc/interface.rst), the
-integration notes are in [doc/integration.rst](doc/integration.rst), and the
-review table is [doc/design_review.rst](doc/design_review.rst).
+eight chains and 49 spare modules for changes in metal. The specification is
+[doc/plan.rst](doc/plan.rst), the ports and their rules are in
+[doc/interface.rst](doc/interface.rst), the integration notes are in
+[doc/integration.rst](doc/integration.rst), and the review table is
+[doc/design_review.rst](doc/design_review.rst).
 
-![Placed cells of the base revision by unit, with the macros and pin groups marked, run 22](runs/img/21_btb_units.png)
+![Placed cells of the 1.2 base by unit, with the spare cells in green, the macros and the pin groups, run 23](runs/img/23_btb_units.png)
 
-The routed layout of the base revision is
-[runs/img/21_btb.png](runs/img/21_btb.png), and the ECO revision's, with a
-grey bar where the update pins were and a red one where they are, is
-[runs/img/21_btb_eco.png](runs/img/21_btb_eco.png). `make units-picture`
-draws the picture above from any final DEF.
+`make units-picture` draws the picture above from any final DEF. The routed
+layouts of release 1.1 are in [runs/img/](runs/img/) (run 21).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 6b1b88e, on the RTL, outline, floorplan, macros and
-pins of release 1.0. It holds the base revision `btb` and the ECO revision
-`btb_eco`, which moves the update buses 60 um east and tightens their
-budgets, built by a script on the base's final database. Against release
-1.0 it recovers the hold cells that the scan hops needed (run 21), holds
-scan on at the scan flops' SE pins so that the shift constraints clock every
-register in a timer that reads the kit's libraries, keeps the clock nets'
-wires in the ECO, and runs CI in two chains (run 20). In run 22, on one
-clean checkout of that commit with an empty HOME, CI passed and
+Release 1.2 is commit fd09276. It holds three revisions of one base layout
+on the RTL, outline, macros and pins of release 1.0:
+
+- `btb`, the base, which now carries spare modules placed before global
+  placement, so it is a new base revision with its own placement, clock
+  tree and views (runs 23 and 24);
+- `btb_eco`, which moves the update buses 60 um east and tightens their
+  budgets, built again by its script on the 1.2 base;
+- `btb_meco`, which lets the enable packet turn each lookup port off, made
+  in metal alone on the base's spare cells. Its RTL, model and testbench are
+  the frozen files with the patches in eco/meco applied.
+
+The two ECO revisions are separate changes of the same base, and no
+revision holds both. In run 25, on clean checkouts of that commit with an
+empty HOME, CI passed in 28 minutes 14 seconds beside a whole sign-off, and
 `make signoff SIGNOFF_ARGS=--record` gave:
 
     SIGNOFF PASS btb: 29 passed; not applicable: frozen, antenna, levels, faults, record
     SIGNOFF PASS btb_eco: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF PASS btb_meco: 30 passed; not applicable: antenna, levels, faults, record
 
-Every own check of both revisions passed, and each bad case was rejected.
-With that record committed (commit ebd9ddc), `make release` in the same
-checkout gave, with the release bars and every figure within 2% of the
-record:
+The own checks of the three revisions passed but one: the clock comparison
+of `btb_meco` with the base (`make meco-clock-report`), whose 0.1 ps
+tolerance the new nets' coupling to the configuration unit's clock leaf
+exceeds (register skew 30.0 against 29.2 ps, latest insertion +0.7 ps). No
+clock cell or clock wire changed. Every bad case was rejected.
 
-    SIGNOFF PASS btb: 30 passed; not applicable: frozen, antenna, levels, faults
-    SIGNOFF PASS btb_eco: 31 passed; not applicable: antenna, levels, faults
+With that record committed (commit 239a772), `make release` was started in
+the same checkout; its verdicts are not in yet at the commit of this text.
 
-Later commits change only documents and run records. The signoff/pending list is empty. What release 1.1
-holds, and what was not run, is in [doc/release.rst](doc/release.rst), and
-the record of run 22 is [runs/22_release.rst](runs/22_release.rst).
-
-Release 1.0 (commit 9aba22b, run 19) stays buildable from that commit.
+What release 1.2 holds, and what was not run, is in
+[doc/release.rst](doc/release.rst), and the record of run 25 is
+[runs/25_release.rst](runs/25_release.rst). Releases 1.0 (commit 9aba22b)
+and 1.1 (commit 6b1b88e) stay buildable from their commits.
 
 ## Targets and results
 
-Every figure comes from run 22 (commit 6b1b88e) unless its row names
-another run; the runs are recorded in [runs/](runs/).
+Every figure comes from run 25 (commit fd09276) unless its row names
+another run; the runs are recorded in [runs/](runs/). The figures are those
+of the base unless the row names a revision.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Clock, func mode | 909.09 ps at SS, 0.63 V, 100 C, 5% OCV, hold also at FF | setup +59.1 ps at SS, hold +5.4 ps at FF (worst of both modes) | 22 | met |
-| Clock, shift mode | 10 ns | setup +5.12 ns (`scan_en` to a clock gate's test enable), hold +5.4 ps | 22 | met |
-| Lookup latency | at most 5 cycles | response at n+4, taken at n+5, asserted on every response | 22 (bench) | met |
-| Sustained lookup rate | one per port per cycle (100%) | 100.0 | 22 (bench test=workload) | met |
-| Sustained update rate | one per bank per two cycles (100%) | 100.0 | 22 (bench test=workload) | met |
-| Cells | about 80,000 estimated; ceiling 90,000 after the correction at RTL freeze | 44,343 synthesized (44,103 without buffers and ties), 51,822 placed (58,205 in 1.0), 2,067 of them hold cells (8,628) | 21, 22 | met, BANKS = 4 |
-| Cell area | less than release 1.0 | 7,839.3 um2 (8,319.3 in 1.0) | 22 | met |
-| SLVT share | at most 25% of cells | 2.03% | 22 (`make vt-share`) | met |
-| Outline | about 2:1, starting utilization 62%; die at most 39,941 um2 | die 281.232 x 142.02 um (39,941 um2), core 2.0:1, starting 62.0%, placed 64.5% | 22 | met, frozen |
-| Layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, supply pins on M9 | 22 | met |
-| Power | less than release 1.0 (144.82 mW) | 144.51 mW at TT on test=workload, an estimate | 22 | met |
-| Static IR drop | 2.5% per rail | VDD 1.062%, VSS 1.055% | 22 | met |
-| Clock-pin slew | 60 ps at TT | 32.5 ps | 22 | met |
-| Clock skew | tree with a skew bound (30 ps) | 15.2 ps at TT, register insertion 234.6 to 249.8 ps | 22 (`make clock-report`) | met |
-| Port registers | within 30 ps of the mean arrival | 5.0 ps | 22 | met |
-| Scan | eight chains, balanced within one flop, ends near the north edge | 1,044 or 1,045 flops, ordered by clock leaf after the tree; every chain shifts its pattern | 22 (`make scan-shift`, `make test-floorplan-final`) | met |
-| Slew, capacitance, port buffers | Liberty's and the SDC's limits | worst slew 0.2296 ns (limit 0.32; 0.2149 in 1.0); every port buffered | 22 | met |
-| DRC, LVS | no class beyond a stock block's | no judged marker; every pin traced | 22 | met |
-| Equivalence | final netlist equal to the RTL | proved for the synthesized, final and ECO netlists | 22 | met |
-| Mutants | 85% of all mutants, 70% of the control mutants | 30 of 30 and 17 of 20 | 22 | met |
-| Coverage | 90% lines and branches | 100% lines, 99.67% branches | 22 | met |
-| ECO revision `btb_eco` | update pins about 60 um east, update 500 ps, prediction 455 ps, no clock cell changed, under 3% of cells changed, equivalent to the RTL | SIGNOFF PASS (30 checks); pins 221.92 to 262.43 um; frozen ports, clock tree, logic, pin order and outline unchanged; 0 cells changed, 212 nets rerouted, 0 of 908 clock nets redrawn; setup +20.8 ps (`update0_valid` to `update1_ready`), hold +5.4 ps; equivalence proved | 22 | met |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC for each revision | all built; LEF and Liberty committed and equal to a rebuild; stand-alone SDC within 1 ps of the project's in both modes, scan ports included; no unconstrained endpoint at SS and FF in either mode | 22 | met |
+| Clock, func mode | 909.09 ps at SS, 0.63 V, 100 C, 5% OCV, hold also at FF | setup +60.5 ps at SS, hold +6.8 ps at FF (worst of both modes) | 25 | met |
+| Clock, shift mode | 10 ns | setup +5.22 ns, hold +6.8 ps | 25 | met |
+| Lookup latency | at most 5 cycles | response at n+4, taken at n+5, asserted on every response | 25 (bench) | met |
+| Sustained lookup rate | one per port per cycle (100%) | 100.0 | 25 (bench test=workload) | met |
+| Sustained update rate | one per bank per two cycles (100%) | 100.0 | 25 (bench test=workload) | met |
+| Cells | about 80,000 estimated; ceiling 90,000 after the correction at RTL freeze | 44,343 synthesized, 52,414 placed (51,822 in 1.1), 2,348 of them hold cells (at most 2,900) and 686 spare cells | 23, 25 | met, BANKS = 4 |
+| Spare cells | every placed cell within 25 um of a spare module, about 1% to 1.5% of the cells | 49 modules of 14 cells, 1.31% of the placed cells, farthest cell 21.6 um from a module | 23, 25 (`make spare-reach`) | met |
+| Cell area | (1.1: 7,839.3 um2) | 7,886.2 um2, 88.6 um2 of it spare cells | 25 | met |
+| SLVT share | at most 25% of cells | 2.12% | 25 (`make vt-share`) | met |
+| Outline | about 2:1, starting utilization 62%; die at most 39,941 um2 | die 281.232 x 142.02 um (39,941 um2), unchanged; placed 64.6% | 25 | met, frozen |
+| Layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, supply pins on M9 | 25 | met |
+| Power | at most 145.96 mW (1.1 plus 1%) | 144.53 mW at TT on test=workload, an estimate; spares 0.14 mW and their 21 clock buffers 0.06 mW | 23, 25 | met |
+| Static IR drop | 2.5% per rail | VDD 1.063%, VSS 1.040% | 25 | met |
+| Clock-pin slew | 60 ps at TT | 34.8 ps, at a spare flop (32.5 ps in 1.1) | 25 | met |
+| Clock skew | tree with a skew bound (30 ps) | 29.2 ps at TT, register insertion 210.9 to 240.1 ps (15.2 ps in 1.1) | 25 (`make clock-report`) | met, worse |
+| Port registers | within 30 ps of the mean arrival | 17.8 ps at SS (5.0 ps in 1.1) | 25 | met, worse |
+| Scan | eight chains, balanced within one flop, ends near the north edge | 1,057 flops each, 98 spare flops among them, ordered by clock leaf after the tree; every chain shifts its pattern | 25 (`make scan-shift`, `make test-floorplan-final`) | met |
+| Slew, capacitance, port buffers | Liberty's and the SDC's limits | worst slew 0.2235 ns (limit 0.32); every port buffered | 25 | met |
+| DRC, LVS | no class beyond a stock block's | no judged marker; every pin traced | 25 | met |
+| Equivalence | final netlist equal to the RTL | proved for the synthesized, final and both ECO netlists; `btb_meco` against the patched RTL | 25 | met |
+| Mutants | 85% of all mutants, 70% of the control mutants | 30 of 30 and 17 of 20 | 25 | met |
+| Coverage | 90% lines and branches | 100% lines, 99.67% branches | 25 | met |
+| Base with the ECO's budgets | every port group met | worst `predict1_ready` +39.3 ps, hold +8.1 ps (flow timing) | 24 | met |
+| ECO revision `btb_eco` | update pins about 60 um east, update 500 ps, prediction 455 ps, no clock cell changed, under 3% of cells changed, equivalent to the RTL | SIGNOFF PASS (30 checks); frozen ports, clock tree, logic, pin order and outline unchanged; 0 cells changed, 200 nets rerouted; setup +43.9 ps (`predict1_ready`), hold +4.1 ps; equivalence proved | 25 | met |
+| Metal-only revision `btb_meco` | the enable packet turns each lookup port off, in metal alone on spare cells; SIGNOFF PASS at the base's limits; no cell added, removed, moved or resized; equivalent to the patched RTL | SIGNOFF PASS (30 checks); 17 spare cells used, 15 nets created, 34 nets rerouted on M1 to M7; frozen ports, pins, pin order, outline, clock tree, placement, base layers, M8, M9, V7 and V8 unchanged; cells added, removed, moved, resized 0; setup +60.5 ps, hold +6.8 ps, new paths at least +66.4 ps setup at SS and +34.6 ps hold at FF (flow timing); rtl and equivalence checks against the patched RTL proved | 25 | met, but the clock comparison with the base (own check) fails by 0.8 ps |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC for each revision | all built for the three revisions; LEF and Liberty committed and equal to a rebuild | 25 | met |
 
 ## What is closed and what is open
 
 Closed: the specification and review table, the reference model, the RTL
 (frozen at commit bc409fd) and its testbench, the unit benches, mutants and
-coverage, the four-state runs after reset, the flow from synthesis to GDS,
-the ECO revision, the hand-off views of both revisions with their checks,
-the stand-alone SDC of both modes with no unconstrained endpoint, the scan
-shift, the clock reports, the equivalence proofs, the hold recovery of
-release 1.1, and sign-off of both revisions (run 22).
+coverage, the four-state runs after reset, the flow from synthesis to GDS
+with the spare modules, the ECO revision, the metal-only revision with its
+patches, patch finder and stage, the hand-off views of the three revisions,
+the scan shift, the equivalence proofs, and sign-off of the three revisions
+(run 25).
 
 Open, and known weaknesses:
-- The hold slack at FF fell from +8.6 ps in release 1.0 to +5.4 ps. The
-  flow no longer pads ends that meet hold narrowly, and its hold stage
-  judges the 8 ps floor with both corners in one session, which read the
-  worst end, an SRAM's write data, 2.7 ps better than sign-off. A top timed
-  with joint switching of tied gate inputs should keep 7 ps of hold margin
-  on the block's inputs (see the integration notes).
-- The worst data slew rose from 0.2149 to 0.2296 ns (limit 0.32): a full
-  adder of bank 0's read parity (FAx1, whose SN output is weak) drives 25 um
-  to its AND-OR gate, and the path has 135 ps of slack, so repair left it. The timing models' minimum
-  period at TT and FF rose by 63 ps, set by an SRAM read path that the
-  typical-only SRAM view does not speed up (run 22).
-- The ECO revision's thinnest path is `update0_valid` to `update1_ready`,
-  +20.8 ps with the ECO's budgets (`predict1_ready` at +15.6 ps in release
-  1.0). Its clock wires are now held as they are, but the
-  moved update nets pass the update queue's clock trunk, and 426 of the
-  8,378 clock pins arrive up to 5.7 ps later than in the base (305 pins up
-  to 3.8 ps in release 1.0, when the router redrew three clock nets).
-- 2,067 hold cells remain, 1,167 of them before SRAM write data, whose hold
-  time is 50 ps.
-- The rtl check proved all but 2 of 26,955 compare points
-  (`u_port0.l3_hit`, `u_port0.l3_status[0]` rest on 20,000 random cycles),
-  which release 1.0 proved in full; the equivalence check and the project's
-  own proofs are complete.
+- The clock comparison of `btb_meco` with the base fails. The new nets
+  couple to the clock wires beside them, so 1,101 clock pins arrive more
+  than 0.1 ps later, up to 0.8 ps at the configuration unit's settings
+  registers, and the register skew reads 30.0 ps against 29.2 ps. Three
+  spacings were tried: the minimum moved the mean by 0.2 to 0.5 ps, three
+  times the spacing (kept) moves the latest register by 0.7 ps, and five
+  times moved the earliest by 0.4 ps the other way, because rerouted nets
+  leave their old places beside the trunks. The sign-off command's clock
+  checks pass.
+- The spare flops raise the clock skew from 15.2 to 29.2 ps at TT and the
+  port register spread from 5.0 to 17.8 ps at SS, both inside their bounds,
+  because 38 of them are sinks of the tree builder (run 23). The worst
+  clock-pin slew is a spare flop's, 34.8 ps.
+- `btb_eco`'s hold slack is +4.1 ps at FF, down from +5.4 ps in 1.1; its
+  setup rose to +43.9 ps.
+- The metal-only stage's first attempt leaves six router violations beside
+  the abutting cells of `spare_24`, and the second, without those cells,
+  routes clean. The equivalence proof of `btb_meco` against the patched RTL
+  starts from a reset; from any power-up state it gave no answer.
+- CI took 28 minutes 14 seconds beside a whole sign-off, which leaves less
+  than two minutes under the 30-minute bound.
+- The rtl check of the base proved 8,403 of 8,404 register next states; the
+  last rests on 20,000 random cycles. The equivalence check and the
+  project's own proofs are complete.
 - Mutant survivors 95 and 106 (equivalent by reading, not proved by the
   command) and 99 (a cancel term that the requeue's own withdraw makes
   redundant).
