@@ -155,10 +155,10 @@ or later and 12 cores. The sign-off command's runs go one after the other
 with SIGNOFF_CORES (8), and the flow, the unit benches, the four-state runs
 and the equivalence proofs run beside them with THREADS (4). The first
 failure in either chain stops the run, and `make test` then exits with a
-failing status. A clean run of the two chains took 21 minutes 3 seconds
-(run 20), and 18 minutes 20 seconds on the release commit with a whole
-sign-off running beside it (run 22), against 30 minutes 10 seconds in one
-chain (run 19).
+failing status. On the release 1.2 commit, with the metal-only revision
+added to both chains, a clean run took 28 minutes 14 seconds with a whole
+sign-off running beside it (run 25), against 18 minutes 20 seconds for
+release 1.1 (run 22).
 
 The release commands, after `make test` in the same checkout:
 
