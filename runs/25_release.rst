@@ -24,6 +24,13 @@ Verdicts
 
 The ``record`` check wrote the figures of each revision to runs/signoff.csv
 instead of comparing them.
+``make signoff`` ended with exit status 2, because one own check failed,
+``make meco-clock-report`` (below). Every other own check of the three
+revisions passed, and each bad case was rejected: the reach without
+``spare_33``, the floorplan and scan cases, the clock report and clock
+comparison cases, the views and endpoint cases, the metal-only scan shift
+case, the patch check with one gate changed, and the metal-only netlist
+against the base RTL (``test-meco-equiv-bad``, NOT-EQUIVALENT).
 
 Metal-only revision
 -------------------
