@@ -137,7 +137,11 @@ The sign-off command gave, in step 2:
 
 The record of run 25 has the own checks, the metal-only revision's spare
 cells, nets and new paths, and the before-and-after table against release
-1.1.
+1.1. Step 3, with the release bars, gave SIGNOFF PASS for ``btb``
+(30 checks, 17 figures within 2% of the record), ``btb_eco`` (31 checks,
+18 figures) and ``btb_meco`` (31 checks, 17 figures). Step 2 ended with a
+failing status, because the own clock comparison of ``btb_meco`` with the
+base failed; every other own check passed.
 
 
 Known weaknesses

@@ -3,10 +3,11 @@ Release 1.2 sign-off
 
 A clean checkout of commit fd09276, with an empty HOME, ran CI in one
 checkout and the sign-off of the three revisions with the record in a
-second, side by side::
+second, side by side, and then the release bars::
 
     ./.ci/run                                   (make test)
     make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=12
+    make release SIGNOFF_CORES=12               (after the record was committed)
 
 CI passed (``ci: make test ended with exit 0 after 1694 s``, 28 minutes 14
 seconds) with the whole sign-off running beside it. Both runs built the
@@ -24,6 +25,15 @@ Verdicts
 
 The ``record`` check wrote the figures of each revision to runs/signoff.csv
 instead of comparing them.
+``make release`` ran after the record was committed (commit 239a772), in
+the same checkout, and took 53 minutes::
+
+    SIGNOFF PASS btb: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS btb_eco: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS btb_meco: 31 passed; not applicable: antenna, levels, faults
+
+Its record check found 17 of 17, 18 of 18 and 17 of 17 figures within 2%
+of runs/signoff.csv.
 ``make signoff`` ended with exit status 2, because one own check failed,
 ``make meco-clock-report`` (below). Every other own check of the three
 revisions passed, and each bad case was rejected: the reach without

@@ -36,4 +36,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 22_release,2026-12-24,6b1b88e,CI + make signoff --record + make release on btb and btb_eco (all PASS),59.1 (btb) / 20.8 (btb_eco),0.0,5.4,0,0 judged deck markers,24693,51822
 23_spare_cells,2026-12-25,704dd3a + spare cells (uncommitted),final + signoff --only timing layout logic (all PASS),60.5,0.0,6.8,0,0,24740,52414
 24_eco_budget_trial_1.2,2026-12-25,6f6edbc,make eco-budget-trial on the 1.2 base (flow timing; every port group positive),54.1 (base budgets) / 39.3 (ECO budgets),0.0,8.1,n/a,n/a,n/a,52414
-25_release,2026-12-25,fd09276,CI + make signoff --record on btb btb_eco btb_meco (all PASS; own clock comparison of btb_meco fails),60.5 (btb) / 43.9 (btb_eco) / 60.5 (btb_meco),0.0,6.8 (btb) / 4.1 (btb_eco) / 6.8 (btb_meco),0,0 judged deck markers,24740,52414
+25_release,2026-12-25,fd09276,CI + make signoff --record + make release on btb btb_eco btb_meco (all PASS; own clock comparison of btb_meco fails),60.5 (btb) / 43.9 (btb_eco) / 60.5 (btb_meco),0.0,6.8 (btb) / 4.1 (btb_eco) / 6.8 (btb_meco),0,0 judged deck markers,24740,52414

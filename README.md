@@ -45,8 +45,16 @@ tolerance the new nets' coupling to the configuration unit's clock leaf
 exceeds (register skew 30.0 against 29.2 ps, latest insertion +0.7 ps). No
 clock cell or clock wire changed. Every bad case was rejected.
 
-With that record committed (commit 239a772), `make release` was started in
-the same checkout; its verdicts are not in yet at the commit of this text.
+With that record committed (commit 239a772), `make release` in the same
+checkout gave, with the release bars and every recorded figure within 2% of
+the record (17, 18 and 17 figures):
+
+    SIGNOFF PASS btb: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS btb_eco: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS btb_meco: 31 passed; not applicable: antenna, levels, faults
+
+Later commits change only documents, run records and the units picture's
+colours. The signoff/pending list is empty.
 
 What release 1.2 holds, and what was not run, is in
 [doc/release.rst](doc/release.rst), and the record of run 25 is
