@@ -64,7 +64,7 @@ floorplan: $(FLOORPLAN_DB)
 # Global placement, scan stitching, legalization and repair
 PLACE_DIR := $(BUILD)/place
 PLACE_DB := $(PLACE_DIR)/$(DESIGN).odb
-PLACE_SCRIPTS := flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl $(FLOW_CONFIG)
+PLACE_SCRIPTS := flow/place.tcl flow/spares.tcl flow/spare_flops.tcl flow/scan_stitch.tcl $(FLOW_CONFIG)
 
 $(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DB) $(SDC_FUNC) $(PLACE_SCRIPTS) FORCE
 	$(call content_stamp,$(call LAYOUT_RUN,flow/place.tcl))

@@ -505,6 +505,136 @@ result spares.clock [expr {$gated == 0 && [llength $spare_flop_cells] > 0}] \
     "$gated of [llength $spare_flop_cells] spare flops off an ungated leaf of clk,\
     [expr {$tree_built ? "tree built" : "no tree yet"}]"
 
+# Spare flops: each within reach of the clock pin of an ungated register or
+# SRAM, and no clock buffer or inverter that drives spare flops alone
+proc ungated_net {net} {
+    set port [[ord::get_db_block] findBTerm clk]
+    for {set steps 0} {$steps < 64} {incr steps} {
+        if {$net eq "NULL"} {
+            return 0
+        }
+        if {$port ne "NULL" && $port in [$net getBTerms]} {
+            return 1
+        }
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+set anchors {}
+set ungated_nets [dict create]
+foreach inst $cells {
+    if {[string match spare_* [$inst getName]] || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set pin [$inst findITerm CLK]
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    if {![dict exists $ungated_nets $net]} {
+        dict set ungated_nets $net [ungated_net $net]
+    }
+    if {[dict get $ungated_nets $net]} {
+        lappend anchors [$pin getBBox]
+    }
+}
+foreach macro $macros {
+    set pin [$macro findITerm clk]
+    if {$pin ne "NULL" && [ungated_net [$pin getNet]]} {
+        lappend anchors [$pin getBBox]
+    }
+}
+set far_flops 0
+set worst_reach 0.0
+foreach flop $spare_flop_cells {
+    set box [[$flop findITerm CLK] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set nearest inf
+    foreach anchor $anchors {
+        set d [expr {hypot(([$anchor xMin] + [$anchor xMax]) / 2.0 - $x, ([$anchor yMin] + [$anchor yMax]) / 2.0 - $y)}]
+        set nearest [expr {min($nearest, $d)}]
+    }
+    set nearest [um $nearest]
+    set worst_reach [expr {max($worst_reach, $nearest)}]
+    if {$nearest > $spare_flop_reach} {
+        incr far_flops
+        if {$far_flops <= 5} {
+            puts [format "  %s lies %.1f um from the nearest ungated clock pin" [plain_name $flop] $nearest]
+        }
+    }
+}
+set lone_drivers 0
+set spare_clock_nets [dict create]
+foreach flop $spare_flop_cells {
+    set net [[$flop findITerm CLK] getNet]
+    if {$net ne "NULL"} {
+        dict set spare_clock_nets $net 1
+    }
+}
+foreach net [dict keys $spare_clock_nets] {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+        continue
+    }
+    set others 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match spare_* [[$iterm getInst] getName]]} {
+            incr others
+        }
+    }
+    if {!$others} {
+        incr lone_drivers
+        if {$lone_drivers <= 5} {
+            puts "  [plain_name $driver] drives spare flops alone"
+        }
+    }
+}
+result spares.sinks [expr {$far_flops == 0 && $lone_drivers == 0 && [llength $spare_flop_cells] > 0}] \
+    [format "%d of %d spare flops beyond %.1f um of an ungated clock pin (farthest %.1f um),\
+    %d clock cells drive spare flops alone" $far_flops [llength $spare_flop_cells] $spare_flop_reach \
+    $worst_reach $lone_drivers]
+
+# Spare cells: a free site beside each flop, and no two cells of a module
+# abutting, so that the router can reach their pins
+set row_cells [dict create]
+foreach inst $cells {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set site [expr {round($site_width * $dbu)}]
+set crowded 0
+foreach inst $cells {
+    if {![regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> module role]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set is_flop [expr {$inst in $spare_flop_cells}]
+    foreach entry [dict get $row_cells [$box yMin]] {
+        lassign $entry x0 x1 other
+        if {$other eq $inst || ($is_flop && ($x1 <= [$box xMin] - $site || $x0 >= [$box xMax] + $site))
+                || (!$is_flop && ($x1 < [$box xMin] || $x0 > [$box xMax]))} {
+            continue
+        }
+        if {$is_flop || [string match "spare_${module}_*" [$other getName]]} {
+            incr crowded
+            if {$crowded <= 5} {
+                puts "  [plain_name $inst] has no free site beside [plain_name $other]"
+            }
+        }
+    }
+}
+result spares.access [expr {$crowded == 0 && [llength $spare_flop_cells] > 0}] \
+    "$crowded spare cells without a free site beside a flop or a cell of their own module"
+
 # Supply on M8 and M9, and no signal wire outside M2 to M7. Vias and patches
 # on the cells' M1 pins are no wires and are passed over.
 set supply_layers_found {}

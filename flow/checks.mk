@@ -31,9 +31,10 @@ define utilization
 	@grep "^utilization" $(2)/utilization.log
 endef
 
-# Distance from every placed cell to the nearest spare module, at most the
-# reach in the layout settings
+# Distance from every placed cell to the nearest spare module's gates and to
+# the nearest spare flop, at most the reaches in the layout settings
 SPARE_REACH_RUN = DEF=$(1) REACH="$$(echo 'source $(FLOW_CONFIG); puts $$spare_reach' | tclsh)" \
+	FLOP_REACH="$${FLOP_REACH:-$$(echo 'source $(FLOW_CONFIG); puts $$spare_flop_cell_reach' | tclsh)}" \
 	LEFS="$$(echo 'source $(FLOW_CONFIG); puts [concat $$cell_lefs $$macro_lefs]' | tclsh)" \
 	$(PYTHON_EXE) flow/spare_reach.py > $(2)/spare_reach.log 2>&1
 
@@ -86,9 +87,11 @@ test-vt-share-bad: $(CHECKS_DEF)
 		echo "test-vt-share-bad: rejected as expected"; \
 	fi
 
-# The layout without the module that alone reaches the most cells must fail
-# the reach, and name exactly the cells that only that module reached. The
-# copy keeps the DEF up to its components, which is all the check reads.
+# The layout without the gates of the module that alone reaches the most
+# cells must fail the reach, and name exactly the cells that only that
+# module reached. The copy keeps the DEF up to its components, which is all
+# the check reads. A flop reach 0.5 um short of the farthest cell's distance
+# must fail too, because no single spare flop alone reaches a cell.
 SPARE_REACH_BAD := $(BUILD)/spare_reach_bad
 test-spare-reach: spare-reach
 	@rm -rf $(SPARE_REACH_BAD)
@@ -99,14 +102,28 @@ test-spare-reach: spare-reach
 		echo "test-spare-reach: no module alone reaches a cell"; exit 1; fi; \
 	echo "test-spare-reach: removing $$1, which alone reaches $$2 cells"; \
 	awk -v prefix="$$1_" '/^END COMPONENTS/ { print; print "END DESIGN"; exit } \
-		!($$1 == "-" && index($$2, prefix) == 1)' $(CHECKS_DEF) > $(SPARE_REACH_BAD)/btb.def; \
+		!($$1 == "-" && index($$2, prefix) == 1 && $$2 !~ /_flop[0-9]+$$/)' $(CHECKS_DEF) > $(SPARE_REACH_BAD)/btb.def; \
 	if $(call SPARE_REACH_RUN,$(SPARE_REACH_BAD)/btb.def,$(SPARE_REACH_BAD)); then \
 		cat $(SPARE_REACH_BAD)/spare_reach.log; echo "test-spare-reach: a layout without $$1 passed"; exit 1; \
-	elif ! grep -q "^spare reach: FAIL $$2 cells lie beyond" $(SPARE_REACH_BAD)/spare_reach.log; then \
+	elif ! grep -q "^spare reach: FAIL $$2 cells lie beyond .* of every module$$" $(SPARE_REACH_BAD)/spare_reach.log; then \
 		cat $(SPARE_REACH_BAD)/spare_reach.log; \
 		echo "test-spare-reach: the check did not name the $$2 cells that only $$1 reached"; exit 1; \
 	else \
 		grep -E "^spare reach: [0-9]+ modules|^  " $(SPARE_REACH_BAD)/spare_reach.log | head -4; \
 		grep "^spare reach: FAIL" $(SPARE_REACH_BAD)/spare_reach.log; \
+		echo "test-spare-reach: rejected as expected"; \
+	fi
+	@set -- $$(sed -n 's/^spare reach: farthest cell \(.*\) at \([0-9.]*\) um from spare_[0-9]*_flop[0-9]*$$/\1 \2/p' \
+		$(CHECKS_DIR)/spare_reach.log); \
+	if [ $$# -ne 2 ]; then echo "test-spare-reach: no farthest cell from a spare flop"; exit 1; fi; \
+	short=$$(awk -v far=$$2 'BEGIN { printf "%.1f", far - 0.5 }'); \
+	mkdir -p $(SPARE_REACH_BAD)/flops; \
+	echo "test-spare-reach: flop reach $$short um, short of $$1 at $$2 um"; \
+	if FLOP_REACH=$$short $(call SPARE_REACH_RUN,$(CHECKS_DEF),$(SPARE_REACH_BAD)/flops); then \
+		cat $(SPARE_REACH_BAD)/flops/spare_reach.log; echo "test-spare-reach: a flop reach of $$short um passed"; exit 1; \
+	elif ! grep -qF "  $$1 lies " $(SPARE_REACH_BAD)/flops/spare_reach.log; then \
+		cat $(SPARE_REACH_BAD)/flops/spare_reach.log; echo "test-spare-reach: the check did not name $$1"; exit 1; \
+	else \
+		grep "^spare reach: FAIL .* spare flop$$" $(SPARE_REACH_BAD)/flops/spare_reach.log; \
 		echo "test-spare-reach: rejected as expected"; \
 	fi

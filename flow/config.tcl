@@ -115,6 +115,62 @@ set spare_flops {flop0 SDFHx1_ASAP7_75t_L flop1 SDFHx1_ASAP7_75t_L}
 set spare_reach 25.0
 set spare_hot_reach 16.0
 set spare_hot_units {u_config.* u_queue.* u_port?.l* u_bank*.ms_*}
+set spare_flop_reach 15.0
+set spare_flop_margin 7.0
+set spare_flop_cell_reach 50.0
+
+# ECO routes: on each clock layer, the spacing from which the extraction
+# rules give two wires no coupling capacitance
+set clock_guard {M4 0.24 M5 0.24 M6 0.288 M7 0.288}
+
+# Block the room beside every clock wire on its own layer while an ECO
+# routes, and return the blockages. The clock's M1 to M3 pin stubs stay
+# open, because their blockages would close the pins of cells beside them.
+proc guard_clock_wires {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set reach [dict create]
+    foreach {layer distance} $::clock_guard {
+        dict set reach $layer [expr {round($distance * $dbu)}]
+    }
+    set guards {}
+    set shape [odb::dbShape]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set shapes [odb::dbWireShapeItr]
+        $shapes begin [$net getWire]
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} {
+                continue
+            }
+            set layer [$shape getTechLayer]
+            if {![dict exists $reach [$layer getName]]} {
+                continue
+            }
+            set d [dict get $reach [$layer getName]]
+            lappend guards [odb::dbObstruction_create $block $layer [expr {[$shape xMin] - $d}] \
+                [expr {[$shape yMin] - $d}] [expr {[$shape xMax] + $d}] [expr {[$shape yMax] + $d}]]
+        }
+    }
+    return $guards
+}
+
+proc release_clock_wires {guards} {
+    foreach guard $guards {
+        odb::dbObstruction_destroy $guard
+    }
+}
+
+# Keep a free site on each side of every spare flop. Detailed placement
+# holds padding only within the session that sets it.
+proc pad_spare_flops {} {
+    set flops [get_cells -quiet spare_*_flop*]
+    if {[llength $flops]} {
+        set_placement_padding -instances $flops -left 1 -right 1
+    }
+}
 
 # Stop when a step has changed a spare cell. Every one keeps its master and
 # stays FIXED, the gates and ties are dont_touch throughout, and the flops

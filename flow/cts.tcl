@@ -15,6 +15,7 @@ foreach lib [concat $fast_libs $macro_libs] {
     read_liberty -corner fast $lib
 }
 read_db $::env(PLACE_DB)
+pad_spare_flops
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -84,61 +85,27 @@ if {![info exists ::env(CTS_ARGS)] || [string trim $::env(CTS_ARGS)] eq ""} {
 set tree_options $::env(CTS_ARGS)
 puts "cts: tree options $tree_options"
 
-# Take each spare flop within 15 um of an ungated register or SRAM off the
-# clock while the tree is built, and hang it afterwards on the leaf of that
-# register. As sinks of their own the spare flops cost 89 clock cells and
-# split branches that paths of the update queue shared, and hung on the
-# nearest leaf at any distance they overloaded single leaves (run 23), so
-# the farther ones are left to the tree builder.
-set clock_net [[$block findBTerm clk] getNet]
-set anchors {}
-set spare_clocks {}
-foreach iterm [$clock_net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![regexp {^(SDF|fakeram)} [[$inst getMaster] getName]]} {
-        continue
-    }
-    if {[string match spare_* [$inst getName]]} {
-        lappend spare_clocks $iterm
-    } else {
-        set box [$iterm getBBox]
-        lappend anchors [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] \
-            [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-}
-set hang_reach [expr {15 * [$block getDefUnits]}]
-set hung {}
-foreach pin $spare_clocks {
-    set box [[$pin getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set nearest NULL
-    set distance inf
-    foreach anchor $anchors {
-        lassign $anchor iterm anchor_x anchor_y
-        set d [expr {hypot($anchor_x - $x, $anchor_y - $y)}]
-        if {$d < $distance} {
-            set distance $d
-            set nearest $iterm
-        }
-    }
-    if {$distance <= $hang_reach} {
-        $pin disconnect
-        lappend hung [list $pin $nearest]
-    }
-}
-
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_cells \
-    -apply_ndr root_only {*}$tree_options
+    -apply_ndr full {*}$tree_options
 
-# Hang the near spare flops on the leaves of their registers
-foreach item $hung {
-    lassign $item pin anchor
-    $pin connect [$anchor getNet]
+# Give the leaf nets double spacing too, which the tree builder leaves off.
+# Every clock wire then keeps a later route one track further away.
+create_ndr -name clock_leaf_spacing -spacing [list [string map {- :} $clock_layers] *2]
+set leaf_nets 0
+set ruled_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    if {[$net getNonDefaultRule] eq "NULL"} {
+        assign_ndr -ndr clock_leaf_spacing -net [$net getName]
+        incr leaf_nets
+    } else {
+        incr ruled_nets
+    }
 }
-puts "cts: [llength $hung] of [llength $spare_clocks] spare flops hung on the leaves of registers within 15 um,\
-    the others clocked by the tree builder"
+puts "cts: $ruled_nets clock nets with the tree's rule, $leaf_nets leaf nets given double spacing"
 
 # Order the chains again now that the tree stands, so that each hop runs
 # between flops of one clock leaf where it can. A hop across leaves or gates

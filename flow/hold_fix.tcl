@@ -15,6 +15,7 @@ foreach lib [concat $fast_libs $macro_libs] {
     read_liberty -corner fast $lib
 }
 read_db $::env(ROUTE_DB)
+pad_spare_flops
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -44,8 +45,10 @@ report_timing_summary routed
 
 # Routing leaves a few ends short of hold, because route-stage repair pads
 # no end that meets hold on global routes. Mend those alone, with delay
-# cells, and route their nets again.
+# cells, and route their nets again. Hold cells may not take a path below
+# 55 ps of setup, which once put two of them on an SRAM's write data.
 set hold_floor 8.0
+set setup_floor 55.0
 set changed {}
 if {[worst_slack -min -corner fast] < $hold_floor} {
     set base [dict create]
@@ -56,7 +59,7 @@ if {[worst_slack -min -corner fast] < $hold_floor} {
     set_dont_use $dont_use_cells
     set_dont_use $slvt_cells
     global_route -start_incremental
-    repair_hold [list -hold_margin $hold_floor -hold_missed_only -skip_pin_swap] \
+    repair_hold [list -hold_margin $hold_floor -hold_missed_only -skip_pin_swap -setup_margin $setup_floor] \
         [list $dont_use_cells $slvt_cells]
 
     # Find the cells that repair added, resized or moved

@@ -34,6 +34,9 @@ source [file join [file dirname [info script]] spares.tcl]
 # Spread the cells, weighting nets by slack
 global_placement -timing_driven -density $place_density
 
+# Put the spare flops beside ungated clock pins
+source [file join [file dirname [info script]] spare_flops.tcl]
+
 # Stitch the scan chains by location
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
@@ -42,6 +45,13 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 global_connect
+
+# Fix the spare flops where legalization put them
+foreach inst [$block getInsts] {
+    if {[string match spare_*_flop* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
 
 # Repair setup with SLVT allowed
 unset_dont_use $slvt_cells

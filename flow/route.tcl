@@ -15,6 +15,7 @@ foreach lib [concat $fast_libs $macro_libs] {
     read_liberty -corner fast $lib
 }
 read_db $::env(CTS_DB)
+pad_spare_flops
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -50,13 +51,15 @@ estimate_parasitics -global_routing
 report_timing_summary "global route"
 
 # Repair setup and hold on the global routes. SLVT stays barred: its share
-# was spent at the clock tree.
+# was spent at the clock tree. Setup repair aims 20 ps past zero, and hold
+# repair may not take a path below 60 ps, because a hold cell on the
+# flush_valid input once cost the clock gates behind it 23 ps.
 set_dont_use $dont_use_cells
 set_dont_use $slvt_cells
 global_route -start_incremental
 repair_design
-repair_timing -setup
-repair_hold {-hold_margin 2 -hold_missed_only} [list $dont_use_cells $slvt_cells]
+repair_timing -setup -setup_margin 20
+repair_hold {-hold_margin 2 -hold_missed_only -setup_margin 60} [list $dont_use_cells $slvt_cells]
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repaired.rpt

@@ -305,8 +305,10 @@ proc free_spot {y want width} {
     return $best
 }
 
-# Lay a module out in lines of at most 3.5 um, one line a row
-set roles [concat $spare_flops [list tie [lindex $tie_low 0]] $spare_gates]
+# Lay a module's gates out in lines of at most 3.5 um, one line a row, with
+# a free site between neighbours. Abutted AND2 and OR2 pins left the router
+# no access when a metal-only change used both.
+set roles [concat [list tie [lindex $tie_low 0]] $spare_gates]
 set line_limit [expr {round(3.5 * $dbu)}]
 set lines {}
 set line {}
@@ -317,14 +319,14 @@ foreach {role cell} $roles {
         error "spares: no cell $cell"
     }
     if {$line_width + [$master getWidth] > $line_limit && [llength $line]} {
-        lappend lines [list $line_width $line]
+        lappend lines [list [expr {$line_width - $site_width}] $line]
         set line {}
         set line_width 0
     }
     lappend line $role $master
-    incr line_width [$master getWidth]
+    incr line_width [expr {[$master getWidth] + $site_width}]
 }
-lappend lines [list $line_width $line]
+lappend lines [list [expr {$line_width - $site_width}] $line]
 
 # Place each module's lines in the rows nearest its centre, FIXED, with
 # every gate input and flop D on the module's own tie. The flops' scan pins
@@ -376,7 +378,7 @@ foreach place $chosen {
             $inst setOrient [$row getOrient]
             $inst setLocation $x $y
             $inst setPlacementStatus FIRM
-            incr x [$master getWidth]
+            incr x [expr {[$master getWidth] + $site_width}]
             if {$role eq "tie"} {
                 [$inst findITerm [lindex $tie_low 1]] connect $tie_net
                 $inst setDoNotTouch 1
@@ -387,15 +389,23 @@ foreach place $chosen {
                     }
                 }
                 $inst setDoNotTouch 1
-            } else {
-                [$inst findITerm D] connect $tie_net
-                [$inst findITerm CLK] connect $clock_net
             }
         }
     }
-    $tie_net setDoNotTouch 1
     lassign $box x0 y0 x1 y1
     lappend centres [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+
+    # Leave the flops at the module for now. They move beside ungated clock
+    # pins once global placement has put the registers.
+    foreach {role cell} $spare_flops {
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "spare_${module}_$role"]
+        $inst setOrient R0
+        $inst setLocation [lindex [lindex $centres end] 0] [lindex [lindex $centres end] 1]
+        $inst setPlacementStatus PLACED
+        [$inst findITerm D] connect $tie_net
+        [$inst findITerm CLK] connect $clock_net
+    }
+    $tie_net setDoNotTouch 1
     incr module
 }
 
@@ -411,9 +421,13 @@ foreach point $points {
     }
     set worst [expr {max($worst, $nearest)}]
 }
-set cells_per_module [expr {[llength $roles] / 2}]
-set area [expr {$module * [tcl::mathop::+ {*}[lmap item $lines {lindex $item 0}]] \
-    * double($row_height) / $dbu / $dbu}]
+set cells_per_module [expr {([llength $roles] + [llength $spare_flops]) / 2}]
+set module_area 0.0
+foreach {role cell} [concat $roles $spare_flops] {
+    set master [[ord::get_db] findMaster $cell]
+    set module_area [expr {$module_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set area [expr {$module * $module_area}]
 puts [format "spares: %d modules of %d cells, %d cells in %.1f um2, farthest row point %.1f um from a module" \
     $module $cells_per_module [expr {$module * $cells_per_module}] $area [expr {$worst / $dbu}]]
 puts "spares: [dict get $in_region south] modules in the south strip, [dict get $in_region channels] between the macros,\

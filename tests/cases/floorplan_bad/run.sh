@@ -58,9 +58,10 @@ check_case pin_layer $cases/pin_layer.def "" \
     routing.layers
 
 # Take a spare gate off its tie, one spare flop off the chains and the
-# other onto a gated leaf
+# other onto a gated leaf, give a clock buffer spare flops alone, put no
+# ungated register near them, and abut the module's cells
 check_case spares $cases/spares.def "" \
-    spares.modules spares.chains spares.clock
+    spares.modules spares.chains spares.clock spares.sinks spares.access
 
 # Find items that no case expects to fail
 uncovered=""
