@@ -102,6 +102,17 @@ endef
 clock-report: $(HOLD_DB)
 	$(call clock_report,$(HOLD_DIR)/$(DESIGN).def,$(SDC_FUNC),$(HOLD_DIR))
 
+# Largest change of clock arrival, in ps, that a revision may make at any
+# clock pin of the base (specification, section Clock comparison bound)
+CLOCK_MOVE_BOUND := 0.29
+
+# Compare a revision's clock nets and clock pin latencies with the base's.
+# The arguments are the revision's report folder and its final DEF.
+define clock_compare
+	@tclsh flow/clock_compare.tcl $(HOLD_DIR) $(1) $(FINAL_DEF) $(2) $(CLOCK_MOVE_BOUND) \
+		> $(1)/clock_compare.log 2>&1; status=$$?; cat $(1)/clock_compare.log; exit $$status
+endef
+
 # The report must fail where a clock slew is over its limit
 CLOCK_REPORT_BAD := $(BUILD)/clock_report_bad
 test-clock-report: $(HOLD_DB)

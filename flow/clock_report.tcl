@@ -108,9 +108,16 @@ while {[llength $pending]} {
             continue
         }
         set gate [string match ICG* [$master getName]]
-        if {[$master isBlock] || ([$master isSequential] && !$gate)} {
-            lappend sink_pins [list $name [$master isBlock]]
+        if {[$master isBlock]} {
+            lappend sink_pins [list $name sram]
             continue
+        }
+        if {[$master isSequential] && !$gate} {
+            lappend sink_pins [list $name register]
+            continue
+        }
+        if {$gate} {
+            lappend sink_pins [list $name gate]
         }
         foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -123,23 +130,21 @@ if {![llength $sink_pins]} {
     fail "no register clock pin found behind the clock ports"
 }
 
-# Insertion delay at every register clock pin, and the skew between them
+# Insertion delay at every register, clock gate and SRAM clock pin, and the
+# skew between the registers
 set registers {}
+set gates {}
 set srams {}
 set unclocked 0
 foreach sink $sink_pins {
-    lassign $sink name macro
+    lassign $sink name kind
     set pin [get_pins [string map {\\ ""} $name]]
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
         incr unclocked
         continue
     }
-    if {$macro} {
-        lappend srams [list [get_full_name $pin] $arrival]
-    } else {
-        lappend registers [list [get_full_name $pin] $arrival]
-    }
+    lappend ${kind}s [list [get_full_name $pin] $arrival]
 }
 if {$unclocked} {
     fail "$unclocked clock pins get no clock arrival"
@@ -148,17 +153,27 @@ set latencies [lmap entry $registers {lindex $entry 1}]
 set earliest [tcl::mathfunc::min {*}$latencies]
 set latest [tcl::mathfunc::max {*}$latencies]
 set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+
+# Write every latency to the femtosecond, so that a comparison with another
+# layout can resolve 0.01 ps
 set file [open $out_dir/clock_latency.tsv w]
-puts $file "pin\tlatency_ps\tfrom_mean_ps"
-foreach entry [concat $registers $srams] {
-    lassign $entry name arrival
-    puts $file [format "%s\t%.1f\t%+.1f" $name $arrival [expr {$arrival - $mean}]]
+puts $file "pin\tkind\tlatency_ps\tfrom_mean_ps"
+foreach kind {register gate sram} entries [list $registers $gates $srams] {
+    foreach entry $entries {
+        lassign $entry name arrival
+        puts $file [format "%s\t%s\t%.3f\t%+.3f" $name $kind $arrival [expr {$arrival - $mean}]]
+    }
 }
 close $file
 puts [format "clock report: %d register clock pins, insertion delay %.1f to %.1f ps, mean %.1f ps" \
     [llength $registers] $earliest $latest $mean]
 puts [format "clock report: skew %.1f ps between the earliest and the latest register" \
     [expr {$latest - $earliest}]]
+if {[llength $gates]} {
+    set gate_latencies [lmap entry $gates {lindex $entry 1}]
+    puts [format "clock report: %d clock gate pins, insertion delay %.1f to %.1f ps" [llength $gates] \
+        [tcl::mathfunc::min {*}$gate_latencies] [tcl::mathfunc::max {*}$gate_latencies]]
+}
 if {[llength $srams]} {
     set sram_latencies [lmap entry $srams {lindex $entry 1}]
     puts [format "clock report: %d SRAM clock pins, insertion delay %.1f to %.1f ps" [llength $srams] \

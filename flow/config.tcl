@@ -117,23 +117,35 @@ set spare_hot_reach 16.0
 set spare_hot_units {u_config.* u_queue.* u_port?.l* u_bank*.ms_*}
 set spare_flop_reach 15.0
 set spare_flop_margin 7.0
-set spare_flop_cell_reach 50.0
+set spare_flop_cell_reach 136.0
 
 # ECO routes: on each clock layer, the spacing from which the extraction
 # rules give two wires no coupling capacitance
 set clock_guard {M4 0.24 M5 0.24 M6 0.288 M7 0.288}
 
-# Block the room beside every clock wire on its own layer while an ECO
-# routes, and return the blockages. The clock's M1 to M3 pin stubs stay
-# open, because their blockages would close the pins of cells beside them.
+# Block the free tracks beside every clock wire on its own layer while an
+# ECO routes, and return the blockages and the wires held. A blockage over a held wire counts
+# as a violation that the router cannot mend, so each one covers only a
+# free stretch of one track, ending a wire's width and spacing short of
+# every other shape there. The clock's M1 to M3 pin stubs stay open,
+# because their blockages would close the pins of cells beside them.
 proc guard_clock_wires {} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
-    set reach [dict create]
-    foreach {layer distance} $::clock_guard {
-        dict set reach $layer [expr {round($distance * $dbu)}]
+    set tech [$block getTech]
+
+    # Find the track lines within reach of a clock wire on each layer
+    set layers [dict create]
+    foreach {name distance} $::clock_guard {
+        set layer [$tech findLayer $name]
+        set grid [$block findTrackGrid $layer]
+        set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+        set lines [lsort -integer -unique [expr {$horizontal ? [$grid getGridY] : [$grid getGridX]}]]
+        dict set layers $name [list $layer $horizontal $lines [expr {round($distance * $dbu)}] \
+            [expr {[$layer getWidth] + [$layer getSpacing]}] [expr {[$layer getWidth] / 2}]]
     }
-    set guards {}
+    set wanted [dict create]
+    set clock_shapes {}
     set shape [odb::dbShape]
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
@@ -142,24 +154,168 @@ proc guard_clock_wires {} {
         set shapes [odb::dbWireShapeItr]
         $shapes begin [$net getWire]
         while {[$shapes next $shape]} {
-            if {[$shape isVia]} {
+            if {[$shape isVia] || ![dict exists $layers [[$shape getTechLayer] getName]]} {
                 continue
             }
-            set layer [$shape getTechLayer]
-            if {![dict exists $reach [$layer getName]]} {
-                continue
+            set name [[$shape getTechLayer] getName]
+            lassign [dict get $layers $name] layer horizontal lines reach
+            set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            lappend clock_shapes [list $name $box]
+            lassign [expr {$horizontal ? [list [lindex $box 1] [lindex $box 3]] : [list [lindex $box 0] [lindex $box 2]]}] low high
+            foreach line $lines {
+                if {$line >= $low - $reach && $line <= $high + $reach} {
+                    dict set wanted $name $line 1
+                }
             }
-            set d [dict get $reach [$layer getName]]
-            lappend guards [odb::dbObstruction_create $block $layer [expr {[$shape xMin] - $d}] \
-                [expr {[$shape yMin] - $d}] [expr {[$shape xMax] + $d}] [expr {[$shape yMax] + $d}]]
         }
     }
-    return $guards
+
+    # Collect what stands on those lines: wires and vias of every net, the
+    # clock included, supply shapes, ports and macros
+    set taken [dict create]
+    set near [dict create]
+    proc take {name x0 y0 x1 y1 {net NULL}} {
+        upvar taken taken layers layers wanted wanted near near
+        if {![dict exists $layers $name] || ![dict exists $wanted $name]} {
+            return
+        }
+        lassign [dict get $layers $name] layer horizontal lines reach margin half
+        lassign [expr {$horizontal ? [list $y0 $y1 $x0 $x1] : [list $x0 $x1 $y0 $y1]}] low high start end
+        foreach line [dict keys [dict get $wanted $name]] {
+            if {$line + $half > $low - $margin && $line - $half < $high + $margin} {
+                dict lappend taken [list $name $line] [list [expr {$start - $margin}] [expr {$end + $margin}]]
+                if {$net ne "NULL"} {
+                    dict set near $net 1
+                }
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL"} {
+            set shapes [odb::dbWireShapeItr]
+            $shapes begin [$net getWire]
+            while {[$shapes next $shape]} {
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getVia]
+                    }
+                    foreach name [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]] {
+                        take $name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $net
+                    }
+                } else {
+                    take [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $net
+                }
+            }
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    continue
+                }
+                take [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            }
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                take [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            }
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            foreach name [dict keys $layers] {
+                take $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            }
+        }
+    }
+    rename take {}
+
+    # Hold the wires on those lines too, so that the router cannot move one
+    # away and give its track to a changed net. Port nets stay free, because
+    # moved pins may land among their wires at the edge.
+    set held {}
+    foreach net [dict keys $near] {
+        if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWireType] eq "FIXED"
+                || [llength [$net getBTerms]]} {
+            continue
+        }
+        lappend held [list $net [$net getWireType]]
+        $net setWireType FIXED
+    }
+
+    # Block the free stretches of each line beside each clock wire
+    set guards {}
+    set spans [dict create]
+    foreach item $clock_shapes {
+        lassign $item name box
+        lassign [dict get $layers $name] layer horizontal lines reach margin half
+        lassign $box x0 y0 x1 y1
+        lassign [expr {$horizontal ? [list $y0 $y1 $x0 $x1] : [list $x0 $x1 $y0 $y1]}] low high start end
+        foreach line [dict keys [dict get $wanted $name]] {
+            if {$line >= $low - $reach && $line <= $high + $reach} {
+                dict lappend spans [list $name $line] [list [expr {$start - $reach}] [expr {$end + $reach}]]
+            }
+        }
+    }
+    set guards {}
+    dict for {key wanted_spans} $spans {
+        lassign $key name line
+        lassign [dict get $layers $name] layer horizontal lines reach margin half
+        set blocked [expr {[dict exists $taken $key] ? [lsort -integer -index 0 [dict get $taken $key]] : {}}]
+
+        # Join the wanted spans, then cut out every taken stretch
+        set joined {}
+        foreach span [lsort -integer -index 0 $wanted_spans] {
+            lassign $span from to
+            if {[llength $joined] && $from <= [lindex $joined end 1]} {
+                lset joined end 1 [expr {max([lindex $joined end 1], $to)}]
+            } else {
+                lappend joined [list $from $to]
+            }
+        }
+        foreach span $joined {
+            lassign $span from to
+            set cursor $from
+            set free {}
+            foreach interval $blocked {
+                lassign $interval left right
+                if {$right <= $cursor || $left >= $to} {
+                    continue
+                }
+                if {$left - $cursor >= $margin} {
+                    lappend free [list $cursor $left]
+                }
+                set cursor [expr {max($cursor, $right)}]
+            }
+            if {$to - $cursor >= $margin} {
+                lappend free [list $cursor $to]
+            }
+            foreach stretch $free {
+                lassign $stretch start end
+                if {$horizontal} {
+                    set box [list $start [expr {$line - $half}] $end [expr {$line + $half}]]
+                } else {
+                    set box [list [expr {$line - $half}] $start [expr {$line + $half}] $end]
+                }
+                lappend guards [odb::dbObstruction_create $block $layer {*}$box]
+            }
+        }
+    }
+    return [list $guards $held]
 }
 
-proc release_clock_wires {guards} {
-    foreach guard $guards {
-        odb::dbObstruction_destroy $guard
+proc release_clock_wires {guard} {
+    lassign $guard guards held
+    foreach obstruction $guards {
+        odb::dbObstruction_destroy $obstruction
+    }
+    foreach item $held {
+        lassign $item net type
+        $net setWireType $type
     }
 }
 

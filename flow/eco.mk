@@ -50,35 +50,57 @@ eco-vt-share: $(ECO_DEF)
 eco-utilization: $(ECO_DEF)
 	$(call utilization,$(ECO_DEF),$(ECO_BUILD)/checks)
 
-# The clock tree is frozen, so its insertion delay and skew must equal the
-# base's
+# The clock tree is frozen: no clock net or cell may change, and no clock pin
+# may move by more than the bound that crossings of changed wires allow
 eco-clock-report: clock-report $(ECO_DEF)
 	$(call clock_report,$(ECO_DEF),$(SDC_ECO),$(ECO_DIR))
-	tclsh flow/clock_compare.tcl $(HOLD_DIR) $(ECO_DIR)
+	$(call clock_compare,$(ECO_DIR),$(ECO_DEF))
 
-# The comparison must fail on a skew 0.2 ps over the base's and on a clock
-# pin that is missing
+# The comparison must fail on a missing latency file, a missing clock pin, a
+# report in which one clock pin is later by more than the bound, and a DEF in
+# which one clock wire is longer. Each case is compared with the ECO itself,
+# so that it holds one fault only.
 CLOCK_COMPARE_BAD := $(ECO_BUILD)/clock_compare_bad
 test-clock-compare: eco-clock-report
 	@rm -rf $(CLOCK_COMPARE_BAD)
-	@mkdir -p $(CLOCK_COMPARE_BAD)/skew $(CLOCK_COMPARE_BAD)/pin
-	@cp $(ECO_DIR)/clock_report.log $(ECO_DIR)/clock_latency.tsv $(CLOCK_COMPARE_BAD)/skew/
+	@mkdir -p $(CLOCK_COMPARE_BAD)/input $(CLOCK_COMPARE_BAD)/pin $(CLOCK_COMPARE_BAD)/late $(CLOCK_COMPARE_BAD)/wire
+	@echo "test-clock-compare: input, a report folder without its latencies"
+	@cp $(ECO_DIR)/clock_report.log $(CLOCK_COMPARE_BAD)/input/
+	@echo "test-clock-compare: pin, one clock pin left out of the latencies"
 	@cp $(ECO_DIR)/clock_report.log $(CLOCK_COMPARE_BAD)/pin/
-	@awk '/^clock report: skew / {$$4 = sprintf("%.1f", $$4 + 0.2)} {print}' $(ECO_DIR)/clock_report.log \
-		> $(CLOCK_COMPARE_BAD)/skew/clock_report.log
 	@sed '2d' $(ECO_DIR)/clock_latency.tsv > $(CLOCK_COMPARE_BAD)/pin/clock_latency.tsv
-	@if cmp -s $(ECO_DIR)/clock_report.log $(CLOCK_COMPARE_BAD)/skew/clock_report.log; then \
-		echo "test-clock-compare: the skew did not change"; exit 1; fi
-	@for case in skew pin; do \
-		if tclsh flow/clock_compare.tcl $(HOLD_DIR) $(CLOCK_COMPARE_BAD)/$$case \
+	@echo "test-clock-compare: late, the report run again with one clock pin $(CLOCK_MOVE_BOUND) + 0.1 ps later"
+	@awk -F '\t' '$$2 == "register" && $$1 ~ /^[A-Za-z0-9_.\/]+$$/ {print $$1; exit}' $(ECO_DIR)/clock_latency.tsv \
+		> $(CLOCK_COMPARE_BAD)/late/pin.txt
+	@[ -s $(CLOCK_COMPARE_BAD)/late/pin.txt ] || { echo "test-clock-compare: no register pin with a plain name"; exit 1; }
+	@LATE_PIN=$$(cat $(CLOCK_COMPARE_BAD)/late/pin.txt) LATE_PS=$$(awk "BEGIN {print $(CLOCK_MOVE_BOUND) + 0.1}") \
+		$(call CLOCK_REPORT_RUN,$(ECO_DEF),tests/cases/clock_compare_late.sdc,$(CLOCK_COMPARE_BAD)/late) \
+		|| { tail -5 $(CLOCK_COMPARE_BAD)/late/clock_report.log; exit 1; }
+	@grep "^clock compare test:" $(CLOCK_COMPARE_BAD)/late/clock_report.log
+	@echo "test-clock-compare: wire, one clock wire of the ECO DEF one track longer"
+	@awk '/^NETS / {nets = 1} /^END NETS/ {nets = 0} nets && /^    - / {clock = 0} nets && /\+ USE CLOCK/ {clock = 1} \
+		clock && !done && match($$0, /NEW M[4-7] \( [0-9]+ [0-9]+ \) \( [0-9]+ \* \)/) { \
+			split(substr($$0, RSTART, RLENGTH), word, " "); \
+			sub(/\( [0-9]+ \* \)/, "( " word[8] + 48 " * )"); done = 1; \
+			print "test-clock-compare: " word[2] " wire to x " word[8] " now ends at " word[8] + 48 > "/dev/stderr"} \
+		{print}' $(ECO_DEF) > $(CLOCK_COMPARE_BAD)/wire/$(DESIGN).def
+	@if cmp -s $(ECO_DEF) $(CLOCK_COMPARE_BAD)/wire/$(DESIGN).def; then \
+		echo "test-clock-compare: the DEF did not change"; exit 1; fi
+	@for case in input pin late wire; do \
+		dir=$(CLOCK_COMPARE_BAD)/$$case; def=$(ECO_DEF); \
+		if [ $$case = wire ]; then dir=$(ECO_DIR); def=$(CLOCK_COMPARE_BAD)/wire/$(DESIGN).def; fi; \
+		if tclsh flow/clock_compare.tcl $(ECO_DIR) $$dir $(ECO_DEF) $$def $(CLOCK_MOVE_BOUND) \
 				> $(CLOCK_COMPARE_BAD)/$$case.log 2>&1; then \
 			cat $(CLOCK_COMPARE_BAD)/$$case.log; \
 			echo "test-clock-compare: the $$case case passed"; exit 1; \
 		fi; \
 	done
-	@grep -h "^clock compare: register skew .*(+0.2)" $(CLOCK_COMPARE_BAD)/skew.log
+	@grep -h "^clock compare: FAIL cannot read .*/input/clock_latency.tsv" $(CLOCK_COMPARE_BAD)/input.log
 	@grep -h "^clock compare: 1 clock pins of the base are missing" $(CLOCK_COMPARE_BAD)/pin.log
-	@grep -h "^clock compare: FAIL" $(CLOCK_COMPARE_BAD)/skew.log $(CLOCK_COMPARE_BAD)/pin.log
+	@grep -h "^clock compare: register pin $$(cat $(CLOCK_COMPARE_BAD)/late/pin.txt) moved" $(CLOCK_COMPARE_BAD)/late.log
+	@grep -h "^clock compare: FAIL 1 clock pins moved by more than" $(CLOCK_COMPARE_BAD)/late.log
+	@grep -h "^clock compare: the wires or vias of clock net" $(CLOCK_COMPARE_BAD)/wire.log
+	@grep -h "^clock compare: FAIL 1 clock nets" $(CLOCK_COMPARE_BAD)/wire.log
 	@echo "test-clock-compare: rejected as expected"
 
 # Picture of the ECO's layout, with a grey bar where the update pins were and

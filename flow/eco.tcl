@@ -15,6 +15,7 @@ foreach lib [concat $fast_libs $macro_libs] {
     read_liberty -corner fast $lib
 }
 read_db $::env(BASE_DB)
+pad_spare_flops
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -141,6 +142,20 @@ foreach name $clock_nets {
     $net setWireType FIXED
 }
 
+# Route changed nets with blockages on the free tracks beside every clock
+# wire, so that no new wire runs beside a clock wire on its own layer. The
+# router may still move other nets' wires to make way, and those keep out of
+# the blockages too.
+proc route_changed {names drc_report} {
+    set guard [guard_clock_wires]
+    puts "eco: [llength $names] nets to route, [llength [lindex $guard 0]] blockages beside the clock wires,\
+        [llength [lindex $guard 1]] nets held beside them"
+    global_route -end_incremental
+    file delete $drc_report
+    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+    release_clock_wires $guard
+}
+
 global_route -start_incremental
 
 # Move the update pins 60 um east on their own layer, which keeps their order
@@ -191,17 +206,17 @@ foreach net $moved_nets {
         odb::dbWire_destroy [$net getWire]
     }
 }
-global_route -end_incremental
-file delete $out_dir/drc_pins.rpt
-detailed_route -output_drc $out_dir/drc_pins.rpt -droute_end_iter 64 -verbose 1
+route_changed [lmap net $moved_nets {$net getName}] $out_dir/drc_pins.rpt
 
 # Time the moved pins on extracted wires
 extract
 report_timing_summary "moved pins"
 report_port_groups "moved pins"
 
-# Repair slew and load, then setup and hold where they fail, on the extracted
-# wires. Hold repair runs only on a miss, because it otherwise pads every
+# Repair slew and load, then setup where it is under 40 ps and hold where it
+# fails, on the extracted wires. The tighter budgets leave the base's
+# predict0_ready 26 ps, under the ECO's setup target of 38.9 ps at sign-off.
+# Hold repair runs only on a miss, because it otherwise pads every
 # endpoint that meets hold narrowly, 1,248 buffers and 311 resized cells on
 # this layout, far from the pin move. Setup repair leaves out its last gasp,
 # which may change the clock tree. SLVT is allowed, and pins and logic cones
@@ -216,8 +231,9 @@ foreach name [concat $clock_cells $clock_sinks] {
     [$block findInst $name] setPlacementStatus LOCKED
 }
 repair_design
-if {[worst_slack -max -corner slow] < 0} {
-    repair_timing -setup -skip_pin_swap -skip_last_gasp
+set setup_floor 40.0
+if {[worst_slack -max -corner slow] < $setup_floor} {
+    repair_timing -setup -setup_margin $setup_floor -skip_pin_swap -skip_last_gasp
 }
 if {[worst_slack -min -corner fast] < 0} {
     repair_timing -hold -skip_pin_swap
@@ -278,9 +294,7 @@ dict for {name net} $rerouted {
     }
 }
 puts "eco: [dict size $rerouted] nets of changed cells to route again"
-global_route -end_incremental
-file delete $out_dir/drc.rpt
-detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter 64 -verbose 1
+route_changed [dict keys $rerouted] $out_dir/drc.rpt
 set violations 0
 set file [open $out_dir/drc.rpt]
 foreach line [split [read $file] \n] {

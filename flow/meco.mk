@@ -24,7 +24,8 @@ $(MECO_DEF): $(MECO_DIR)/inputs.sha256
 		echo "meco: attempt $$attempt"; \
 		if BASE_DB=$(FINAL_DIR)/$(DESIGN).odb PATCH=$(MECO_PATCH) SDC=$(SDC_FUNC) OUT_DIR=$(MECO_DIR) \
 				AVOID=$(MECO_DIR)/avoid_used.txt $(call LAYOUT_RUN,flow/meco.tcl) > $(MECO_DIR)/meco.log 2>&1; then \
-			grep -E "$(MECO_SUMMARY)" $(MECO_DIR)/meco.log; exit 0; \
+			grep -E "$(MECO_SUMMARY)" $(MECO_DIR)/meco.log; \
+			echo "meco: routed clean on attempt $$attempt of 3" | tee $(MECO_DIR)/attempts.txt; exit 0; \
 		fi; \
 		grep -E "$(MECO_SUMMARY)|beside the violations" $(MECO_DIR)/meco.log; \
 		if [ ! -s $(MECO_DIR)/avoid.txt ] || cmp -s $(MECO_DIR)/avoid.txt $(MECO_DIR)/avoid_used.txt; then \
@@ -102,11 +103,11 @@ meco-vt-share: $(MECO_DEF)
 meco-utilization: $(MECO_DEF)
 	$(call utilization,$(MECO_DEF),$(MECO_BUILD)/checks)
 
-# The clock tree is frozen, so its insertion delay and skew must equal the
-# base's
+# The clock tree is frozen: no clock net or cell may change, and no clock pin
+# may move by more than the bound that crossings of changed wires allow
 meco-clock-report: clock-report $(MECO_DEF)
 	$(call clock_report,$(MECO_DEF),$(SDC_FUNC),$(MECO_DIR))
-	tclsh flow/clock_compare.tcl $(HOLD_DIR) $(MECO_DIR)
+	$(call clock_compare,$(MECO_DIR),$(MECO_DEF))
 
 # Hand-off views from the revision's layout into build/btb_meco/views,
 # committed in views/btb_meco

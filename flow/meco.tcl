@@ -673,16 +673,16 @@ dict for {name net} $changed {
     }
 }
 
-# Give the changed nets three times the layers' spacing. At the minimum
-# spacing the new wires beside the clock trunks moved the mean register
-# latency by 0.2 ps, where the clock comparison allows 0.1 ps.
-create_ndr -name meco_spacing -spacing {M2:M7 *3}
-dict for {name net} $changed {
-    assign_ndr -ndr meco_spacing -net $name
-}
+# Keep the changed wires out of the clock wires' coupling reach on the
+# clock layers, by blockages around every clock wire while they are
+# routed. Three times the layers' spacing on the changed nets left 0.8 ps
+# of coupling on a clock leaf.
+set guard [guard_clock_wires]
+puts "meco: [llength [lindex $guard 0]] blockages beside the clock wires"
 global_route -end_incremental
 file delete $out_dir/drc.rpt
 detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter 64 -verbose 1
+release_clock_wires $guard
 set violations 0
 set file [open $out_dir/drc.rpt]
 foreach line [split [read $file] \n] {
@@ -802,9 +802,10 @@ read_spef -corner fast $out_dir/$design.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+set layout_setup [worst_slack -max -corner slow]
+set layout_hold [worst_slack -min -corner fast]
 puts [format "meco: setup %.1f ps, tns %.1f ps at SS, hold %.1f ps, tns %.1f ps at FF" \
-    [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] \
-    [worst_slack -min -corner fast] [total_negative_slack -min -corner fast]]
+    $layout_setup [total_negative_slack -max -corner slow] $layout_hold [total_negative_slack -min -corner fast]]
 
 # Give the distance from each used spare to the pins on its output net
 dict for {id inst} $mapped {
@@ -922,6 +923,9 @@ if {$violations} {
 }
 if {$misses} {
     lappend faults "$misses timing misses on the new paths"
+}
+if {$layout_setup < 0 || $layout_hold < 0} {
+    lappend faults [format "the layout misses timing (setup %.1f ps, hold %.1f ps)" $layout_setup $layout_hold]
 }
 if {[llength $faults]} {
     error "meco: FAIL [join $faults {, }]"

@@ -10,6 +10,7 @@ import argparse
 import copy
 import heapq
 import json
+import re
 
 from meco_netlist import Netlist, Simulation, compile_function, read_cell_functions
 from meco_map import map_gates
@@ -17,6 +18,15 @@ from meco_map import map_gates
 MACRO_OUTPUTS = {"fakeram_256x64": {"rd_out"}, "fakeram_256x128": {"rd_out"}}
 SPARE_FLOP = "SDFHx1_ASAP7_75t_L"
 MAX_CONE = 12
+
+
+def drive_of(cell):
+    """Drive strength from a cell name, such as 4 for INVx4 or 0.67 for
+    HB3xp67, and 1 where the name gives none."""
+    match = re.search(r"x(p?)(\d+)[a-z]*_ASAP7", cell)
+    if not match:
+        return 1.0
+    return float("0." + match.group(2)) if match.group(1) else float(match.group(2))
 
 
 def log(message):
@@ -80,15 +90,19 @@ class Patch:
         for net, value in self.value_base.items():
             if value in by_value:
                 self.variants[net] = list(by_value[value].values())
-        # Of equal nets, take the one with the fewest loads, so that new
-        # loads land where the drive has room
+        # Of equal nets, take the one with the most drive for each load, so
+        # that new loads land where the drive has room. Counting loads alone
+        # once put a long wire on an INVx1 in the reset tree, 76 ps late.
         self.base_by_value = {}
         for net, value in self.value_base.items():
             if value in (0, self.mask) or net.startswith("spare_"):
                 continue
             loads = len(self.sim_base.loads.get(net, ()))
-            if value not in self.base_by_value or loads < self.base_by_value[value][1]:
-                self.base_by_value[value] = (net, loads)
+            driver = self.sim_base.drivers.get(net)
+            drive = drive_of(self.base.instances[driver[0]][0]) if driver else 1.0
+            rank = (drive / (loads + 1), -loads, net)
+            if value not in self.base_by_value or rank > self.base_by_value[value][1]:
+                self.base_by_value[value] = (net, rank)
         self.base_by_value = {value: net for value, (net, _) in self.base_by_value.items()}
         log(f"{len(self.variants)} base nets have a variant in the patched netlist")
 
