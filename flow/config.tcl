@@ -124,7 +124,7 @@ set spare_flop_cell_reach 136.0
 set clock_guard {M4 0.24 M5 0.24 M6 0.288 M7 0.288}
 
 # Block the free tracks beside every clock wire on its own layer while an
-# ECO routes, and return the blockages and the wires held. A blockage over a held wire counts
+# ECO routes, and return the blockages. A blockage over a held wire counts
 # as a violation that the router cannot mend, so each one covers only a
 # free stretch of one track, ending a wire's width and spacing short of
 # every other shape there. The clock's M1 to M3 pin stubs stay open,
@@ -173,9 +173,8 @@ proc guard_clock_wires {} {
     # Collect what stands on those lines: wires and vias of every net, the
     # clock included, supply shapes, ports and macros
     set taken [dict create]
-    set near [dict create]
-    proc take {name x0 y0 x1 y1 {net NULL}} {
-        upvar taken taken layers layers wanted wanted near near
+    proc take {name x0 y0 x1 y1} {
+        upvar taken taken layers layers wanted wanted
         if {![dict exists $layers $name] || ![dict exists $wanted $name]} {
             return
         }
@@ -184,9 +183,6 @@ proc guard_clock_wires {} {
         foreach line [dict keys [dict get $wanted $name]] {
             if {$line + $half > $low - $margin && $line - $half < $high + $margin} {
                 dict lappend taken [list $name $line] [list [expr {$start - $margin}] [expr {$end + $margin}]]
-                if {$net ne "NULL"} {
-                    dict set near $net 1
-                }
             }
         }
     }
@@ -201,10 +197,10 @@ proc guard_clock_wires {} {
                         set via [$shape getVia]
                     }
                     foreach name [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]] {
-                        take $name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $net
+                        take $name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
                     }
                 } else {
-                    take [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $net
+                    take [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
                 }
             }
         }
@@ -233,19 +229,6 @@ proc guard_clock_wires {} {
         }
     }
     rename take {}
-
-    # Hold the wires on those lines too, so that the router cannot move one
-    # away and give its track to a changed net. Port nets stay free, because
-    # moved pins may land among their wires at the edge.
-    set held {}
-    foreach net [dict keys $near] {
-        if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWireType] eq "FIXED"
-                || [llength [$net getBTerms]]} {
-            continue
-        }
-        lappend held [list $net [$net getWireType]]
-        $net setWireType FIXED
-    }
 
     # Block the free stretches of each line beside each clock wire
     set guards {}
@@ -305,17 +288,12 @@ proc guard_clock_wires {} {
             }
         }
     }
-    return [list $guards $held]
+    return $guards
 }
 
-proc release_clock_wires {guard} {
-    lassign $guard guards held
-    foreach obstruction $guards {
-        odb::dbObstruction_destroy $obstruction
-    }
-    foreach item $held {
-        lassign $item net type
-        $net setWireType $type
+proc release_clock_wires {guards} {
+    foreach guard $guards {
+        odb::dbObstruction_destroy $guard
     }
 }
 

@@ -147,13 +147,12 @@ foreach name $clock_nets {
 # router may still move other nets' wires to make way, and those keep out of
 # the blockages too.
 proc route_changed {names drc_report} {
-    set guard [guard_clock_wires]
-    puts "eco: [llength $names] nets to route, [llength [lindex $guard 0]] blockages beside the clock wires,\
-        [llength [lindex $guard 1]] nets held beside them"
+    set guards [guard_clock_wires]
+    puts "eco: [llength $names] nets to route, [llength $guards] blockages beside the clock wires"
     global_route -end_incremental
     file delete $drc_report
     detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-    release_clock_wires $guard
+    release_clock_wires $guards
 }
 
 global_route -start_incremental

@@ -677,12 +677,12 @@ dict for {name net} $changed {
 # clock layers, by blockages around every clock wire while they are
 # routed. Three times the layers' spacing on the changed nets left 0.8 ps
 # of coupling on a clock leaf.
-set guard [guard_clock_wires]
-puts "meco: [llength [lindex $guard 0]] blockages beside the clock wires"
+set guards [guard_clock_wires]
+puts "meco: [llength $guards] blockages beside the clock wires"
 global_route -end_incremental
 file delete $out_dir/drc.rpt
 detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter 64 -verbose 1
-release_clock_wires $guard
+release_clock_wires $guards
 set violations 0
 set file [open $out_dir/drc.rpt]
 foreach line [split [read $file] \n] {
@@ -692,6 +692,36 @@ foreach line [split [read $file] \n] {
 }
 close $file
 puts "meco: $violations router DRC violations"
+
+# Stop before extraction, which refuses a short, and name the used spare
+# cells within 1 um of a violation for the next attempt
+if {$violations} {
+    set boxes {}
+    set file [open $out_dir/drc.rpt]
+    foreach line [split [read $file] \n] {
+        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+            lappend boxes [list $x1 $y1 $x2 $y2]
+        }
+    }
+    close $file
+    set next $avoid
+    foreach inst [dict values $mapped] {
+        set box [$inst getBBox]
+        foreach violation $boxes {
+            lassign $violation x1 y1 x2 y2
+            if {[um [$box xMin]] - 1.0 <= $x2 && [um [$box xMax]] + 1.0 >= $x1
+                    && [um [$box yMin]] - 1.0 <= $y2 && [um [$box yMax]] + 1.0 >= $y1} {
+                lappend next [$inst getName]
+                break
+            }
+        }
+    }
+    set file [open $out_dir/avoid.txt w]
+    puts $file [join [lsort -unique $next] " "]
+    close $file
+    puts "meco: spare cells beside the violations: [join [lsort -unique $next] {, }]"
+    error "meco: FAIL $violations router DRC violations"
+}
 
 
 # Give every cell its own status back
@@ -893,34 +923,7 @@ if {$supply_changed} {
 if {[llength $unrouted]} {
     lappend faults "[llength $unrouted] changed nets without wires ([join [lrange $unrouted 0 4] {, }])"
 }
-if {$violations} {
-    lappend faults "$violations router DRC violations"
-    # Name the used spare cells within 1 um of a violation, for the next attempt
-    set boxes {}
-    set file [open $out_dir/drc.rpt]
-    foreach line [split [read $file] \n] {
-        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
-            lappend boxes [list $x1 $y1 $x2 $y2]
-        }
-    }
-    close $file
-    set next $avoid
-    foreach inst [dict values $mapped] {
-        set box [$inst getBBox]
-        foreach violation $boxes {
-            lassign $violation x1 y1 x2 y2
-            if {[um [$box xMin]] - 1.0 <= $x2 && [um [$box xMax]] + 1.0 >= $x1
-                    && [um [$box yMin]] - 1.0 <= $y2 && [um [$box yMax]] + 1.0 >= $y1} {
-                lappend next [$inst getName]
-                break
-            }
-        }
-    }
-    set file [open $out_dir/avoid.txt w]
-    puts $file [join [lsort -unique $next] " "]
-    close $file
-    puts "meco: spare cells beside the violations: [join [lsort -unique $next] {, }]"
-}
+
 if {$misses} {
     lappend faults "$misses timing misses on the new paths"
 }
