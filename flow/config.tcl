@@ -120,15 +120,20 @@ set spare_flop_margin 7.0
 set spare_flop_cell_reach 136.0
 
 # ECO routes: on each clock layer, the spacing from which the extraction
-# rules give two wires no coupling capacitance
-set clock_guard {M4 0.24 M5 0.24 M6 0.288 M7 0.288}
+# rules give two wires no coupling capacitance, and the room that a blockage
+# keeps along its track from the end of any other shape (line-end keep-out,
+# line-end spacing and corner rules) and beside a wide shape
+set clock_guard {M4 0.288 M5 0.288 M6 0.288 M7 0.288}
+set guard_end_room {M4 0.070 M5 0.070 M6 0.090 M7 0.090}
+set guard_wide_room 0.072
 
-# Block the free tracks beside every clock wire on its own layer while an
-# ECO routes, and return the blockages. A blockage over a held wire counts
-# as a violation that the router cannot mend, so each one covers only a
-# free stretch of one track, ending a wire's width and spacing short of
-# every other shape there. The clock's M1 to M3 pin stubs stay open,
-# because their blockages would close the pins of cells beside them.
+# Block every free stretch of track within the extraction rules' reach of
+# a clock wire on its own layer while an ECO routes, and return the
+# blockages. Each blockage keeps the rules to the shapes around it as a wire
+# of the layer's width on that track would, because a blockage over or too
+# near a held wire is a violation that the router cannot mend. The clock's
+# M1 to M3 pin stubs stay open, because their blockages would close the pins
+# of cells beside them.
 proc guard_clock_wires {} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
@@ -142,8 +147,10 @@ proc guard_clock_wires {} {
         set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
         set lines [lsort -integer -unique [expr {$horizontal ? [$grid getGridY] : [$grid getGridX]}]]
         dict set layers $name [list $layer $horizontal $lines [expr {round($distance * $dbu)}] \
-            [expr {[$layer getWidth] + [$layer getSpacing]}] [expr {[$layer getWidth] / 2}]]
+            [expr {round([dict get $::guard_end_room $name] * $dbu)}] [expr {[$layer getWidth] / 2}] \
+            [$layer getSpacing] [$layer getWidth]]
     }
+    set wide_room [expr {round($::guard_wide_room * $dbu)}]
     set wanted [dict create]
     set clock_shapes {}
     set shape [odb::dbShape]
@@ -170,19 +177,27 @@ proc guard_clock_wires {} {
         }
     }
 
-    # Collect what stands on those lines: wires and vias of every net, the
-    # clock included, supply shapes, ports and macros
+    # Collect the room that every shape on those lines needs: wires and vias
+    # of every net, the clock included, supply shapes, ports and macros
     set taken [dict create]
     proc take {name x0 y0 x1 y1} {
-        upvar taken taken layers layers wanted wanted
+        upvar taken taken layers layers wanted wanted wide_room wide_room
         if {![dict exists $layers $name] || ![dict exists $wanted $name]} {
             return
         }
-        lassign [dict get $layers $name] layer horizontal lines reach margin half
+        lassign [dict get $layers $name] layer horizontal lines reach end_room half spacing width
         lassign [expr {$horizontal ? [list $y0 $y1 $x0 $x1] : [list $x0 $x1 $y0 $y1]}] low high start end
+        set wide [expr {$high - $low > $width}]
         foreach line [dict keys [dict get $wanted $name]] {
-            if {$line + $half > $low - $margin && $line - $half < $high + $margin} {
-                dict lappend taken [list $name $line] [list [expr {$start - $margin}] [expr {$end + $margin}]]
+            set near_low [expr {$line + $half + $spacing > $low}]
+            set near_high [expr {$line - $half - $spacing < $high}]
+            if {$near_low && $near_high} {
+                dict lappend taken [list $name $line] [list [expr {$start - $end_room}] [expr {$end + $end_room}]]
+            } elseif {$wide && $line + $half + $wide_room > $low && $line - $half - $wide_room < $high} {
+                dict lappend taken [list $name $line] [list [expr {$start - $wide_room}] [expr {$end + $wide_room}]]
+            } elseif {$line + $half + $end_room > $low && $line - $half - $end_room < $high} {
+                dict lappend taken [list $name $line] [list [expr {$start - $end_room}] [expr {$start + $end_room}]]
+                dict lappend taken [list $name $line] [list [expr {$end - $end_room}] [expr {$end + $end_room}]]
             }
         }
     }
@@ -235,7 +250,7 @@ proc guard_clock_wires {} {
     set spans [dict create]
     foreach item $clock_shapes {
         lassign $item name box
-        lassign [dict get $layers $name] layer horizontal lines reach margin half
+        lassign [dict get $layers $name] layer horizontal lines reach end_room half
         lassign $box x0 y0 x1 y1
         lassign [expr {$horizontal ? [list $y0 $y1 $x0 $x1] : [list $x0 $x1 $y0 $y1]}] low high start end
         foreach line [dict keys [dict get $wanted $name]] {
@@ -247,7 +262,7 @@ proc guard_clock_wires {} {
     set guards {}
     dict for {key wanted_spans} $spans {
         lassign $key name line
-        lassign [dict get $layers $name] layer horizontal lines reach margin half
+        lassign [dict get $layers $name] layer horizontal lines reach end_room half
         set blocked [expr {[dict exists $taken $key] ? [lsort -integer -index 0 [dict get $taken $key]] : {}}]
 
         # Join the wanted spans, then cut out every taken stretch
@@ -269,12 +284,12 @@ proc guard_clock_wires {} {
                 if {$right <= $cursor || $left >= $to} {
                     continue
                 }
-                if {$left - $cursor >= $margin} {
+                if {$left - $cursor >= $end_room} {
                     lappend free [list $cursor $left]
                 }
                 set cursor [expr {max($cursor, $right)}]
             }
-            if {$to - $cursor >= $margin} {
+            if {$to - $cursor >= $end_room} {
                 lappend free [list $cursor $to]
             }
             foreach stretch $free {
@@ -284,7 +299,9 @@ proc guard_clock_wires {} {
                 } else {
                     set box [list [expr {$line - $half}] $start [expr {$line + $half}] $end]
                 }
-                lappend guards [odb::dbObstruction_create $block $layer {*}$box]
+                set guard [odb::dbObstruction_create $block $layer {*}$box]
+                $guard setEffectiveWidth [$layer getWidth]
+                lappend guards $guard
             }
         }
     }
