@@ -2,7 +2,7 @@
 
 PYTHON_EXE ?= python3
 
-.PHONY: cts route hold-fix final units-picture clock-report test-clock-report
+.PHONY: cts route hold-fix final units-picture clock-report test-clock-report clock-pin-slew test-clock-pin-slew
 
 # Clock tree, with repair of setup and hold behind it. CTS_ARGS carries the
 # tree builder's own options, the skew bound first, from tools/tools.mk.
@@ -123,4 +123,26 @@ test-clock-report: $(HOLD_DB)
 	else \
 		grep "^clock report: FAIL" $(CLOCK_REPORT_BAD)/clock_report.log; \
 		echo "test-clock-report: rejected as expected"; \
+	fi
+
+# Slew at every register, clock gate and SRAM clock pin of the routed layout
+# at the slow corner, against the tree's limit
+CLOCK_PIN_SLEW_RUN = DEF=$(1) SDC=$(2) OUT_DIR=$(3) $(CHECK) flow/clock_pin_slew.tcl > $(3)/clock_pin_slew.log 2>&1
+
+clock-pin-slew: $(HOLD_DB)
+	@mkdir -p $(HOLD_DIR)
+	$(call CLOCK_PIN_SLEW_RUN,$(HOLD_DIR)/$(DESIGN).def,$(SDC_FUNC),$(HOLD_DIR)) \
+		|| { grep "^clock pin slew" $(HOLD_DIR)/clock_pin_slew.log; exit 1; }
+	@grep "^clock pin slew" $(HOLD_DIR)/clock_pin_slew.log
+
+# The check must fail where a clock pin's slew is over its limit
+CLOCK_PIN_SLEW_BAD := $(BUILD)/clock_pin_slew_bad
+test-clock-pin-slew: $(HOLD_DB)
+	@mkdir -p $(CLOCK_PIN_SLEW_BAD)
+	@if CLOCK_SLEW_LIMIT=1 $(call CLOCK_PIN_SLEW_RUN,$(HOLD_DIR)/$(DESIGN).def,$(SDC_FUNC),$(CLOCK_PIN_SLEW_BAD)); then \
+		grep "^clock pin slew" $(CLOCK_PIN_SLEW_BAD)/clock_pin_slew.log; \
+		echo "test-clock-pin-slew: a 1 ps slew limit passed"; exit 1; \
+	else \
+		grep "^clock pin slew: FAIL" $(CLOCK_PIN_SLEW_BAD)/clock_pin_slew.log; \
+		echo "test-clock-pin-slew: rejected as expected"; \
 	fi
