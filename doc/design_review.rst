@@ -344,6 +344,56 @@ of the base layout with the ECO's budgets are planned.
      - The sign-off rtl check of ``btb_meco``, which reads the patched RTL,
        and the project's own equivalence proof of the final ``btb_meco``
        netlist against the patched RTL in CI (``make meco-equiv``) (exist)
+   * - 30
+     - ``btb_meco`` is rebuilt on the 1.3 base. Its new nets already keep
+       three times the spacing, and the router keeps the larger of two nets'
+       rules, so double spacing on the clock nets changes no distance that
+       mattered in 1.2. The configuration registers sit on an ICGx1 leaf,
+       where 0.1 ps is about 0.02 fF, and crossings on the layers above and
+       below remain, so the clock comparison fails again at its 0.1 ps
+       tolerance.
+     - high
+     - The 0.8 ps of 1.2 is traced on the 1.2 databases first. Changed nets
+       are routed with blockages on the free tracks beside every clock wire,
+       out to the distance at which the extraction rules give no coupling.
+       The comparison checks clock nets, cells, wires and vias exactly and
+       bounds every clock pin's move by a bound derived from the crossings'
+       residue (specification, section Clock comparison bound).
+     - The trace of run 26; ``make meco-clock-report`` with its per-pin
+       bound, and ``make test-clock-compare``, whose bad cases include one
+       pin over the bound (exist)
+   * - 31
+     - ``btb_eco`` reroutes the update buses at the default spacing. Beside
+       a leaf without double spacing, in the gated queue at the update pins,
+       1.0 ps is about 0.2 fF, about 4 um of a neighbour at minimum spacing,
+       so the 1.0 ps target is missed.
+     - medium
+     - The I/O stage routes its changed nets with the same blockages as the
+       metal-only stage, and its global route reports the blockages.
+     - ``make eco-clock-report`` with the per-pin bound (exists; on the 1.3
+       layouts the worst pin still moves by more than the bound, see the
+       release notes)
+   * - 32
+     - Spare flops hung on leaves after the tree add up to 2.6 fF each
+       (0.46 fF of pin and 15 um of stub). Two on an update port register
+       leaf make it about 5 ps later at SS, which the tree never balances, so
+       the port register spread does not return to 1.1's 5.0 ps.
+     - medium
+     - Spare flops are placed before the tree within 15 um of an ungated
+       register and stay sinks of the tree builder. No clock buffer drives
+       spare flops alone.
+     - The clock report and the port register spread against 1.1 rebuilt,
+       and ``spares.sinks`` of the floorplan check, with its bad case in
+       ``tests/cases/floorplan_bad`` (exist)
+   * - 33
+     - Relocated spare flops sit among the port registers, where pin
+       density is highest, and the metal-only change must reach their D and
+       Q. Pin access is planned only inside a module.
+     - low
+     - One free site on each side of every spare flop and between the cells
+       of a module, held by ``spares.access`` of the floorplan check.
+     - ``spares.access`` with its bad case, and the metal-only stage's
+       report of which attempt routed clean (exist)
 
 The first review also checked these and found them sound: the descriptor and
 target word formats, the predicted target and fall-through address, slot
@@ -377,3 +427,8 @@ first had not reached. The second reader also followed the port bits
 through lookups in flight, both ports off, a flush, a reset, the walk and the
 configuration fence, found no fault that a case could show, and judged that
 the new paths can meet timing at the planned spacing of the spare modules.
+
+Rows 30 to 33 come from the review of the release 1.3 plan, which read the
+README, the run records of runs 23 to 25, the clock comparison, the spare
+hanging in the tree script, the metal-only sign-off file and the units
+picture of run 23. No flow was run in that review.

@@ -641,9 +641,12 @@ not gated.
 The tree is built from ``clk`` at the centre of the north edge, with a
 ``BUFx16f_ASAP7_75t_L`` at the root and LVT buffers and inverters only. It is
 built to a skew bound of 30 ps and a clock slew limit of 60 ps at SS, with
-clock wires estimated on M5 and routed on M4 to M7. Its root nets get double
-spacing. The cells of the tree are kept as built while setup and hold are
-repaired behind it.
+clock wires estimated on M5 and routed on M4 to M7. Every clock net above
+the leaves gets the tree builder's rule, and the leaf nets get a rule of
+their own, both of double spacing, so that a later route runs at least one
+track further from any clock wire. Global routing of the base showed no
+overflow with the leaf rule (run 27). The cells of the tree are kept as
+built while setup and hold are repaired behind it.
 
 The 20 SRAM clock pins stay on ``clk`` while the tree is built, because the
 tree builder balances them with the registers. A separate step that hung
@@ -1235,23 +1238,61 @@ the merged-set registers of the merge engines (``u_config.*``,
 ``u_queue.*``, ``u_port?.l*``, ``u_bank*.ms_*``) will lie. Sample points
 near those registers must lie within 16 um of a module.
 
-The count follows from the two reaches. In run 23 the 25 um reach alone
-needs 42 modules, and the closer reach at the late-change units raises that
-to 49: 25 in the south strip, 17 between the macros and 7 in the north
-strip. Each module takes two rows of about 3.4 um.
+The count follows from the two reaches. The 25 um reach alone needs 42
+modules, and the closer reach at the late-change units raises that to 49:
+25 in the south strip, 17 between the macros and 7 in the north strip. The
+gates of a module stand in two or three rows with one free site between
+neighbours, so that a change that uses two abutting gates still finds their
+pins. In release 1.2 the AND2 and OR2 of one module abutted, and the
+metal-only revision's first attempt left six end-of-line violations at
+them.
+
+Spare flops
+-----------
+
+A spare flop is only useful if it can take new state without a new clock
+cell, so it must hang on an ungated leaf of the register tree. Most
+registers sit behind clock gates, and only 546 ungated register clock pins
+remain on ``clk`` after placement. The flops are therefore placed apart from
+their module's gates, by ``flow/spare_flops.tcl`` after global placement and
+before scan stitching and the clock tree:
+
+#. For each module, the script takes the point nearest the centre of the
+   module's gates that lies within 8 um of an ungated register's clock
+   pin. A module with such a register nearby keeps its flops beside its
+   gates.
+#. The two flops go to that point, and legalization places them with one
+   free site on each side for pin access (placement padding, set again in
+   every later stage that legalizes).
+#. The flops are then FIXED, and stay sinks of ``clk`` when the tree is
+   built.
+
+The limit is 15 um between a spare flop's clock pin and an ungated
+register's. The point is planned 7 um inside it, because legalization still
+moves the flops, and because at 12 um the tree builder gave two pairs clock
+buffers of their own. SRAM clock pins are not used as anchors, because the
+tree builder clusters them apart from the registers, and a flop placed
+beside an SRAM in the channels got a leaf buffer of spare flops alone (13
+such buffers on a trial layout).
+
+The flops' own reach follows from this. Every placed cell lies within
+25 um of a module's gates, and a module's flops lie at most as far from its
+gates as the nearest ungated register allows, 108.8 um for the modules in
+the macro area, whose registers are all gated (run 27). With 2.2 um for
+the pair and legalization, every placed cell must lie within 136 um of a
+spare flop. A change in the macro area can therefore reach a spare flop
+only through a long wire, and its timing must be checked like any other.
 
 Scan and clock
 --------------
 
 The spare flops are stitched into the eight scan chains like every other
 flop, with SE on the ``scan_en`` tree, so the chains grow to 1,057 flops
-each (run 23). Each spare flop is clocked from an ungated leaf of the
-register tree, so that a flop taken into use needs no clock cell. A spare
-flop within 15 um of an ungated register or SRAM is held off the clock while
-the tree is built and is then hung on the leaf of that register. The others
-stay on ``clk``, and the tree builder gives them leaves of their own. In
-run 23, 60 of the 98 spare flops were hung, and 21 clock buffers serve
-spare flops alone.
+each. Each spare flop is clocked from an ungated leaf of the register tree,
+which the tree builder makes with the flop among the sinks of a cluster of
+real registers. In release 1.2, 60 flops were instead hung on leaves after
+the tree, and 38 stood far from every register, so the builder gave them 21
+buffers of their own and built the tree around them (skew at TT 29.2 ps).
 
 Checks
 ------
@@ -1259,50 +1300,64 @@ Checks
 ``make test-floorplan-final`` holds every module to its cells, masters,
 FIXED status and tie (``spares.modules``), every spare flop to a scan chain
 and the ``scan_en`` tree (``spares.chains``) and to an ungated leaf
-(``spares.clock``). ``make spare-reach`` measures every placed standard
-cell of the final DEF to the centre of the nearest module and fails if one
-lies beyond 25 um. ``make test-spare-reach`` removes the module that alone
-reaches the most cells and must see exactly those cells fail.
+(``spares.clock``), every spare flop to within 15 um of an ungated
+register's clock pin with no clock buffer or inverter that drives spare
+flops alone (``spares.sinks``), and every spare flop to a free site on
+each side with no two cells of a module abutting (``spares.access``). Each
+item fails on the bad layout ``tests/cases/floorplan_bad/spares.def``.
+``make spare-reach`` measures every placed standard cell of the final DEF
+to the centre of the nearest module's gates (25 um) and to the nearest
+spare flop (136 um). ``make test-spare-reach`` removes the gates of the
+module that alone reaches the most cells and must see exactly those cells
+fail, and runs the flop reach 0.5 um short of the farthest cell, which must
+fail and name that cell.
 
 Cost
 ----
 
-The figures are those of run 23, the base layout of release 1.2, against
-release 1.1 (run 22).
+The figures of release 1.2 are those of run 23, and those of release 1.3
+those of run 28.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 40 20 20 20
 
    * - Figure
      - Release 1.1
      - Release 1.2
+     - Release 1.3
    * - Spare modules, cells
      - none
      - 49, 686 (1.3% of the placed cells)
+     - 49, 686 (1.3%)
    * - Spare cell area
      - none
+     - 88.6 um2
      - 88.6 um2
    * - Clock buffers for spare flops alone
      - none
      - 21, 1.7 um2
+     - none
    * - Placed cells
      - 51,822
      - 52,414
+     - 53,889
    * - Cell area
      - 7,839.3 um2
      - 7,886.2 um2
+     - 8,061.4 um2
    * - Power of the spare cells at TT on the workload
      - none
      - 0.137 mW, nearly all in the flops' clock pins
-   * - Power of the clock buffers for spare flops alone
-     - none
-     - 0.058 mW
+     - 0.136 mW
    * - Power at TT on the workload
      - 144.51 mW
      - 144.53 mW
+     - 145.21 mW
 
-The gates and ties draw leakage alone (0.6 uW in all), because their inputs
+The 1.3 base has more cells than 1.2 because its tree is built like 1.1's,
+with a later mean arrival that the port budgets follow, and its route-stage
+repair keeps more setup in hand (run 27). The gates and ties draw leakage alone (0.6 uW in all), because their inputs
 never toggle.
 
 
@@ -1497,11 +1552,15 @@ with the netlist synthesized from the patched RTL. Both netlists are
 simulated on 4,096 random patterns, with registers, macros and ports paired
 by name and the new off registers free. With the off bits clear every
 endpoint must agree on those patterns, so the off bits are the only change
-that they show. With them set, 272 endpoints differ on the 1.2 base. The script
+that they show. With them set, 272 endpoints differ on the 1.2 and 1.3 bases. The script
 then takes the base nets, nearest the registers first, for which the patched
 netlist has a net that equals them with the bits clear, and gives each the
 patched net's value, at all of its loads or at single loads, wherever that
-removes differences without adding one. Five nets were enough:
+removes differences without adding one. Of equal base nets it takes the one
+with the most drive for each load, so that the new loads land where the
+drive has room. Counting loads alone put a long wire on an INVx1 of the
+reset tree on the 1.3 base, and a clock gate's enable behind it missed setup
+by 76.4 ps. On the 1.2 base five nets were enough:
 
 * the two nets that join the shared enable term into each port's request
   ahead of its bank decode, now ANDed with that port's bit (four loads for
@@ -1525,12 +1584,152 @@ kind, by the centre of the pins that it connects, and each new register
 onto a free spare flop, whose scan connection stays. It clears dont_touch
 on the cells that it uses, cuts their inputs from the module's tie, makes
 the connections, sets dont_touch again, and routes only the changed nets,
-with every instance fixed and the clock wires held. The changed nets are
-routed at three times the minimum spacing, because at the minimum the new
-wires beside the clock trunks moved the mean register clock arrival by more
-than 0.1 ps. Where the router leaves a violation beside a spare cell's pins,
-the stage runs again without the cells beside the violation, up to three
-times. The stage fails if any instance is added, removed, moved or resized,
-fill included, if a clock wire or a supply wire changes, if a new path
-misses timing, or if the nearest free spare of a kind lies more than 60 um
-from its pins.
+with every other net held (wire type FIXED). While they are routed, the
+free tracks beside every clock wire carry blockages, as the next section
+describes. Where the router leaves a violation, the stage names the used
+spare cells within 1 um of it and runs again without them, up to three
+times, and ``build/btb_meco/final/attempts.txt`` records the attempt that
+routed clean. The stage fails if any instance is added, removed, moved or
+resized, fill included, if a clock wire or a supply wire changes, if a new
+path or the layout misses timing, or if the nearest free spare of a kind
+lies more than 60 um from its pins.
+
+On the 1.3 base the patch holds 6 replaced nets, 10 moved pins, 16 gates
+(5 AND2, 4 INV, 3 OR2, 2 AO22, 2 OA21) and 2 flops. The first attempt left
+four violations at ``spare_24``, where a changed net met the module's own
+tie net on M2, and the second routed clean (run 27).
+
+ECO routes beside the clock
+---------------------------
+
+Both ECO stages hold every clock wire and reroute other nets. A changed
+wire that runs beside a clock wire on its own layer adds coupling
+capacitance to the clock net, and moves the arrival at every pin behind it.
+The extraction rules' distance tables end at 0.288 um on M4 to M7, which is
+6 pitches on M4 and M5 and 4.5 on M6 and M7, and a neighbour changes a
+wire's capacitance out to that distance. The clock is routed on M4 to M7.
+
+While the changed nets are routed, every free stretch of every M4 to M7
+track whose wire would lie within 0.288 um of a clock wire carries a routing
+blockage, the track right beside the clock wire included.
+``guard_clock_wires`` in ``flow/config.tcl`` makes them by query from the
+clock wires' shapes, and removes them before the database is written. A
+blockage over a held wire, or too near one, is a violation that the router
+cannot mend, so each blockage is drawn as a wire of the layer's width on its
+track would be: its effective width is the layer's width, and it keeps the
+spacing across the track, 0.070 um (0.090 um on M6 and M7) from the end of
+any shape and around line ends, and 0.072 um beside a wide shape. The
+clock's pin stubs on M1 to M3 stay open, because blockages there would close
+the pins of the cells beside them.
+
+Other ways were tried on the 1.2 and 1.3 layouts and dropped (runs 26
+and 27):
+
+* a rule of the tables' spacing on the changed nets themselves, which keeps
+  them from every wire, not only the clock's (the I/O stage's update buses
+  left 178,177 violations and an overflow of 70,970 on the 1.3 base, and
+  5,513 violations on the 1.2 base),
+* the same rule on the held clock nets, which the router does not keep
+  beside fixed wires (the metal-only revision still moved clock pins by up
+  to 1.4 ps),
+* blockages over the whole band, held wires included (100,288
+  violations),
+* blockages on free tracks that left the track right beside each clock
+  wire open (clean, but the I/O revision moved a pin by 2.30 ps, because
+  that track carries most of the coupling),
+* blockages on the tracks right beside the clock without room for line
+  ends or an effective width (184 to 3,563 violations in the south strip).
+
+On the 1.3 base the I/O stage routes its 212 update nets clean with 97,792
+blockages, and the metal-only stage routes clean on its second attempt
+(run 27). What remains is coupling where a changed wire crosses a clock wire
+on the layer above or below, and beside the clock's pin stubs on M2 and M3.
+
+Clock comparison bound
+----------------------
+
+An ECO revision keeps the base's clock tree, so ``make eco-clock-report``
+and ``make meco-clock-report`` compare it with the base in two ways. First,
+the clock nets of the two final DEFs must be equal word for word: every net
+of use CLOCK with its connections, wires, vias and routing rule, and every
+cell on those nets, the clocked cells included. Second, the latency of
+every register, clock gate and SRAM clock pin at TT, from the clock report,
+may differ from the base's by at most the bound derived below, 0.29 ps
+(``CLOCK_MOVE_BOUND`` in ``flow/backend.mk``). The report writes each
+latency to 0.001 ps. Its summary figures are printed beside the result and
+do not decide it.
+
+With the clock wires and cells unchanged, a clock pin moves only because a
+changed wire adds capacitance to a clock net. The ECO routes keep changed
+wires beyond the distance at which the extraction rules give coupling on the
+same layer, so that term is taken as zero. What is left is the capacitance
+of changed wires that cross a clock wire on the layer above or below. The
+bound is the product of three factors and the late derate.
+
+The flow extracts with ``rcx_patterns.rules`` of the ASAP7 platform. Its
+tables give an isolated M5 wire 0.0334 fF/um to nothing above
+(``Metal 5 OVER 0``) and 0.0676 fF/um under a full M6 plane
+(``Metal 5 UNDER 6``), so a crossing M6 wire of 0.032 um would add
+0.0022 fF. The extractor charges a crossing over a longer stretch, though.
+Two crossing wires of minimum width in a test layout, extracted with the
+flow's rules, gave 0.0043 fF for one crossing and 0.0087 fF at some
+positions along the wire, and the bound takes 0.0087 fF. Of every pair of
+adjacent layers that clock wires use, this is the largest (the others gave
+0.0033 to 0.0057 fF). A clock wire with neighbours gains less from a
+crossing than an isolated one.
+
+The bound assumes that at most one changed net crosses the span of any
+clock net on the path to a pin, with one horizontal and one vertical wire,
+each as long as the clock net is wide. Counted on the routed tree of the
+1.2 base (run 25), such a pair meets at most 32 wires of a large leaf of
+56 registers under a BUFx12f, and 9 wires of the leaf of the clock gate
+``u_queue.queue_entry[1].u_control_gate``.
+
+The delay per fF of a leaf driver comes from the TT Liberty, as the rise
+delay between the two table loads around the leaf's load, at 40 ps input
+slew. ICGx1 gives 3.40 ps/fF, BUFx2 1.68 ps/fF and BUFx12f 0.30 ps/fF. A
+crossing far out on the net adds the wire resistance up to it, at most
+0.15 kOhm on the clock gate's leaf. The functional constraints derate late
+cell and net delays by 1.05. Crossings times delay per fF is largest on the
+clock gate's leaf, 9 times 3.55 ps/fF. The large buffered leaves reach at
+most 28.7 ps/fF with their wire resistance, and a net above the leaves
+29.3 ps/fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 16 38
+
+   * - Factor
+     - Value
+     - Source
+   * - Capacitance of one crossing, M6 over an M5 clock wire
+     - 0.0087 fF
+     - ``rcx_patterns.rules``, extraction of two crossing wires
+   * - Crossings of one changed net on one clock net
+     - 9
+     - leaf of ``u_queue.queue_entry[1].u_control_gate``, 1.2 base
+   * - ICGx1 delay per fF at TT, 40 ps input slew
+     - 3.40 ps/fF
+     - ``asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib``, 2.88 to 5.76 fF
+   * - Wire resistance to the farthest point of that leaf
+     - 0.15 kOhm
+     - clock report's extraction, 1.2 base
+   * - Late derate of cell and net delays
+     - 1.05
+     - ``constraints/btb_func.sdc``
+   * - Same-layer coupling to clock wires
+     - 0
+     - ECO routes beside the clock
+   * - Bound, 0.0087 fF x 9 x 3.55 ps/fF x 1.05
+     - 0.29 ps
+     -
+
+The bound lies below the targets of 0.5 ps for the metal-only revision and
+1.0 ps for the I/O revision, so it stands for both. It was derived on the
+1.2 tree before the 1.3 layouts were built, and its crossing count has not
+been taken again on the 1.3 tree. A layout whose changed nets cross one
+clock net more than once, or run beside a clock wire, can exceed it, and the
+comparison then fails. ``make test-clock-compare`` shows that it fails on a
+missing latency file, a missing pin, a report with one pin's wire delay
+raised by the bound and 0.1 ps, and a DEF with one clock wire one track
+longer.
