@@ -58,6 +58,12 @@ test-meco-equiv-bad: meco-equiv
 		grep "^equiv: verdict" $(MECO_EQUIV_BAD).log; echo "test-meco-equiv-bad: rejected as expected"; \
 	fi
 
+# A mutant's synthesized netlist against the RTL. The proof starts from a
+# reset and holds scan_en low, because the clock gates open on scan_en alone
+# and a mutant of a next-state term that the gates hide otherwise differs
+# only in test mode.
+EQUIV_MUTANT_RUN = EQUIV_WALL=$(EQUIV_WALL) tools/equiv.sh --reset --functional
+
 # One AND gate of the synthesized netlist turned into an OR must end in a
 # difference (exit 1), not in a pass or in no answer
 EQUIV_BAD := $(EQUIV_DIR)/bad

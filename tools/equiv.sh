@@ -11,16 +11,18 @@ fail() {
 
 scan=0
 reset=0
+functional=0
 rtl=rtl
 while [ $# -gt 0 ]; do
     case $1 in
         --scan) scan=1; shift ;;
         --reset) reset=1; shift ;;
+        --functional) functional=1; shift ;;
         --rtl) [ $# -ge 2 ] || fail "--rtl needs a folder"; rtl=$2; shift 2 ;;
         *) break ;;
     esac
 done
-[ $# -eq 3 ] || fail "usage: tools/equiv.sh [--scan] [--reset] [--rtl DIR] NETLIST STAGES WORK"
+[ $# -eq 3 ] || fail "usage: tools/equiv.sh [--scan] [--reset] [--functional] [--rtl DIR] NETLIST STAGES WORK"
 netlist=$1
 stages=$2
 work=$3
@@ -75,9 +77,11 @@ if [ $scan -eq 1 ]; then
 fi
 cp -r "$stages" "$work/in/stages" || fail "cannot copy $stages"
 
-# Hold scan_en low, so that every scan flop loads its data pin
+# Hold scan_en low, so that every scan flop loads its data pin. Without
+# scan flops it still opens every clock gate, which is what --functional
+# takes away.
 constants=""
-[ $scan -eq 1 ] && constants="constants: {scan_en: 0}"
+[ $scan -eq 1 ] || [ $functional -eq 1 ] && constants="constants: {scan_en: 0}"
 
 # Start both designs from a reset where asked. rst_n is registered once
 # before it clears the registers, so it is held low for two clock ticks.
@@ -103,11 +107,13 @@ threads: $threads
 budget_wall_s: $wall
 report_json: report.json
 log_file: eqcheck.log
+trace_vcd: trace.vcd
 EOF
 
 # Run the proof. The outer time-out only catches a checker that overruns its
 # own budget, and counts as a failure like any other end but exit 0.
 echo "equiv: proving $netlist (wall budget $wall s, $threads threads)"
+root=$(pwd)
 cd "$work" || fail "cannot enter $work"
 timeout $((wall + 120)) eqcheck --config job.yaml > run.log 2>&1
 status=$?
@@ -115,6 +121,12 @@ verdict=$(sed -n 's/.*Verdict: //p' run.log | tail -1)
 echo "equiv: verdict ${verdict:-missing} ($(($(date +%s) - start)) s)"
 if [ $status -ne 0 ]; then
     tail -20 run.log
+
+    # List the inputs of a difference, cycle by cycle from the reset
+    if [ $status -eq 1 ]; then
+        python3 "$root/tools/equiv_trace.py" "$work" "$work/counterexample.txt" \
+            || echo "equiv: the difference has no readable trace"
+    fi
     echo "equiv: exit $status, see $work/run.log"
     echo "EQUIV FAIL"
     exit $status
