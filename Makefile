@@ -110,6 +110,9 @@ include flow/meco.mk
 # Equivalence of the synthesized and the last netlist with the RTL
 include tools/equiv.mk
 
+# Equivalence of the surviving mutants with the RTL
+include tests/mutants/mutants.mk
+
 # Sign-off of the three revisions: the sign-off command on the base's final
 # layout, on the ECO's and on the metal-only revision's, and the project's own
 # checks of what the command does not measure on each

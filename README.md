@@ -197,7 +197,12 @@ netlist with the patched one and writes the patch, and `meco`,
 `test-meco-bad`, `test-meco-src-bad`, `test-meco-check-bad`, `meco-signoff`,
 `test-meco`, `meco-equiv`, `meco-views`, `meco-check-views`,
 `meco-update-views`, `meco-scan-shift`, `meco-vt-share`, `meco-utilization`
-and `meco-clock-report` build and check it.
+and `meco-clock-report` build and check it. `mutant-equiv` synthesizes the
+surviving mutants of the sign-off's mutation check (patches in
+tests/mutants) and runs the equivalence check on each from a reset with
+`scan_en` low. It fails when a proof gives no answer.
+`test-mutant-equiv-bad` does the same for mutant 103, which the testbench
+catches, and passes only when that run ends in a difference.
 
 The project needs the sign-off command `signoff` (the project's sign-off:
 only its SIGNOFF PASS is signed off), Verilator, Yosys, OpenROAD, OpenSTA,
