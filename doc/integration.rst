@@ -8,7 +8,7 @@ revision, ``btb_eco`` for the ECO revision and ``btb_meco`` for the
 metal-only revision, with one clock, one reset, the fetch and update
 channels on its south edge and its supply pins on M9. The die is 281.232 by
 142.02 um. The RTL and the outline are frozen, and the three revisions
-passed sign-off in run 25 of the run records, release 1.2. The two ECO
+passed sign-off in run 28 of the run records, release 1.3. The two ECO
 revisions are separate changes of one base, so a chip takes one of the
 three. The hand-off views are built by ``make views``, ``make eco-views``
 and ``make meco-views``. A timing, latency or current figure that names no
@@ -37,25 +37,26 @@ ideal rising slew at the clock pin, the base's models give:
      - Early (ps)
      - Late (ps)
    * - SS
-     - 247.8
-     - 294.4
+     - 273.8
+     - 304.9
    * - TT
-     - 186.2
-     - 221.8
+     - 205.4
+     - 230.3
    * - FF
-     - 150.9
-     - 180.4
+     - 166.4
+     - 189.5
 
 The early and late figures include the 5% derate. The sign-off command
-gives the mean clock arrival at the registers as 279.1 ps at SS, 209.4 ps
-at TT and 170.2 ps at FF (run 25). Without derate, on the extracted wires at
-TT, the 8,456 registers are clocked 210.9 to 240.1 ps after the clock pin,
-a spread of 29.2 ps, and the SRAMs 225.4 to 234.0 ps (``make
-clock-report``). The spread was 15.2 ps in release 1.1. It grew with the
-spare flops, 38 of which are sinks of the tree builder. Both ECO revisions
-keep every clock cell and every clock wire. Their new and moved nets couple
-to the clock wires beside them, so some clock pins arrive later than in the
-base (up to 6.6 ps in ``btb_eco``), which the run record of run 25 lists.
+gives the mean clock arrival at the registers as 299.4 ps at SS, 225.0 ps
+at TT and 183.1 ps at FF (run 28). Without derate, on the extracted wires at
+TT, the 8,456 registers are clocked 234.2 to 250.7 ps after the clock pin,
+a spread of 16.5 ps, and the SRAMs 239.0 to 250.7 ps (``make
+clock-report``). Release 1.2 clocked them about 25 ps earlier with a spread
+of 29.2 ps, so a top balanced to the 1.2 views must be balanced again. Both
+ECO revisions keep every clock cell and every clock wire. Their changed nets
+are routed clear of the clock wires on M4 to M7, and the clock pins of
+``btb_meco`` move by at most 0.27 ps and those of ``btb_eco`` by at most
+0.61 ps (run 28).
 
 
 Reset
@@ -238,23 +239,23 @@ comes on top of that and must fit the chip's share of the budget.
      - Value
      - Run
    * - Power on the testbench's workload, TT
-     - 144.5 mW
-     - 25
+     - 145.2 mW
+     - 28
    * - SRAMs, part of that power
-     - 133.2 mW
-     - 25
-   * - Spare cells and their clock buffers, part of that power
-     - 0.2 mW
-     - 23
+     - 133.3 mW
+     - 28
+   * - Spare cells, part of that power
+     - 0.14 mW
+     - 28
    * - Current on each rail, at 0.7 V
-     - 206 mA
-     - 25
+     - 207 mA
+     - 28
    * - Static drop, VDD
-     - 1.063%, 7.44 mV
-     - 25
+     - 1.084%, 7.59 mV
+     - 28
    * - Static drop, VSS
-     - 1.040%, 7.28 mV
-     - 25
+     - 1.021%, 7.15 mV
+     - 28
 
 The total power and the drop were measured by sign-off on the routed layout.
 The SRAM part is each macro's Liberty power plus the requirements' 3 mW for
@@ -269,7 +270,7 @@ Scan
 The block has eight scan chains of SDFH flops, from ``scan_in[i]`` to
 ``scan_out[i]``. The 8,358 flops of the logic and the 98 spare flops make
 eight chains of 1,057 flops, and every chain begins and ends within 40 um of
-the north edge, near the scan pins (run 25). The chains are ordered by clock
+the north edge, near the scan pins (run 28). The chains are ordered by clock
 leaf after the clock tree. In ``btb_meco`` two of the spare flops hold the
 port off bits and stay on their chains. SDFH has only an inverted output, and each
 hop runs from one flop's ``QN`` to the next flop's ``SI``, so a chain inverts
@@ -348,10 +349,13 @@ The base holds 49 spare modules of 14 cells: two INVx2, BUFx2, NAND2x1,
 NOR2x1, AND2x2, OR2x2, AO21x1, OA21x2, XOR2x1 and AO22x1 in LVT, two
 SDFHx1 scan flops and a TIELOx1 that ties every spare input low. They are
 named ``spare_<k>_<cell>``, lie in the south strip, the six macro channels
-and the north strip, and every placed cell is within 25 um of one (run 23).
-The spare flops are clocked from ungated leaves and sit on the scan chains,
-with D tied low. A later change in metal can take them, as ``btb_meco``
-does.
+and the north strip, and every placed cell is within 25 um of a module's
+gates. The spare flops stand apart from their gates, within 15 um of an
+ungated register, so that the tree builder clocks them with real registers.
+Every placed cell lies within 136 um of a spare flop, and the flops of the
+modules in the macro area lie up to 109 um from their gates (run 28). They
+sit on the scan chains with D tied low. A later change in metal can take
+them, as ``btb_meco`` does.
 
 ``btb_meco`` has the base's pins, outline, clock tree, placement and
 supply layers, and the same budgets. Its only change of function is in the
@@ -359,16 +363,16 @@ enable packet: bits 1:0 of ``updateN_target`` turn lookup port 0 or 1 off,
 and a port that is off answers every lookup as disabled, at the same
 latency (interface specification, section Lookup ports off). A packet with
 these bits clear keeps the meaning that it has in the base, so software
-written for the base runs unchanged. The revision uses 17 spare cells and
-routes 34 nets again (run 25). Take its timing models, not the base's, for
+written for the base runs unchanged. The revision uses 18 spare cells and
+routes 39 nets again (run 28). Take its timing models, not the base's, for
 a chip that uses it.
 
 
 Hold margin at the top
 ======================
 
-The block's own hold slack at FF is +6.8 ps in the base, +6.8 ps in
-``btb_meco`` and +4.1 ps in ``btb_eco`` (run 25). The timing models of
+The block's own hold slack at FF is +5.5 ps in the base and in both ECO
+revisions (run 28). The timing models of
 both revisions agree with flat OpenSTA timing of the block within 0.6 ps on
 the ports that the views check compares. In the models of run 14, written
 with the layout tool's joint switching of tied gate inputs, the hold of
@@ -398,15 +402,15 @@ What was not checked
   as their LEF pins.
 * Equivalence was proved with ``scan_en`` at 0 and without the scan
   outputs. The chains are checked by ``make scan-shift``.
-* Three mutants of the update queue survive the testbench: 95 and 106 set a
-  state field to the value that it already holds in that branch, so they are
-  equivalent by reading, which the command did not prove, and 99 removes a
-  cancel term that the requeue's own withdraw makes redundant.
-* In the ECO revision the moved update nets pass the update queue's clock
-  trunk beside its wires, which stay as they are. No clock cell or wire
-  changed and the clock report's figures equal the base's, but 1,267 clock
-  pins move by more than 0.1 ps, up to 6.6 ps later, through the coupling
-  (run 25).
+* Three mutants of the update queue survive the testbench. 95 and 106 clear
+  a queue entry's state when ``scan_en`` opens its clock gate, and differ
+  from the RTL when ``scan_en`` rises in functional operation (run 29). With
+  ``scan_en`` low none of the three, 99 included, was decided. Keep
+  ``scan_en`` low outside scan.
+* In the ECO revision the moved update nets cross the response buffers'
+  clock leaves and pass their pin stubs on M2. No clock cell or wire
+  changed, but 214 clock pins move by more than the comparison's 0.29 ps
+  bound, up to 0.61 ps later (run 28).
 * The equivalence proof of ``btb_meco`` against the patched RTL starts from
   a reset (``rst_n`` low for two clock cycles). From any power-up state it
   gave no answer.
@@ -416,8 +420,8 @@ Open items
 ==========
 
 * The ECO revision ``btb_eco`` moves the update pins to 221.92 to 262.43 um
-  and passes sign-off with no cell changed. Its thinnest path is
-  ``predict1_ready`` at 455 ps, at +43.9 ps (run 25).
+  and passes sign-off with 4 cells resized and 1 moved. Its setup slack is
+  +47.9 ps and its hold slack +5.5 ps (run 28).
 * ``BANKS`` stays 4. At that value the design has 44,343 cells after
   synthesis (runs 14 and 22), about half of the requirements' estimate of
   80,000, so the specification's cell ceiling was corrected to 90,000 at RTL

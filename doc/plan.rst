@@ -1729,7 +1729,11 @@ The bound lies below the targets of 0.5 ps for the metal-only revision and
 1.2 tree before the 1.3 layouts were built, and its crossing count has not
 been taken again on the 1.3 tree. A layout whose changed nets cross one
 clock net more than once, or run beside a clock wire, can exceed it, and the
-comparison then fails. ``make test-clock-compare`` shows that it fails on a
+comparison then fails. On the 1.3 layouts the metal-only revision's worst
+clock pin moves by +0.274 ps, inside the bound, and the I/O revision's by
++0.613 ps, over it, because many update nets cross one leaf of the response
+buffers and some run beside the clock's pin stubs on M2 (run 28).
+``make test-clock-compare`` shows that it fails on a
 missing latency file, a missing pin, a report with one pin's wire delay
 raised by the bound and 0.1 ps, and a DEF with one clock wire one track
 longer.

@@ -119,8 +119,9 @@ effective width and keep the line-end and wide-metal rules to every shape
 around them, as run 26 worked out on the 1.2 databases.
 
 ``btb_eco`` on this base routes its 212 update nets and 11 nets of changed
-cells clean, with 97,792 blockages. The ECO budgets left ``predict0_ready``
-25.8 ps on the base, under the 38.9 ps target, so the stage now repairs
+cells clean, with 97,792 blockages. The ECO budgets leave ``predict0_ready``
++26.1 ps on the base (the stage's timing of the base, in which every port
+group is positive), under the 38.9 ps target, so the stage now repairs
 setup below 40 ps, which resized 4 cells and moved 1 (5 of 53,889 cells).
 Flow setup +46.0 ps, hold +8.2 ps. The clock comparison found no clock net,
 cell, wire or via changed, and 214 of 8,549 clock pins moved by more than

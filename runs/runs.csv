@@ -37,3 +37,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 23_spare_cells,2026-12-25,704dd3a + spare cells (uncommitted),final + signoff --only timing layout logic (all PASS),60.5,0.0,6.8,0,0,24740,52414
 24_eco_budget_trial_1.2,2026-12-25,6f6edbc,make eco-budget-trial on the 1.2 base (flow timing; every port group positive),54.1 (base budgets) / 39.3 (ECO budgets),0.0,8.1,n/a,n/a,n/a,52414
 25_release,2026-12-25,fd09276,CI + make signoff --record + make release on btb btb_eco btb_meco (all PASS; own clock comparison of btb_meco fails),60.5 (btb) / 43.9 (btb_eco) / 60.5 (btb_meco),0.0,6.8 (btb) / 4.1 (btb_eco) / 6.8 (btb_meco),0,0 judged deck markers,24740,52414
+26_clock_trace,2026-12-25,fd09276 and 6b1b88e (analysis scripts in runs/scripts/26),trace of the 1.2 ECO clock pin moves and release 1.1 rebuilt (no new layout),n/a,n/a,n/a,n/a,n/a,n/a,51822 (1.1)
+27_clock_protection,2026-12-25,7b99c09 to 2eaf599 (trials uncommitted),final + eco + meco on the 1.3 base (flow timing; trials of spare flop anchors clock rules repair margins and ECO routing),62.7 (btb) / 46.0 (btb_eco) / 48.3 (btb_meco),0.0,8.2,0,0,25073,53889
+28_release,2026-12-25,2eaf599,CI + make signoff --record + make release on btb btb_eco btb_meco (all PASS; own clock comparison of btb_eco fails),75.9 (btb) / 47.9 (btb_eco) / 68.9 (btb_meco),0.0,5.5,0,0 judged deck markers,25073,53889
+29_mutant_proofs,2026-12-25,fb29546,make mutant-equiv and make test-mutant-equiv-bad (95 and 106 differ with scan_en free; none decided with scan_en low),n/a,n/a,n/a,n/a,n/a,n/a,n/a
