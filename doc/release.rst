@@ -1,37 +1,45 @@
 =====================
-Robin-BTB release 1.2
+Robin-BTB release 1.3
 =====================
 
-Release 1.2 delivers the fetch-block branch target buffer ``btb`` in three
-revisions of one base layout, on the frozen RTL, outline, macros and pins of
-release 1.0. The base now carries spare modules for changes made in metal
-alone, so it is a new base revision with its own placement, clock tree and
-views. The ECO revision ``btb_eco`` moves the update buses 60 um east as
-before, and the metal-only revision ``btb_meco`` lets the enable packet turn
-each lookup port off, built on the base's spare cells. The two ECO
-revisions are separate changes of the same base, and no revision holds
-both. All three come from commit fd09276 and were signed off from one clean
-checkout of it in run 25. Releases 1.0 (commit 9aba22b) and 1.1 (commit
-6b1b88e) stay buildable from their commits.
+Release 1.3 delivers the fetch-block branch target buffer ``btb`` in three
+revisions of one base layout, on the frozen RTL, outline, macros, pins,
+chain count and spare gates of release 1.2. Its base is a new base revision
+whose clock tree is built with the spare flops among its real sinks, with
+double spacing on every clock net, and both ECO revisions are rebuilt on it
+with their changed nets routed clear of the clock wires. ``btb_eco`` moves
+the update buses 60 um east, and ``btb_meco`` lets the enable packet turn
+each lookup port off in metal alone. The two ECO revisions are separate
+changes of the same base, and no revision holds both. All three come from
+commit 2eaf599 and were signed off from one clean checkout of it in run 28.
+Releases 1.0 (commit 9aba22b), 1.1 (commit 6b1b88e) and 1.2 (commit
+fd09276) stay buildable from their commits.
 
 
-Changes from release 1.1
+Changes from release 1.2
 ========================
 
-* 49 spare modules of 14 cells (11 LVT gates of whole drives, 2 scan flops
-  and a tie cell) are placed by ``flow/spares.tcl`` after the macros and
-  before global placement, in the rows that it finds in the south strip, the
-  six macro channels and the north strip. Every placed cell lies within
-  25 um of a module (``make spare-reach``, with a bad case). The spare flops
-  sit on the scan chains and on ungated clock leaves (runs 23 and 24).
-* ``btb_meco``: patches of the RTL, model and testbench in ``eco/meco``,
-  which make applies to copies; ``test=portoff`` in the patched testbench;
-  the patch finder (``make meco-patch``), which compares the base's final
-  netlist with the patched RTL's; and the stage ``flow/meco.tcl``, which
-  maps the patch onto the nearest free spare cells and routes only the
-  changed nets.
-* The ECO revision is rebuilt by its script on the 1.2 base. The 1.2 base
-  was timed with the ECO's budgets first (run 24).
+* The spare flops move after global placement to within 8 um (planned) of
+  an ungated register's clock pin, as near their module's gates as that
+  allows, with one free site on each side, and stay sinks of the tree
+  builder. No clock buffer drives spare flops alone, which the floorplan
+  check holds (``spares.sinks``), and the module gates stand one site apart
+  (``spares.access``). ``make spare-reach`` measures the flops' own reach
+  too (runs 27 and 28).
+* Every clock net above the leaves gets the tree builder's rule and every
+  leaf net a rule of double spacing on M4 to M7.
+* Hold repair keeps 60 ps of setup on the global routes and 55 ps in the
+  hold stage, and setup repair there aims 20 ps past zero.
+* Both ECO stages block every free track stretch within 0.288 um of a clock
+  wire on M4 to M7 while they route (specification, section ECO routes
+  beside the clock). The I/O stage repairs setup below 40 ps. The
+  metal-only stage fails on any timing miss of the layout and on a router
+  violation before extraction, and its patch finder taps the equal net
+  with the most drive for each load.
+* The clock comparison of each ECO revision checks every clock net and
+  cell word for word and bounds every clock pin's move by 0.29 ps, derived
+  in the specification, section Clock comparison bound.
+* ``make clock-pin-slew`` gives the slew of every clock pin at SS.
 
 
 Revisions
@@ -72,21 +80,22 @@ Revisions
      - ``views/btb_eco/`` with the same names
      - ``views/btb_meco/`` with the same names
 
-The three revisions share the outline, the clock tree, the scan chains and
-every cell's place. The ECO changed no cell, and the metal-only revision
-only connects spare cells that the base already holds.
+The three revisions share the outline, the clock tree and the scan chains.
+The I/O revision resized 4 cells and moved 1 of the base's 53,889, and the
+metal-only revision only connects spare cells that the base already holds.
 
 
 Checks
 ======
 
-Run 25 ran, on clean checkouts of commit fd09276 with an empty HOME:
+Run 28 ran, on clean checkouts of commit 2eaf599 with an empty HOME:
 
-1. ``.ci/run``, which calls ``make test``: passed in 28 minutes 14 seconds,
+1. ``.ci/run``, which calls ``make test``: passed in 27 minutes 20 seconds,
    with the whole sign-off running beside it.
-2. ``make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=12``, which built the
-   three revisions' views, ran the sign-off command on each, wrote
-   runs/signoff.csv, and ran the project's own checks of all three.
+2. ``make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=12 THREADS=4``, which
+   built the three revisions and their views, ran the sign-off command on
+   each, wrote runs/signoff.csv, and ran the project's own checks of all
+   three.
 3. ``make release``, after the record was committed, in the same checkout.
 
 The sign-off command gave, in step 2:
@@ -104,63 +113,82 @@ The sign-off command gave, in step 2:
      - SIGNOFF PASS, 30 checks passed
      - SIGNOFF PASS, 30 checks passed
    * - Setup, worst of both modes and all corners
-     - +60.5 ps
-     - +43.9 ps, ``predict1_ready`` at 455 ps
-     - +60.5 ps
+     - +75.9 ps
+     - +47.9 ps
+     - +68.9 ps
    * - Hold, at FF
-     - +6.8 ps
-     - +4.1 ps
-     - +6.8 ps
+     - +5.5 ps
+     - +5.5 ps
+     - +5.5 ps
    * - Frozen against the base
      - not applicable
-     - ports, clock tree, logic, pin order and outline unchanged; 0 cells
-       changed, 200 nets rerouted
+     - ports, clock tree, logic, pin order and outline unchanged; 4 cells
+       resized and 1 moved
      - ports, pins, pin order, outline, clock tree, placement, base layers
        and the M8, V7, M9 and V8 layers unchanged; 0 cells added, removed,
-       moved or resized, 34 nets rerouted
-   * - Equivalence
-     - with the RTL and its synthesis
-     - with the RTL and the base's synthesis
-     - with the patched RTL and its synthesis
+       moved or resized, 39 nets rerouted
+   * - Clock, sign-off
+     - skew 18.1 ps, port registers within 5.3 ps, clock-pin slew 32.7 ps
+     - skew 18.1 ps, port registers within 5.3 ps
+     - skew 18.1 ps, port registers within 5.3 ps
    * - Mutants, coverage
      - 30 of 30 and 17 of 20; 100% lines, 99.67% branches
      - the same
      - 30 of 30 and 17 of 20; 100% lines, 99.68% branches
    * - Static drop, power at TT
-     - 1.063% and 1.040%, 144.5 mW
-     - 1.063%, 144.5 mW
-     - 1.063% and 1.040%, 144.5 mW
+     - 1.084% and 1.021%, 145.2 mW
+     - 1.084% and 1.021%, 145.2 mW
+     - 1.084% and 1.021%, 145.2 mW
    * - Views compared with a rebuild
      - 4 of 4
      - 4 of 4
      - 4 of 4
 
-The record of run 25 has the own checks, the metal-only revision's spare
-cells, nets and new paths, and the before-and-after table against release
-1.1. Step 3, with the release bars, gave SIGNOFF PASS for ``btb``
-(30 checks, 17 figures within 2% of the record), ``btb_eco`` (31 checks,
-18 figures) and ``btb_meco`` (31 checks, 17 figures). Step 2 ended with a
-failing status, because the own clock comparison of ``btb_meco`` with the
-base failed; every other own check passed.
+The project's own clock comparisons against the base (TT, bound 0.29 ps):
+
+=============  ======================  ==========================  =============
+Revision       Clock nets and cells    Clock pins over the bound   Worst pin
+=============  ======================  ==========================  =============
+``btb_eco``    858 nets, 0 differ      214 of 8,549                +0.613 ps
+``btb_meco``   858 nets, 0 differ      0 of 8,549                  +0.274 ps
+=============  ======================  ==========================  =============
+
+Step 3, with the release bars, gave SIGNOFF PASS for ``btb`` (30 checks,
+17 figures within 2% of the record) and ``btb_eco`` (31 checks, 18
+figures) in ``make release``. Its run of ``btb_meco`` was killed by the
+kernel's out-of-memory killer in the sign-off command's crossings check,
+while a second CI ran beside it on the later commit 2c0bdb4 (passed in 26
+minutes 16 seconds). That run was then made again on its own in the same
+checkout, with the same command as ``make release``, and gave SIGNOFF PASS
+for ``btb_meco`` (31 checks, 17 figures within 2% of the record).
 
 
 Known weaknesses
 ================
 
-* The own clock comparison of ``btb_meco`` with the base fails: the new
-  nets couple to the configuration unit's clock leaf, the latest register
-  is clocked 0.7 ps later and the register skew reads 30.0 ps against
-  29.2 ps, where the comparison allows 0.1 ps. No clock cell or wire
-  changed, and three spacings of the new nets missed the tolerance.
-* The spare flops raise the clock skew from 15.2 to 29.2 ps at TT and the
-  port register spread from 5.0 to 17.8 ps at SS, inside their bounds.
-* ``btb_eco``'s hold slack is +4.1 ps at FF, down from +5.4 ps in 1.1.
+* The own clock comparison of ``btb_eco`` fails: 214 clock pins of the
+  response buffers move by more than the 0.29 ps bound, the worst by
+  +0.613 ps, which is inside the 1.0 ps target for the I/O revision. The
+  bound allows one changed net across a clock net, and many update nets
+  cross each leaf there. Part of the move comes from wires beside the
+  clock's pin stubs on M2, which the blockages leave open. So ``make
+  signoff`` ends with a failing status.
+* The metal-only stage still needs its second attempt. The first leaves
+  four violations where a changed net meets ``spare_24``'s tie net on M2.
+* The sign-off clock skew is 18.1 ps, against 16.7 ps in release 1.1; the
+  tree skew at TT (16.5 ps), the port register spread (5.3 ps at SS) and
+  the clock-pin slew (32.7 ps) are within 2 ps of 1.1's.
+* Hold at FF is +5.5 ps in every revision, 0.1 ps above the 5.4 ps target.
+* The worst data slew is 0.3069 ns at SS, against 0.2235 ns in 1.2 (limit
+  0.32 ns), at ``scan_en_buffer_87``, which a BUFx2 of setup repair drives
+  on the ``scan_en`` tree with three other buffers up to 140 um apart.
+* The spare flops of the modules in the macro area lie up to 109 um from
+  their gates, because every register there is gated, so the flops reach
+  every cell only within 136 um.
+* The 1.3 base has 53,889 cells against 52,414 in 1.2, and draws 145.2 mW
+  against 144.5 mW, inside the 145.96 mW bound.
 * The equivalence proof of ``btb_meco`` against the patched RTL starts from
   a reset.
-* The rtl check of the base leaves one of 8,404 register next states to
-  20,000 random cycles.
-* Mutants 95, 99 and 106 of the update queue survive, as the Robin-BTB
-  integration notes explain.
 * The SRAMs have typical timing views only, so their paths, the power and
   the drop are estimates.
 
@@ -173,3 +201,4 @@ Not run
   other tests only.
 * The patched testbench (``make meco-bench``) runs at make signoff, in the
   sign-off command's bench check of ``btb_meco``, not in CI.
+* CI on the release commit alone, without a sign-off beside it.
