@@ -17,7 +17,7 @@ CHECK := openroad -no_init -threads $(THREADS) -exit
 include tools/tools.mk
 
 .PHONY: all synth floorplan place picture test test-signoff-chain test-flow-chain test-function test-units fourstate \
-	test-fourstate-bad test-floorplan test-floorplan-final test-bad-case test-early test-routed signoff signoff-runs \
+	test-fourstate-bad test-floorplan test-floorplan-final test-scan-enable-tree test-bad-case test-early test-routed signoff signoff-runs \
 	own-checks release clean FORCE
 .DELETE_ON_ERROR:
 
@@ -168,7 +168,7 @@ test-signoff-chain: test-function .WAIT test-early .WAIT test-routed .WAIT test-
 
 # The layout that the sign-off chain waits for, then the unit benches, the
 # four-state runs and the equivalence proofs
-test-flow-chain: place .WAIT test-floorplan .WAIT test-bad-case .WAIT final .WAIT test-floorplan-final \
+test-flow-chain: place .WAIT test-floorplan .WAIT test-bad-case .WAIT final .WAIT test-floorplan-final .WAIT test-scan-enable-tree \
 	.WAIT test-spare-reach .WAIT eco .WAIT meco .WAIT test-meco-bad .WAIT test-meco-src-bad .WAIT test-meco-check-bad \
 	.WAIT test-units .WAIT fourstate .WAIT test-fourstate-bad \
 	.WAIT equiv-synth .WAIT equiv .WAIT eco-equiv .WAIT meco-equiv .WAIT test-equiv-bad
@@ -210,11 +210,35 @@ test-fourstate-bad:
 
 # Checks of the placed design against the floorplan and scan targets, and of
 # the final layout, whose chains were ordered again after the clock tree
+SCAN_EN_TREE := $(PLACE_DIR)/scan_en_tree.tsv
 test-floorplan: $(PLACE_DB)
-	DEF=$(PLACE_DIR)/$(DESIGN).def $(CHECK) flow/check_floorplan.tcl
+	DEF=$(PLACE_DIR)/$(DESIGN).def SCAN_EN_TREE=$(SCAN_EN_TREE) $(CHECK) flow/check_floorplan.tcl
 
 test-floorplan-final: $(FINAL_DEF)
-	DEF=$(FINAL_DEF) $(CHECK) flow/check_floorplan.tcl
+	DEF=$(FINAL_DEF) SCAN_EN_TREE=$(SCAN_EN_TREE) $(CHECK) flow/check_floorplan.tcl
+
+# The final layout with one buffer of the scan_en tree resized must fail the
+# tree's comparison with what the tree step built
+SCAN_EN_TREE_BAD := $(BUILD)/scan_en_tree_bad
+test-scan-enable-tree: $(FINAL_DEF)
+	@rm -rf $(SCAN_EN_TREE_BAD)
+	@mkdir -p $(SCAN_EN_TREE_BAD)
+	@set -- $$(awk -F '\t' 'NR == 2 {print $$1, $$2}' $(SCAN_EN_TREE)); \
+	if [ $$# -ne 2 ]; then echo "test-scan-enable-tree: no second buffer in $(SCAN_EN_TREE)"; exit 1; fi; \
+	other=BUFx2_ASAP7_75t_L; [ "$$2" = "$$other" ] && other=BUFx3_ASAP7_75t_L; \
+	echo "test-scan-enable-tree: $$1 resized from $$2 to $$other"; \
+	awk -v cell="$$1" -v from="$$2" -v to="$$other" '$$1 == "-" && $$2 == cell && $$3 == from {$$3 = to; done = 1} \
+		{print} END {exit !done}' $(FINAL_DEF) > $(SCAN_EN_TREE_BAD)/$(DESIGN).def \
+		|| { echo "test-scan-enable-tree: $$1 not found in the DEF"; exit 1; }; \
+	if DEF=$(SCAN_EN_TREE_BAD)/$(DESIGN).def SCAN_EN_TREE=$(SCAN_EN_TREE) $(CHECK) flow/check_floorplan.tcl \
+			> $(SCAN_EN_TREE_BAD)/check.log 2>&1; then \
+		echo "test-scan-enable-tree: a resized tree buffer passed"; exit 1; \
+	fi; \
+	grep -A1 "^FAIL scan.enable_tree" $(SCAN_EN_TREE_BAD)/check.log >/dev/null \
+		|| { tail -5 $(SCAN_EN_TREE_BAD)/check.log; echo "test-scan-enable-tree: failed, but not on the tree"; exit 1; }; \
+	grep -B6 "^FAIL scan.enable_tree" $(SCAN_EN_TREE_BAD)/check.log | grep "  .*$$1" | head -2; \
+	grep "^FAIL scan.enable_tree" $(SCAN_EN_TREE_BAD)/check.log; \
+	echo "test-scan-enable-tree: rejected as expected"
 
 # The check must reject a layout that breaks its rules
 test-bad-case:

@@ -459,6 +459,55 @@ foreach flop $spare_flop_cells {
 result spares.chains [expr {$off_chain == 0 && [llength $spare_flop_cells] > 0}] \
     "$off_chain of [llength $spare_flop_cells] spare flops off the scan chains or the scan_en tree"
 
+# The scan_en tree: the buffers, masters and nets that the tree step built,
+# with every SE pin of the design on it and no other load
+set tree_faults {}
+if {![info exists ::env(SCAN_EN_TREE)] || ![file readable $::env(SCAN_EN_TREE)]} {
+    lappend tree_faults "no list of the tree that the tree step built (SCAN_EN_TREE)"
+} elseif {[catch {scan_enable_tree} tree]} {
+    lappend tree_faults $tree
+} else {
+    set file [open $::env(SCAN_EN_TREE)]
+    set built [lmap line [split [string trim [read $file]] \n] {split $line \t}]
+    close $file
+    if {![llength $built]} {
+        lappend tree_faults "empty list $::env(SCAN_EN_TREE)"
+    }
+    foreach line $built {
+        if {$line ni $tree} {
+            lappend tree_faults "built [join $line { }], not in the layout"
+        }
+    }
+    foreach line $tree {
+        if {$line ni $built} {
+            lappend tree_faults "[join $line { }] not built by the tree step"
+        }
+    }
+    foreach stray [scan_enable_strays $tree] {
+        lappend tree_faults "$stray on the tree"
+    }
+    set tree_nets [dict create [[[$block findBTerm scan_en] getNet] getName] 1]
+    foreach line $tree {
+        dict set tree_nets [lindex $line 3] 1
+    }
+    set enable_pins 0
+    foreach inst [$block getInsts] {
+        set pin [$inst findITerm SE]
+        if {$pin eq "NULL"} {
+            continue
+        }
+        incr enable_pins
+        if {[$pin getNet] eq "NULL" || ![dict exists $tree_nets [[$pin getNet] getName]]} {
+            lappend tree_faults "[plain_name $inst]/SE off the tree"
+        }
+    }
+}
+foreach fault [lrange $tree_faults 0 4] {
+    puts "  $fault"
+}
+result scan.enable_tree [expr {[llength $tree_faults] == 0}] \
+    [expr {[info exists built] && [info exists enable_pins] ? "[llength $tree_faults] differences from the [llength $built] buffers that the tree step built, $enable_pins SE pins" : [lindex $tree_faults 0]}]
+
 # Spare flops: each clocked through buffers and inverters alone from clk,
 # and, once the tree is built, from a leaf buffer of it
 set clock_port [$block findBTerm clk]

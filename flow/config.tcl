@@ -119,6 +119,11 @@ set spare_flop_reach 15.0
 set spare_flop_margin 7.0
 set spare_flop_cell_reach 136.0
 
+# Hold that both ECO stages keep at FF, in ps. The flow's extracted timing
+# read 2.7 ps more hold than sign-off in 1.3 (8.2 against 5.5 ps), so this
+# is the flow's figure for the 5.4 ps target at sign-off.
+set eco_hold_target 8.1
+
 # ECO routes: on each clock layer, the spacing from which the extraction
 # rules give two wires no coupling capacitance, and the room that a blockage
 # keeps along its track from the end of any other shape (line-end keep-out,
@@ -350,5 +355,90 @@ proc check_spares {stage {flops_kept 0}} {
     puts "$stage: [dict size $modules] spare modules checked, [llength $changed] changed"
     if {![dict size $modules] || [llength $changed]} {
         error "$stage: spare cells missing or changed: [lrange $changed 0 9]"
+    }
+}
+
+# The scan_en tree: every buffer reached from the port through buffers
+# alone, one line each with its master and its input and output nets,
+# root first. The enable pins below the leaves are not listed, because the
+# tree step moves them between leaves.
+proc scan_enable_tree {} {
+    set block [ord::get_db_block]
+    set port [$block findBTerm scan_en]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        error "scan_en tree: no scan_en port or net"
+    }
+    set lines {}
+    set nets [list [$port getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [lsort -command {apply {{a b} {string compare [[$a getInst] getName] [[$b getInst] getName]}}} \
+                [$net getITerms]] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set output [[$inst findITerm Y] getNet]
+            lappend lines [list [$inst getName] [[$inst getMaster] getName] [$net getName] \
+                [expr {$output eq "NULL" ? "-" : [$output getName]}]]
+            if {$output ne "NULL"} {
+                lappend nets $output
+            }
+        }
+    }
+    return $lines
+}
+
+# Loads of the scan_en tree that are neither its buffers nor enable pins
+proc scan_enable_strays {tree} {
+    set block [ord::get_db_block]
+    set buffers [dict create]
+    foreach line $tree {
+        dict set buffers [lindex $line 0] 1
+    }
+    set strays {}
+    foreach net [concat [list [[$block findBTerm scan_en] getNet]] \
+            [lmap line $tree {$block findNet [lindex $line 3]}]] {
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] || [dict exists $buffers [$inst getName]]} {
+                continue
+            }
+            if {[[$iterm getMTerm] getName] ni {SE}} {
+                lappend strays "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    return $strays
+}
+
+# Keep the scan_en tree from repair. The layout tool's repair removes and
+# rebuilds buffers that a script placed unless the timer's dont_touch holds
+# them, and in 1.3 setup repair at placement took out the port buffer at the
+# root and put a BUFx2 in its place.
+proc keep_scan_enable_tree {} {
+    set tree [scan_enable_tree]
+    set_dont_touch [get_cells [lmap line $tree {lindex $line 0}]]
+    set_dont_touch [get_nets [concat scan_en [lmap line $tree {lindex $line 3}]]]
+    return $tree
+}
+
+# Stop when a step has changed the scan_en tree that it was given
+proc check_scan_enable_tree {stage before} {
+    set after [scan_enable_tree]
+    set changed {}
+    foreach line [concat $before $after] {
+        if {($line in $before) != ($line in $after)} {
+            lappend changed [lindex $line 0]
+        }
+    }
+    set strays [scan_enable_strays $after]
+    puts "$stage: scan_en tree of [llength $after] buffers, [llength [lsort -unique $changed]] changed,\
+        [llength $strays] other loads"
+    if {[llength $changed] || [llength $strays]} {
+        error "$stage: scan_en tree changed: [lrange [lsort -unique $changed] 0 9] [lrange $strays 0 9]"
     }
 }

@@ -142,9 +142,14 @@ while {[llength $nets]} {
 
 # Move enable pins that are now over 40 um from their leaf to the nearest
 # leaf. The tree builder moves clock gates towards their registers, far from
-# the scan_en leaf that was chosen for them at stitching.
+# the scan_en leaf that was chosen for them at stitching. The leaf nets are
+# freed from dont_touch while their pins move, and the tree is held again
+# below.
 set leaf_reach [expr {40 * [$block getDefUnits]}]
 set moved 0
+foreach leaf $leaves {
+    [lindex $leaf 0] setDoNotTouch 0
+}
 foreach leaf $leaves {
     lassign $leaf net x y pins
     foreach pin $pins {
@@ -176,6 +181,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 set_max_transition $clock_slew_limit -clock_path [all_clocks]
+set scan_enable_built [keep_scan_enable_tree]
 estimate_parasitics -placement
 
 # Report the tree before repair
@@ -259,6 +265,7 @@ puts [format "cts: %d cells, %d SLVT (%.1f%%), %d clock cells, %d of them SLVT" 
 
 # Save the tree
 check_spares cts
+check_scan_enable_tree cts $scan_enable_built
 write_db $out_dir/$design.odb
 write_def $out_dir/$design.def
 

@@ -98,6 +98,7 @@ extract
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+set scan_enable_built [keep_scan_enable_tree]
 read_parasitics
 report_timing_summary "base"
 report_port_groups "base"
@@ -213,11 +214,12 @@ report_timing_summary "moved pins"
 report_port_groups "moved pins"
 
 # Repair slew and load, then setup where it is under 40 ps and hold where it
-# fails, on the extracted wires. The tighter budgets leave the base's
-# predict0_ready 26 ps, under the ECO's setup target of 38.9 ps at sign-off.
-# Hold repair runs only on a miss, because it otherwise pads every
-# endpoint that meets hold narrowly, 1,248 buffers and 311 resized cells on
-# this layout, far from the pin move. Setup repair leaves out its last gasp,
+# is under the ECO hold target, on the extracted wires. The tighter budgets
+# leave the base's predict0_ready 26 ps, under the ECO's setup target of
+# 38.9 ps at sign-off. Hold repair runs only below the target, and aims at
+# it alone, because a higher margin pads every endpoint that meets hold
+# narrowly, 1,248 buffers and 311 resized cells on this layout, far from the
+# pin move. Setup repair leaves out its last gasp,
 # which may change the clock tree. SLVT is allowed, and pins and logic cones
 # stay as they are, so that the logic stays frozen.
 set_dont_use $dont_use_cells
@@ -234,8 +236,8 @@ set setup_floor 40.0
 if {[worst_slack -max -corner slow] < $setup_floor} {
     repair_timing -setup -setup_margin $setup_floor -skip_pin_swap -skip_last_gasp
 }
-if {[worst_slack -min -corner fast] < 0} {
-    repair_timing -hold -skip_pin_swap
+if {[worst_slack -min -corner fast] < $eco_hold_target} {
+    repair_timing -hold -hold_margin $eco_hold_target -skip_pin_swap
 }
 
 # Find the cells that the repair added, resized or moved
@@ -333,6 +335,7 @@ if {[llength $redrawn]} {
 }
 
 # Save the ECO layout before extraction, which drops the router's patches
+check_scan_enable_tree eco $scan_enable_built
 write_db $out_dir/$design.odb
 write_def $out_dir/$design.def
 

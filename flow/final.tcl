@@ -18,6 +18,7 @@ read_db $::env(ROUTE_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+set scan_enable_built [keep_scan_enable_tree]
 source $platform_dir/setRC.tcl
 
 set block [ord::get_db_block]
@@ -40,6 +41,7 @@ check_placement
 
 # Save the final design before extraction, which drops the router's patches
 check_spares final 1
+check_scan_enable_tree final $scan_enable_built
 write_db $out_dir/$design.odb
 write_def $out_dir/$design.def
 

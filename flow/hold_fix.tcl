@@ -19,6 +19,7 @@ pad_spare_flops
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+set scan_enable_built [keep_scan_enable_tree]
 set_max_transition 60 -clock_path [all_clocks]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -139,6 +140,7 @@ foreach inst [$block getInsts] {
     }
 }
 check_spares "hold fix" 1
+check_scan_enable_tree "hold fix" $scan_enable_built
 
 # Save the design before extraction, which drops the router's patches
 write_db $out_dir/$design.odb

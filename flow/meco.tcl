@@ -15,6 +15,7 @@ foreach lib [concat $fast_libs $macro_libs] {
     read_liberty -corner fast $lib
 }
 read_db $::env(BASE_DB)
+set scan_enable_built [keep_scan_enable_tree]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -798,6 +799,7 @@ puts "meco: $now_count cells with fill, [llength $cell_changes] changed against 
 set supply_changed [expr {[supply_wires] ne $base_supply}]
 
 # Save the layout before extraction, which drops the router's patches
+check_scan_enable_tree meco $scan_enable_built
 write_db $out_dir/$design.odb
 write_def $out_dir/$design.def
 

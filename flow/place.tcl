@@ -40,6 +40,14 @@ source [file join [file dirname [info script]] spare_flops.tcl]
 # Stitch the scan chains by location
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# Keep the scan_en tree as built, and list it for the layout checks
+set scan_enable_built [keep_scan_enable_tree]
+set file [open $out_dir/scan_en_tree.tsv w]
+foreach line $scan_enable_built {
+    puts $file [join $line \t]
+}
+close $file
+
 # Legalize, then repair slew, load and fanout
 estimate_parasitics -placement
 repair_design
@@ -91,6 +99,7 @@ puts [format "place: %d cells, %d SLVT (%.1f%%)" $cells $slvt [expr {100.0 * $sl
 
 # Save the placement
 check_spares place
+check_scan_enable_tree place $scan_enable_built
 write_db $out_dir/$design.odb
 write_def $out_dir/$design.def
 

@@ -19,6 +19,7 @@ pad_spare_flops
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+set scan_enable_built [keep_scan_enable_tree]
 set_max_transition 60 -clock_path [all_clocks]
 source $platform_dir/setRC.tcl
 
@@ -112,6 +113,7 @@ puts "route: $violations router DRC violations"
 
 # Save the routed design before extraction
 check_spares route
+check_scan_enable_tree route $scan_enable_built
 write_db $out_dir/$design.odb
 write_def $out_dir/$design.def
 

@@ -49,21 +49,27 @@ proc is_buffer {inst} {
     regexp {^BUF} [[$inst getMaster] getName]
 }
 
-# Return the net behind a port's input buffer. buffer_ports passes over the
-# scan inputs, which have no loads before stitching, so a buffer is added
-# here where the port has none, and every load moves behind it.
+# Return the net behind a port's own input buffer, which is placed at the
+# port. buffer_ports passes over the scan ports, so any buffer behind one
+# comes from the placer's timing repair and is taken out first. In 1.3 such
+# a BUFx2 in the middle of the die became the root of the scan_en tree.
 proc port_input {name cell} {
     set net [port_net $name]
-    set iterms [$net getITerms]
-    if {[llength $iterms] == 1 && [is_buffer [[lindex $iterms 0] getInst]]} {
+    while {[llength [set iterms [$net getITerms]]] == 1 && [is_buffer [[lindex $iterms 0] getInst]]} {
         set buffer [[lindex $iterms 0] getInst]
-        set output [$buffer findITerm Y]
-        if {[$output getNet] eq "NULL"} {
-            $output connect [odb::dbNet_create $::block "[plain $name]_buffered"]
+        set buffer_name [$buffer getName]
+        set output [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        if {$output ne "NULL"} {
+            foreach iterm [$output getITerms] {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            odb::dbNet_destroy $output
         }
-        $buffer setDoNotTouch 1
-        return [$output getNet]
+        puts "scan stitch: $buffer_name taken out behind $name"
     }
+    set iterms [$net getITerms]
     set buffered [odb::dbNet_create $::block "[plain $name]_buffered"]
     foreach iterm $iterms {
         $iterm disconnect

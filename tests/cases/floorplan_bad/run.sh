@@ -17,7 +17,7 @@ check_case() {
     log=$logs/$name.log
     echo "floorplan bad case: $name, $def with ${config:-the flow's settings}"
     status=0
-    DEF=$def FLOORPLAN_CONFIG=$config \
+    DEF=$def FLOORPLAN_CONFIG=$config SCAN_EN_TREE=$cases/scan_en_tree.tsv \
         openroad -no_init -threads 2 -exit flow/check_floorplan.tcl > "$log" 2>&1 || status=$?
     if [ "$status" -eq 0 ]; then
         echo "  the check exited 0 on a bad layout"
@@ -62,6 +62,10 @@ check_case pin_layer $cases/pin_layer.def "" \
 # ungated register near them, and abut the module's cells
 check_case spares $cases/spares.def "" \
     spares.modules spares.chains spares.clock spares.sinks spares.access
+
+# Give the scan_en port a tree buffer that the layout does not hold
+check_case scan_tree $cases/spares.def "" \
+    scan.enable_tree
 
 # Find items that no case expects to fail
 uncovered=""
