@@ -119,6 +119,11 @@ set spare_flop_reach 15.0
 set spare_flop_margin 7.0
 set spare_flop_cell_reach 136.0
 
+# Distance beyond which the extraction gives a wire no coupling capacitance
+# to its neighbour on the same layer, as measured in the run record "Clock
+# trace", section "Reach of the extraction"
+set clock_coupling_reach {M2 0.180 M3 0.144 M4 0.240 M5 0.240 M6 0.288 M7 0.288}
+
 # ECO routes: on each clock layer, the spacing from which the extraction
 # rules give two wires no coupling capacitance, and the room that a blockage
 # keeps along its track from the end of any other shape (line-end keep-out,
