@@ -138,11 +138,11 @@ own-checks:
 	@status=0; \
 	$(MAKE) -k -j 3 scan-shift vt-share utilization spare-reach test-spare-reach clock-report \
 		test-clock-report fourstate check-views test-check-views test-check-endpoints || status=1; \
-	$(MAKE) -k -j 3 eco-scan-shift eco-vt-share eco-utilization eco-clock-report test-clock-compare \
-		eco-check-views || status=1; \
+	$(MAKE) -k -j 3 eco-scan-shift eco-vt-share eco-utilization eco-clock-pins eco-clock-structure \
+		eco-clock-geometry test-clock-pins test-clock-structure test-clock-geometry eco-check-views || status=1; \
 	$(MAKE) eco-test-check-views || status=1; \
 	$(MAKE) -k -j 3 meco-scan-shift test-meco-scan-shift-bad meco-vt-share meco-utilization \
-		meco-clock-report meco-check-views || status=1; \
+		meco-clock-pins meco-clock-structure meco-clock-geometry meco-check-views || status=1; \
 	$(MAKE) meco-test-check-views test-meco-equiv-bad test-meco-check-bad || status=1; \
 	exit $$status
 

@@ -1645,95 +1645,215 @@ blockages, and the metal-only stage routes clean on its second attempt
 (run 27). What remains is coupling where a changed wire crosses a clock wire
 on the layer above or below, and beside the clock's pin stubs on M2 and M3.
 
-Clock comparison bound
-----------------------
+Clock pin budgets
+-----------------
 
-An ECO revision keeps the base's clock tree, so ``make eco-clock-report``
-and ``make meco-clock-report`` compare it with the base in two ways. First,
-the clock nets of the two final DEFs must be equal word for word: every net
-of use CLOCK with its connections, wires, vias and routing rule, and every
-cell on those nets, the clocked cells included. Second, the latency of
-every register, clock gate and SRAM clock pin at TT, from the clock report,
-may differ from the base's by at most the bound derived below, 0.29 ps
-(``CLOCK_MOVE_BOUND`` in ``flow/backend.mk``). The report writes each
-latency to 0.001 ps. Its summary figures are printed beside the result and
-do not decide it.
-
-With the clock wires and cells unchanged, a clock pin moves only because a
-changed wire adds capacitance to a clock net. The ECO routes keep changed
-wires beyond the distance at which the extraction rules give coupling on the
-same layer, so that term is taken as zero. What is left is the capacitance
-of changed wires that cross a clock wire on the layer above or below. The
-bound is the product of three factors and the late derate.
-
-The flow extracts with ``rcx_patterns.rules`` of the ASAP7 platform. Its
-tables give an isolated M5 wire 0.0334 fF/um to nothing above
-(``Metal 5 OVER 0``) and 0.0676 fF/um under a full M6 plane
-(``Metal 5 UNDER 6``), so a crossing M6 wire of 0.032 um would add
-0.0022 fF. The extractor charges a crossing over a longer stretch, though.
-Two crossing wires of minimum width in a test layout, extracted with the
-flow's rules, gave 0.0043 fF for one crossing and 0.0087 fF at some
-positions along the wire, and the bound takes 0.0087 fF. Of every pair of
-adjacent layers that clock wires use, this is the largest (the others gave
-0.0033 to 0.0057 fF). A clock wire with neighbours gains less from a
-crossing than an isolated one.
-
-The bound assumes that at most one changed net crosses the span of any
-clock net on the path to a pin, with one horizontal and one vertical wire,
-each as long as the clock net is wide. Counted on the routed tree of the
-1.2 base (run 25), such a pair meets at most 32 wires of a large leaf of
-56 registers under a BUFx12f, and 9 wires of the leaf of the clock gate
-``u_queue.queue_entry[1].u_control_gate``.
-
-The delay per fF of a leaf driver comes from the TT Liberty, as the rise
-delay between the two table loads around the leaf's load, at 40 ps input
-slew. ICGx1 gives 3.40 ps/fF, BUFx2 1.68 ps/fF and BUFx12f 0.30 ps/fF. A
-crossing far out on the net adds the wire resistance up to it, at most
-0.15 kOhm on the clock gate's leaf. The functional constraints derate late
-cell and net delays by 1.05. Crossings times delay per fF is largest on the
-clock gate's leaf, 9 times 3.55 ps/fF. The large buffered leaves reach at
-most 28.7 ps/fF with their wire resistance, and a net above the leaves
-29.3 ps/fF.
+An ECO revision keeps the base's clock tree, so three checks compare its
+clock with the base's, each with its own make target and status:
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 16 38
+   :widths: 34 66
 
-   * - Factor
-     - Value
-     - Source
-   * - Capacitance of one crossing, M6 over an M5 clock wire
-     - 0.0087 fF
-     - ``rcx_patterns.rules``, extraction of two crossing wires
-   * - Crossings of one changed net on one clock net
-     - 9
-     - leaf of ``u_queue.queue_entry[1].u_control_gate``, 1.2 base
-   * - ICGx1 delay per fF at TT, 40 ps input slew
-     - 3.40 ps/fF
-     - ``asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib``, 2.88 to 5.76 fF
-   * - Wire resistance to the farthest point of that leaf
-     - 0.15 kOhm
-     - clock report's extraction, 1.2 base
-   * - Late derate of cell and net delays
-     - 1.05
-     - ``constraints/btb_func.sdc``
-   * - Same-layer coupling to clock wires
-     - 0
-     - ECO routes beside the clock
-   * - Bound, 0.0087 fF x 9 x 3.55 ps/fF x 1.05
-     - 0.29 ps
-     -
+   * - Target
+     - Fails when
+   * - ``eco-clock-structure``, ``meco-clock-structure``
+     - a clock net differs from the base's word for word (connections,
+       wires, vias, routing rule), a cell on a clock net differs or is
+       missing, a via or rule that they use is defined otherwise, or a DEF
+       is missing or cut short
+   * - ``eco-clock-pins``, ``meco-clock-pins``
+     - a register, clock gate or SRAM clock pin at TT moves by more than its
+       revision's budget, a pin is missing, or a latency report cannot be
+       read
+   * - ``eco-clock-geometry``, ``meco-clock-geometry``
+     - a changed wire runs beside a clock wire or along one two layers
+       away, as the next section describes
 
-The bound lies below the targets of 0.5 ps for the metal-only revision and
-1.0 ps for the I/O revision, so it stands for both. It was derived on the
-1.2 tree before the 1.3 layouts were built, and its crossing count has not
-been taken again on the 1.3 tree. A layout whose changed nets cross one
-clock net more than once, or run beside a clock wire, can exceed it, and the
-comparison then fails. On the 1.3 layouts the metal-only revision's worst
-clock pin moves by +0.274 ps, inside the bound, and the I/O revision's by
-+0.613 ps, over it, because many update nets cross one leaf of the response
-buffers and some run beside the clock's pin stubs on M2 (run 28).
-``make test-clock-compare`` shows that it fails on a
-missing latency file, a missing pin, a report with one pin's wire delay
-raised by the bound and 0.1 ps, and a DEF with one clock wire one track
-longer.
+``eco-clock-report`` and ``meco-clock-report`` only write the revision's
+clock report, which the pin check reads. Each check ends with a line that
+starts with its name, ``clock structure:``, ``clock pins:`` or ``clock
+geometry:``, then ``PASS`` or ``FAIL`` and the worst figure. A check that
+cannot read its input fails with ``cannot read`` and the file in place of a
+figure.
+
+With the clock wires and cells unchanged, a clock pin moves only because a
+changed wire adds capacitance to a clock net. The budget is the largest move
+that a revision may make at any pin, 1.0 ps for the I/O revision and 0.5 ps
+for the metal-only revision (``ECO_CLOCK_BUDGET`` and ``MECO_CLOCK_BUDGET``
+in ``flow/backend.mk``). A move spends two margins of the base.
+
+The first is hold at FF. The worst hold slack of the base and of both
+revisions is +5.5 ps against the target of +5.4 ps, with the 8 ps hold
+uncertainty behind it. A path loses slack when its capture pin moves later
+or its launch pin earlier. The revision's own timing sees the move, because
+the changed wires are extracted with the rest. The timing grounds each
+coupling capacitance at a factor of one (the default of ``read_spef``),
+though, and a neighbour that switches at the clock edge
+can add as much again or take it away. A pin can therefore arrive up to the
+move later or earlier than any report shows, and a path can lose twice the
+move, which only the hold uncertainty covers. The metal-only revision gets
+the smaller share because it adds no cell and cannot repair hold.
+
+The second is the tree's skew. At TT the registers' clock pins span 234.2
+to 250.7 ps, a skew of 16.5 ps against the limit of 17.2 ps (within 2.0 ps
+of release 1.1's 15.2 ps), so 0.7 ps is left. A pin that moves later
+widens the skew only when it ends up after the latest register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - I/O
+     - Metal-only
+   * - Budget b, largest move of one pin
+     - 1.0 ps
+     - 0.5 ps
+   * - Hold that one path can lose unseen, 2b
+     - 2.0 ps
+     - 1.0 ps
+   * - Share of the 8 ps hold uncertainty
+     - 25%
+     - 12.5%
+   * - Skew if the latest register moves by b, 16.5 ps + b
+     - 17.5 ps
+     - 17.0 ps
+
+The metal-only budget keeps the skew within its limit at any pin. The I/O
+budget does not at the latest register, so the pin check prints the
+revision's skew beside the base's, and you must read it there. On the 1.3
+layouts both revisions keep the base's 16.5 ps, because every pin that moves
+by more than 0.1 ps arrives at 238 to 246 ps.
+
+The pin check reads each latency of the clock report, written to 0.001 ps,
+and reports the earliest and the latest move with their pins and the count
+of pins that move by more than 0.1 ps. A bound of 0.29 ps for both
+revisions stood here until release 1.3. It assumed that at most one changed
+net crosses each clock net on the path to a pin, and it is withdrawn,
+because the I/O revision routes about a hundred update nets across the
+leaves of the response buffers. The 1.3 layouts give these results (the
+checks run on the layouts of run 28):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Check
+     - I/O (``btb_eco``)
+     - Metal-only (``btb_meco``)
+   * - Structure
+     - PASS, 858 clock nets and 9,333 cells equal
+     - PASS, 858 clock nets and 9,333 cells equal
+   * - Pins
+     - PASS, latest move +0.613 ps, earliest -0.012 ps, 244 pins over
+       0.1 ps
+     - PASS, latest move +0.274 ps, earliest -0.035 ps, 56 pins over
+       0.1 ps
+   * - Geometry
+     - FAIL, 1,018 changed wires near clock wires
+     - FAIL, 417 changed wires near clock wires
+
+``make test-clock-pins`` shows that the pin check fails on a report with
+one pin's wire delay raised by the budget and 0.1 ps, a report folder
+without its latencies and a report that lacks one pin.
+``make test-clock-structure`` shows that the structure check fails on a DEF
+with one clock wire one track longer, one with a clock via replaced by
+another, a missing DEF, a DEF cut inside its NETS section and one without
+END DESIGN.
+
+
+Geometric check of changed wires
+--------------------------------
+
+``flow/clock_geometry.py`` reads the base's and the revision's final DEF
+with the LEFs. A net is changed when its routing differs from the base's,
+new nets included, and only the metal that the base's routing of the same
+net does not cover counts as changed. The clock wires are all routed shapes
+of the revision's nets of use CLOCK. Wires have the width of their routing
+rule, or of their layer where they are tapered, and RECT patches and the
+metal of every via count as well.
+
+A changed wire fails the check in two cases:
+
+* it lies on the layer of a clock wire, closer than the layer's coupling
+  reach below, edge to edge, and the two run side by side over some length,
+* it lies directly over or under a clock wire two layers away, so that the
+  widths of the two overlap in plan view over some length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 13 13 13 13 14 14
+
+   * - Layer
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+   * - Coupling reach
+     - 0.180 um
+     - 0.144 um
+     - 0.240 um
+     - 0.240 um
+     - 0.288 um
+     - 0.288 um
+
+The reach is the distance at which the extraction stops giving coupling
+capacitance, measured in the run record "Clock trace", section "Reach of the
+extraction". The values are kept once, as ``clock_coupling_reach`` in
+``flow/config.tcl``, which the ECO guard reads as well. M1, M8, M9 and the
+cut layers have no reach, so only the test over and under covers them.
+
+A changed net must still reach its own pins, and they lie among the
+clock's pin stubs on M1 to M3. The part of a changed wire that lies within
+0.27 um of one of its net's pin shapes is therefore listed as an exception
+and does not fail (``CLOCK_PIN_WINDOW`` in ``flow/backend.mk``). The window
+is one cell row, the span in which the router brings a wire down to a pin,
+with the M2 access on one of the row's tracks and the drop from M3. On the
+1.3 layouts a window of 0.5 um still leaves 980 of the I/O revision's 1,018
+findings, so the result does not hinge on its size.
+
+The check writes ``clock_geometry.tsv`` beside the revision's DEF, with one
+line for each exception (net, layer, length) and each violation (net,
+layer, clock net, its layer, distance, run length and box). Its log gives
+the counts by layer and the 20 nearest violations.
+``make test-clock-geometry`` plants a 1 um wire of a changed net at half the
+reach beside an M4 clock wire, far from the net's pins, and one right over
+the same clock wire on M6, and requires that both are listed. It also
+requires the check to fail on a missing DEF.
+
+On the 1.3 layouts the check fails, because the guard of release 1.3 keeps
+no blockage on M2 and M3 and none over or under a clock wire two layers
+away:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Changed wires near clock wires
+     - I/O (``btb_eco``)
+     - Metal-only (``btb_meco``)
+   * - Beside, on M2 and M3
+     - 374 and 453
+     - 122 and 196
+   * - Beside, on M4 to M6
+     - 32, 4 and 6
+     - 22, 8 and 5
+   * - Over or under, two layers away
+     - 158
+     - 74
+   * - Nearest on M2 and M3
+     - 0.018 um, one track
+     - 0.018 um, one track
+   * - Changed nets with a violation, of all changed
+     - 116 of 247
+     - 31 of 39
+   * - Exceptions at own pins
+     - 93
+     - 125
+
+Beside the clock on M4 to M6 the runs are short, at most 0.384 um. They
+were not examined one by one, but the guard leaves open the room around line
+ends and held shapes, where they can lie.

@@ -102,15 +102,37 @@ endef
 clock-report: $(HOLD_DB)
 	$(call clock_report,$(HOLD_DIR)/$(DESIGN).def,$(SDC_FUNC),$(HOLD_DIR))
 
-# Largest change of clock arrival, in ps, that a revision may make at any
-# clock pin of the base (specification, section Clock comparison bound)
-CLOCK_MOVE_BOUND := 0.29
+# Largest move of clock arrival, in ps, that each ECO revision may make at
+# any clock pin of the base (specification, section Clock pin budgets)
+ECO_CLOCK_BUDGET := 1.0
+MECO_CLOCK_BUDGET := 0.5
 
-# Compare a revision's clock nets and clock pin latencies with the base's.
-# The arguments are the revision's report folder and its final DEF.
-define clock_compare
-	@tclsh flow/clock_compare.tcl $(HOLD_DIR) $(1) $(FINAL_DEF) $(2) $(CLOCK_MOVE_BOUND) \
-		> $(1)/clock_compare.log 2>&1; status=$$?; cat $(1)/clock_compare.log; exit $$status
+# Checks of a revision's clock tree against the base's, each with its own
+# status. clock_structure takes the revision's DEF and a log folder,
+# clock_pins the revision's report folder and budget, and clock_geometry the
+# revision's DEF and a log folder.
+define clock_structure
+	@tclsh flow/clock_structure.tcl $(FINAL_DEF) $(1) > $(2)/clock_structure.log 2>&1; \
+		status=$$?; cat $(2)/clock_structure.log; exit $$status
+endef
+
+define clock_pins
+	@tclsh flow/clock_pins.tcl $(HOLD_DIR) $(1) $(2) > $(1)/clock_pins.log 2>&1; \
+		status=$$?; cat $(1)/clock_pins.log; exit $$status
+endef
+
+# Shapes of the clock nets and the LEFs' pin shapes for the geometry check,
+# with the coupling reach that the ECO guard keeps as well. A changed wire
+# may come nearer to the clock within CLOCK_PIN_WINDOW um of one of its own
+# pins (specification, section Geometric check of changed wires).
+CLOCK_PIN_WINDOW := 0.27
+CLOCK_GEOMETRY_RUN = BASE_DEF=$(FINAL_DEF) DEF=$(1) OUT=$(2)/clock_geometry.tsv PIN_WINDOW=$(CLOCK_PIN_WINDOW) \
+	LEFS="$$(echo 'source $(FLOW_CONFIG); puts [concat $$tech_lef $$cell_lefs $$macro_lefs]' | tclsh)" \
+	REACH="$$(echo 'source $(FLOW_CONFIG); puts $$clock_coupling_reach' | tclsh)" \
+	$(PYTHON_EXE) flow/clock_geometry.py > $(2)/clock_geometry.log 2>&1
+
+define clock_geometry
+	@$(call CLOCK_GEOMETRY_RUN,$(1),$(2)); status=$$?; cat $(2)/clock_geometry.log; exit $$status
 endef
 
 # The report must fail where a clock slew is over its limit

@@ -1,7 +1,7 @@
 # Robin-BTB ECO revision
 
 .PHONY: eco eco-picture eco-signoff test-eco eco-scan-shift eco-vt-share eco-utilization eco-clock-report \
-	test-clock-compare
+	eco-clock-structure eco-clock-pins eco-clock-geometry test-clock-pins test-clock-structure test-clock-geometry
 
 # The ECO starts from the base's final database and writes its own layout
 ECO_BUILD := $(BUILD)_eco
@@ -50,58 +50,133 @@ eco-vt-share: $(ECO_DEF)
 eco-utilization: $(ECO_DEF)
 	$(call utilization,$(ECO_DEF),$(ECO_BUILD)/checks)
 
-# The clock tree is frozen: no clock net or cell may change, and no clock pin
-# may move by more than the bound that crossings of changed wires allow
+# The clock tree is frozen: its report, then three checks against the base.
+# No clock net or cell may change, no clock pin may move by more than the
+# revision's budget, and no changed wire may run beside a clock wire or
+# along one two layers away.
 eco-clock-report: clock-report $(ECO_DEF)
 	$(call clock_report,$(ECO_DEF),$(SDC_ECO),$(ECO_DIR))
-	$(call clock_compare,$(ECO_DIR),$(ECO_DEF))
 
-# The comparison must fail on a missing latency file, a missing clock pin, a
-# report in which one clock pin is later by more than the bound, and a DEF in
-# which one clock wire is longer. Each case is compared with the ECO itself,
-# so that it holds one fault only.
-CLOCK_COMPARE_BAD := $(ECO_BUILD)/clock_compare_bad
-test-clock-compare: eco-clock-report
-	@rm -rf $(CLOCK_COMPARE_BAD)
-	@mkdir -p $(CLOCK_COMPARE_BAD)/input $(CLOCK_COMPARE_BAD)/pin $(CLOCK_COMPARE_BAD)/late $(CLOCK_COMPARE_BAD)/wire
-	@echo "test-clock-compare: input, a report folder without its latencies"
-	@cp $(ECO_DIR)/clock_report.log $(CLOCK_COMPARE_BAD)/input/
-	@echo "test-clock-compare: pin, one clock pin left out of the latencies"
-	@cp $(ECO_DIR)/clock_report.log $(CLOCK_COMPARE_BAD)/pin/
-	@sed '2d' $(ECO_DIR)/clock_latency.tsv > $(CLOCK_COMPARE_BAD)/pin/clock_latency.tsv
-	@echo "test-clock-compare: late, the report run again with one clock pin $(CLOCK_MOVE_BOUND) + 0.1 ps later"
+eco-clock-structure: $(ECO_DEF) $(FINAL_DEF)
+	$(call clock_structure,$(ECO_DEF),$(ECO_DIR))
+
+eco-clock-pins: eco-clock-report
+	$(call clock_pins,$(ECO_DIR),$(ECO_CLOCK_BUDGET))
+
+eco-clock-geometry: $(ECO_DEF) $(FINAL_DEF)
+	$(call clock_geometry,$(ECO_DEF),$(ECO_DIR))
+
+# The pin check must fail on a report in which one clock pin is later by the
+# budget and 0.1 ps, a report folder without its latencies, and a report
+# that lacks one pin. Each case holds one fault only.
+CLOCK_PINS_BAD := $(ECO_BUILD)/clock_pins_bad
+test-clock-pins: eco-clock-report
+	@rm -rf $(CLOCK_PINS_BAD)
+	@mkdir -p $(CLOCK_PINS_BAD)/late $(CLOCK_PINS_BAD)/input $(CLOCK_PINS_BAD)/pin
+	@echo "test-clock-pins: late, the report run again with one clock pin $(ECO_CLOCK_BUDGET) + 0.1 ps later"
 	@awk -F '\t' '$$2 == "register" && $$1 ~ /^[A-Za-z0-9_.\/]+$$/ {print $$1; exit}' $(ECO_DIR)/clock_latency.tsv \
-		> $(CLOCK_COMPARE_BAD)/late/pin.txt
-	@[ -s $(CLOCK_COMPARE_BAD)/late/pin.txt ] || { echo "test-clock-compare: no register pin with a plain name"; exit 1; }
-	@LATE_PIN=$$(cat $(CLOCK_COMPARE_BAD)/late/pin.txt) LATE_PS=$$(awk "BEGIN {print $(CLOCK_MOVE_BOUND) + 0.1}") \
-		$(call CLOCK_REPORT_RUN,$(ECO_DEF),tests/cases/clock_compare_late.sdc,$(CLOCK_COMPARE_BAD)/late) \
-		|| { tail -5 $(CLOCK_COMPARE_BAD)/late/clock_report.log; exit 1; }
-	@grep "^clock compare test:" $(CLOCK_COMPARE_BAD)/late/clock_report.log
-	@echo "test-clock-compare: wire, one clock wire of the ECO DEF one track longer"
+		> $(CLOCK_PINS_BAD)/late/pin.txt
+	@[ -s $(CLOCK_PINS_BAD)/late/pin.txt ] || { echo "test-clock-pins: no register pin with a plain name"; exit 1; }
+	@LATE_PIN=$$(cat $(CLOCK_PINS_BAD)/late/pin.txt) LATE_PS=$$(awk "BEGIN {print $(ECO_CLOCK_BUDGET) + 0.1}") \
+		$(call CLOCK_REPORT_RUN,$(ECO_DEF),tests/cases/clock_pins_late.sdc,$(CLOCK_PINS_BAD)/late) \
+		|| { tail -5 $(CLOCK_PINS_BAD)/late/clock_report.log; exit 1; }
+	@grep "^clock pins test:" $(CLOCK_PINS_BAD)/late/clock_report.log
+	@echo "test-clock-pins: input, a report folder without its latencies"
+	@cp $(ECO_DIR)/clock_report.log $(CLOCK_PINS_BAD)/input/
+	@echo "test-clock-pins: pin, one clock pin left out of the latencies"
+	@cp $(ECO_DIR)/clock_report.log $(CLOCK_PINS_BAD)/pin/
+	@sed '2d' $(ECO_DIR)/clock_latency.tsv > $(CLOCK_PINS_BAD)/pin/clock_latency.tsv
+	@for case in late input pin; do \
+		if tclsh flow/clock_pins.tcl $(HOLD_DIR) $(CLOCK_PINS_BAD)/$$case $(ECO_CLOCK_BUDGET) \
+				> $(CLOCK_PINS_BAD)/$$case.log 2>&1; then \
+			cat $(CLOCK_PINS_BAD)/$$case.log; \
+			echo "test-clock-pins: the $$case case passed"; exit 1; \
+		fi; \
+	done
+	@grep -h "^clock pins: register pin $$(cat $(CLOCK_PINS_BAD)/late/pin.txt) moved" $(CLOCK_PINS_BAD)/late.log
+	@grep -h "^clock pins: FAIL [0-9.]* ps over the budget of $(ECO_CLOCK_BUDGET) ps at 1 pins$$" $(CLOCK_PINS_BAD)/late.log
+	@grep -h "^clock pins: FAIL cannot read .*/input/clock_latency.tsv$$" $(CLOCK_PINS_BAD)/input.log
+	@grep -h "^clock pins: pin .* of the base is missing" $(CLOCK_PINS_BAD)/pin.log
+	@grep -h "^clock pins: FAIL 1 pins of the base missing$$" $(CLOCK_PINS_BAD)/pin.log
+	@echo "test-clock-pins: rejected as expected"
+
+# The structure check must fail on a DEF in which one clock wire is one
+# track longer, one in which one clock via is another, a missing DEF, a DEF
+# cut inside its NETS section, and one without END DESIGN
+CLOCK_STRUCTURE_BAD := $(ECO_BUILD)/clock_structure_bad
+test-clock-structure: $(ECO_DEF) $(FINAL_DEF)
+	@rm -rf $(CLOCK_STRUCTURE_BAD)
+	@mkdir -p $(CLOCK_STRUCTURE_BAD)/wire $(CLOCK_STRUCTURE_BAD)/via $(CLOCK_STRUCTURE_BAD)/missing \
+		$(CLOCK_STRUCTURE_BAD)/cut $(CLOCK_STRUCTURE_BAD)/end
+	@echo "test-clock-structure: wire, one clock wire of the ECO DEF one track longer"
 	@awk '/^NETS / {nets = 1} /^END NETS/ {nets = 0} nets && /^    - / {clock = 0} nets && /\+ USE CLOCK/ {clock = 1} \
 		clock && !done && match($$0, /NEW M[4-7] \( [0-9]+ [0-9]+ \) \( [0-9]+ \* \)/) { \
 			split(substr($$0, RSTART, RLENGTH), word, " "); \
 			sub(/\( [0-9]+ \* \)/, "( " word[8] + 48 " * )"); done = 1; \
-			print "test-clock-compare: " word[2] " wire to x " word[8] " now ends at " word[8] + 48 > "/dev/stderr"} \
-		{print}' $(ECO_DEF) > $(CLOCK_COMPARE_BAD)/wire/$(DESIGN).def
-	@if cmp -s $(ECO_DEF) $(CLOCK_COMPARE_BAD)/wire/$(DESIGN).def; then \
-		echo "test-clock-compare: the DEF did not change"; exit 1; fi
-	@for case in input pin late wire; do \
-		dir=$(CLOCK_COMPARE_BAD)/$$case; def=$(ECO_DEF); \
-		if [ $$case = wire ]; then dir=$(ECO_DIR); def=$(CLOCK_COMPARE_BAD)/wire/$(DESIGN).def; fi; \
-		if tclsh flow/clock_compare.tcl $(ECO_DIR) $$dir $(ECO_DEF) $$def $(CLOCK_MOVE_BOUND) \
-				> $(CLOCK_COMPARE_BAD)/$$case.log 2>&1; then \
-			cat $(CLOCK_COMPARE_BAD)/$$case.log; \
-			echo "test-clock-compare: the $$case case passed"; exit 1; \
+			print "test-clock-structure: " word[2] " wire to x " word[8] " now ends at " word[8] + 48 > "/dev/stderr"} \
+		{print}' $(ECO_DEF) > $(CLOCK_STRUCTURE_BAD)/wire/$(DESIGN).def
+	@echo "test-clock-structure: via, one VIA34 of a clock net replaced by the DEF's VIA34_1_2_58_52"
+	@awk '/^NETS / {nets = 1} /^END NETS/ {nets = 0} nets && /^    - / {clock = 0} nets && /\+ USE CLOCK/ {clock = 1} \
+		clock && !done && / VIA34( ;)?$$/ { \
+			sub(/ VIA34/, " VIA34_1_2_58_52"); done = 1; \
+			print "test-clock-structure: now" $$0 > "/dev/stderr"} \
+		{print}' $(ECO_DEF) > $(CLOCK_STRUCTURE_BAD)/via/$(DESIGN).def
+	@echo "test-clock-structure: cut, the ECO DEF cut 100,000 lines into its NETS section"
+	@awk '/^NETS / {start = NR} {print} start && NR == start + 100000 {exit}' $(ECO_DEF) \
+		> $(CLOCK_STRUCTURE_BAD)/cut/$(DESIGN).def
+	@echo "test-clock-structure: end, the ECO DEF without END DESIGN"
+	@grep -v "^END DESIGN" $(ECO_DEF) > $(CLOCK_STRUCTURE_BAD)/end/$(DESIGN).def
+	@for case in wire via cut end; do \
+		if cmp -s $(ECO_DEF) $(CLOCK_STRUCTURE_BAD)/$$case/$(DESIGN).def; then \
+			echo "test-clock-structure: the $$case DEF did not change"; exit 1; \
 		fi; \
 	done
-	@grep -h "^clock compare: FAIL cannot read .*/input/clock_latency.tsv" $(CLOCK_COMPARE_BAD)/input.log
-	@grep -h "^clock compare: 1 clock pins of the base are missing" $(CLOCK_COMPARE_BAD)/pin.log
-	@grep -h "^clock compare: register pin $$(cat $(CLOCK_COMPARE_BAD)/late/pin.txt) moved" $(CLOCK_COMPARE_BAD)/late.log
-	@grep -h "^clock compare: FAIL 1 clock pins moved by more than" $(CLOCK_COMPARE_BAD)/late.log
-	@grep -h "^clock compare: the wires or vias of clock net" $(CLOCK_COMPARE_BAD)/wire.log
-	@grep -h "^clock compare: FAIL 1 clock nets" $(CLOCK_COMPARE_BAD)/wire.log
-	@echo "test-clock-compare: rejected as expected"
+	@for case in wire via missing cut end; do \
+		if tclsh flow/clock_structure.tcl $(FINAL_DEF) $(CLOCK_STRUCTURE_BAD)/$$case/$(DESIGN).def \
+				> $(CLOCK_STRUCTURE_BAD)/$$case.log 2>&1; then \
+			cat $(CLOCK_STRUCTURE_BAD)/$$case.log; \
+			echo "test-clock-structure: the $$case case passed"; exit 1; \
+		fi; \
+	done
+	@grep -h "^clock structure: the wires or vias of clock net" $(CLOCK_STRUCTURE_BAD)/wire.log
+	@grep -h "^clock structure: FAIL 1 clock nets, cells, vias or rules changed$$" $(CLOCK_STRUCTURE_BAD)/wire.log
+	@grep -h "^clock structure: the wires or vias of clock net .*VIA34_1_2_58_52" $(CLOCK_STRUCTURE_BAD)/via.log
+	@grep -h "^clock structure: FAIL 1 clock nets, cells, vias or rules changed$$" $(CLOCK_STRUCTURE_BAD)/via.log
+	@grep -h "^clock structure: FAIL cannot read .*/missing/$(DESIGN).def$$" $(CLOCK_STRUCTURE_BAD)/missing.log
+	@grep -h "^clock structure: FAIL cannot read .*/cut/$(DESIGN).def: the file ends inside its NETS section$$" \
+		$(CLOCK_STRUCTURE_BAD)/cut.log
+	@grep -h "^clock structure: FAIL cannot read .*/end/$(DESIGN).def: no END DESIGN" $(CLOCK_STRUCTURE_BAD)/end.log
+	@echo "test-clock-structure: rejected as expected"
+
+# The geometry check must fail on a DEF in which a changed net gets a wire
+# beside a clock wire, at half the coupling reach, and one in which it gets
+# a wire right over a clock wire two layers up, both far from its own pins,
+# and on a missing DEF. The ECO's own findings stay in each case, so the
+# planted wire itself must be listed.
+CLOCK_GEOMETRY_BAD := $(ECO_BUILD)/clock_geometry_bad
+CLOCK_GEOMETRY_BAD_NET := update0_valid
+test-clock-geometry: $(ECO_DEF) $(FINAL_DEF)
+	@rm -rf $(CLOCK_GEOMETRY_BAD)
+	@mkdir -p $(CLOCK_GEOMETRY_BAD)/beside $(CLOCK_GEOMETRY_BAD)/over $(CLOCK_GEOMETRY_BAD)/missing
+	@echo "test-clock-geometry: beside and over, wires of $(CLOCK_GEOMETRY_BAD_NET) planted by an M4 clock wire"
+	@$(PYTHON_EXE) tests/cases/clock_geometry_bad.py $(ECO_DEF) \
+		"$$(echo 'source $(FLOW_CONFIG); puts $$tech_lef' | tclsh)" $(CLOCK_GEOMETRY_BAD_NET) \
+		"$$(echo 'source $(FLOW_CONFIG); puts [dict get $$clock_coupling_reach M4]' | tclsh)" $(CLOCK_GEOMETRY_BAD)
+	@for case in beside over missing; do \
+		if $(call CLOCK_GEOMETRY_RUN,$(CLOCK_GEOMETRY_BAD)/$$case/$(DESIGN).def,$(CLOCK_GEOMETRY_BAD)/$$case); then \
+			cat $(CLOCK_GEOMETRY_BAD)/$$case/clock_geometry.log; \
+			echo "test-clock-geometry: the $$case case passed"; exit 1; \
+		fi; \
+	done
+	@clock=$$(cat $(CLOCK_GEOMETRY_BAD)/clock.txt); \
+		grep -P "^violation\t$(CLOCK_GEOMETRY_BAD_NET)\tM4\t$$clock\tM4\tbeside\t0\.120\t" \
+			$(CLOCK_GEOMETRY_BAD)/beside/clock_geometry.tsv \
+		&& grep -P "^violation\t$(CLOCK_GEOMETRY_BAD_NET)\tM6\t$$clock\tM4\tover\t0\.000\t" \
+			$(CLOCK_GEOMETRY_BAD)/over/clock_geometry.tsv
+	@grep -h "^clock geometry: FAIL [0-9]* changed wires near clock wires$$" \
+		$(CLOCK_GEOMETRY_BAD)/beside/clock_geometry.log $(CLOCK_GEOMETRY_BAD)/over/clock_geometry.log
+	@grep -h "^clock geometry: FAIL cannot read .*/missing/$(DESIGN).def$$" $(CLOCK_GEOMETRY_BAD)/missing/clock_geometry.log
+	@echo "test-clock-geometry: rejected as expected"
 
 # Picture of the ECO's layout, with a grey bar where the update pins were and
 # a red one where they are

@@ -1,7 +1,7 @@
 # Robin-BTB metal-only revision
 
 .PHONY: meco meco-signoff test-meco test-meco-bad meco-scan-shift test-meco-scan-shift-bad meco-vt-share \
-	meco-utilization meco-clock-report meco-views meco-update-views meco-check-views meco-test-check-views \
+	meco-utilization meco-clock-report meco-clock-structure meco-clock-pins meco-clock-geometry meco-views meco-update-views meco-check-views meco-test-check-views \
 	meco-check-endpoints
 
 # The patched copies and their synthesis come from eco/meco.mk, the patch
@@ -103,11 +103,19 @@ meco-vt-share: $(MECO_DEF)
 meco-utilization: $(MECO_DEF)
 	$(call utilization,$(MECO_DEF),$(MECO_BUILD)/checks)
 
-# The clock tree is frozen: no clock net or cell may change, and no clock pin
-# may move by more than the bound that crossings of changed wires allow
+# The clock tree is frozen: its report and the three checks of the ECO
+# revision, with this revision's budget
 meco-clock-report: clock-report $(MECO_DEF)
 	$(call clock_report,$(MECO_DEF),$(SDC_FUNC),$(MECO_DIR))
-	$(call clock_compare,$(MECO_DIR),$(MECO_DEF))
+
+meco-clock-structure: $(MECO_DEF) $(FINAL_DEF)
+	$(call clock_structure,$(MECO_DEF),$(MECO_DIR))
+
+meco-clock-pins: meco-clock-report
+	$(call clock_pins,$(MECO_DIR),$(MECO_CLOCK_BUDGET))
+
+meco-clock-geometry: $(MECO_DEF) $(FINAL_DEF)
+	$(call clock_geometry,$(MECO_DEF),$(MECO_DIR))
 
 # Hand-off views from the revision's layout into build/btb_meco/views,
 # committed in views/btb_meco

@@ -8,4 +8,4 @@ set late_driver [get_pins -of_objects [get_nets -of_objects $late_pin] -filter "
 set late_edge [get_timing_edges -from $late_driver -to $late_pin]
 set late_delay [expr {[get_property $late_edge delay_max_rise] + $::env(LATE_PS)}]
 set_assigned_delay -net -rise -max -from $late_driver -to $late_pin $late_delay
-puts "clock compare test: wire delay to [get_full_name $late_pin] set to $late_delay ps"
+puts "clock pins test: wire delay to [get_full_name $late_pin] set to $late_delay ps"
