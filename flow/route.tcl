@@ -52,14 +52,15 @@ estimate_parasitics -global_routing
 report_timing_summary "global route"
 
 # Repair setup and hold on the global routes. SLVT stays barred: its share
-# was spent at the clock tree. Setup repair aims 20 ps past zero, and hold
-# repair may not take a path below 60 ps, because a hold cell on the
+# was spent at the clock tree. Setup repair aims 40 ps past zero, which left
+# 63 ps after detailed routing where 20 ps left 53 ps on the same tree, and
+# hold repair may not take a path below 60 ps, because a hold cell on the
 # flush_valid input once cost the clock gates behind it 23 ps.
 set_dont_use $dont_use_cells
 set_dont_use $slvt_cells
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 20
+repair_timing -setup -setup_margin 40
 repair_hold {-hold_margin 2 -hold_missed_only -setup_margin 60} [list $dont_use_cells $slvt_cells]
 detailed_placement
 global_connect
