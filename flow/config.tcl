@@ -119,6 +119,9 @@ set spare_flop_reach 15.0
 set spare_flop_margin 7.0
 set spare_flop_cell_reach 136.0
 
+# Least hold at FF after an ECO, the flow's figure for 5.4 ps at sign-off (8.2 ps read 5.5 ps in 1.3)
+set eco_hold_target 8.1
+
 # ECO routes: on each clock layer, the spacing from which the extraction
 # rules give two wires no coupling capacitance, and the room that a blockage
 # keeps along its track from the end of any other shape (line-end keep-out,

@@ -38,6 +38,15 @@ proc wire_data {net} {
     return $data
 }
 
+proc wire_sign {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return {}
+    }
+    set box [$wire getBBox]
+    list [$wire count] [$wire getLength] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
 # Read the patch, a JSON file, into dicts and lists. The layout tool has no
 # JSON package, and the patch holds only objects, arrays and strings.
 set json_token {"(?:[^"\\]|\\.)*"|-?[0-9][0-9.eE+-]*|true|false|null|[][{}:,]}
@@ -543,7 +552,28 @@ proc net_of {name} {
 
 # Connect the spares: cut each used input from its tie and put it on its
 # net. The database refuses to connect pins of a dont_touch cell, so the
-# used spares lose dont_touch until they are connected.
+# used spares lose dont_touch until they are connected. A module's tie net
+# keeps its wire, and only the pieces that lead to its cut pins go.
+proc is_spare_tie {net} {
+    expr {[string match spare_*_low [$net getName]] && [is_tie $net]}
+}
+
+proc pin_boxes {iterm} {
+    set transform [[$iterm getInst] getTransform]
+    set boxes {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+            set box [odb::Rect]
+            $box init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+            $transform apply $box
+            lappend boxes [list [[$shape getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $boxes
+}
+
+set cut_pins [dict create]
+set cut_count [dict create]
 proc reconnect {iterm net} {
     set old [$iterm getNet]
     set held {}
@@ -553,6 +583,12 @@ proc reconnect {iterm net} {
             lappend held $each
         }
     }
+    if {$old ne "NULL" && [is_spare_tie $old]} {
+        dict lappend ::cut_pins [$old getName] {*}[pin_boxes $iterm]
+        dict incr ::cut_count [$old getName]
+    } else {
+        touch $old
+    }
     if {$old ne "NULL"} {
         $iterm disconnect
     }
@@ -560,7 +596,6 @@ proc reconnect {iterm net} {
     foreach each $held {
         $each setDoNotTouch 1
     }
-    touch $old
     touch $net
 }
 
@@ -593,6 +628,286 @@ dict for {id inst} $mapped {
     $inst setDoNotTouch 1
 }
 
+# Trim the tie nets of the used modules instead of routing them again.
+# Each wire is decoded into segments, vias and patches, and every piece
+# that touches a cut pin goes, with every piece that then leads nowhere.
+# What is left must still join the tie cell to every pin that stays on it.
+# The trimmed wire keeps wire type ROUTED, so the router may move it to make
+# way. Held as FIXED it covered the only free M2 track over the cut pins of
+# spare_24_inv0, and the router found no way into them.
+proc wire_items {wire} {
+    set items {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set opcodes {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM RULE END_DECODE}
+    while {[set opcode [lindex $opcodes [$decoder next]]] ne "END_DECODE"} {
+        switch -- $opcode {
+            PATH {
+                set layer [$decoder getLayer]
+                set type [$decoder getWireType]
+                set point {}
+            }
+            POINT {
+                set next [$decoder getPoint]
+                if {[llength $point]} {
+                    lappend items [list segment [$layer getName] $type {*}$point {*}$next]
+                }
+                set point $next
+            }
+            TECH_VIA {
+                set via [$decoder getTechVia]
+                lappend items [list via [$layer getName] $type {*}$point [$via getName]]
+                set layer [expr {$layer eq [$via getBottomLayer] ? [$via getTopLayer] : [$via getBottomLayer]}]
+            }
+            RECT {
+                lappend items [list rect [$layer getName] $type {*}$point {*}[$decoder getRect]]
+            }
+            default {
+                error "the wire holds a $opcode item, which the trim does not read"
+            }
+        }
+    }
+    return $items
+}
+
+# Return the shapes of a wire item as layer and box
+proc item_boxes {item} {
+    set tech [[ord::get_db] getTech]
+    lassign $item kind layer type x y
+    switch -- $kind {
+        segment {
+            lassign [lrange $item 5 6] x2 y2
+            set half [expr {[[$tech findLayer $layer] getWidth] / 2}]
+            return [list [list $layer [expr {min($x, $x2) - $half}] [expr {min($y, $y2) - $half}] \
+                [expr {max($x, $x2) + $half}] [expr {max($y, $y2) + $half}]]]
+        }
+        via {
+            set boxes {}
+            foreach box [[$tech findVia [lindex $item 5]] getBoxes] {
+                lappend boxes [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                    [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+            }
+            return $boxes
+        }
+        rect {
+            lassign [lrange $item 5 8] x1 y1 x2 y2
+            return [list [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]]
+        }
+    }
+}
+
+proc touches {boxes others} {
+    foreach box $boxes {
+        lassign $box layer x1 y1 x2 y2
+        foreach other $others {
+            lassign $other other_layer u1 v1 u2 v2
+            if {$layer eq $other_layer && $x1 <= $u2 && $u1 <= $x2 && $y1 <= $v2 && $v1 <= $y2} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# Return the two nodes of an item, a patch's node twice
+proc item_nodes {item} {
+    lassign $item kind layer type x y
+    switch -- $kind {
+        segment {
+            return [list "$layer $x $y" "$layer [lindex $item 5] [lindex $item 6]"]
+        }
+        via {
+            set via [[[ord::get_db] getTech] findVia [lindex $item 5]]
+            return [list "[[$via getBottomLayer] getName] $x $y" "[[$via getTopLayer] getName] $x $y"]
+        }
+        rect {
+            return [list "$layer $x $y" "$layer $x $y"]
+        }
+    }
+}
+
+# Split each segment at the nodes that lie inside it, so that a branch
+# from its middle is seen
+proc split_segments {items} {
+    set nodes [dict create]
+    foreach item $items {
+        foreach node [item_nodes $item] {
+            dict set nodes $node 1
+        }
+    }
+    set result {}
+    foreach item $items {
+        lassign $item kind layer type x1 y1 x2 y2
+        if {$kind ne "segment"} {
+            lappend result $item
+            continue
+        }
+        set stops [list [list $x1 $y1] [list $x2 $y2]]
+        foreach node [dict keys $nodes] {
+            lassign $node node_layer x y
+            if {$node_layer eq $layer && (($x1 == $x2 && $x == $x1 && $y > min($y1, $y2) && $y < max($y1, $y2))
+                    || ($y1 == $y2 && $y == $y1 && $x > min($x1, $x2) && $x < max($x1, $x2)))} {
+                lappend stops [list $x $y]
+            }
+        }
+        set stops [lsort -integer -index [expr {$x1 == $x2 ? 1 : 0}] -unique $stops]
+        for {set index 1} {$index < [llength $stops]} {incr index} {
+            lappend result [list segment $layer $type {*}[lindex $stops $index-1] {*}[lindex $stops $index]]
+        }
+    }
+    return $result
+}
+
+proc group_root {name member} {
+    upvar $name group
+    while {[dict exists $group $member] && [dict get $group $member] ne $member} {
+        set member [dict get $group $member]
+    }
+    return $member
+}
+
+# Return the items of the net's wire that its pins still need, or an error
+# when they do not connect every pin that is left
+proc trim_items {net cut} {
+    set items [split_segments [wire_items [$net getWire]]]
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [pin_boxes $iterm]
+    }
+    set kept {}
+    set anchors {}
+    foreach item $items {
+        set boxes [item_boxes $item]
+        if {[touches $boxes $cut]} {
+            continue
+        }
+        set touched {}
+        set index 0
+        foreach pin $pins {
+            if {[touches $boxes $pin]} {
+                lappend touched $index
+            }
+            incr index
+        }
+        lappend kept $item
+        lappend anchors $touched
+    }
+
+    # Drop pieces with an open end until none is left. A patch joins
+    # nothing, so it stays only where a wire or via of the net ends.
+    set changed 1
+    while {$changed} {
+        set changed 0
+        set degree [dict create]
+        foreach item $kept {
+            if {[lindex $item 0] ne "rect"} {
+                foreach node [item_nodes $item] {
+                    dict incr degree $node
+                }
+            }
+        }
+        set next {}
+        set next_anchors {}
+        foreach item $kept touched $anchors {
+            lassign [item_nodes $item] first second
+            if {[lindex $item 0] eq "rect"} {
+                set open [expr {![dict exists $degree $first]}]
+            } else {
+                set open [expr {![llength $touched] && ([dict get $degree $first] == 1 || [dict get $degree $second] == 1)}]
+            }
+            if {$open} {
+                set changed 1
+                continue
+            }
+            lappend next $item
+            lappend next_anchors $touched
+        }
+        set kept $next
+        set anchors $next_anchors
+    }
+
+    # Check that the pieces left join every pin, through shared nodes or a
+    # shared pin
+    if {[llength $pins] < 2} {
+        return {}
+    }
+    set group [dict create]
+    foreach item $kept touched $anchors {
+        set members [item_nodes $item]
+        foreach pin $touched {
+            lappend members "pin $pin"
+        }
+        set first [group_root group [lindex $members 0]]
+        dict set group $first $first
+        foreach member [lrange $members 1 end] {
+            set other [group_root group $member]
+            dict set group $other $first
+        }
+    }
+    set roots {}
+    for {set index 0} {$index < [llength $pins]} {incr index} {
+        if {![dict exists $group "pin $index"]} {
+            set iterm [lindex [$net getITerms] $index]
+            error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no wire left"
+        }
+        lappend roots [group_root group "pin $index"]
+    }
+    if {[llength [lsort -unique $roots]] != 1} {
+        error "the wire left on [$net getName] falls into [llength [lsort -unique $roots]] parts"
+    }
+    return $kept
+}
+
+proc write_items {wire items} {
+    set tech [[ord::get_db] getTech]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    foreach item $items {
+        lassign $item kind layer type x y
+        $encoder newPath [$tech findLayer $layer] $type
+        $encoder addPoint $x $y
+        switch -- $kind {
+            segment {
+                $encoder addPoint [lindex $item 5] [lindex $item 6]
+            }
+            via {
+                $encoder addTechVia [$tech findVia [lindex $item 5]]
+            }
+            rect {
+                $encoder addRect {*}[lrange $item 5 8]
+            }
+        }
+    }
+    $encoder end
+}
+
+set trimmed [dict create]
+dict for {name cut} $cut_pins {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        touch $net
+        continue
+    }
+    if {[catch {
+        set count [llength [wire_items $wire]]
+        set kept [trim_items $net $cut]
+    } reason]} {
+        puts "meco: tie net $name routed again, because $reason"
+        touch $net
+        continue
+    }
+    if {[llength $kept]} {
+        write_items $wire $kept
+    } else {
+        odb::dbWire_destroy $wire
+    }
+    dict set trimmed $name [wire_sign $net]
+    puts "meco: tie net $name trimmed, [dict get $cut_count $name] pins cut, [llength $kept] of $count\
+        wire pieces kept for [llength [$net getITerms]] pins"
+}
+puts "meco: [dict size $trimmed] tie nets trimmed: [join [lsort [dict keys $trimmed]] {, }]"
+
 # Check that no clock net changed and that every patch pin is connected as
 # asked
 dict for {name net} $changed {
@@ -611,22 +926,14 @@ dict for {id inst} $mapped {
 puts "meco: $created nets created, [dict size $changed] nets changed"
 puts "meco: changed nets [join [lsort [dict keys $changed]] {, }]"
 
-# Hold every other net as it is drawn. The router leaves a net of wire type
-# FIXED alone, and it would otherwise move wires of the base to make way.
-# Clock nets keep their wire data for the comparison, the rest a summary.
-proc wire_sign {net} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        return {}
-    }
-    set box [$wire getBBox]
-    list [$wire count] [$wire getLength] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}
-
+# Hold every other net but the trimmed ties as it is drawn. The router
+# leaves a net of wire type FIXED alone, and it would otherwise move wires
+# of the base to make way. Clock nets keep their wire data for the
+# comparison, the rest a summary.
 set held_nets [dict create]
 foreach net [$block getNets] {
     set name [$net getName]
-    if {[$net getSigType] in {POWER GROUND} || [dict exists $changed $name]} {
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $changed $name] || [dict exists $trimmed $name]} {
         continue
     }
     dict set held_nets $name [list [$net getWireType] [wire_sign $net]]
@@ -749,6 +1056,14 @@ dict for {name was} $held_nets {
 }
 puts "meco: [llength $clock_redrawn] of [dict size $clock_nets] clock nets and [llength $redrawn] other\
     unchanged nets redrawn"
+set moved_ties {}
+dict for {name sign} $trimmed {
+    if {[wire_sign [$block findNet $name]] ne $sign} {
+        lappend moved_ties $name
+    }
+}
+puts "meco: [llength $moved_ties] of [dict size $trimmed] trimmed tie nets moved by the router\
+    ([join $moved_ties {, }])"
 
 # List the layers of the changed nets' old and new wires
 set metals [dict create]
@@ -836,6 +1151,10 @@ set layout_setup [worst_slack -max -corner slow]
 set layout_hold [worst_slack -min -corner fast]
 puts [format "meco: setup %.1f ps, tns %.1f ps at SS, hold %.1f ps, tns %.1f ps at FF" \
     $layout_setup [total_negative_slack -max -corner slow] $layout_hold [total_negative_slack -min -corner fast]]
+if {[info exists ::env(ECO_HOLD_TARGET)]} {
+    set eco_hold_target $::env(ECO_HOLD_TARGET)
+}
+puts [format "meco: hold %.1f ps at FF against the target of %.1f ps" $layout_hold $eco_hold_target]
 
 # Give the distance from each used spare to the pins on its output net
 dict for {id inst} $mapped {
@@ -927,8 +1246,9 @@ if {[llength $unrouted]} {
 if {$misses} {
     lappend faults "$misses timing misses on the new paths"
 }
-if {$layout_setup < 0 || $layout_hold < 0} {
-    lappend faults [format "the layout misses timing (setup %.1f ps, hold %.1f ps)" $layout_setup $layout_hold]
+if {$layout_setup < 0 || $layout_hold < $eco_hold_target} {
+    lappend faults [format "the layout misses timing (setup %.1f ps, hold %.1f ps against %.1f ps)" \
+        $layout_setup $layout_hold $eco_hold_target]
 }
 if {[llength $faults]} {
     error "meco: FAIL [join $faults {, }]"
