@@ -1602,25 +1602,63 @@ tie net on M2, and the second routed clean (run 27).
 ECO routes beside the clock
 ---------------------------
 
-Both ECO stages hold every clock wire and reroute other nets. A changed
-wire that runs beside a clock wire on its own layer adds coupling
-capacitance to the clock net, and moves the arrival at every pin behind it.
-The extraction rules' distance tables end at 0.288 um on M4 to M7, which is
-6 pitches on M4 and M5 and 4.5 on M6 and M7, and a neighbour changes a
-wire's capacitance out to that distance. The clock is routed on M4 to M7.
+Both ECO stages hold every clock wire and reroute other nets. A changed wire
+that runs beside a clock wire on its own layer adds coupling capacitance to
+the clock net, and moves the arrival at every pin behind it. So does a wire
+that runs directly over or under a clock wire two layers away where the
+layer between is empty, for which the extraction rules have tables of their
+own (``Metal 4 UNDER 6``, for example). The clock is routed on M4 to M7 and
+reaches its pins through short stubs on M2 and M3. The extraction rules'
+coupling ends at the distances below (run 26). On M4 to M7 the guard keeps
+to the end of the rules' distance tables, 0.288 um, because a neighbour
+still changes a wire's fringe to ground out to there.
 
-While the changed nets are routed, every free stretch of every M4 to M7
-track whose wire would lie within 0.288 um of a clock wire carries a routing
-blockage, the track right beside the clock wire included.
-``guard_clock_wires`` in ``flow/config.tcl`` makes them by query from the
-clock wires' shapes, and removes them before the database is written. A
-blockage over a held wire, or too near one, is a violation that the router
-cannot mend, so each blockage is drawn as a wire of the layer's width on its
-track would be: its effective width is the layer's width, and it keeps the
-spacing across the track, 0.070 um (0.090 um on M6 and M7) from the end of
-any shape and around line ends, and 0.072 um beside a wide shape. The
-clock's pin stubs on M1 to M3 stay open, because blockages there would close
-the pins of the cells beside them.
+=====  ==============  ==============  =============
+Layer  Coupling ends   Guard distance  Line-end room
+=====  ==============  ==============  =============
+M2     0.180 um        0.180 um        0.056 um
+M3     0.144 um        0.144 um        0.056 um
+M4     0.240 um        0.288 um        0.070 um
+M5     0.240 um        0.288 um        0.070 um
+M6     0.288 um        0.288 um        0.090 um
+M7     0.288 um        0.288 um        0.090 um
+=====  ==============  ==============  =============
+
+While the changed nets are routed, ``guard_clock_wires`` in
+``flow/config.tcl`` puts a routing blockage on every free stretch of M2 to
+M7 track whose wire would lie within the guard distance of a clock wire on
+the same layer, the track right beside the clock wire included. On M4 to M7
+it also blocks the track directly over or under each clock wire two layers
+away, along the length of that wire: M2 stubs under M4, M3 stubs under M5,
+and the trunks of M4 to M7 against each other. Clock vias count as clock
+wires on both of their metal layers. The blockages are made by query from
+the clock wires' shapes, and removed before the database is written.
+
+On M2 and M3 the changed nets' own pins lie inside the guarded band
+wherever they sit beside a register's clock pin. The M2 and M3 tracks
+around every pin of a net being routed therefore stay open, in a pin window
+that reaches 0.108 um (three pitches) across the tracks from the pin's
+shapes on both layers, 0.108 um along M2 and 0.384 um along M3. Three
+pitches let the router land a via on the pin, keep a minimum M2 stub
+(0.037 um) with its line-end room, and climb to a nearby M3 track. Along M3
+the window must reach past the blockages beside an M4 clock trunk (0.288 um
+and two M4 pitches), because a pin under such a trunk can climb to M4 only
+beyond them. With 0.108 um along M3 as well, the metal-only stage left the
+D pin of ``u_port0.l1_status[0]``, under ``clknet_leaf_2__009949_`` on M4,
+with a short against a blockage (run 34). A changed wire inside its own pin
+window can still run beside a clock stub.
+
+A blockage over a held shape, or too near one, is a violation that the
+router cannot mend, so each blockage is drawn as a wire of the layer's width
+on its track would be. Its effective width is the layer's width, and it
+keeps the spacing across the track, the line-end room of the table above
+from the end of any shape, and 0.072 um beside a wide shape on M4 to M7.
+The shapes that it keeps clear of are the wires and vias of every net, the
+clock's included, the supply wires, the ports, and the pins and
+obstructions of the cells and memories. The memories obstruct M1 to M4
+only, so the tracks over them on M5 to M7 are guarded like any other. The
+line-end room is the line-end keep-out plus its extension along the track
+(0.025 plus 0.031 um on M2 and M3).
 
 Other ways were tried on the 1.2 and 1.3 layouts and dropped (runs 26
 and 27):
@@ -1640,10 +1678,16 @@ and 27):
 * blockages on the tracks right beside the clock without room for line
   ends or an effective width (184 to 3,563 violations in the south strip).
 
-On the 1.3 base the I/O stage routes its 212 update nets clean with 97,792
-blockages, and the metal-only stage routes clean on its second attempt
-(run 27). What remains is coupling where a changed wire crosses a clock wire
-on the layer above or below, and beside the clock's pin stubs on M2 and M3.
+On the 1.3 base the I/O stage routes its 212 update nets clean with 249,048
+blockages, and the metal-only stage routes clean on its second attempt with
+248,964, as both did with the blockages of M4 to M7 alone (97,792 and
+97,845, runs 27 and 34). Against those, the update nets take 0.2% more wire
+and 0.9% more vias. The worst clock pin of the I/O revision moves by +0.429
+ps instead of +0.613 ps, and that of the metal-only revision by +0.071 ps
+instead of +0.274 ps. What remains is coupling where a changed wire crosses
+a clock wire on the next layer, where a changed M2 or M3 wire runs under a
+clock wire two layers up, inside the pin windows, and at the line ends of
+short clock stubs, whose room the blockages keep.
 
 Clock comparison bound
 ----------------------

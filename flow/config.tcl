@@ -119,27 +119,40 @@ set spare_flop_reach 15.0
 set spare_flop_margin 7.0
 set spare_flop_cell_reach 136.0
 
-# ECO routes: on each clock layer, the spacing from which the extraction
-# rules give two wires no coupling capacitance, and the room that a blockage
-# keeps along its track from the end of any other shape (line-end keep-out,
-# line-end spacing and corner rules) and beside a wide shape
-set clock_guard {M4 0.288 M5 0.288 M6 0.288 M7 0.288}
-set guard_end_room {M4 0.070 M5 0.070 M6 0.090 M7 0.090}
-set guard_wide_room 0.072
+# Guard around the clock wires while an ECO routes: on M2 and M3 the
+# distance at which the extraction's coupling ends (clock trace, reach of the
+# extraction), and on M4 to M7 the end of the distance tables, where the
+# fringe to ground still moves. Each blockage keeps room along its track from
+# the end of any other shape (line-end keep-out, line-end spacing and corner
+# rules) and beside a wide shape. M2 and M3 have no wide-metal rule.
+set clock_guard {M2 0.180 M3 0.144 M4 0.288 M5 0.288 M6 0.288 M7 0.288}
+set guard_end_room {M2 0.056 M3 0.056 M4 0.070 M5 0.070 M6 0.090 M7 0.090}
+set guard_wide_room {M2 0.018 M3 0.018 M4 0.072 M5 0.072 M6 0.072 M7 0.072}
+set guard_stacked_layers {M4 M5 M6 M7}
 
-# Block every free stretch of track within the extraction rules' reach of
-# a clock wire on its own layer while an ECO routes, and return the
-# blockages. Each blockage keeps the rules to the shapes around it as a wire
-# of the layer's width on that track would, because a blockage over or too
-# near a held wire is a violation that the router cannot mend. The clock's
-# M1 to M3 pin stubs stay open, because their blockages would close the pins
-# of cells beside them.
-proc guard_clock_wires {} {
+# Leave M2 and M3 open around a changed net's own pins, across the tracks
+# and along them. Three pitches across let the net land a via on the pin,
+# keep a minimum-length M2 stub with its line-end room and climb on an M3
+# track nearby. Along M3 the window reaches two M4 pitches past the M4 guard
+# distance, because a pin under an M4 clock trunk can climb to M4 only
+# beyond that trunk's blockages.
+set guard_pin_window {M2 {0.108 0.108} M3 {0.108 0.384}}
+
+# Block, while an ECO routes, the free track stretches on which a new wire
+# would couple to a clock wire, and return the blockages: on every guarded
+# layer those within its guard distance of a clock wire of the same layer,
+# and on M4 to M7 also the track directly over or under a clock wire two
+# layers away. Each blockage keeps the rules to the shapes around it as a
+# wire of the layer's width on that track would, because a blockage over or
+# too near a held shape is a violation that the router cannot mend. The
+# stretches within the pin window of a changed net stay open on M2 and M3,
+# where blockages would otherwise close the pins of the nets being routed.
+proc guard_clock_wires {changed_nets} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
     set tech [$block getTech]
 
-    # Find the track lines within reach of a clock wire on each layer
+    # Find the tracks of each guarded layer
     set layers [dict create]
     foreach {name distance} $::clock_guard {
         set layer [$tech findLayer $name]
@@ -148,11 +161,35 @@ proc guard_clock_wires {} {
         set lines [lsort -integer -unique [expr {$horizontal ? [$grid getGridY] : [$grid getGridX]}]]
         dict set layers $name [list $layer $horizontal $lines [expr {round($distance * $dbu)}] \
             [expr {round([dict get $::guard_end_room $name] * $dbu)}] [expr {[$layer getWidth] / 2}] \
-            [$layer getSpacing] [$layer getWidth]]
+            [$layer getSpacing] [$layer getWidth] [expr {round([dict get $::guard_wide_room $name] * $dbu)}]]
     }
-    set wide_room [expr {round($::guard_wide_room * $dbu)}]
+
+    # Pair each clock layer with the guarded layers that its wires reach
+    set targets [dict create]
+    foreach name [dict keys $layers] {
+        dict lappend targets $name [list $name beside]
+    }
+    foreach name $::guard_stacked_layers {
+        set level [[$tech findLayer $name] getRoutingLevel]
+        foreach other [list [expr {$level - 2}] [expr {$level + 2}]] {
+            set source [$tech findRoutingLayer $other]
+            if {$source ne "NULL"} {
+                dict lappend targets [$source getName] [list $name stacked]
+            }
+        }
+    }
+
+    # Give the indices of the track lines from low to high
+    proc line_range {lines low high} {
+        set first [expr {[lsearch -integer -sorted -bisect $lines [expr {$low - 1}]] + 1}]
+        set last [lsearch -integer -sorted -bisect $lines $high]
+        list $first $last
+    }
+
+    # Collect the wanted stretch of every track line beside, over or under a
+    # clock wire, vias included
     set wanted [dict create]
-    set clock_shapes {}
+    set spans [dict create]
     set shape [odb::dbShape]
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
@@ -161,34 +198,62 @@ proc guard_clock_wires {} {
         set shapes [odb::dbWireShapeItr]
         $shapes begin [$net getWire]
         while {[$shapes next $shape]} {
-            if {[$shape isVia] || ![dict exists $layers [[$shape getTechLayer] getName]]} {
-                continue
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set sources [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+            } else {
+                set sources [list [[$shape getTechLayer] getName]]
             }
-            set name [[$shape getTechLayer] getName]
-            lassign [dict get $layers $name] layer horizontal lines reach
             set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-            lappend clock_shapes [list $name $box]
-            lassign [expr {$horizontal ? [list [lindex $box 1] [lindex $box 3]] : [list [lindex $box 0] [lindex $box 2]]}] low high
-            foreach line $lines {
-                if {$line >= $low - $reach && $line <= $high + $reach} {
-                    dict set wanted $name $line 1
+            foreach source $sources {
+                if {![dict exists $targets $source]} {
+                    continue
+                }
+                foreach target [dict get $targets $source] {
+                    lassign $target name kind
+                    lassign [dict get $layers $name] layer horizontal lines reach end_room half
+                    lassign $box x0 y0 x1 y1
+                    lassign [expr {$horizontal ? [list $y0 $y1 $x0 $x1] : [list $x0 $x1 $y0 $y1]}] low high start end
+                    if {$kind eq "beside"} {
+                        lassign [line_range $lines [expr {$low - $reach}] [expr {$high + $reach}]] first last
+                        set span [list [expr {$start - $reach}] [expr {$end + $reach}]]
+                    } else {
+                        lassign [line_range $lines [expr {$low - $half + 1}] [expr {$high + $half - 1}]] first last
+                        set span [list $start $end]
+                    }
+                    for {set index $first} {$index <= $last} {incr index} {
+                        set line [lindex $lines $index]
+                        dict set wanted $name $line 1
+                        dict lappend spans [list $name $line] $span
+                    }
                 }
             }
         }
     }
+    dict for {name marks} $wanted {
+        dict set wanted $name [lsort -integer [dict keys $marks]]
+    }
 
     # Collect the room that every shape on those lines needs: wires and vias
-    # of every net, the clock included, supply shapes, ports and macros
+    # of every net, the clock included, supply shapes, ports, and the pins and
+    # obstructions of cells and macros
     set taken [dict create]
     proc take {name x0 y0 x1 y1} {
-        upvar taken taken layers layers wanted wanted wide_room wide_room
-        if {![dict exists $layers $name] || ![dict exists $wanted $name]} {
+        upvar taken taken layers layers wanted wanted
+        if {![dict exists $wanted $name]} {
             return
         }
-        lassign [dict get $layers $name] layer horizontal lines reach end_room half spacing width
+        lassign [dict get $layers $name] layer horizontal lines reach end_room half spacing width wide_room
         lassign [expr {$horizontal ? [list $y0 $y1 $x0 $x1] : [list $x0 $x1 $y0 $y1]}] low high start end
         set wide [expr {$high - $low > $width}]
-        foreach line [dict keys [dict get $wanted $name]] {
+        set margin [expr {$half + max($spacing, $end_room, $wide_room)}]
+        set candidates [dict get $wanted $name]
+        lassign [line_range $candidates [expr {$low - $margin}] [expr {$high + $margin}]] first last
+        for {set index $first} {$index <= $last} {incr index} {
+            set line [lindex $candidates $index]
             set near_low [expr {$line + $half + $spacing > $low}]
             set near_high [expr {$line - $half - $spacing < $high}]
             if {$near_low && $near_high} {
@@ -235,31 +300,85 @@ proc guard_clock_wires {} {
             }
         }
     }
+
+    # Find the shapes of each master on the guarded layers once, then place
+    # them with each instance. The memories block only M1 to M4, so that a
+    # clock wire over one still gets its blockages on M5 to M7.
+    set cell_shapes [dict create]
+    foreach lib [[$block getDataBase] getLibs] {
+        foreach master [$lib getMasters] {
+            set boxes [$master getObstructions]
+            foreach mterm [$master getMTerms] {
+                foreach mpin [$mterm getMPins] {
+                    lappend boxes {*}[$mpin getGeometry]
+                }
+            }
+            set kept {}
+            foreach box $boxes {
+                set layer [$box getTechLayer]
+                if {$layer ne "NULL" && [dict exists $layers [$layer getName]]} {
+                    lappend kept [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+            if {[llength $kept]} {
+                dict set cell_shapes [$master getName] $kept
+            }
+        }
+    }
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            set box [$inst getBBox]
-            foreach name [dict keys $layers] {
-                take $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        set master [$inst getMaster]
+        if {![dict exists $cell_shapes [$master getName]]} {
+            continue
+        }
+        set transform [$inst getTransform]
+        foreach item [dict get $cell_shapes [$master getName]] {
+            lassign $item name x0 y0 x1 y1
+            set rect [odb::Rect]
+            $rect init $x0 $y0 $x1 $y1
+            $transform apply $rect
+            take $name [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+        }
+    }
+
+    # Leave the changed nets' pin windows open on M2 and M3
+    set pins 0
+    foreach net_name $changed_nets {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} {
+            error "guard: no net $net_name"
+        }
+        set boxes {}
+        foreach iterm [$net getITerms] {
+            lappend boxes [$iterm getBBox]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend boxes [$bterm getBBox]
+        }
+        foreach box $boxes {
+            incr pins
+            dict for {name window} $::guard_pin_window {
+                if {![dict exists $wanted $name]} {
+                    continue
+                }
+                lassign [dict get $layers $name] layer horizontal lines reach end_room half
+                lassign [lmap value $window {expr {round($value * $dbu)}}] across along
+                lassign [expr {$horizontal ? [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]] \
+                    : [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]}] low high start end
+                set candidates [dict get $wanted $name]
+                lassign [line_range $candidates [expr {$low - $across}] [expr {$high + $across}]] first last
+                for {set index $first} {$index <= $last} {incr index} {
+                    dict lappend taken [list $name [lindex $candidates $index]] \
+                        [list [expr {$start - $along}] [expr {$end + $along}]]
+                }
             }
         }
     }
     rename take {}
+    rename line_range {}
 
-    # Block the free stretches of each line beside each clock wire
+    # Block the free stretches of each wanted line
     set guards {}
-    set spans [dict create]
-    foreach item $clock_shapes {
-        lassign $item name box
-        lassign [dict get $layers $name] layer horizontal lines reach end_room half
-        lassign $box x0 y0 x1 y1
-        lassign [expr {$horizontal ? [list $y0 $y1 $x0 $x1] : [list $x0 $x1 $y0 $y1]}] low high start end
-        foreach line [dict keys [dict get $wanted $name]] {
-            if {$line >= $low - $reach && $line <= $high + $reach} {
-                dict lappend spans [list $name $line] [list [expr {$start - $reach}] [expr {$end + $reach}]]
-            }
-        }
-    }
-    set guards {}
+    set counts [dict create]
     dict for {key wanted_spans} $spans {
         lassign $key name line
         lassign [dict get $layers $name] layer horizontal lines reach end_room half
@@ -302,9 +421,15 @@ proc guard_clock_wires {} {
                 set guard [odb::dbObstruction_create $block $layer {*}$box]
                 $guard setEffectiveWidth [$layer getWidth]
                 lappend guards $guard
+                dict incr counts $name
             }
         }
     }
+    set summary {}
+    foreach name [dict keys $layers] {
+        lappend summary "$name [expr {[dict exists $counts $name] ? [dict get $counts $name] : 0}]"
+    }
+    puts "guard: [llength $guards] blockages ([join $summary {, }]), $pins pins of [llength $changed_nets] changed nets left open"
     return $guards
 }
 

@@ -147,7 +147,7 @@ foreach name $clock_nets {
 # router may still move other nets' wires to make way, and those keep out of
 # the blockages too.
 proc route_changed {names drc_report} {
-    set guards [guard_clock_wires]
+    set guards [guard_clock_wires $names]
     puts "eco: [llength $names] nets to route, [llength $guards] blockages beside the clock wires"
     global_route -end_incremental
     file delete $drc_report

@@ -677,7 +677,7 @@ dict for {name net} $changed {
 # clock layers, by blockages around every clock wire while they are
 # routed. Three times the layers' spacing on the changed nets left 0.8 ps
 # of coupling on a clock leaf.
-set guards [guard_clock_wires]
+set guards [guard_clock_wires [dict keys $changed]]
 puts "meco: [llength $guards] blockages beside the clock wires"
 global_route -end_incremental
 file delete $out_dir/drc.rpt
