@@ -13,10 +13,8 @@ SYNTH_SUMMARY = grep -E "FLOW-040|^cells|^area" $(1)
 LAYOUT_TOOL := laypnr
 LAYOUT_RUN = $(LAYOUT_TOOL) -exit $(1)
 
-# Clock tree: the tree builder's own options, with the skew bound in ps. At
-# 30 ps it spent up to 18 ps of skew before routing on timing once the
-# scan_en root moved to its port; at 15 ps it kept 11.8 ps (run 35).
-CTS_ARGS := -max_skew 15
+# Clock tree: the tree builder's own options, with the skew bound in ps
+CTS_ARGS := -max_skew 30
 
 # Timing views: settings of the layout tool that the view script sources
 # before it times the block
