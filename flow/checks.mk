@@ -57,13 +57,24 @@ spare-reach: $(CHECKS_DEF)
 	$(call spare_reach,$(CHECKS_DEF),$(CHECKS_DIR))
 
 # Two swapped scan hops must fail both the trace and the shift. The shift
-# runs with the good netlist's lengths, so that it sees the lost flops.
-test-scan-shift-bad: scan-shift
+# runs with the good netlist's lengths, so that it sees the lost flops. The
+# case writes and traces its own copy of the good netlist, so that it runs
+# whatever the scan shift of the layout gives.
+test-scan-shift-bad: $(CHECKS_DEF)
 	@rm -rf $(SCAN_BAD)
-	@mkdir -p $(SCAN_BAD)
-	tclsh tests/scan/swap_hops.tcl $(SCAN_DIR)/btb.v $(SCAN_BAD)/btb.v
+	@mkdir -p $(SCAN_BAD)/good
+	@echo "test-scan-shift-bad: writing the netlist of $(CHECKS_DEF)"
+	@DEF=$(CHECKS_DEF) NETLIST=$(SCAN_BAD)/good/btb.v $(CHECK) tests/scan/write_netlist.tcl \
+		> $(SCAN_BAD)/good/netlist.log 2>&1 \
+		|| { tail -5 $(SCAN_BAD)/good/netlist.log; echo "test-scan-shift-bad: the netlist could not be written"; exit 1; }
+	@NETLIST=$(SCAN_BAD)/good/btb.v CHAIN_ARGS=$(SCAN_BAD)/good/chain.args tclsh tests/scan/trace_chains.tcl \
+		> $(SCAN_BAD)/good/trace.log 2>&1 \
+		|| echo "test-scan-shift-bad: the good netlist's trace failed, shifting with its lengths all the same"
+	@[ -s $(SCAN_BAD)/good/chain.args ] \
+		|| { tail -5 $(SCAN_BAD)/good/trace.log; echo "test-scan-shift-bad: the good netlist's trace gave no lengths"; exit 1; }
+	tclsh tests/scan/swap_hops.tcl $(SCAN_BAD)/good/btb.v $(SCAN_BAD)/btb.v
 	@if SCAN_NETLIST=$(SCAN_BAD)/btb.v SCAN_BUILD=$(SCAN_BAD) \
-			SCAN_PLUSARGS="$$(cat $(SCAN_DIR)/chain.args)" tests/scan/run.sh \
+			SCAN_PLUSARGS="$$(cat $(SCAN_BAD)/good/chain.args)" tests/scan/run.sh \
 			> $(SCAN_BAD).log 2>&1; then \
 		cat $(SCAN_BAD).log; echo "test-scan-shift-bad: two swapped hops passed"; exit 1; \
 	elif ! grep -q "^scan trace: FAIL" $(SCAN_BAD).log || \
@@ -91,13 +102,19 @@ test-vt-share-bad: $(CHECKS_DEF)
 # cells must fail the reach, and name exactly the cells that only that
 # module reached. The copy keeps the DEF up to its components, which is all
 # the check reads. A flop reach 0.5 um short of the farthest cell's distance
-# must fail too, because no single spare flop alone reaches a cell.
+# must fail too, because no single spare flop alone reaches a cell. Both
+# cases take their module and cell from a reach run of their own on the good
+# layout, whose verdict does not matter here.
 SPARE_REACH_BAD := $(BUILD)/spare_reach_bad
-test-spare-reach: spare-reach
+SPARE_REACH_GOOD := $(SPARE_REACH_BAD)/good
+test-spare-reach: $(CHECKS_DEF)
 	@rm -rf $(SPARE_REACH_BAD)
-	@mkdir -p $(SPARE_REACH_BAD)
+	@mkdir -p $(SPARE_REACH_GOOD)
+	@echo "test-spare-reach: the reach of the good layout, for its figures"
+	@$(call SPARE_REACH_RUN,$(CHECKS_DEF),$(SPARE_REACH_GOOD)) \
+		|| echo "test-spare-reach: the good layout fails its reach, which this case does not judge"
 	@set -- $$(sed -n 's/^spare reach: \(spare_[0-9]*\) alone reaches \([0-9]*\) cells.*/\1 \2/p' \
-		$(CHECKS_DIR)/spare_reach.log); \
+		$(SPARE_REACH_GOOD)/spare_reach.log); \
 	if [ $$# -ne 2 ] || [ "$$2" -eq 0 ]; then \
 		echo "test-spare-reach: no module alone reaches a cell"; exit 1; fi; \
 	echo "test-spare-reach: removing $$1, which alone reaches $$2 cells"; \
@@ -114,7 +131,7 @@ test-spare-reach: spare-reach
 		echo "test-spare-reach: rejected as expected"; \
 	fi
 	@set -- $$(sed -n 's/^spare reach: farthest cell \(.*\) at \([0-9.]*\) um from spare_[0-9]*_flop[0-9]*$$/\1 \2/p' \
-		$(CHECKS_DIR)/spare_reach.log); \
+		$(SPARE_REACH_GOOD)/spare_reach.log); \
 	if [ $$# -ne 2 ]; then echo "test-spare-reach: no farthest cell from a spare flop"; exit 1; fi; \
 	short=$$(awk -v far=$$2 'BEGIN { printf "%.1f", far - 0.5 }'); \
 	mkdir -p $(SPARE_REACH_BAD)/flops; \
