@@ -18,17 +18,19 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan place picture test test-signoff-chain test-flow-chain test-function test-units fourstate \
 	test-fourstate-bad test-floorplan test-floorplan-final test-bad-case test-early test-routed signoff signoff-runs \
-	own-checks release clean FORCE
+	own-checks test-own-checks-bad release clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
 
 # Each stage keeps a hash of its inputs' contents and runs again only when
-# that hash changes, so a touched but unchanged file costs nothing.
+# that hash changes, so a touched but unchanged file costs nothing. The new
+# hash goes to a file of the shell's own, because the own checks run several
+# makes side by side in one build folder.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "$(@D): inputs changed"; fi
 endef
 
 # Synthesis
@@ -115,11 +117,18 @@ include tests/mutants/mutants.mk
 
 # Sign-off of the three revisions: the sign-off command on the base's final
 # layout, on the ECO's and on the metal-only revision's, and the project's own
-# checks of what the command does not measure on each
+# checks of what the command does not measure on each. Both decide the exit
+# status, and a row of signoff/pending leaves the design open.
 SIGNOFF_FULL := $(BUILD)/signoff/full
 SIGNOFF_ARGS :=
 signoff: final views eco-views meco-views
-	$(MAKE) -k -j 2 signoff-runs own-checks
+	@status=0; \
+	$(MAKE) -k -j 2 signoff-runs own-checks || status=1; \
+	rows=$$(grep -cvE '^[[:space:]]*(#|$$)' signoff/pending); \
+	if [ $$rows -ne 0 ]; then echo "make signoff: OPEN, rows in signoff/pending: $$rows"; fi; \
+	if [ $$status -ne 0 ]; then echo "make signoff: FAIL, see the verdicts above"; \
+	elif [ $$rows -eq 0 ]; then echo "make signoff: nothing open"; fi; \
+	exit $$status
 
 # The sign-off command on each revision, one after the other
 signoff-runs:
@@ -131,20 +140,19 @@ signoff-runs:
 		|| status=1; \
 	exit $$status
 
-# The own checks of the three revisions, three at a time beside the sign-off
-# command. The two views checks of each ECO revision run one after the
-# other, because each starts a make of its own in the same build folder.
-own-checks:
-	@status=0; \
-	$(MAKE) -k -j 3 scan-shift vt-share utilization spare-reach test-spare-reach clock-report \
-		test-clock-report fourstate check-views test-check-views test-check-endpoints || status=1; \
-	$(MAKE) -k -j 3 eco-scan-shift eco-vt-share eco-utilization eco-clock-report test-clock-compare \
-		eco-check-views || status=1; \
-	$(MAKE) eco-test-check-views || status=1; \
-	$(MAKE) -k -j 3 meco-scan-shift test-meco-scan-shift-bad meco-vt-share meco-utilization \
-		meco-clock-report meco-check-views || status=1; \
-	$(MAKE) meco-test-check-views test-meco-equiv-bad test-meco-check-bad || status=1; \
-	exit $$status
+# The own checks of flow/own_checks.tsv and their bad cases, three at a time
+# beside the sign-off command, judged against signoff/pending. The layouts
+# and views are made first by this make alone, because each check runs a
+# make of its own, and those would otherwise build the same stages side by
+# side in one folder.
+OWN_CHECKS_RUN = $(PYTHON_EXE) flow/own_checks.py
+own-checks: final views eco-views meco-views
+	$(OWN_CHECKS_RUN) --make "$(MAKE)" --jobs 3 --logs $(BUILD)/own_checks flow/own_checks.tsv signoff/pending
+
+# The judge of the own checks must keep a listed miss open and fail every
+# other miss, on stand-in checks
+test-own-checks-bad:
+	tests/own_checks/run.sh
 
 # Release: the sign-off command with the release bars on the three
 # revisions, after make signoff. The command compares the figures with the
@@ -168,8 +176,9 @@ test-signoff-chain: test-function .WAIT test-early .WAIT test-routed .WAIT test-
 
 # The layout that the sign-off chain waits for, then the unit benches, the
 # four-state runs and the equivalence proofs
-test-flow-chain: place .WAIT test-floorplan .WAIT test-bad-case .WAIT final .WAIT test-floorplan-final \
-	.WAIT test-spare-reach .WAIT eco .WAIT meco .WAIT test-meco-bad .WAIT test-meco-src-bad .WAIT test-meco-check-bad \
+test-flow-chain: place .WAIT test-floorplan .WAIT test-bad-case .WAIT test-own-checks-bad .WAIT final \
+	.WAIT test-floorplan-final .WAIT spare-reach .WAIT test-spare-reach .WAIT eco .WAIT meco .WAIT test-meco-bad \
+	.WAIT test-meco-src-bad .WAIT test-meco-check-bad \
 	.WAIT test-units .WAIT fourstate .WAIT test-fourstate-bad \
 	.WAIT equiv-synth .WAIT equiv .WAIT eco-equiv .WAIT meco-equiv .WAIT test-equiv-bad
 

@@ -164,13 +164,13 @@ four-state runs after reset at both bank counts with a lost-reset case that
 must fail, synthesis, floorplan and placement at full size, the check of the
 placed design against the floorplan and scan targets with bad cases on which
 every item must fail, the sign-off command's early check on the placed DEF,
-the flow through detailed routing to GDS with the sign-off command's
-placement, macro, grid, routing, parasitics and slack checks, the ECO
-revision and the metal-only revision on that layout with the same checks and
-their frozen checks, two patches that the metal-only stage must refuse, and
-the equivalence proofs of the synthesized, final, ECO and metal-only netlists
-with a bad netlist that must fail. The metal-only netlist is proved against
-the patched RTL.
+the judge of the own checks on stand-in checks, the flow through detailed
+routing to GDS with the sign-off command's placement, macro, grid, routing,
+parasitics and slack checks, the ECO revision and the metal-only revision on
+that layout with the same checks and their frozen checks, two patches that
+the metal-only stage must refuse, and the equivalence proofs of the
+synthesized, final, ECO and metal-only netlists with a bad netlist that must
+fail. The metal-only netlist is proved against the patched RTL.
 
 The tests run in two chains side by side, so `make test` needs GNU Make 4.4
 or later and 12 cores. The sign-off command's runs go one after the other
@@ -188,16 +188,51 @@ The release commands, after `make test` in the same checkout:
 
 `make signoff` builds the views of the three revisions, runs the sign-off
 command on each (`SIGNOFF_ARGS=--record` also writes runs/signoff.csv) and
-the project's own checks beside it: scan shift, SLVT share, utilization,
-the reach of the spare modules' gates and flops, clock report, four-state
-runs and the views check for each revision, the clock comparisons of both
-ECO revisions with the base (every clock net and cell word for word, and
-every clock pin's move within 0.29 ps), and each check's bad case. `make release` runs the sign-off command with the release bars on the
-three revisions; it compares the figures with runs/signoff.csv, and the command
-takes no `--record` with `--release`.
+the project's own checks beside it: the floorplan check of the final layout,
+scan shift, SLVT share, utilization, the reach of the spare modules' gates
+and flops, clock report, clock pin slew, four-state runs, the endpoint and
+views checks for each revision, the clock comparisons of both ECO revisions
+with the base (every clock net and cell word for word, and every clock pin's
+move within 0.29 ps), and each check's bad case. `make release` runs the
+sign-off command with the release bars on the three revisions; it compares
+the figures with runs/signoff.csv, and the command takes no `--record` with
+`--release`.
+
+### Own checks and signoff/pending
+
+The own checks are listed in flow/own_checks.tsv, one row each with its key
+(the make target), the checks that must finish before it starts, the targets
+that its make must take as made, and the pattern of its summary lines.
+`make own-checks` makes the layouts and views of the three revisions, then
+runs the checks through flow/own_checks.py, three at a time, and keeps each
+log in build/btb/own_checks/KEY.log. A bad case runs whatever its
+own check gives, and no check runs another check's recipe.
+
+signoff/pending lists what is not met yet. The sign-off command judges the
+rows whose key holds a colon. A row whose key has no colon belongs to the own
+check of that key, and gives the figure, unit and cause words exactly as the
+check's FAIL line prints them after `FAIL`, then `: ` and the cause in words:
+
+    eco-clock-pins  0.613 ps over the budget of 0.5 ps at 214 pins: many update nets cross the response buffers' clock leaves
+
+A failing check is covered when each FAIL line of its summary has a row of
+its key with the same unit and cause words and a figure no larger than the
+row's. A check that fails without a figure (a file it cannot read, a crash,
+no summary line) is never covered. A covered check is printed as `open:` with
+its row. Every other failure is printed as `FAIL:` with the end of its log,
+and so is a row that names no check, belongs to a check that passed or
+covers no failure.
+
+`make signoff` prints `make signoff: OPEN` with the number of rows while
+signoff/pending holds any, and ends with `make signoff: FAIL` or, with no
+row, `make signoff: nothing open`. It exits with 0 when the sign-off command
+gives SIGNOFF PASS or SIGNOFF OPEN and every failing own check is covered,
+and with 2 otherwise. The design is signed off only when signoff/pending
+holds no row.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`,
 `hold-fix`, `final` (GDS), `units-picture`, `test-floorplan-final`,
+`own-checks`, `test-own-checks-bad` (the judge on stand-in checks),
 `check-endpoints`, `clock-report`, `clock-pin-slew` (every clock pin's
 slew at SS), `scan-shift`, `vt-share`, `utilization`,
 `spare-reach`, `test-spare-reach`, `eco-budget-trial`, `views`, `check-views`, `update-views` (copies the LEF
