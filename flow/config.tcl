@@ -135,7 +135,7 @@ set clock_coupling_reach {M2 0.180 M3 0.144 M4 0.240 M5 0.240 M6 0.288 M7 0.288}
 # fringe to ground still moves. Each blockage keeps room along its track from
 # the end of any other shape (line-end keep-out, line-end spacing and corner
 # rules) and beside a wide shape. M2 and M3 have no wide-metal rule.
-set clock_guard {M2 0.180 M3 0.144 M4 0.288 M5 0.288 M6 0.288 M7 0.288}
+set clock_guard [dict merge [dict filter $clock_coupling_reach key M2 M3] {M4 0.288 M5 0.288 M6 0.288 M7 0.288}]
 set guard_end_room {M2 0.056 M3 0.056 M4 0.070 M5 0.070 M6 0.090 M7 0.090}
 set guard_wide_room {M2 0.018 M3 0.018 M4 0.072 M5 0.072 M6 0.072 M7 0.072}
 set guard_stacked_layers {M4 M5 M6 M7}
