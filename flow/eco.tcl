@@ -213,15 +213,16 @@ extract
 report_timing_summary "moved pins"
 report_port_groups "moved pins"
 
-# Repair slew and load, then setup where it is under 40 ps and hold where it
+# Repair slew and load, then setup where it is under 48 ps and hold where it
 # is under the ECO hold target, on the extracted wires. The tighter budgets
-# leave the base's predict0_ready 26 ps, under the ECO's setup target of
-# 38.9 ps at sign-off. Hold repair runs only below the target, and aims at
-# it alone, because a higher margin pads every endpoint that meets hold
-# narrowly, 1,248 buffers and 311 resized cells on this layout, far from the
-# pin move. Setup repair leaves out its last gasp,
-# which may change the clock tree. SLVT is allowed, and pins and logic cones
-# stay as they are, so that the logic stays frozen.
+# leave the base's worst update or prediction path below the revision's
+# 45 ps target at sign-off, which read 1.9 ps above the flow in 1.3. Hold
+# repair pads only the endpoints under the target, because without
+# -hold_missed_only it keeps margin at every endpoint that meets hold
+# narrowly (1,075 buffers on the 1.4 base), far from the pin move. Setup
+# repair leaves out its last gasp, which may change the clock tree. SLVT is
+# allowed, and pins and logic cones stay as they are, so that the logic
+# stays frozen.
 set_dont_use $dont_use_cells
 global_route -start_incremental
 
@@ -232,12 +233,12 @@ foreach name [concat $clock_cells $clock_sinks] {
     [$block findInst $name] setPlacementStatus LOCKED
 }
 repair_design
-set setup_floor 40.0
+set setup_floor 48.0
 if {[worst_slack -max -corner slow] < $setup_floor} {
     repair_timing -setup -setup_margin $setup_floor -skip_pin_swap -skip_last_gasp
 }
 if {[worst_slack -min -corner fast] < $eco_hold_target} {
-    repair_timing -hold -hold_margin $eco_hold_target -skip_pin_swap
+    repair_timing -hold -hold_margin $eco_hold_target -hold_missed_only -skip_pin_swap
 }
 
 # Find the cells that the repair added, resized or moved
