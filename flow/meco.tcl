@@ -927,14 +927,67 @@ dict for {id inst} $mapped {
 puts "meco: $created nets created, [dict size $changed] nets changed"
 puts "meco: changed nets [join [lsort [dict keys $changed]] {, }]"
 
-# Hold every other net but the trimmed ties as it is drawn. The router
-# leaves a net of wire type FIXED alone, and it would otherwise move wires
-# of the base to make way. Clock nets keep their wire data for the
-# comparison, the rest a summary.
+# Free the signal nets whose M1 to M3 wires pass within 1 um of a used
+# spare cell. Other nets hold most of the M2 tracks over a module, so the
+# new nets met each other on the last free track there in 1.3, and only
+# moving a neighbour makes room. Clock nets stay held.
+set spare_boxes {}
+dict for {id inst} $mapped {
+    set box [$inst getBBox]
+    set margin [expr {round(1.0 * $dbu)}]
+    lappend spare_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+proc near_spares {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            set layer [[$via getTopLayer] getName]
+        } else {
+            set layer [[$shape getTechLayer] getName]
+        }
+        if {$layer ni {M1 M2 M3}} {
+            continue
+        }
+        foreach box $::spare_boxes {
+            lassign $box x0 y0 x1 y1
+            if {[$shape xMax] > $x0 && [$shape xMin] < $x1 && [$shape yMax] > $y0 && [$shape yMin] < $y1} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+set freed [dict create]
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] ne "SIGNAL" || [dict exists $changed $name] || [dict exists $trimmed $name]
+            || [dict exists $clock_nets $name] || ![near_spares $net]} {
+        continue
+    }
+    dict set freed $name [wire_sign $net]
+}
+puts "meco: [dict size $freed] nets near the used spares left free to move"
+
+# Hold every other net but the trimmed ties and the freed nets as it is
+# drawn. The router leaves a net of wire type FIXED alone, and it would
+# otherwise move wires of the base to make way. Clock nets keep their wire
+# data for the comparison, the rest a summary.
 set held_nets [dict create]
 foreach net [$block getNets] {
     set name [$net getName]
-    if {[$net getSigType] in {POWER GROUND} || [dict exists $changed $name] || [dict exists $trimmed $name]} {
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $changed $name] || [dict exists $trimmed $name]
+            || [dict exists $freed $name]} {
         continue
     }
     dict set held_nets $name [list [$net getWireType] [wire_sign $net]]
@@ -985,7 +1038,7 @@ dict for {name net} $changed {
 # clock layers, by blockages around every clock wire while they are
 # routed. Three times the layers' spacing on the changed nets left 0.8 ps
 # of coupling on a clock leaf.
-set guards [guard_clock_wires [dict keys $changed]]
+set guards [guard_clock_wires [concat [dict keys $changed] [dict keys $trimmed] [dict keys $freed]]]
 puts "meco: [llength $guards] blockages beside the clock wires"
 global_route -end_incremental
 file delete $out_dir/drc.rpt
@@ -1065,6 +1118,17 @@ dict for {name sign} $trimmed {
 }
 puts "meco: [llength $moved_ties] of [dict size $trimmed] trimmed tie nets moved by the router\
     ([join $moved_ties {, }])"
+set moved_nets {}
+dict for {name sign} $freed {
+    if {[wire_sign [$block findNet $name]] ne $sign} {
+        lappend moved_nets $name
+    }
+}
+puts "meco: [llength $moved_nets] of [dict size $freed] freed nets moved by the router\
+    ([join [lrange $moved_nets 0 9] {, }])"
+set file [open $out_dir/moved_nets.txt w]
+puts $file [join $moved_nets \n]
+close $file
 
 # List the layers of the changed nets' old and new wires
 set metals [dict create]
@@ -1141,14 +1205,17 @@ dict for {name net} $changed {
 }
 close $report
 
-# Time the layout on extracted wires
+# Time the layout on extracted wires. The constraints are read first, as
+# the base's stages read them: with the parasitics read before them, even
+# when read again after, the timer gave the update0_valid input 1.1 ps less
+# hold on the 1.4 base.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/$design.spef
 read_spef -corner slow $out_dir/$design.spef
 read_spef -corner fast $out_dir/$design.spef
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
 set layout_setup [worst_slack -max -corner slow]
 set layout_hold [worst_slack -min -corner fast]
 puts [format "meco: setup %.1f ps, tns %.1f ps at SS, hold %.1f ps, tns %.1f ps at FF" \
