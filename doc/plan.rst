@@ -720,6 +720,24 @@ shift mode ``scan_en`` is high, the clock gates pass the clock, and ``clk``
 runs at 100 MHz, so one load takes about 10.5 us. In the RTL the scan ports
 stand unconnected, with ``scan_out`` tied low until stitching.
 
+The tree's root is a BUFx4 at the ``scan_en`` port. Timing-driven global
+placement may already have put a buffer of its own behind a scan port, and
+stitching takes any such buffer out first. In 1.3 it kept one, a BUFx2 in
+the middle of the die, as the root, and that buffer drove the four trunk
+buffers up to 140 um apart (worst data slew 0.3069 ns). The placement stage
+lists the tree that it built, one line a buffer with its master and its
+input and output nets, in ``build/btb/place/scan_en_tree.tsv``. Every later
+stage, both ECO stages included, holds the tree's buffers and nets under
+the timer's dont_touch, because the layout tool's repair removes and
+rebuilds buffers that a script placed unless dont_touch holds them, and
+stops if the tree it was given has changed. The clock tree stage moves an
+enable pin to a nearer leaf where the tree builder moved its clock gate,
+which changes no buffer or net of the tree. The placed-design check
+(``scan.enable_tree``) compares the layout's tree with the list: the same
+buffers, masters and nets, every SE pin of the design on the tree, and no
+other load. ``make test-scan-enable-tree`` resizes one buffer of the tree in
+a copy of the final DEF and requires that item to fail.
+
 
 Timing budget
 =============

@@ -53,7 +53,7 @@ report_timing_summary "global route"
 
 # Repair setup and hold on the global routes. SLVT stays barred: its share
 # was spent at the clock tree. Setup repair aims 40 ps past zero, which left
-# 63 ps after detailed routing where 20 ps left 53 ps on the same tree, and
+# 71.6 ps after detailed routing where 20 ps left 46.1 ps on the same tree, and
 # hold repair may not take a path below 60 ps, because a hold cell on the
 # flush_valid input once cost the clock gates behind it 23 ps.
 set_dont_use $dont_use_cells
