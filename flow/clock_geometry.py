@@ -515,7 +515,10 @@ def main():
                         across_x = overlap(x0, x1, cx0, cx1)
                         across_y = overlap(y0, y1, cy0, cy1)
                         if kind != "beside":
-                            if across_x > 0 and across_y > 0:
+                            # Along means a run longer than either wire is
+                            # wide, so a crossing does not count
+                            widest_wire = max(min(x1 - x0, y1 - y0), min(cx1 - cx0, cy1 - cy0))
+                            if across_x > 0 and across_y > 0 and max(across_x, across_y) > widest_wire:
                                 result = (0, max(across_x, across_y))
                             else:
                                 continue
