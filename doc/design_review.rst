@@ -358,7 +358,8 @@ of the base layout with the ECO's budgets are planned.
        out to the distance at which the extraction rules give no coupling.
        The comparison checks clock nets, cells, wires and vias exactly and
        bounds every clock pin's move by a bound derived from the crossings'
-       residue (specification, section Clock comparison bound).
+       residue. Release 1.4 withdrew that bound for the budgets of
+       row 34 (specification, section Clock pin budgets).
      - The trace of run 26; ``make meco-clock-report`` with its per-pin
        bound, and ``make test-clock-compare``, whose bad cases include one
        pin over the bound (exist)
@@ -394,6 +395,84 @@ of the base layout with the ECO's budgets are planned.
        of a module, held by ``spares.access`` of the floorplan check.
      - ``spares.access`` with its bad case, and the metal-only stage's
        report of which attempt routed clean (exist)
+   * - 34
+     - A bound on each clock pin's move computed from added capacitance
+       times the driver's delay per fF leaves out the wire resistance up to
+       the load and the slew passed down the tree (4.68 ps against 6.6 ps
+       measured on one path), so a layout that keeps every rule fails it.
+     - high
+     - No geometric timing bound. The mechanism is judged by geometry (no
+       changed wire near a clock wire except at its own pin, each exception
+       listed) and the effect by timing against each revision's budget,
+       0.5 ps for ``btb_meco`` and 1.0 ps for ``btb_eco`` (specification,
+       section Clock pin budgets).
+     - ``make eco-clock-pins``, ``meco-clock-pins``, ``eco-clock-geometry``
+       and ``meco-clock-geometry`` with ``make test-clock-pins`` and
+       ``make test-clock-geometry`` (exist, run 36)
+   * - 35
+     - The ECO stages destroy the wires of every changed net and route them
+       anew, so a leaf can also lose a base wire beside it and get earlier,
+       which a check of the final DEF alone does not see.
+     - medium
+     - The pin check bounds the absolute move, early or late, and the
+       geometric check reads only changed wires.
+     - The earliest and latest moves in the clock pin check's log of both
+       ECO revisions (exist, run 36)
+   * - 36
+     - The guard blocks only the clock wire's own layer, so a changed wire
+       on M6 can run 20 um directly over an M4 clock branch (about 0.33 ps
+       on a BUFx2 net, 0.66 ps on an ICGx1 leaf).
+     - medium
+     - On M4 to M7 the guard also blocks the track directly over or under
+       a clock wire two layers away, and on M2 and M3 the tracks within the
+       coupling reach except a window at each changed net's pins. The
+       geometric check looks for changed wires along a clock wire two layers
+       away.
+     - The geometric check on both ECO revisions and the guard's cost in
+       global routing (run 34, run 36)
+   * - 37
+     - The metal-only stage destroys and reroutes the tie net of every used
+       module with the new nets, and one module may lose several inputs at
+       once.
+     - medium
+     - The tie wire is kept and trimmed of the cut pins' pieces, and the
+       signal nets within 1 um of a used spare cell are left free to move,
+       because the violations of 1.3 lay between new nets on the last free
+       M2 track over the module (run 33).
+     - The trials that cut every usable input of ``spare_24`` (run 33),
+       ``make meco-attempts`` with ``make test-meco-attempts-bad``, and the
+       first attempt of the 1.4 metal-only stage (exist, run 36)
+   * - 38
+     - One script gave both the word-for-word clock comparison and the pin
+       bound one exit status, so a pending row for one miss would cover the
+       other failures, and the comparison's bad cases waited on it.
+     - medium
+     - The structure, pin and geometry checks have their own targets and
+       keys. ``make signoff`` judges every own check against the project's
+       rows of signoff/pending, a row covering only its own failure with the
+       same cause and a figure no worse, and runs every bad case whatever its
+       check's result.
+     - ``make test-own-checks-bad`` in CI, and ``make signoff`` in the
+       release run (exist, run 36)
+   * - 39
+     - Three routes of one placement and tree gave 13.5 to 18.7 ps of skew
+       at TT, so the 1.4 ps miss of sign-off skew may lie inside the spread
+       of routing.
+     - low
+     - The worst pair is traced first, and without a structural cause the
+       spread of repeated routes is measured and recorded with the miss.
+     - The skew trace (run 32)
+   * - 40
+     - The I/O stage repaired hold only below 0 in the flow's figure, which
+       read +8.2 ps where sign-off read +5.5 ps, so a capture pin at the
+       margin that moves by +0.15 ps fails the target with no repair.
+     - low
+     - Both ECO stages hold the flow's figure for +5.4 ps at sign-off,
+       8.1 ps (``eco_hold_target``): the I/O stage repairs the endpoints
+       under it, and the metal-only stage, which adds no cell, fails below
+       it.
+     - Hold at FF of both ECO revisions at sign-off, and ``make
+       test-meco-hold-bad`` (exist, run 36)
 
 The first review also checked these and found them sound: the descriptor and
 target word formats, the predicted target and fall-through address, slot
@@ -432,3 +511,8 @@ Rows 30 to 33 come from the review of the release 1.3 plan, which read the
 README, the run records of runs 23 to 25, the clock comparison, the spare
 hanging in the tree script, the metal-only sign-off file and the units
 picture of run 23. No flow was run in that review.
+
+Rows 34 to 40 come from the review of release 1.3, which read the README,
+the record of run 28, the derivation of the clock comparison bound, the ECO
+guard, the functional constraints and the units picture. No flow was run in
+that review.
