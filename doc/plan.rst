@@ -1614,8 +1614,26 @@ lies more than 60 um from its pins.
 
 On the 1.3 base the patch holds 6 replaced nets, 10 moved pins, 16 gates
 (5 AND2, 4 INV, 3 OR2, 2 AO22, 2 OA21) and 2 flops. The first attempt left
-four violations at ``spare_24``, where a changed net met the module's own
-tie net on M2, and the second routed clean (run 27).
+four violations at ``spare_24``, and the second routed clean (run 27). The
+router's report puts all four between new nets, on the last M2 track over
+the module that other nets left free (run 33).
+
+The stage therefore keeps each used module's tie wire and trims only the
+pieces that reach a cut pin, with any piece that then leads nowhere, so
+that the tie is not routed again with the new nets. A trimmed tie that no
+longer joins the tie cell to every remaining pin is routed again instead.
+It also leaves every signal net with M1 to M3 wire within 1 um of a used
+spare cell unheld, so that the router can move a neighbour to make room,
+and lists the nets that it moved. Clock nets stay held, and the guard keeps
+the pins of the freed nets open as it does those of the changed nets. On
+the 1.4 base 709 nets were freed, 46 moved, and the first attempt routed
+clean (run 35). ``make meco-attempts`` fails when a later attempt was
+needed, and ``make test-meco-attempts-bad`` shows that it does.
+
+The stage adds no cell, so it cannot repair hold. It reads the constraints
+before the parasitics, as the base's stages do, and fails when hold at FF
+is below the ECO hold target. ``make test-meco-hold-bad`` runs the stage
+with a target of 50 ps and requires it to fail on hold.
 
 ECO routes beside the clock
 ---------------------------
@@ -1706,6 +1724,21 @@ instead of +0.274 ps. What remains is coupling where a changed wire crosses
 a clock wire on the next layer, where a changed M2 or M3 wire runs under a
 clock wire two layers up, inside the pin windows, and at the line ends of
 short clock stubs, whose room the blockages keep.
+
+ECO hold target
+---------------
+
+In 1.3 the flow's extracted timing read +8.2 ps of hold at FF where
+sign-off read +5.5 ps, 2.7 ps more. A clock pin that moves within its
+budget can take a capture register below the 5.4 ps target at sign-off
+while the flow still reads it positive, so both ECO stages keep the flow's
+figure for 5.4 ps, 5.4 + 2.7 = 8.1 ps (``eco_hold_target`` in
+``flow/config.tcl``). The I/O stage repairs hold below it, at the missed
+endpoints only, because repair otherwise keeps margin at every endpoint
+that meets hold narrowly (1,075 buffers on the 1.4 base). It repairs setup
+below 48 ps, since sign-off read the I/O revision 1.9 ps above the flow in
+1.3 and the revision's target is 45 ps. The metal-only stage fails below
+the hold target.
 
 Clock pin budgets
 -----------------
@@ -1840,8 +1873,9 @@ A changed wire fails the check in two cases:
 
 * it lies on the layer of a clock wire, closer than the layer's coupling
   reach below, edge to edge, and the two run side by side over some length,
-* it lies directly over or under a clock wire two layers away, so that the
-  widths of the two overlap in plan view over some length.
+* it runs along a clock wire two layers away, directly over or under it,
+  so that the two overlap in plan view over a length greater than either
+  wire's width. A crossing overlaps only over a width, and is not counted.
 
 .. list-table::
    :header-rows: 1
