@@ -114,4 +114,6 @@ a changed M3 wire up to 0.384 um from its pin can fail the check. No
 figure separates the pin moves into crossing, stub and window parts. The
 setup loss of the metal-only revision was not traced beyond the path
 report. The figures of changed wire and of the check come from scratch
-scripts beside the build, which are not committed.
+scripts beside the build, which were neither committed nor kept, so they
+cannot be rebuilt from this repository. Run 35 measures the 1.4 layouts
+with the committed checks.
