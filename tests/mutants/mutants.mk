@@ -66,3 +66,30 @@ test-mutant-equiv-bad: $(call MUTANT_NETLIST,$(MUTANT_CAUGHT))
 		grep "^equiv: verdict\|^equiv trace: differs" $$dir/eq.log; \
 		echo "test-mutant-equiv-bad: rejected as expected"; \
 	fi
+
+# Functional proofs of the survivors on the RTL, with scan_en low and the
+# clock gates read as enables. The queue runs from a reset with its banks
+# and the configuration unit around it (tests/mutants/proof). A trigger
+# case proves that the mutated register never takes another value than in
+# the RTL, and a miter case compares what the banks and the top read of
+# the RTL and of the mutant. Each case must end as the record has it, and
+# no answer within MUTANT_PROOF_WALL fails.
+MUTANT_PROOF_BUILD := $(BUILD)/mutants/proof
+MUTANT_PROOF_WALL := 3600
+MUTANT_PROOFS := trigger-95:proved trigger-106:proved miter-99:proved
+MUTANT_PROOF_RUN = MUTANT_PROOF_BUILD=$(abspath $(MUTANT_PROOF_BUILD)) MUTANT_PROOF_WALL=$(MUTANT_PROOF_WALL) \
+	tests/mutants/proof/run.sh
+
+.PHONY: mutant-proof test-mutant-proof-bad
+
+mutant-proof:
+	@status=0; \
+	for proof in $(MUTANT_PROOFS); do \
+		$(MUTANT_PROOF_RUN) $${proof%%:*} $${proof##*:} || status=1; \
+	done; \
+	exit $$status
+
+# The miter must find the difference of mutant 103, which the testbench
+# catches
+test-mutant-proof-bad:
+	@$(MUTANT_PROOF_RUN) miter-$(MUTANT_CAUGHT) fails
