@@ -41,3 +41,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 27_clock_protection,2026-12-25,7b99c09 to 2eaf599 (trials uncommitted),final + eco + meco on the 1.3 base (flow timing; trials of spare flop anchors clock rules repair margins and ECO routing),62.7 (btb) / 46.0 (btb_eco) / 48.3 (btb_meco),0.0,8.2,0,0,25073,53889
 28_release,2026-12-25,2eaf599,CI + make signoff --record + make release on btb btb_eco btb_meco (all PASS; own clock comparison of btb_eco fails),75.9 (btb) / 47.9 (btb_eco) / 68.9 (btb_meco),0.0,5.5,0,0 judged deck markers,25073,53889
 29_mutant_proofs,2026-12-25,fb29546,make mutant-equiv and make test-mutant-equiv-bad (95 and 106 differ with scan_en free; none decided with scan_en low),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+31_mutant_proofs_functional,2026-12-25,s7-mutants branch,make test-mutant-proof-bad and the proof cases of tests/mutants/proof (95 99 106 undecided; 103 fails as expected),n/a,n/a,n/a,n/a,n/a,n/a,n/a

@@ -1,3 +1,4 @@
+    // Invariants of the queue, banks and configuration unit
 
     // Split the exposed state
     wire [15:0]  waiting = queue_state[15:0];

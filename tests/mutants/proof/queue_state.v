@@ -1,3 +1,4 @@
+    // Proof view of the queue
 
     // Expose the state that the invariants read
     assign proof_state = {

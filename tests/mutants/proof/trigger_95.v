@@ -1,3 +1,4 @@
+    // Trigger of mutant 95
 
     // Mutant 95 changes entry 8's packet bit only where this holds
     wire proof_trigger = queue_entry[8].control_clk_enable & !rst & !queue_entry[8].free

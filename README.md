@@ -218,6 +218,10 @@ tests/mutants) and runs the equivalence check on each from a reset with
 `scan_en` low. It fails when a proof gives no answer.
 `test-mutant-equiv-bad` does the same for mutant 103, which the testbench
 catches, and passes only when that run ends in a difference.
+`mutant-proof` proves the survivors on the RTL with the open tools, with
+the update queue's banks and configuration unit around it, and fails on any
+case that gives no answer. `test-mutant-proof-bad` runs its miter on mutant
+103 and passes only when the miter fails.
 
 The project needs the sign-off command `signoff` (the project's sign-off:
 only its SIGNOFF PASS is signed off), Verilator, Yosys, OpenROAD, OpenSTA,
