@@ -42,7 +42,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 28_release,2026-12-25,2eaf599,CI + make signoff --record + make release on btb btb_eco btb_meco (all PASS; own clock comparison of btb_eco fails),75.9 (btb) / 47.9 (btb_eco) / 68.9 (btb_meco),0.0,5.5,0,0 judged deck markers,25073,53889
 29_mutant_proofs,2026-12-25,fb29546,make mutant-equiv and make test-mutant-equiv-bad (95 and 106 differ with scan_en free; none decided with scan_en low),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 30_ci_alone,2026-12-25,0d5b8a2,.ci/run alone on a clean checkout with an empty HOME (exit 0 after 1297 s),n/a,n/a,n/a,n/a,n/a,n/a,n/a
-31_mutant_proofs_functional,2026-12-25,s7-mutants branch,make test-mutant-proof-bad and the proof cases of tests/mutants/proof (95 99 106 undecided; 103 fails as expected),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+31_mutant_proofs_functional,2026-12-25,d9c9ad1,make test-mutant-proof-bad and the proof cases of tests/mutants/proof (95 99 106 undecided; 103 fails as expected),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 32_skew_trace,2026-12-25,0d5b8a2 (trace scripts in runs/scripts/32),trace of the 1.3 sign-off clock skew and repeated routes of one tree (no new layout kept),n/a,n/a,n/a,n/a,n/a,n/a,53889 (1.3)
 33_spare_ties,2026-12-25,0d5b8a2 with the tie trim,metal-only stage on the 1.3 base (first attempt 4 violations between new nets; trials cutting every input of spare_24),44.8 (btb_meco flow),0.0,8.2,0,0 after attempt 2,n/a,53889
 34_guard_extension,2026-12-25,0d5b8a2 with the extended guard,eco + meco on the 1.3 base with the guard on M2 to M7 and two layers away,48.6 (btb_eco flow) / 29.3 (btb_meco flow),0.0,n/a,0,0,n/a,53889
