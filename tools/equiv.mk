@@ -38,10 +38,13 @@ eco-equiv: $(EQUIV_NETLIST) $(ECO_DEF)
 # Final netlist of the metal-only revision, against the patched RTL itself
 # with the stages of its synthesis as hints. It starts from a reset, because
 # from any power-up state the proof finds no relation between the registers
-# and ends with no answer (exit 2), with the stages of either synthesis.
+# and ends with no answer (exit 2), with the stages of either synthesis. The
+# base's stages are hints too, since every register but the patch's comes
+# from the base: with the patched synthesis' alone the 1.4 layout had no
+# answer in 1,200 s, and with both it was proved in about two minutes.
 MECO_EQUIV_STAGES = $(MECO_BUILD)/synth/stages
 meco-equiv: $(MECO_NETLIST) $(MECO_DEF)
-	$(call equiv_layout,$(MECO_DEF),$(MECO_BUILD)/eq,$(MECO_EQUIV_STAGES),--reset --rtl $(MECO_SRC)/rtl)
+	$(call equiv_layout,$(MECO_DEF),$(MECO_BUILD)/eq,$(MECO_EQUIV_STAGES),--reset --rtl $(MECO_SRC)/rtl --hints $(EQUIV_STAGES))
 
 # The same netlist against the RTL of the base must end in a difference,
 # which shows that the proof reads the patched RTL

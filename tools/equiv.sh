@@ -13,16 +13,18 @@ scan=0
 reset=0
 functional=0
 rtl=rtl
+extra_hints=""
 while [ $# -gt 0 ]; do
     case $1 in
         --scan) scan=1; shift ;;
         --reset) reset=1; shift ;;
         --functional) functional=1; shift ;;
         --rtl) [ $# -ge 2 ] || fail "--rtl needs a folder"; rtl=$2; shift 2 ;;
+        --hints) [ $# -ge 2 ] || fail "--hints needs a folder"; extra_hints="$extra_hints $2"; shift 2 ;;
         *) break ;;
     esac
 done
-[ $# -eq 3 ] || fail "usage: tools/equiv.sh [--scan] [--reset] [--functional] [--rtl DIR] NETLIST STAGES WORK"
+[ $# -eq 3 ] || fail "usage: tools/equiv.sh [--scan] [--reset] [--functional] [--rtl DIR] [--hints DIR]... NETLIST STAGES WORK"
 netlist=$1
 stages=$2
 work=$3
@@ -76,6 +78,14 @@ if [ $scan -eq 1 ]; then
     fi
 fi
 cp -r "$stages" "$work/in/stages" || fail "cannot copy $stages"
+hints="'in/stages'"
+count=0
+for folder in $extra_hints; do
+    count=$((count + 1))
+    [ -r "$folder/ladder.txt" ] || fail "no synthesis stages in $folder"
+    cp -r "$folder" "$work/in/hints_$count" || fail "cannot copy $folder"
+    hints="$hints, 'in/hints_$count'"
+done
 
 # Hold scan_en low, so that every scan flop loads its data pin. Without
 # scan flops it still opens every clock gate, which is what --functional
@@ -102,7 +112,7 @@ coarse_cells: true
 clock: ['clk']
 $constants
 $reset_keys
-hints: ['in/stages']
+hints: [$hints]
 threads: $threads
 budget_wall_s: $wall
 report_json: report.json
