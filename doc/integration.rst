@@ -8,7 +8,7 @@ revision, ``btb_eco`` for the ECO revision and ``btb_meco`` for the
 metal-only revision, with one clock, one reset, the fetch and update
 channels on its south edge and its supply pins on M9. The die is 281.232 by
 142.02 um. The RTL and the outline are frozen, and the three revisions
-passed sign-off in run 28 of the run records, release 1.3. The two ECO
+passed sign-off in run 36 of the run records, release 1.4. The two ECO
 revisions are separate changes of one base, so a chip takes one of the
 three. The hand-off views are built by ``make views``, ``make eco-views``
 and ``make meco-views``. A timing, latency or current figure that names no
@@ -37,26 +37,26 @@ ideal rising slew at the clock pin, the base's models give:
      - Early (ps)
      - Late (ps)
    * - SS
-     - 273.8
-     - 304.9
+     - 254.1
+     - 289.5
    * - TT
-     - 205.4
-     - 230.3
+     - 189.6
+     - 216.4
    * - FF
-     - 166.4
-     - 189.5
+     - 152.1
+     - 176.0
 
 The early and late figures include the 5% derate. The sign-off command
-gives the mean clock arrival at the registers as 299.4 ps at SS, 225.0 ps
-at TT and 183.1 ps at FF (run 28). Without derate, on the extracted wires at
-TT, the 8,456 registers are clocked 234.2 to 250.7 ps after the clock pin,
-a spread of 16.5 ps, and the SRAMs 239.0 to 250.7 ps (``make
-clock-report``). Release 1.2 clocked them about 25 ps earlier with a spread
-of 29.2 ps, so a top balanced to the 1.2 views must be balanced again. Both
-ECO revisions keep every clock cell and every clock wire. Their changed nets
-are routed clear of the clock wires on M4 to M7, and the clock pins of
-``btb_meco`` move by at most 0.27 ps and those of ``btb_eco`` by at most
-0.61 ps (run 28).
+gives the mean clock arrival at the registers as 279.8 ps at SS, 209.0 ps
+at TT and 169.2 ps at FF (run 36). Without derate, on the extracted wires at
+TT, the 8,456 registers are clocked 215.7 to 233.6 ps after the clock pin,
+a spread of 17.9 ps, and the SRAMs 223.8 to 233.8 ps (``make
+clock-report``). Release 1.3 clocked them about 17 ps later, so a top
+balanced to the 1.3 views must be balanced again. Both ECO revisions keep
+every clock cell and every clock wire. Their changed nets are routed with
+blockages beside and two layers over and under the clock wires, and the
+clock pins of ``btb_meco`` move by at most 0.23 ps and those of ``btb_eco``
+by at most 0.33 ps (run 36), against budgets of 0.5 and 1.0 ps.
 
 
 Reset
@@ -270,7 +270,7 @@ Scan
 The block has eight scan chains of SDFH flops, from ``scan_in[i]`` to
 ``scan_out[i]``. The 8,358 flops of the logic and the 98 spare flops make
 eight chains of 1,057 flops, and every chain begins and ends within 40 um of
-the north edge, near the scan pins (run 28). The chains are ordered by clock
+the north edge, near the scan pins (run 36). The chains are ordered by clock
 leaf after the clock tree. In ``btb_meco`` two of the spare flops hold the
 port off bits and stay on their chains. SDFH has only an inverted output, and each
 hop runs from one flop's ``QN`` to the next flop's ``SI``, so a chain inverts
@@ -353,7 +353,7 @@ and the north strip, and every placed cell is within 25 um of a module's
 gates. The spare flops stand apart from their gates, within 15 um of an
 ungated register, so that the tree builder clocks them with real registers.
 Every placed cell lies within 136 um of a spare flop, and the flops of the
-modules in the macro area lie up to 109 um from their gates (run 28). They
+modules in the macro area lie up to 109 um from their gates (run 36). They
 sit on the scan chains with D tied low. A later change in metal can take
 them, as ``btb_meco`` does.
 
@@ -363,16 +363,16 @@ enable packet: bits 1:0 of ``updateN_target`` turn lookup port 0 or 1 off,
 and a port that is off answers every lookup as disabled, at the same
 latency (interface specification, section Lookup ports off). A packet with
 these bits clear keeps the meaning that it has in the base, so software
-written for the base runs unchanged. The revision uses 18 spare cells and
-routes 39 nets again (run 28). Take its timing models, not the base's, for
+written for the base runs unchanged. The revision uses 18 spare cells,
+changes 31 nets and lets the router move 46 nets near them (run 36). Take its timing models, not the base's, for
 a chip that uses it.
 
 
 Hold margin at the top
 ======================
 
-The block's own hold slack at FF is +5.5 ps in the base and in both ECO
-revisions (run 28). The timing models of
+The block's own hold slack at FF is +5.7 ps in the base and in both ECO
+revisions (run 36). The timing models of
 both revisions agree with flat OpenSTA timing of the block within 0.6 ps on
 the ports that the views check compares. In the models of run 14, written
 with the layout tool's joint switching of tied gate inputs, the hold of
@@ -407,10 +407,11 @@ What was not checked
   from the RTL when ``scan_en`` rises in functional operation (run 29). With
   ``scan_en`` low none of the three, 99 included, was decided. Keep
   ``scan_en`` low outside scan.
-* In the ECO revision the moved update nets cross the response buffers'
-  clock leaves and pass their pin stubs on M2. No clock cell or wire
-  changed, but 214 clock pins move by more than the comparison's 0.29 ps
-  bound, up to 0.61 ps later (run 28).
+* In both ECO revisions short pieces of changed wire still lie near clock
+  wires (221 in ``btb_eco``, 249 in ``btb_meco``, most under 0.1 um long),
+  and the changed nets cross clock wires on the next layer. No clock cell or
+  wire changed, and the clock pins move by at most +0.33 ps and +0.23 ps
+  (run 36).
 * The equivalence proof of ``btb_meco`` against the patched RTL starts from
   a reset (``rst_n`` low for two clock cycles). From any power-up state it
   gave no answer.
@@ -420,8 +421,8 @@ Open items
 ==========
 
 * The ECO revision ``btb_eco`` moves the update pins to 221.92 to 262.43 um
-  and passes sign-off with 4 cells resized and 1 moved. Its setup slack is
-  +47.9 ps and its hold slack +5.5 ps (run 28).
+  and passes sign-off with 4 cells added and 2 resized. Its setup slack is
+  +49.3 ps and its hold slack +5.7 ps (run 36).
 * ``BANKS`` stays 4. At that value the design has 44,343 cells after
   synthesis (runs 14 and 22), about half of the requirements' estimate of
   80,000, so the specification's cell ceiling was corrected to 90,000 at RTL
