@@ -47,4 +47,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 33_spare_ties,2026-12-25,0d5b8a2 with the tie trim,metal-only stage on the 1.3 base (first attempt 4 violations between new nets; trials cutting every input of spare_24),44.8 (btb_meco flow),0.0,8.2,0,0 after attempt 2,n/a,53889
 34_guard_extension,2026-12-25,0d5b8a2 with the extended guard,eco + meco on the 1.3 base with the guard on M2 to M7 and two layers away,48.6 (btb_eco flow) / 29.3 (btb_meco flow),0.0,n/a,0,0,n/a,53889
 35_base_1.4,2026-12-25,beb00d9 (trials uncommitted),final + eco + meco on the 1.4 base (scan_en root at its port; tree bound and repair aim trials; third guard),71.6 (btb) / 51.2 (btb_eco) / 44.9 (btb_meco),0.0,8.1,0,0,n/a,54159
-36_release,2026-12-25,a96f313 (record 3e10603),make signoff --record + make release on btb btb_eco btb_meco (all PASS; geometric clock checks of both ECO revisions open in signoff/pending; btb_meco sign-off run again alone after an OOM kill beside CI),81.3 (btb) / 49.3 (btb_eco) / 54.4 (btb_meco),0.0,5.7,0,0 judged deck markers,25125,54159
+36_release,2026-12-25,a96f313 (record 3e10603),make signoff --record + make release on btb btb_eco btb_meco (all PASS; geometric clock checks of both ECO revisions open in signoff/pending; btb_meco sign-off run again alone after an OOM kill beside CI),81.3 (btb) / 49.3 (btb_eco) / 54.4 (btb_meco),0.0,5.7,0,0 judged deck markers,25069,54159
