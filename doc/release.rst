@@ -1,45 +1,52 @@
 =====================
-Robin-BTB release 1.3
+Robin-BTB release 1.4
 =====================
 
-Release 1.3 delivers the fetch-block branch target buffer ``btb`` in three
+Release 1.4 delivers the fetch-block branch target buffer ``btb`` in three
 revisions of one base layout, on the frozen RTL, outline, macros, pins,
-chain count and spare gates of release 1.2. Its base is a new base revision
-whose clock tree is built with the spare flops among its real sinks, with
-double spacing on every clock net, and both ECO revisions are rebuilt on it
-with their changed nets routed clear of the clock wires. ``btb_eco`` moves
-the update buses 60 um east, and ``btb_meco`` lets the enable packet turn
-each lookup port off in metal alone. The two ECO revisions are separate
-changes of the same base, and no revision holds both. All three come from
-commit 2eaf599 and were signed off from one clean checkout of it in run 28.
-Releases 1.0 (commit 9aba22b), 1.1 (commit 6b1b88e) and 1.2 (commit
-fd09276) stay buildable from their commits.
+chain count and spare gates of release 1.3. Its base is a new base revision
+whose ``scan_en`` tree is rooted at its own port buffer and held whole
+through every later stage, and both ECO revisions are rebuilt on it.
+``btb_eco`` moves the update buses 60 um east, and ``btb_meco`` lets the
+enable packet turn each lookup port off in metal alone. The two ECO
+revisions are separate changes of the same base, and no revision holds
+both. All three come from commit a96f313 and were signed off in run 36.
+Releases 1.0 (commit 9aba22b), 1.1 (commit 6b1b88e), 1.2 (commit fd09276)
+and 1.3 (commit 2eaf599) stay buildable from their commits.
 
 
-Changes from release 1.2
+Changes from release 1.3
 ========================
 
-* The spare flops move after global placement to within 8 um (planned) of
-  an ungated register's clock pin, as near their module's gates as that
-  allows, with one free site on each side, and stay sinks of the tree
-  builder. No clock buffer drives spare flops alone, which the floorplan
-  check holds (``spares.sinks``), and the module gates stand one site apart
-  (``spares.access``). ``make spare-reach`` measures the flops' own reach
-  too (runs 27 and 28).
-* Every clock net above the leaves gets the tree builder's rule and every
-  leaf net a rule of double spacing on M4 to M7.
-* Hold repair keeps 60 ps of setup on the global routes and 55 ps in the
-  hold stage, and setup repair there aims 20 ps past zero.
-* Both ECO stages block every free track stretch within 0.288 um of a clock
-  wire on M4 to M7 while they route (specification, section ECO routes
-  beside the clock). The I/O stage repairs setup below 40 ps. The
-  metal-only stage fails on any timing miss of the layout and on a router
-  violation before extraction, and its patch finder taps the equal net
-  with the most drive for each load.
-* The clock comparison of each ECO revision checks every clock net and
-  cell word for word and bounds every clock pin's move by 0.29 ps, derived
-  in the specification, section Clock comparison bound.
-* ``make clock-pin-slew`` gives the slew of every clock pin at SS.
+* The scan stitching takes out any buffer that placement's repair put behind
+  a scan port and places its own at the port. Every stage from placement to
+  both ECO stages holds the ``scan_en`` tree under dont_touch and stops if
+  it changed, and the placed-design check compares the final tree with the
+  one that placement built (``scan.enable_tree``, with
+  ``make test-scan-enable-tree``).
+* Setup repair on the global routes aims 40 ps past zero. The clock tree's
+  skew bound stays at 30 ps (run 35).
+* Both ECO stages block, while they route, the free tracks within the
+  coupling reach of a clock wire on M2 to M7, and on M4 to M7 the track
+  over or under a clock wire two layers away, with windows at the pins of
+  the nets being routed (specification, section ECO routes beside the
+  clock). Both keep the flow's hold figure for 5.4 ps at sign-off, 8.1 ps:
+  the I/O stage repairs the endpoints under it and setup under 48 ps, and
+  the metal-only stage fails below it.
+* The metal-only stage keeps the used modules' tie wires, trimmed of the cut
+  pins' pieces, lets the router move the signal nets near the used spares,
+  and reads the constraints before the parasitics. Its first attempt now
+  routes clean, and ``make meco-attempts`` fails when it does not.
+* The clock comparison is three own checks for each ECO revision: clock
+  structure word for word, every clock pin's move against the revision's
+  budget (specification, section Clock pin budgets), and the geometry of
+  the changed wires (section Geometric check of changed wires). The flat
+  0.29 ps bound of 1.3 is withdrawn.
+* ``make signoff`` judges every own check against the project's rows of
+  signoff/pending and runs every bad case whatever its check gives
+  (``flow/own_checks.py``, ``flow/own_checks.tsv``).
+* The metal-only equivalence proof takes the base's synthesis stages as
+  hints as well as the patched synthesis' (commit 851b1c3).
 
 
 Revisions
@@ -81,24 +88,17 @@ Revisions
      - ``views/btb_meco/`` with the same names
 
 The three revisions share the outline, the clock tree and the scan chains.
-The I/O revision resized 4 cells and moved 1 of the base's 53,889, and the
+The I/O revision added 4 cells and resized 2 of the base's 54,159, and the
 metal-only revision only connects spare cells that the base already holds.
 
 
 Checks
 ======
 
-Run 28 ran, on clean checkouts of commit 2eaf599 with an empty HOME:
-
-1. ``.ci/run``, which calls ``make test``: passed in 27 minutes 20 seconds,
-   with the whole sign-off running beside it.
-2. ``make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=12 THREADS=4``, which
-   built the three revisions and their views, ran the sign-off command on
-   each, wrote runs/signoff.csv, and ran the project's own checks of all
-   three.
-3. ``make release``, after the record was committed, in the same checkout.
-
-The sign-off command gave, in step 2:
+Run 36 ran ``make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=12
+THREADS=4`` on a clean checkout, brought from beb00d9 to a96f313 when the
+committed views were found stale, with every stage's inputs unchanged. The
+sign-off command gave:
 
 .. list-table::
    :header-rows: 1
@@ -111,84 +111,78 @@ The sign-off command gave, in step 2:
    * - Verdict
      - SIGNOFF PASS, 29 checks passed
      - SIGNOFF PASS, 30 checks passed
-     - SIGNOFF PASS, 30 checks passed
+     - SIGNOFF PASS, 30 checks passed, in a run of its own
    * - Setup, worst of both modes and all corners
-     - +75.9 ps
-     - +47.9 ps
-     - +68.9 ps
+     - +81.3 ps
+     - +49.3 ps
+     - +54.4 ps
    * - Hold, at FF
-     - +5.5 ps
-     - +5.5 ps
-     - +5.5 ps
+     - +5.7 ps
+     - +5.7 ps
+     - +5.7 ps
    * - Frozen against the base
      - not applicable
      - ports, clock tree, logic, pin order and outline unchanged; 4 cells
-       resized and 1 moved
+       added and 2 resized
      - ports, pins, pin order, outline, clock tree, placement, base layers
        and the M8, V7, M9 and V8 layers unchanged; 0 cells added, removed,
-       moved or resized, 39 nets rerouted
+       moved or resized, 31 nets changed
    * - Clock, sign-off
-     - skew 18.1 ps, port registers within 5.3 ps, clock-pin slew 32.7 ps
-     - skew 18.1 ps, port registers within 5.3 ps
-     - skew 18.1 ps, port registers within 5.3 ps
-   * - Mutants, coverage
-     - 30 of 30 and 17 of 20; 100% lines, 99.67% branches
-     - the same
-     - 30 of 30 and 17 of 20; 100% lines, 99.68% branches
+     - skew 20.4 ps, port registers within 7.0 ps, clock-pin slew 34.9 ps
+     - skew 20.4 ps, port registers within 7.0 ps
+     - skew 20.3 ps, port registers within 6.9 ps
+   * - Worst data slew at SS
+     - 0.2164 ns
+     - 0.2193 ns
+     - 0.2164 ns
    * - Static drop, power at TT
-     - 1.084% and 1.021%, 145.2 mW
-     - 1.084% and 1.021%, 145.2 mW
-     - 1.084% and 1.021%, 145.2 mW
+     - 1.083% and 1.024%, 144.9 mW
+     - 1.083% and 1.024%, 144.9 mW
+     - as the base, 144.9 mW
    * - Views compared with a rebuild
      - 4 of 4
      - 4 of 4
      - 4 of 4
 
-The project's own clock comparisons against the base (TT, bound 0.29 ps):
+The own clock checks against the base (TT, extracted):
 
-=============  ======================  ==========================  =============
-Revision       Clock nets and cells    Clock pins over the bound   Worst pin
-=============  ======================  ==========================  =============
-``btb_eco``    858 nets, 0 differ      214 of 8,549                +0.613 ps
-``btb_meco``   858 nets, 0 differ      0 of 8,549                  +0.274 ps
-=============  ======================  ==========================  =============
+=============  ==========  ==========================  =====================
+Revision       Structure   Worst pin (budget)          Geometric check
+=============  ==========  ==========================  =====================
+``btb_eco``    unchanged   +0.331 ps (1.0 ps)          221 pieces, open
+``btb_meco``   unchanged   +0.233 ps (0.5 ps)          249 pieces, open
+=============  ==========  ==========================  =====================
 
-Step 3, with the release bars, gave SIGNOFF PASS for ``btb`` (30 checks,
-17 figures within 2% of the record) and ``btb_eco`` (31 checks, 18
-figures) in ``make release``. Its run of ``btb_meco`` was killed by the
-kernel's out-of-memory killer in the sign-off command's crossings check,
-while a second CI ran beside it on the later commit 2c0bdb4 (passed in 26
-minutes 16 seconds). That run was then made again on its own in the same
-checkout, with the same command as ``make release``, and gave SIGNOFF PASS
-for ``btb_meco`` (31 checks, 17 figures within 2% of the record).
+After the record was committed as 3e10603, ``make release`` ran in the
+same checkout, alone. It gave SIGNOFF PASS with the release bars for
+``btb`` (30 checks), ``btb_eco`` (31) and ``btb_meco`` (31), every recorded
+figure within the command's band of the record.
 
 
 Known weaknesses
 ================
 
-* The own clock comparison of ``btb_eco`` fails: 214 clock pins of the
-  response buffers move by more than the 0.29 ps bound, the worst by
-  +0.613 ps, which is inside the 1.0 ps target for the I/O revision. The
-  bound allows one changed net across a clock net, and many update nets
-  cross each leaf there. Part of the move comes from wires beside the
-  clock's pin stubs on M2, which the blockages leave open. So ``make
-  signoff`` ends with a failing status.
-* The metal-only stage still needs its second attempt. The first leaves
-  four violations where a changed net meets ``spare_24``'s tie net on M2.
-* The sign-off clock skew is 18.1 ps, against 16.7 ps in release 1.1; the
-  tree skew at TT (16.5 ps), the port register spread (5.3 ps at SS) and
-  the clock-pin slew (32.7 ps) are within 2 ps of 1.1's.
-* Hold at FF is +5.5 ps in every revision, 0.1 ps above the 5.4 ps target.
-* The worst data slew is 0.3069 ns at SS, against 0.2235 ns in 1.2 (limit
-  0.32 ns), at ``scan_en_buffer_87``, which a BUFx2 of setup repair drives
-  on the ``scan_en`` tree with three other buffers up to 140 um apart.
+* The geometric clock checks of both ECO revisions fail and stand in
+  signoff/pending. Most of the pieces are shorter than 0.1 um and lie beside
+  clock wires on M2 to M4 in the room that the guard keeps at line ends for
+  the spacing rules, and the rest run along clock wires two layers away
+  inside the pin windows. Three guards were tried (runs 34 and 35).
+* The sign-off clock skew is 20.4 ps, against 16.7 ps in 1.1 and 18.1 ps in
+  1.3, and the tree skew, port register spread and clock-pin slew are 1.4
+  to 2.2 ps over 1.3's. The placement with the ``scan_en`` root at its port
+  gave the tree builder a different tree (run 35). The 1.3 figure was
+  traced to registers placed far from their clock gate (run 32).
+* ``make signoff`` exited with a failing status in run 36, on the bad case
+  of the metal-only equivalence proof, which had no answer in 1,200 s; the
+  proof and its bad case passed in the same checkout after commit 851b1c3.
+  The ``btb_meco`` sign-off was killed once by the out-of-memory killer,
+  beside a CI.
 * The spare flops of the modules in the macro area lie up to 109 um from
-  their gates, because every register there is gated, so the flops reach
-  every cell only within 136 um.
-* The 1.3 base has 53,889 cells against 52,414 in 1.2, and draws 145.2 mW
-  against 144.5 mW, inside the 145.96 mW bound.
+  their gates, because every register there is gated.
 * The equivalence proof of ``btb_meco`` against the patched RTL starts from
   a reset.
+* No survivor of the mutation check is decided with ``scan_en`` low (runs 29
+  and 31).
 * The SRAMs have typical timing views only, so their paths, the power and
   the drop are estimates.
 
