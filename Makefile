@@ -5,6 +5,15 @@ BUILD := build/$(DESIGN)
 RTL := $(sort $(wildcard rtl/*.v))
 SDC_FUNC := constraints/btb_func.sdc
 SDC_SHIFT := constraints/btb_shift.sdc
+
+# The grade that the layout is built to: the functional constraints take
+# the period in ps from BTB_PERIOD. One layout serves both grades, so the
+# flow implements to the faster one, 1.2 GHz, and the sign-off
+# configurations time it at 833.33 and at 909.09 ps.
+BTB_PERIOD_1100 := 909.09
+BTB_PERIOD_1200 := 833.33
+BTB_PERIOD := $(BTB_PERIOD_1200)
+export BTB_PERIOD
 FLOW_CONFIG := flow/config.tcl
 THREADS := 4
 export THREADS
@@ -17,7 +26,7 @@ CHECK := openroad -no_init -threads $(THREADS) -exit
 include tools/tools.mk
 
 .PHONY: all synth floorplan place picture test test-signoff-chain test-flow-chain test-function test-units fourstate \
-	test-fourstate-bad test-floorplan test-floorplan-final test-scan-enable-tree test-bad-case test-early test-routed \
+	test-fourstate-bad test-floorplan test-floorplan-final test-scan-enable-tree test-bad-case test-early test-early-1200 test-function-1200 test-routed \
 	signoff signoff-runs own-checks test-own-checks-bad release clean FORCE
 .DELETE_ON_ERROR:
 
@@ -26,10 +35,11 @@ all: place
 # Each stage keeps a hash of its inputs' contents and runs again only when
 # that hash changes, so a touched but unchanged file costs nothing. The new
 # hash goes to a file of the shell's own, because the own checks run several
-# makes side by side in one build folder.
+# makes side by side in one build folder. The grade's period counts as an
+# input, since the constraints read it from the environment.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new.$$$$; \
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; echo 'BTB_PERIOD=$(BTB_PERIOD)'; } > $@.new.$$$$; \
 	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "$(@D): inputs changed"; fi
 endef
 
@@ -115,10 +125,11 @@ include tools/equiv.mk
 # Equivalence of the surviving mutants with the RTL
 include tests/mutants/mutants.mk
 
-# Sign-off of the three revisions: the sign-off command on the base's final
-# layout, on the ECO's and on the metal-only revision's, and the project's own
-# checks of what the command does not measure on each. Both decide the exit
-# status, and a row of signoff/pending leaves the design open.
+# Sign-off of the three revisions at both grades: the sign-off command on
+# the base's final layout, on the ECO's and on the metal-only revision's,
+# each at 1.1 and at 1.2 GHz, and the project's own checks of what the
+# command does not measure on each. Both decide the exit status, and a row
+# of signoff/pending leaves the design open.
 SIGNOFF_FULL := $(BUILD)/signoff/full
 SIGNOFF_ARGS :=
 signoff: final views eco-views meco-views
@@ -130,14 +141,14 @@ signoff: final views eco-views meco-views
 	elif [ $$rows -eq 0 ]; then echo "make signoff: nothing open"; fi; \
 	exit $$status
 
-# The sign-off command on each revision, one after the other
+# The sign-off command on each configuration, one after the other, each
+# into build/REVISION/signoff/ with the grade in the folder's name
+SIGNOFF_CONFIGS := btb btb_1200 btb_eco btb_eco_1200 btb_meco btb_meco_1200
+signoff_dir = build/$(subst _1200,,$(1))/signoff/$(2)$(if $(findstring _1200,$(1)),_1200)
 signoff-runs:
 	@status=0; \
-	signoff run signoff/btb.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_FULL) $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/btb_eco.toml -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_FULL) $(SIGNOFF_ARGS) \
-		|| status=1; \
-	signoff run signoff/btb_meco.toml -j $(SIGNOFF_CORES) --out $(MECO_SIGNOFF_FULL) $(SIGNOFF_ARGS) \
-		|| status=1; \
+	$(foreach config,$(SIGNOFF_CONFIGS),signoff run signoff/$(config).toml -j $(SIGNOFF_CORES) \
+		--out $(call signoff_dir,$(config),full) $(SIGNOFF_ARGS) || status=1;) \
 	exit $$status
 
 # The own checks of flow/own_checks.tsv and their bad cases, three at a time
@@ -154,13 +165,14 @@ own-checks: final views eco-views meco-views
 test-own-checks-bad:
 	tests/own_checks/run.sh
 
-# Release: the sign-off command with the release bars on the three
-# revisions, after make signoff. The command compares the figures with the
-# record in runs/signoff.csv and takes no --record with --release.
+# Release: the sign-off command with the release bars on the six
+# configurations, after make signoff. The command compares the figures with
+# the record in runs/signoff.csv and takes no --record with --release.
 release:
-	signoff run signoff/btb.toml --release -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/release
-	signoff run signoff/btb_eco.toml --release -j $(SIGNOFF_CORES) --out $(ECO_BUILD)/signoff/release
-	signoff run signoff/btb_meco.toml --release -j $(SIGNOFF_CORES) --out $(MECO_BUILD)/signoff/release
+	@status=0; \
+	$(foreach config,$(SIGNOFF_CONFIGS),signoff run signoff/$(config).toml --release -j $(SIGNOFF_CORES) \
+		--out $(call signoff_dir,$(config),release) || status=1;) \
+	exit $$status
 
 # Tests of CI, in two chains side by side. The sign-off command's runs go
 # one at a time with SIGNOFF_CORES each, and the flow and the other tests run
@@ -171,8 +183,10 @@ test:
 	$(MAKE) -j 2 --output-sync=target test-signoff-chain test-flow-chain
 
 # Sign-off of the RTL and bench, then of the placed, the routed and the two
-# ECO layouts
-test-signoff-chain: test-function .WAIT test-early .WAIT test-routed .WAIT test-eco .WAIT test-meco
+# ECO layouts. The routed layouts are timed at 1.2 GHz, which binds, since
+# the port budgets are the same in ps at both grades.
+test-signoff-chain: test-function .WAIT test-function-1200 .WAIT test-early .WAIT test-early-1200 .WAIT test-routed \
+	.WAIT test-eco .WAIT test-eco-early-1200 .WAIT test-meco .WAIT test-meco-function-1200 .WAIT test-meco-early-1200
 
 # The layout that the sign-off chain waits for, then the unit benches, the
 # four-state runs and the equivalence proofs
@@ -187,6 +201,14 @@ SIGNOFF_FUNCTION := $(BUILD)/signoff/function
 test-function:
 	signoff run signoff/btb.toml --only lock,design,bench,coverage,mutants \
 		-j $(SIGNOFF_CORES) --out $(SIGNOFF_FUNCTION)
+
+# The bench at the 1.2 GHz period. The ECO revision's configuration at
+# 1.2 GHz has the same design and bench as the base's, so it is not run
+# twice.
+SIGNOFF_FUNCTION_1200 := $(BUILD)/signoff/function_1200
+test-function-1200:
+	signoff run signoff/btb_1200.toml --only lock,design,bench \
+		-j $(SIGNOFF_CORES) --out $(SIGNOFF_FUNCTION_1200)
 
 # Unit benches and the two-bank build of the testbench. Their compiler runs
 # its own make with -j 4, so it must not share the job slots of the chains.
@@ -258,15 +280,19 @@ test-bad-case:
 # nothing are judged by the early run on the same constraints.
 SIGNOFF_ROUTED := $(BUILD)/signoff/routed
 test-routed: final
-	signoff run signoff/btb.toml \
+	signoff run signoff/btb_1200.toml \
 		--only placement,macros,grid,routing,parasitics,slack \
 		-j $(SIGNOFF_CORES) --out $(SIGNOFF_ROUTED)
 
-# Constraints and taps of the placed design, before routing
+# Constraints and taps of the placed design, before routing, at each grade
 SIGNOFF_EARLY := $(BUILD)/signoff/early
 test-early: $(PLACE_DB)
 	signoff run signoff/btb.toml --early $(PLACE_DIR)/$(DESIGN).def \
 		-j $(SIGNOFF_CORES) --out $(SIGNOFF_EARLY)
+
+test-early-1200: $(PLACE_DB)
+	signoff run signoff/btb_1200.toml --early $(PLACE_DIR)/$(DESIGN).def \
+		-j $(SIGNOFF_CORES) --out $(SIGNOFF_EARLY)_1200
 
 clean:
 	rm -rf $(BUILD)

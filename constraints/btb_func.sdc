@@ -1,6 +1,12 @@
 # Robin-BTB functional mode
 
-set period 909.09
+# The grade's period in ps: 909.09 at 1.1 GHz, 833.33 at 1.2 GHz. The two
+# grades share these files, and the flow and each sign-off configuration
+# select the grade by the variable BTB_PERIOD.
+if {![info exists ::env(BTB_PERIOD)]} {
+    error "btb_func.sdc: BTB_PERIOD is not set; give the grade's period in ps (909.09 or 833.33)"
+}
+set period $::env(BTB_PERIOD)
 
 # Core clock
 create_clock -name clk -period $period [get_ports clk]
@@ -29,15 +35,17 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fake
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Reset
-set_input_delay {*}$outside -max [expr {0.25 * $period}] [get_ports rst_n]
+# Reset, 25% of the 1.1 GHz cycle at both grades, because the budget is the
+# top level's and is given in ps
+set_input_delay {*}$outside -max 227.3 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
-# Scan pins
+# Scan pins while the core clock runs, 40% of the 1.1 GHz cycle at both
+# grades
 set scan_inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -max [expr {0.40 * $period}] $scan_inputs
+set_input_delay {*}$outside -max 363.7 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max [expr {0.40 * $period}] [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 363.7 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # Lookup requests

@@ -1,6 +1,6 @@
 # Robin-BTB ECO revision
 
-.PHONY: eco eco-picture eco-signoff test-eco eco-scan-shift eco-vt-share eco-utilization eco-clock-report \
+.PHONY: eco eco-picture eco-signoff test-eco test-eco-early-1200 eco-scan-shift eco-vt-share eco-utilization eco-clock-report \
 	eco-clock-structure eco-clock-pins eco-clock-geometry test-clock-pins test-clock-structure test-clock-geometry
 
 # The ECO starts from the base's final database and writes its own layout
@@ -33,12 +33,17 @@ ECO_SIGNOFF_FULL := $(ECO_BUILD)/signoff/full
 eco-signoff: eco eco-views
 	signoff run signoff/btb_eco.toml -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_FULL) $(SIGNOFF_ARGS)
 
-# The ECO's layout in CI: what it froze, and its placement, routing and slack
+# The ECO's layout in CI: what it froze, and its placement, routing and
+# slack at 1.2 GHz, and the constraints of the 1.2 GHz configuration
 ECO_SIGNOFF_ROUTED := $(ECO_BUILD)/signoff/routed
 test-eco: eco
-	signoff run signoff/btb_eco.toml \
+	signoff run signoff/btb_eco_1200.toml \
 		--only frozen,placement,macros,grid,routing,parasitics,slack \
 		-j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_ROUTED)
+
+test-eco-early-1200: eco
+	signoff run signoff/btb_eco_1200.toml --early $(ECO_DEF) \
+		-j $(SIGNOFF_CORES) --out $(ECO_BUILD)/signoff/early_1200
 
 # Own checks of the ECO layout, with the base's recipes
 eco-scan-shift: $(ECO_DEF)

@@ -1,6 +1,6 @@
 # Robin-BTB metal-only revision
 
-.PHONY: meco meco-signoff meco-attempts test-meco-attempts-bad test-meco test-meco-bad test-meco-hold-bad meco-trial \
+.PHONY: meco meco-signoff meco-attempts test-meco-function-1200 test-meco-early-1200 test-meco-attempts-bad test-meco test-meco-bad test-meco-hold-bad meco-trial \
 	meco-scan-shift test-meco-scan-shift-bad meco-vt-share meco-utilization meco-clock-report meco-clock-structure \
 	meco-clock-pins meco-clock-geometry meco-views meco-update-views meco-check-views meco-test-check-views \
 	meco-check-endpoints
@@ -141,12 +141,21 @@ meco-signoff: meco meco-views
 	signoff run signoff/btb_meco.toml -j $(SIGNOFF_CORES) --out $(MECO_SIGNOFF_FULL) $(SIGNOFF_ARGS)
 
 # The revision's layout in CI: what it froze, and its placement, routing and
-# slack
+# slack at 1.2 GHz, its design and bench at the 1.2 GHz period, and the
+# constraints of the 1.2 GHz configuration
 MECO_SIGNOFF_ROUTED := $(MECO_BUILD)/signoff/routed
 test-meco: meco
-	signoff run signoff/btb_meco.toml \
+	signoff run signoff/btb_meco_1200.toml \
 		--only frozen,placement,macros,grid,routing,parasitics,slack \
 		-j $(SIGNOFF_CORES) --out $(MECO_SIGNOFF_ROUTED)
+
+test-meco-function-1200: meco
+	signoff run signoff/btb_meco_1200.toml --only lock,design,bench \
+		-j $(SIGNOFF_CORES) --out $(MECO_BUILD)/signoff/function_1200
+
+test-meco-early-1200: meco
+	signoff run signoff/btb_meco_1200.toml --early $(MECO_DEF) \
+		-j $(SIGNOFF_CORES) --out $(MECO_BUILD)/signoff/early_1200
 
 # Own checks of the layout, with the base's recipes. The spare flops taken
 # into use must shift on their chains like every other flop.

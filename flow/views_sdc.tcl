@@ -12,6 +12,7 @@ set out $::env(OUT)
 set title $::env(TITLE)
 set drop [expr {[info exists ::env(DROP)] ? $::env(DROP) : {}}]
 set arrival_files [expr {[info exists ::env(ARRIVALS)] ? $::env(ARRIVALS) : {}}]
+set period [expr {[info exists ::env(PERIOD)] ? $::env(PERIOD) : {}}]
 
 # Read the arrival of each corner
 set arrivals [dict create]
@@ -68,8 +69,24 @@ proc shift_delay {command side value} {
     return "\[expr \{$value $sign $arrival\}\]"
 }
 
+# The grade's period as a number, in place of the lines that take it from
+# the environment, with the comment above them
+proc period_lines {result} {
+    global period
+    if {![string is double -strict $period] || $period <= 0} {
+        error "views sdc: set PERIOD to the grade's period in ps"
+    }
+    while {[llength $result] && [string match "#*" [lindex $result end]]} {
+        set result [lrange $result 0 end-1]
+    }
+    set grade [format %.1f [expr {1000.0 / $period}]]
+    lappend result "# Period of the $grade GHz grade" "set period $period"
+    return $result
+}
+
 proc flatten {file depth} {
     global drop
+    set skip 0
     set channel [open $file]
     set lines [split [string trimright [read $channel] \n] \n]
     close $channel
@@ -85,6 +102,18 @@ proc flatten {file depth} {
         }
         set command [lindex [regexp -inline {^\s*(\S+)} $line] 1]
         if {$command in $drop} {
+            continue
+        }
+        if {$skip} {
+            set skip [expr {$line ne "\}"}]
+            continue
+        }
+        if {[regexp {^if \{!\[info exists ::env\(BTB_PERIOD\)\]\} \{$} $line]} {
+            set skip 1
+            continue
+        }
+        if {[regexp {^set period \$::env\(BTB_PERIOD\)$} $line]} {
+            set result [period_lines $result]
             continue
         }
         if {[regexp {^\s*source \[file join \[file dirname \[info script\]\] (\S+)\]\s*$} $line -> name]} {
@@ -110,7 +139,7 @@ set lines [flatten $source_sdc 0]
 
 # Refuse anything that still needs the helper or another file
 foreach line $lines {
-    if {[regexp {at_mean_arrival|mean_clock_arrival|/opt/signoff|^\s*source\s|info script} $line]} {
+    if {[regexp {at_mean_arrival|mean_clock_arrival|/opt/signoff|^\s*source\s|info script|::env\(} $line]} {
         error "views sdc: cannot stand alone: $line"
     }
     if {[regexp {^\s*(set_input_delay|set_output_delay) } $line] && ![regexp {\{\*\}\$outside} $line]} {
