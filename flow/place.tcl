@@ -31,8 +31,14 @@ buffer_ports -inputs -outputs
 # Place the spare modules, which the placer then works around
 source [file join [file dirname [info script]] spares.tcl]
 
+# Keep the placer's timing repair off the scan_en net, whose tree the
+# stitching builds. At 1.2 GHz it put a tree of inverters behind the port,
+# which the stitching cannot take out as it takes out a buffer.
+set_dont_touch [get_nets scan_en]
+
 # Spread the cells, weighting nets by slack
 global_placement -timing_driven -density $place_density
+unset_dont_touch [get_nets scan_en]
 
 # Put the spare flops beside ungated clock pins
 source [file join [file dirname [info script]] spare_flops.tcl]

@@ -51,12 +51,22 @@ proc is_buffer {inst} {
 
 # Return the net behind a port's own input buffer, which is placed at the
 # port. buffer_ports passes over the scan ports, so any buffer behind one
-# comes from the placer's timing repair and is taken out first. In 1.3 such
-# a BUFx2 in the middle of the die became the root of the scan_en tree.
+# comes from the placer's timing repair and is taken out first, also where
+# it shares the port's net with other loads. In 1.3 such a BUFx2 in the
+# middle of the die became the root of the scan_en tree, and at 1.2 GHz one
+# beside the enable pins on the port's net stayed a stray load of the tree.
+proc first_buffer {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
 proc port_input {name cell} {
     set net [port_net $name]
-    while {[llength [set iterms [$net getITerms]]] == 1 && [is_buffer [[lindex $iterms 0] getInst]]} {
-        set buffer [[lindex $iterms 0] getInst]
+    while {[set buffer [first_buffer $net]] ne "NULL"} {
         set buffer_name [$buffer getName]
         set output [[$buffer findITerm Y] getNet]
         odb::dbInst_destroy $buffer
