@@ -6,6 +6,12 @@ RTL := $(sort $(wildcard rtl/*.v))
 SDC_FUNC := constraints/btb_func.sdc
 SDC_SHIFT := constraints/btb_shift.sdc
 
+# The layout stages repair to the ECO revision's port budgets, which are the
+# base's with longer prediction and update delays. The base must keep every
+# port group positive under them, and at 1.2 GHz the prediction ready input
+# of port 0 missed by 22.9 ps when the base was built to its own budgets.
+SDC_LAYOUT := constraints/btb_eco_budgets.sdc
+
 # The grade that the layout is built to: the functional constraints take
 # the period in ps from BTB_PERIOD. One layout serves both grades, so the
 # flow implements to the faster one, 1.2 GHz, and the sign-off
@@ -78,11 +84,11 @@ PLACE_DIR := $(BUILD)/place
 PLACE_DB := $(PLACE_DIR)/$(DESIGN).odb
 PLACE_SCRIPTS := flow/place.tcl flow/spares.tcl flow/spare_flops.tcl flow/scan_stitch.tcl $(FLOW_CONFIG)
 
-$(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DB) $(SDC_FUNC) $(PLACE_SCRIPTS) FORCE
+$(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DB) $(SDC_FUNC) $(SDC_LAYOUT) $(PLACE_SCRIPTS) FORCE
 	$(call content_stamp,$(call LAYOUT_RUN,flow/place.tcl))
 
 $(PLACE_DB): $(PLACE_DIR)/inputs.sha256
-	FLOORPLAN_DB=$(FLOORPLAN_DB) SDC=$(SDC_FUNC) OUT_DIR=$(PLACE_DIR) \
+	FLOORPLAN_DB=$(FLOORPLAN_DB) SDC=$(SDC_LAYOUT) OUT_DIR=$(PLACE_DIR) \
 		$(call LAYOUT_RUN,flow/place.tcl) > $(PLACE_DIR)/place.log 2>&1 \
 		|| { tail -20 $(PLACE_DIR)/place.log; exit 1; }
 	@grep -E "^scan stitch|^worst slack|^tns|^Design area|^place:|^congestion" $(PLACE_DIR)/place.log

@@ -9,11 +9,11 @@ PYTHON_EXE ?= python3
 CTS_DIR := $(BUILD)/cts
 CTS_DB := $(CTS_DIR)/$(DESIGN).odb
 
-$(CTS_DIR)/inputs.sha256: $(PLACE_DB) $(SDC_FUNC) flow/cts.tcl $(FLOW_CONFIG) FORCE
+$(CTS_DIR)/inputs.sha256: $(PLACE_DB) $(SDC_FUNC) $(SDC_LAYOUT) flow/cts.tcl $(FLOW_CONFIG) FORCE
 	$(call content_stamp,$(call LAYOUT_RUN,flow/cts.tcl) $(CTS_ARGS))
 
 $(CTS_DB): $(CTS_DIR)/inputs.sha256
-	PLACE_DB=$(PLACE_DB) SDC=$(SDC_FUNC) OUT_DIR=$(CTS_DIR) CTS_ARGS="$(CTS_ARGS)" \
+	PLACE_DB=$(PLACE_DB) SDC=$(SDC_LAYOUT) OUT_DIR=$(CTS_DIR) CTS_ARGS="$(CTS_ARGS)" \
 		$(call LAYOUT_RUN,flow/cts.tcl) > $(CTS_DIR)/cts.log 2>&1 \
 		|| { tail -20 $(CTS_DIR)/cts.log; exit 1; }
 	@grep -E "^cts:|^worst slack|^tns" $(CTS_DIR)/cts.log
@@ -24,11 +24,11 @@ cts: $(CTS_DB)
 ROUTE_DIR := $(BUILD)/route
 ROUTE_DB := $(ROUTE_DIR)/$(DESIGN).odb
 
-$(ROUTE_DIR)/inputs.sha256: $(CTS_DB) $(SDC_FUNC) flow/route.tcl $(FLOW_CONFIG) FORCE
+$(ROUTE_DIR)/inputs.sha256: $(CTS_DB) $(SDC_FUNC) $(SDC_LAYOUT) flow/route.tcl $(FLOW_CONFIG) FORCE
 	$(call content_stamp,$(call LAYOUT_RUN,flow/route.tcl))
 
 $(ROUTE_DB): $(ROUTE_DIR)/inputs.sha256
-	CTS_DB=$(CTS_DB) SDC=$(SDC_FUNC) OUT_DIR=$(ROUTE_DIR) \
+	CTS_DB=$(CTS_DB) SDC=$(SDC_LAYOUT) OUT_DIR=$(ROUTE_DIR) \
 		$(call LAYOUT_RUN,flow/route.tcl) > $(ROUTE_DIR)/route.log 2>&1 \
 		|| { tail -20 $(ROUTE_DIR)/route.log; exit 1; }
 	@grep -E "^route:" $(ROUTE_DIR)/route.log
@@ -40,11 +40,11 @@ route: $(ROUTE_DB)
 HOLD_DIR := $(BUILD)/hold
 HOLD_DB := $(HOLD_DIR)/$(DESIGN).odb
 
-$(HOLD_DIR)/inputs.sha256: $(ROUTE_DB) $(SDC_FUNC) flow/hold_fix.tcl $(FLOW_CONFIG) FORCE
+$(HOLD_DIR)/inputs.sha256: $(ROUTE_DB) $(SDC_FUNC) $(SDC_LAYOUT) flow/hold_fix.tcl $(FLOW_CONFIG) FORCE
 	$(call content_stamp,$(call LAYOUT_RUN,flow/hold_fix.tcl))
 
 $(HOLD_DB): $(HOLD_DIR)/inputs.sha256
-	ROUTE_DB=$(ROUTE_DB) SDC=$(SDC_FUNC) OUT_DIR=$(HOLD_DIR) \
+	ROUTE_DB=$(ROUTE_DB) SDC=$(SDC_LAYOUT) OUT_DIR=$(HOLD_DIR) \
 		$(call LAYOUT_RUN,flow/hold_fix.tcl) > $(HOLD_DIR)/hold_fix.log 2>&1 \
 		|| { tail -20 $(HOLD_DIR)/hold_fix.log; exit 1; }
 	@grep -E "^hold fix:" $(HOLD_DIR)/hold_fix.log
@@ -56,11 +56,11 @@ FINAL_DIR := $(BUILD)/final
 FINAL_DEF := $(FINAL_DIR)/$(DESIGN).def
 FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
 
-$(FINAL_DIR)/inputs.sha256: $(HOLD_DB) $(SDC_FUNC) flow/final.tcl $(FLOW_CONFIG) FORCE
+$(FINAL_DIR)/inputs.sha256: $(HOLD_DB) $(SDC_FUNC) $(SDC_LAYOUT) flow/final.tcl $(FLOW_CONFIG) FORCE
 	$(call content_stamp,$(call LAYOUT_RUN,flow/final.tcl))
 
 $(FINAL_DEF): $(FINAL_DIR)/inputs.sha256
-	ROUTE_DB=$(HOLD_DB) SDC=$(SDC_FUNC) OUT_DIR=$(FINAL_DIR) \
+	ROUTE_DB=$(HOLD_DB) SDC=$(SDC_LAYOUT) OUT_DIR=$(FINAL_DIR) \
 		$(call LAYOUT_RUN,flow/final.tcl) > $(FINAL_DIR)/final.log 2>&1 \
 		|| { tail -20 $(FINAL_DIR)/final.log; exit 1; }
 	@grep -E "^final:" $(FINAL_DIR)/final.log
