@@ -47,9 +47,12 @@ report_timing_summary routed
 # Routing leaves a few ends short of hold, because route-stage repair pads
 # no end that meets hold on global routes. Mend those alone, with delay
 # cells, and route their nets again. Hold cells may not take a path below
-# 55 ps of setup, which once put two of them on an SRAM's write data.
+# 30 ps of setup. The floor was 55 ps after two hold cells went on an
+# SRAM's write data, but under the ECO budgets at 1.2 GHz the update ready
+# registers keep 72 ps and a delay cell takes about 30, so 55 ps left them
+# 2.6 ps short of hold.
 set hold_floor 8.0
-set setup_floor 55.0
+set setup_floor 30.0
 set changed {}
 if {[worst_slack -min -corner fast] < $hold_floor} {
     set base [dict create]
