@@ -66,6 +66,27 @@ if {[worst_slack -min -corner fast] < $hold_floor} {
     repair_hold [list -hold_margin $hold_floor -hold_missed_only -skip_pin_swap -setup_margin $setup_floor] \
         [list $dont_use_cells $slvt_cells]
 
+    # Put one buffer in front of each pin that repair left under the floor,
+    # where its setup can pay for the cell. Under the ECO budgets at 1.2 GHz
+    # repair left both update ready registers at 2.6 ps (RSZ-0064). The
+    # smallest delay cell took 66 ps of their setup at SS for the 5.5 ps of
+    # hold that they lacked, so a plain buffer serves.
+    set delay_cell BUFx2_ASAP7_75t_L
+    foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_floor \
+            -group_path_count 100 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        set name [get_full_name $pin]
+        set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max -corner slow] 0] slack]
+        if {$setup < $setup_floor + 25.0} {
+            puts [format "hold fix: %s left at %.1f ps of hold, its setup of %.1f ps pays for no cell" \
+                $name [get_property $path slack] $setup]
+            continue
+        }
+        insert_buffer -buffer_cell $delay_cell -load_pins $name -buffer_name hold_pin -net_name hold_pin
+        puts [format "hold fix: %s at %.1f ps of hold and %.1f ps of setup gets a %s" \
+            $name [get_property $path slack] $setup $delay_cell]
+    }
+
     # Find the cells that repair added, resized or moved
     foreach inst [$block getInsts] {
         set name [$inst getName]
