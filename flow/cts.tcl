@@ -89,6 +89,111 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_cells \
     -apply_ndr full {*}$tree_options
 
+# Hang the spare flops of each clock buffer that drives spare flops alone on
+# the nearest ungated leaf that clocks registers too, and take the buffer
+# out, with any buffer above it that then drives nothing. At 1.2 GHz the
+# tree builder gave five such buffers, each a branch of its own in the tree.
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc is_tree_cell {inst} {
+    regexp {^(BUF|INV)} [[$inst getMaster] getName]
+}
+proc is_spare_flop {inst} {
+    string match spare_*_flop* [$inst getName]
+}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+proc ungated_clock_nets {} {
+    set found {}
+    set nets [list [[$::block findBTerm clk] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        lappend found $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [is_tree_cell $inst]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $found
+}
+set lone_nets {}
+set register_leaves {}
+foreach net [ungated_clock_nets] {
+    set spares 0
+    set registers 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [is_tree_cell $inst]} {
+            continue
+        }
+        if {[is_spare_flop $inst]} {
+            incr spares
+        } else {
+            incr registers
+        }
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![is_tree_cell $driver]} {
+        continue
+    }
+    if {$spares && !$registers} {
+        lappend lone_nets $net
+    } elseif {$registers} {
+        lappend register_leaves [list $net {*}[centre $driver]]
+    }
+}
+foreach net $lone_nets {
+    set driver [net_driver $net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set flop [$iterm getInst]
+        lassign [centre $flop] x y
+        set best {}
+        set best_distance inf
+        foreach leaf $register_leaves {
+            lassign $leaf leaf_net leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$distance < $best_distance} {
+                set best $leaf_net
+                set best_distance $distance
+            }
+        }
+        $iterm disconnect
+        $iterm connect $best
+        puts [format "cts: %s hung on %s, %.1f um from its driver" [$flop getName] [$best getName] \
+            [expr {$best_distance / double([$block getDefUnits])}]]
+    }
+    while {$driver ne "NULL" && [is_tree_cell $driver]} {
+        set output [[$driver findITerm Y] getNet]
+        if {$output ne "NULL" && [llength [$output getITerms]] > 1} {
+            break
+        }
+        set input [[$driver findITerm A] getNet]
+        puts "cts: [$driver getName] taken out"
+        odb::dbInst_destroy $driver
+        if {$output ne "NULL"} {
+            odb::dbNet_destroy $output
+        }
+        set driver [net_driver $input]
+        if {[llength [$input getITerms]] > 1} {
+            break
+        }
+    }
+}
+puts "cts: [llength $lone_nets] clock buffers of spare flops alone taken out"
+
 # Give the leaf nets double spacing too, which the tree builder leaves off.
 # Every clock wire then keeps a later route one track further away.
 create_ndr -name clock_leaf_spacing -spacing [list [string map {- :} $clock_layers] *2]
@@ -114,10 +219,6 @@ puts "cts: $ruled_nets clock nets with the tree's rule, $leaf_nets leaf nets giv
 source [file join [file dirname [info script]] scan_order.tcl]
 
 # Find the leaves of the scan_en tree and their enable pins
-proc centre {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
 set leaves {}
 set nets [list [[$block findBTerm scan_en] getNet]]
 while {[llength $nets]} {

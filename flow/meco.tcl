@@ -417,17 +417,11 @@ proc driver_point {net} {
 set mapped [dict create]
 proc anchors {id item} {
     set points {}
-    dict for {pin name} [dict get $item inputs] {
-        if {[string match meco_* $name]} {
-            set driver [dict get $::drivers $name]
-            if {[dict exists $::mapped $driver]} {
-                lappend points [inst_center [dict get $::mapped $driver]]
-            }
-        } else {
-            lappend points {*}[driver_point [find_net $name]]
-        }
-    }
     set output [lindex [dict values [dict get $item outputs]] 0]
+    set flop [dict exists $item register]
+    if {!$flop || $::flop_inputs} {
+        lappend points {*}[input_anchors $item]
+    }
     foreach rewire $::rewires {
         lassign $rewire inst iterm name
         if {$name eq $output} {
@@ -442,14 +436,35 @@ proc anchors {id item} {
     return $points
 }
 
+proc input_anchors {item} {
+    set points {}
+    dict for {pin name} [dict get $item inputs] {
+        if {[string match meco_* $name]} {
+            set driver [dict get $::drivers $name]
+            if {[dict exists $::mapped $driver]} {
+                lappend points [inst_center [dict get $::mapped $driver]]
+            }
+        } else {
+            lappend points {*}[driver_point [find_net $name]]
+        }
+    }
+    return $points
+}
+
 # Map each item onto the nearest free spare of its master, items with pins
 # in the base first, then those that only new nets tie to mapped neighbours.
+# A new register goes beside what it drives, and beside what drives it only
+# when nothing on its output side is mapped. At 1.2 GHz the port off flops,
+# placed by their inputs, had over 200 ps to spare there and drove 80 um of
+# wire to the gates that they hold, which left their paths 5.5 to 33 ps
+# short.
 # Modules are spread so that every cell lies within 25 um of one, so a spare
 # beyond 60 um means that the modules near the change are used up.
 set reach [expr {60.0 * $dbu}]
 set report [open $out_dir/spares.tsv w]
 puts $report "item\tcell\tspare\tx_um\ty_um\tcentroid_um"
 set pending [dict keys $items]
+set flop_inputs 0
 while {[llength $pending]} {
     set waiting {}
     foreach id $pending {
@@ -491,6 +506,10 @@ while {[llength $pending]} {
         puts $report "$id\t$cell\t[$best getName]\t[um $spare_x]\t[um $spare_y]\t[um $best_distance]"
     }
     if {[llength $waiting] == [llength $pending]} {
+        if {!$flop_inputs} {
+            set flop_inputs 1
+            continue
+        }
         error "meco: [join $waiting {, }] connect to no base pin and no mapped item"
     }
     set pending $waiting

@@ -335,21 +335,6 @@ def main():
     used = {n for g in gates for n in g["inputs"].values()} | {n for f in patch.flops for n in f["inputs"].values()}
     used |= {item["net"] for item in rewire}
     gates = [g for g in gates if g["outputs"]["Y"] in used]
-
-    # Give each new register's output a spare buffer. A spare flop drives
-    # its scan chain on from its QN pin, and at 1.2 GHz the new logic on
-    # that net gave the first flop 259 ps of slew and a path 5.5 ps short.
-    for flop in patch.flops:
-        output = flop["outputs"]["QN"]
-        buffered = f"{output}_buffered"
-        for gate in gates:
-            gate["inputs"] = {p: buffered if n == output else n for p, n in gate["inputs"].items()}
-        for other in patch.flops:
-            other["inputs"] = {p: buffered if n == output else n for p, n in other["inputs"].items()}
-        for item in rewire:
-            if item["net"] == output:
-                item["net"] = buffered
-        gates.append({"kind": "BUF", "cell": "BUFx2_ASAP7_75t_L", "inputs": {"A": output}, "outputs": {"Y": buffered}})
     for gate in gates:
         log(f"gate {gate['kind']} {gate['inputs']} -> {gate['outputs']['Y']}")
     for flop in patch.flops:
