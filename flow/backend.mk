@@ -9,14 +9,14 @@ PYTHON_EXE ?= python3
 CTS_DIR := $(BUILD)/cts
 CTS_DB := $(CTS_DIR)/$(DESIGN).odb
 
-$(CTS_DIR)/inputs.sha256: $(PLACE_DB) $(SDC_FUNC) $(SDC_LAYOUT) flow/cts.tcl $(FLOW_CONFIG) FORCE
+$(CTS_DIR)/inputs.sha256: $(PLACE_DB) $(SDC_FUNC) $(SDC_LAYOUT) flow/cts.tcl flow/gate_copies.tcl $(FLOW_CONFIG) FORCE
 	$(call content_stamp,$(call LAYOUT_RUN,flow/cts.tcl) $(CTS_ARGS))
 
 $(CTS_DB): $(CTS_DIR)/inputs.sha256
 	PLACE_DB=$(PLACE_DB) SDC=$(SDC_LAYOUT) OUT_DIR=$(CTS_DIR) CTS_ARGS="$(CTS_ARGS)" \
 		$(call LAYOUT_RUN,flow/cts.tcl) > $(CTS_DIR)/cts.log 2>&1 \
 		|| { tail -20 $(CTS_DIR)/cts.log; exit 1; }
-	@grep -E "^cts:|^worst slack|^tns" $(CTS_DIR)/cts.log
+	@grep -E "^cts:|^gate copies: [0-9]|^worst slack|^tns" $(CTS_DIR)/cts.log
 
 cts: $(CTS_DB)
 

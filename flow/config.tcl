@@ -84,6 +84,12 @@ set south_pin_order {
 # Placement
 set place_density 0.6
 
+# Clock tree: copy a clock gate for each far group of its registers before
+# the tree is built. At 1.2 GHz the copies left 53.0 ps of setup after
+# detailed routing against 37.6 ps without them (run record "Clock gate
+# copies by region").
+set gate_copies 1
+
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7

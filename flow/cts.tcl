@@ -74,6 +74,11 @@ foreach pattern {BUFx*_ASAP7_75t_L INVx*_ASAP7_75t_L} {
 }
 puts "cts: tree cells $clock_cells"
 
+# Give far groups of a clock gate's registers copies of the gate
+if {$gate_copies} {
+    source [file join [file dirname [info script]] gate_copies.tcl]
+}
+
 # Build the tree from the north pin. The skew bound is an option of the tree
 # builder's own, so it comes with the tool's command line in CTS_ARGS. The
 # SRAM clock pins stay on the clock net, because this tree builder balances
