@@ -9,7 +9,7 @@ PYTHON_EXE ?= python3
 CTS_DIR := $(BUILD)/cts
 CTS_DB := $(CTS_DIR)/$(DESIGN).odb
 
-$(CTS_DIR)/inputs.sha256: $(PLACE_DB) $(SDC_FUNC) $(SDC_LAYOUT) flow/cts.tcl flow/gate_copies.tcl $(FLOW_CONFIG) FORCE
+$(CTS_DIR)/inputs.sha256: $(PLACE_DB) $(SDC_FUNC) $(SDC_LAYOUT) flow/cts.tcl flow/gate_copies.tcl flow/scan_order.tcl $(FLOW_CONFIG) FORCE
 	$(call content_stamp,$(call LAYOUT_RUN,flow/cts.tcl) $(CTS_ARGS))
 
 $(CTS_DB): $(CTS_DIR)/inputs.sha256

@@ -95,7 +95,7 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_cells \
     -apply_ndr full {*}$tree_options
 
 # Hang the spare flops of each clock buffer that drives spare flops alone on
-# the nearest ungated leaf that clocks registers too, and take the buffer
+# the nearest ungated leaf that clocks flops too, and take the buffer
 # out, with any buffer above it that then drives nothing. At 1.2 GHz the
 # tree builder gave five such buffers, each a branch of its own in the tree.
 proc centre {inst} {
@@ -143,7 +143,7 @@ foreach net [ungated_clock_nets] {
         }
         if {[is_spare_flop $inst]} {
             incr spares
-        } else {
+        } elseif {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
             incr registers
         }
     }

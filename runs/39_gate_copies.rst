@@ -219,12 +219,36 @@ after repair was not measured.
 Decision
 --------
 
-Kept. The rule of the trial was to keep the copies if the setup at 1.2 GHz
-after detailed routing beat the base's +37.6 ps, and the copies give
-+53.0 ps. ``gate_copies`` is set to 1 in ``flow/config.tcl``. The
-first rule paid, so no second rule was tried. Most of the gain on the worst
-paths comes from repair and hold cells that changed with the tree, so the
-hold stage and the sign-off of the next base must confirm it.
+Not kept. The rule of the trial was to keep the copies if the setup at
+1.2 GHz after detailed routing beat the base's +37.6 ps, and the copies
+gave +53.0 ps there. ``gate_copies`` was then set to 1 and the whole flow
+and both ECO revisions were built with it, at four threads in the main
+build folder:
+
+=====================================================  ==================  =====================
+Figure (flow's own timing)                             Without copies      With copies
+=====================================================  ==================  =====================
+Base, setup at SS after the final stage                +30.3 ps (run 38)   +43.8 ps
+Base, hold at FF after the final stage                 +8.1 ps             +8.2 ps
+I/O revision, cells changed                            0.03% (run 38)      3.88% (107 added,
+                                                                           1,820 resized, 189
+                                                                           moved), over the 3%
+                                                                           limit
+Metal-only patch                                       2 nets replaced     9 nets replaced,
+                                                       (run 38)            28 gates copied
+Metal-only revision, setup at SS                       see run 38          -505.1 ps, 31 misses
+                                                                           on the new paths
+=====================================================  ==================  =====================
+
+The copies pay at the base, but both revisions fail on them. The patch
+finder compares the base's final netlist with the netlist synthesized from
+the patched RTL, which has no copies, and with 42 more gates in the base it
+replaced 9 nets instead of 2, which the spare cells could not meet. The
+I/O stage's setup repair, which starts from the moved pins at +14.6 ps,
+resized 1,820 cells. Neither was traced further. Since every revision is
+built on the one base, ``gate_copies`` is set to 0 again, and the script
+stays in the flow for a later release that also teaches the patch finder
+about copies.
 
 Commands
 --------
@@ -258,15 +282,8 @@ layout tool's command line of ``tools/tools.mk``, and every command ran with
 Not checked
 -----------
 
-The build stopped after the route stage. The hold stage, the final stage,
-the sign-off command, the equivalence check and both ECO revisions were not
-run with the copies. The copies add 42 clock gates to the netlist that the
-equivalence check and the metal-only revision start from. The route stage
-leaves -0.9 ps of hold at FF (``u_bank[0].ms_good[7]`` to the target SRAM of
-bank 0), which the hold stage has to mend, and that stage took 7.3 ps of
-setup from the base. Only one rule and one distance were built.
-
-The floorplan check fails ``spares.sinks`` on the routed DEF of both builds,
-with five clock buffers that drive spare flops alone in the base and seven
-with the copies. It fails the same way on the base's final DEF of run 38,
-so the fault is older than the copies, and it is open.
+The builds with the copies were not signed off, and the equivalence check
+was not run on them. Only one rule and one distance were built. The
+spares.sinks failure that the floorplan check showed on both routed DEFs
+came from the tree builder's clustering, not from the copies, and the tree
+step now hangs such spare flops on a register leaf (run 38).
