@@ -110,7 +110,7 @@ MECO_CLOCK_BUDGET := 0.5
 # Checks of a revision's clock tree against the base's, each with its own
 # status. clock_structure takes the revision's DEF and a log folder,
 # clock_pins the revision's report folder and budget, and clock_geometry the
-# revision's DEF and a log folder.
+# revision's DEF and its report folder.
 define clock_structure
 	@tclsh flow/clock_structure.tcl $(FINAL_DEF) $(1) > $(2)/clock_structure.log 2>&1; \
 		status=$$?; cat $(2)/clock_structure.log; exit $$status
@@ -124,15 +124,18 @@ endef
 # Shapes of the clock nets and the LEFs' pin shapes for the geometry check,
 # with the coupling reach that the ECO guard keeps as well. A changed wire
 # may come nearer to the clock within CLOCK_PIN_WINDOW um of one of its own
-# pins (specification, section Geometric check of changed wires).
+# pins (specification, section Geometric check of changed wires). The third
+# argument is the revision's SPEF from its clock report, in which every
+# listed piece must be found as coupling.
 CLOCK_PIN_WINDOW := 0.27
-CLOCK_GEOMETRY_RUN = BASE_DEF=$(FINAL_DEF) DEF=$(1) OUT=$(2)/clock_geometry.tsv PIN_WINDOW=$(CLOCK_PIN_WINDOW) \
+CLOCK_GEOMETRY_RUN = BASE_DEF=$(FINAL_DEF) DEF=$(1) OUT=$(2)/clock_geometry.tsv SPEF=$(3) \
+	PIN_WINDOW=$(CLOCK_PIN_WINDOW) \
 	LEFS="$$(echo 'source $(FLOW_CONFIG); puts [concat $$tech_lef $$cell_lefs $$macro_lefs]' | tclsh)" \
 	REACH="$$(echo 'source $(FLOW_CONFIG); puts $$clock_coupling_reach' | tclsh)" \
 	$(PYTHON_EXE) flow/clock_geometry.py > $(2)/clock_geometry.log 2>&1
 
 define clock_geometry
-	@$(call CLOCK_GEOMETRY_RUN,$(1),$(2)); status=$$?; cat $(2)/clock_geometry.log; exit $$status
+	@$(call CLOCK_GEOMETRY_RUN,$(1),$(2),$(2)/clock_report.spef); status=$$?; cat $(2)/clock_geometry.log; exit $$status
 endef
 
 # The report must fail where a clock slew is over its limit

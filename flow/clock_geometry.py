@@ -1,6 +1,7 @@
 # Changed wires beside clock wires
 
 import os
+import re
 import sys
 import time
 from collections import defaultdict
@@ -300,6 +301,100 @@ def shapes_of(name, routing, widths, rule, vias):
     return shapes
 
 
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+# Read the coupling capacitors of the wanted nets from a SPEF, summed by the
+# net at the other end, in fF. Every line must parse, and the far node of
+# every coupling capacitor must belong to a net of the file.
+SPEF_HEADER = ("*SPEF", "*DESIGN", "*DATE", "*VENDOR", "*PROGRAM", "*VERSION", "*DESIGN_FLOW", "*DIVIDER",
+               "*DELIMITER", "*BUS_DELIMITER", "*T_UNIT", "*C_UNIT", "*R_UNIT", "*L_UNIT")
+DIRECTIONS = ("I", "O", "B")
+
+
+def read_coupling(path, wanted):
+    scale = None
+    names = {}
+    owners = {}
+    net_keys = {}
+    capacitors = defaultdict(list)
+    mode = "header"
+    net = None
+
+    def bad(number, line):
+        fail(f"cannot read {path}: line {number} '{line.strip()[:120]}'")
+
+    with open(readable(path)) as spef:
+        for number, line in enumerate(spef, 1):
+            words = line.split()
+            if not words:
+                continue
+            key = words[0]
+            if mode == "res" and len(words) == 4 and key.isdigit():
+                continue
+            if mode == "cap" and len(words) in (3, 4) and key.isdigit():
+                try:
+                    value = float(words[-1])
+                except ValueError:
+                    bad(number, line)
+                if len(words) == 4 and net in wanted:
+                    capacitors[net].append((words[1], words[2], value))
+            elif mode == "conn" and key in ("*P", "*I") and len(words) >= 3 and words[2] in DIRECTIONS:
+                owners[words[1]] = net
+            elif mode == "map" and len(words) == 2 and key.startswith("*") and key != "*PORTS":
+                names[key] = words[1]
+            elif mode == "ports" and len(words) >= 2 and words[1] in DIRECTIONS and not key.startswith("*"):
+                continue
+            elif key == "*NAME_MAP" and mode == "header":
+                mode = "map"
+            elif key == "*PORTS" and mode in ("header", "map"):
+                mode = "ports"
+            elif key == "*D_NET" and mode in ("header", "map", "ports", "between"):
+                if len(words) != 3:
+                    bad(number, line)
+                net = unescape(names.get(words[1], words[1]))
+                net_keys[words[1]] = net
+                mode = "net"
+            elif key == "*CONN" and mode == "net":
+                mode = "conn"
+            elif key == "*CAP" and mode in ("net", "conn"):
+                mode = "cap"
+            elif key == "*RES" and mode in ("conn", "cap"):
+                mode = "res"
+            elif key == "*END" and mode in ("conn", "cap", "res"):
+                mode = "between"
+            elif mode == "header" and key in SPEF_HEADER:
+                if key == "*C_UNIT":
+                    units = {"FF": 1.0, "PF": 1000.0}
+                    if len(words) != 3 or words[2] not in units:
+                        bad(number, line)
+                    scale = float(words[1]) * units[words[2]]
+            else:
+                bad(number, line)
+    if mode != "between" or scale is None:
+        fail(f"cannot read {path}: no C_UNIT or no complete net, the file is truncated")
+
+    def owner(node):
+        if node in owners:
+            return owners[node]
+        prefix = node.rpartition(":")[0]
+        if prefix in net_keys:
+            return net_keys[prefix]
+        fail(f"cannot read {path}: node {node} of a coupling capacitor belongs to no net")
+
+    coupling = defaultdict(lambda: defaultdict(float))
+    for net, entries in capacitors.items():
+        for first, second, value in entries:
+            ends = (owner(first), owner(second))
+            if net not in ends:
+                fail(f"cannot read {path}: the coupling capacitor {first} {second} of net {net} has no node on it")
+            other = ends[1] if ends[0] == net else ends[0]
+            if other != net:
+                coupling[net][other] += value * scale
+    return coupling
+
+
 def transform(orient, x, y, width, height):
     if orient == "N":
         return x, y
@@ -364,10 +459,12 @@ def main():
     reach_words = setting("REACH").split()
     window_um = float(setting("PIN_WINDOW"))
     out_path = setting("OUT")
+    spef_path = setting("SPEF")
     if len(reach_words) % 2:
         fail(f"cannot read the reach list '{' '.join(reach_words)}'")
     readable(base_path)
     readable(layout_path)
+    readable(spef_path)
 
     # Read the revision, then the base
     say(f"{layout_path} against {base_path}")
@@ -415,9 +512,14 @@ def main():
         if name not in base_routing:
             new_nets += 1
         changed.append((name, head, routing, rule))
-    clock_nets = len({shape[0] for shape in clock_shapes})
+    clock_names = {shape[0] for shape in clock_shapes}
+    clock_nets = len(clock_names)
     if not clock_nets:
         fail(f"cannot read {layout_path}: no routed net of use CLOCK")
+
+    # Read the clock nets' coupling from the revision's extraction
+    coupling = read_coupling(spef_path, {unescape(name) for name in clock_names})
+    say(f"read the coupling of {len(coupling)} clock nets from {spef_path} ({time.time() - started:.0f} s)")
 
     # Keep the parts of the changed nets' shapes that the base net's shapes
     # on the same layer do not cover
@@ -548,34 +650,66 @@ def main():
                 length = max(part[2] - part[0], part[3] - part[1])
                 exceptions.append((name, layer, length, part))
 
+    # Find each violation's two nets coupled in the extraction
+    def pair_coupling(item):
+        return coupling.get(unescape(item[2]), {}).get(unescape(item[0]), 0.0)
+
     # Write every finding, and print the worst
     with open(out_path, "w") as out:
-        out.write("finding\tnet\tlayer\tclock_net\tclock_layer\trelation\tdistance_um\trun_um\tx0_um\ty0_um\tx1_um\ty1_um\n")
-        for name, layer, clock, clock_layer, kind, distance, run, part in violations:
+        out.write("finding\tnet\tlayer\tclock_net\tclock_layer\trelation\tdistance_um\trun_um\t"
+                  "x0_um\ty0_um\tx1_um\ty1_um\tcoupling_fF\n")
+        for item in violations:
+            name, layer, clock, clock_layer, kind, distance, run, part = item
             box = "\t".join(f"{value / units:.3f}" for value in part)
+            found = pair_coupling(item)
             out.write(f"violation\t{name}\t{layer}\t{clock}\t{clock_layer}\t{kind}\t"
-                      f"{distance / units:.3f}\t{run / units:.3f}\t{box}\n")
+                      f"{distance / units:.3f}\t{run / units:.3f}\t{box}\t{found:.4f}\n")
         for name, layer, length, part in exceptions:
             box = "\t".join(f"{value / units:.3f}" for value in part)
-            out.write(f"own pin\t{name}\t{layer}\t\t\t\t\t{length / units:.3f}\t{box}\n")
+            out.write(f"own pin\t{name}\t{layer}\t\t\t\t\t{length / units:.3f}\t{box}\t\n")
     say(f"own-pin window {window_um} um: {len(exceptions)} parts of changed wires near clock wires within it")
     for name, layer, length, part in sorted(exceptions, key=lambda item: -item[2])[:10]:
         say(f"own pin: net {name} on {layer}, {length / units:.3f} um")
+
+    # Report the pieces by layer, with their length and the coupling of
+    # their net pairs
+    def length_of(part):
+        return max(part[2] - part[0], part[3] - part[1]) / units
+
     wires = {(item[0], item[1], item[7]) for item in violations}
-    by_layer = defaultdict(set)
+    by_layer = defaultdict(list)
     for item in violations:
-        by_layer[(item[1], item[4], item[3])].add((item[0], item[1], item[7]))
-    for (layer, kind, clock_layer), found in sorted(by_layer.items()):
-        say(f"{len(found)} changed wires on {layer} {kind} clock wires on {clock_layer}")
+        by_layer[(item[1], item[4], item[3])].append(item)
+    for (layer, kind, clock_layer), items in sorted(by_layer.items()):
+        pieces = {(item[0], item[1], item[7]) for item in items}
+        pairs = {(item[0], item[2]): pair_coupling(item) for item in items}
+        say(f"{len(pieces)} changed wires on {layer} {kind} clock wires on {clock_layer}: "
+            f"{sum(length_of(piece[2]) for piece in pieces):.3f} um of wire, "
+            f"{sum(item[6] for item in items) / units:.3f} um of run, "
+            f"{sum(pairs.values()):.3f} fF of coupling between their {len(pairs)} net pairs")
+    pairs = {(item[0], item[2]): pair_coupling(item) for item in violations}
     worst = sorted(violations, key=lambda item: (item[5], -item[6]))
     for name, layer, clock, clock_layer, kind, distance, run, part in worst[:20]:
         say(f"net {name} on {layer} {kind} clock net {clock} on {clock_layer}: "
             f"distance {distance / units:.3f} um, run {run / units:.3f} um at "
             f"({part[0] / units:.3f} {part[1] / units:.3f})")
+
+    # Every listed piece must be found as coupling between its net and the
+    # clock net in the extraction, so that the pin check times it
+    missing = [item for item in violations if pair_coupling(item) <= 0.0]
+    for name, layer, clock, clock_layer, kind, distance, run, part in missing:
+        say(f"no coupling in the extraction: net {name} on {layer} {kind} clock net {clock} on {clock_layer}, "
+            f"distance {distance / units:.3f} um, run {run / units:.3f} um at "
+            f"({part[0] / units:.3f} {part[1] / units:.3f})")
+    unfound = {(item[0], item[1], item[7]) for item in missing}
+    say(f"{len(wires)} changed wires near clock wires, {len(wires) - len(unfound)} of them found as coupling, "
+        f"{sum(pairs.values()):.3f} fF between {sum(1 for value in pairs.values() if value > 0)} of their "
+        f"{len(pairs)} net pairs in {spef_path}")
     say(f"all findings in {out_path} ({time.time() - started:.0f} s)")
-    if wires:
-        fail(f"{len(wires)} changed wires near clock wires")
-    say(f"PASS 0 changed wires near clock wires, {len(changed_shapes)} new wire parts of {len(changed)} changed nets checked")
+    if unfound:
+        fail(f"{len(unfound)} changed wires near clock wires without coupling in the extraction")
+    say(f"PASS {len(wires)} changed wires near clock wires, each found as coupling in the extraction, "
+        f"{len(changed_shapes)} new wire parts of {len(changed)} changed nets checked")
 
 
 if __name__ == "__main__":

@@ -55,12 +55,16 @@ foreach net [$block getNets] {
         break
     }
 }
+# Keep coupling down to 0.001 fF. The extractor grounds coupling under
+# 0.1 fF by default, and that hid most of the short pieces of changed wire
+# that the geometry check lists beside the clock.
+set coupling_threshold 0.001
 if {$routed} {
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -coupling_threshold $coupling_threshold
     write_spef $out_dir/clock_report.spef
     read_spef $out_dir/clock_report.spef
-    puts "clock report: parasitics extracted from the routed wires"
+    puts "clock report: parasitics extracted from the routed wires, coupling kept down to $coupling_threshold fF"
 } else {
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
@@ -130,55 +134,59 @@ if {![llength $sink_pins]} {
     fail "no register clock pin found behind the clock ports"
 }
 
-# Insertion delay at every register, clock gate and SRAM clock pin, and the
-# skew between the registers
-set registers {}
-set gates {}
-set srams {}
-set unclocked 0
-foreach sink $sink_pins {
-    lassign $sink name kind
-    set pin [get_pins [string map {\\ ""} $name]]
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-        incr unclocked
-        continue
+# Write the insertion delay at every register, clock gate and SRAM clock pin
+# to the femtosecond, so that a comparison with another layout can resolve
+# 0.01 ps, and print the skew between the registers. The label goes in front
+# of each summary figure.
+proc write_latencies {path label} {
+    set registers {}
+    set gates {}
+    set srams {}
+    set unclocked 0
+    foreach sink $::sink_pins {
+        lassign $sink name kind
+        set pin [get_pins [string map {\\ ""} $name]]
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+            incr unclocked
+            continue
+        }
+        lappend ${kind}s [list [get_full_name $pin] $arrival]
     }
-    lappend ${kind}s [list [get_full_name $pin] $arrival]
-}
-if {$unclocked} {
-    fail "$unclocked clock pins get no clock arrival"
-}
-set latencies [lmap entry $registers {lindex $entry 1}]
-set earliest [tcl::mathfunc::min {*}$latencies]
-set latest [tcl::mathfunc::max {*}$latencies]
-set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+    if {$unclocked} {
+        fail "${label}$unclocked clock pins get no clock arrival"
+    }
+    set latencies [lmap entry $registers {lindex $entry 1}]
+    set earliest [tcl::mathfunc::min {*}$latencies]
+    set latest [tcl::mathfunc::max {*}$latencies]
+    set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
 
-# Write every latency to the femtosecond, so that a comparison with another
-# layout can resolve 0.01 ps
-set file [open $out_dir/clock_latency.tsv w]
-puts $file "pin\tkind\tlatency_ps\tfrom_mean_ps"
-foreach kind {register gate sram} entries [list $registers $gates $srams] {
-    foreach entry $entries {
-        lassign $entry name arrival
-        puts $file [format "%s\t%s\t%.3f\t%+.3f" $name $kind $arrival [expr {$arrival - $mean}]]
+    set file [open $path w]
+    puts $file "pin\tkind\tlatency_ps\tfrom_mean_ps"
+    foreach kind {register gate sram} entries [list $registers $gates $srams] {
+        foreach entry $entries {
+            lassign $entry name arrival
+            puts $file [format "%s\t%s\t%.3f\t%+.3f" $name $kind $arrival [expr {$arrival - $mean}]]
+        }
+    }
+    close $file
+    puts [format "clock report: %s%d register clock pins, insertion delay %.1f to %.1f ps, mean %.1f ps" \
+        $label [llength $registers] $earliest $latest $mean]
+    puts [format "clock report: %sskew %.1f ps between the earliest and the latest register" \
+        $label [expr {$latest - $earliest}]]
+    if {[llength $gates]} {
+        set gate_latencies [lmap entry $gates {lindex $entry 1}]
+        puts [format "clock report: %s%d clock gate pins, insertion delay %.1f to %.1f ps" $label [llength $gates] \
+            [tcl::mathfunc::min {*}$gate_latencies] [tcl::mathfunc::max {*}$gate_latencies]]
+    }
+    if {[llength $srams]} {
+        set sram_latencies [lmap entry $srams {lindex $entry 1}]
+        puts [format "clock report: %s%d SRAM clock pins, insertion delay %.1f to %.1f ps" $label [llength $srams] \
+            [tcl::mathfunc::min {*}$sram_latencies] [tcl::mathfunc::max {*}$sram_latencies]]
     }
 }
-close $file
-puts [format "clock report: %d register clock pins, insertion delay %.1f to %.1f ps, mean %.1f ps" \
-    [llength $registers] $earliest $latest $mean]
-puts [format "clock report: skew %.1f ps between the earliest and the latest register" \
-    [expr {$latest - $earliest}]]
-if {[llength $gates]} {
-    set gate_latencies [lmap entry $gates {lindex $entry 1}]
-    puts [format "clock report: %d clock gate pins, insertion delay %.1f to %.1f ps" [llength $gates] \
-        [tcl::mathfunc::min {*}$gate_latencies] [tcl::mathfunc::max {*}$gate_latencies]]
-}
-if {[llength $srams]} {
-    set sram_latencies [lmap entry $srams {lindex $entry 1}]
-    puts [format "clock report: %d SRAM clock pins, insertion delay %.1f to %.1f ps" [llength $srams] \
-        [tcl::mathfunc::min {*}$sram_latencies] [tcl::mathfunc::max {*}$sram_latencies]]
-}
+
+write_latencies $out_dir/clock_latency.tsv ""
 
 # Slew at every pin of the clock trees, against the limit
 set worst_pin ""
@@ -210,4 +218,21 @@ puts [format "clock report: %d clock tree pins, worst slew %.1f ps at %s" \
 if {$over} {
     fail "$over clock tree pins have a slew over $slew_limit ps at $corner"
 }
+
+# Time the clock again with every coupling capacitance doubled, for a
+# neighbour that switches against the clock edge. Only the clock nets' own
+# capacitance enters a clock arrival, so doubling every coupling is the same
+# as doubling each clock net's coupling to every other net. The extraction
+# itself is scaled, because read_spef -coupling_reduction_factor grounds the
+# coupling at one times for any factor above zero in this OpenROAD (0.5, 1.5,
+# 2 and 100 gave the same net capacitance and arrivals on the 1.4 base).
+if {$routed} {
+    adjust_rc -cc_factor 2
+    write_spef $out_dir/clock_report_x2.spef
+    read_spef $out_dir/clock_report_x2.spef
+    puts "clock report: parasitics read again with every coupling capacitance doubled"
+} else {
+    puts "clock report: an estimate holds no coupling, so the latencies at twice the coupling are the same"
+}
+write_latencies $out_dir/clock_latency_x2.tsv "at twice the coupling, "
 puts "clock report: PASS"

@@ -185,7 +185,7 @@ meco-clock-structure: $(MECO_DEF) $(FINAL_DEF)
 meco-clock-pins: meco-clock-report
 	$(call clock_pins,$(MECO_DIR),$(MECO_CLOCK_BUDGET))
 
-meco-clock-geometry: $(MECO_DEF) $(FINAL_DEF)
+meco-clock-geometry: meco-clock-report $(MECO_DEF) $(FINAL_DEF)
 	$(call clock_geometry,$(MECO_DEF),$(MECO_DIR))
 
 # Hand-off views from the revision's layout into build/btb_meco/views,
