@@ -1759,18 +1759,26 @@ clock with the base's, each with its own make target and status:
        is missing or cut short
    * - ``eco-clock-pins``, ``meco-clock-pins``
      - a register, clock gate or SRAM clock pin at TT moves by more than its
-       revision's budget, a pin is missing, or a latency report cannot be
-       read
+       revision's budget at the extracted coupling or at twice the coupling,
+       a pin is missing, or a latency report cannot be read
    * - ``eco-clock-geometry``, ``meco-clock-geometry``
      - a changed wire runs beside a clock wire or along one two layers
-       away, as the next section describes
+       away, as the next section describes, and the revision's extraction
+       holds no coupling between its net and the clock net
 
 ``eco-clock-report`` and ``meco-clock-report`` only write the revision's
-clock report, which the pin check reads. Each check ends with a line that
-starts with its name, ``clock structure:``, ``clock pins:`` or ``clock
-geometry:``, then ``PASS`` or ``FAIL`` and the worst figure. A check that
-cannot read its input fails with ``cannot read`` and the file in place of a
-figure.
+clock report, which the pin and geometry checks read. The report extracts
+the layout with coupling kept down to 0.001 fF, because the extractor
+grounds coupling under 0.1 fF by default, and that hid most of the short
+pieces that the geometry check lists. It keeps the SPEF and writes the
+latencies twice, once as extracted (``clock_latency.tsv``) and once with
+every coupling capacitance doubled (``clock_latency_x2.tsv``). The base's
+report in ``build/btb/hold`` is made the same way.
+
+Each check ends with a line that starts with its name, ``clock
+structure:``, ``clock pins:`` or ``clock geometry:``, then ``PASS`` or
+``FAIL`` and the worst figure. A check that cannot read its input fails
+with ``cannot read`` and the file in place of a figure.
 
 With the clock wires and cells unchanged, a clock pin moves only because a
 changed wire adds capacitance to a clock net. The budget is the largest move
@@ -1789,6 +1797,17 @@ can add as much again or take it away. A pin can therefore arrive up to the
 move later or earlier than any report shows, and a path can lose twice the
 move, which only the hold uncertainty covers. The metal-only revision gets
 the smaller share because it adds no cell and cannot repair hold.
+
+The pin check therefore compares the pins a second time with the coupling
+between each clock net and every other net at twice its value, base and
+revision alike, and every pin must stay within the budget in both
+comparisons. Only the clock nets' capacitance enters a clock arrival, so the
+report doubles every coupling capacitance of the extraction (``adjust_rc
+-cc_factor 2``) and reads the SPEF again. The ``-coupling_reduction_factor``
+of ``read_spef`` cannot be used for this, because in the installed OpenROAD
+it grounds the coupling at one times for every factor above zero. Note that
+the extraction gives no capacitance to a wire two layers over or under a
+clock wire, so neither comparison sees such a wire.
 
 The second is the tree's skew. At TT the registers' clock pins span 234.2
 to 250.7 ps, a skew of 16.5 ps against the limit of 17.2 ps (within 2.0 ps
@@ -1851,7 +1870,14 @@ checks run on the layouts of run 28):
 
 ``make test-clock-pins`` shows that the pin check fails on a report with
 one pin's wire delay raised by the budget and 0.1 ps, a report folder
-without its latencies and a report that lacks one pin.
+without its latencies, one without its latencies at twice the coupling and
+a report that lacks one pin. ``make test-clock-pins-coupling`` plants a
+signal wire beside the longest M4 to M7 wire of a clock leaf net, at the
+layer's minimum spacing, in a copy of the I/O revision's DEF. A 5 um probe
+gives the coupling per um from the extraction and the move per fF of the
+pin that it moves most, and from them the length at which that pin moves by
+0.7 of the budget at one times the coupling. The check must pass every pin
+at one times the coupling and fail at twice.
 ``make test-clock-structure`` shows that the structure check fails on a DEF
 with one clock wire one track longer, one with a clock via replaced by
 another, a missing DEF, a DEF cut inside its NETS section and one without
@@ -1913,12 +1939,31 @@ findings, so the result does not hinge on its size.
 
 The check writes ``clock_geometry.tsv`` beside the revision's DEF, with one
 line for each exception (net, layer, length) and each violation (net,
-layer, clock net, its layer, distance, run length and box). Its log gives
-the counts by layer and the 20 nearest violations.
+layer, clock net, its layer, distance, run length, box and the coupling
+between the two nets). Its log gives, for each layer and relation, the
+count of pieces, their length of wire and of run and the coupling between
+their net pairs, and then the 20 nearest violations.
 ``make test-clock-geometry`` plants a 1 um wire of a changed net at half the
 reach beside an M4 clock wire, far from the net's pins, and one right over
 the same clock wire on M6, and requires that both are listed. It also
 requires the check to fail on a missing DEF.
+
+Each listed piece is then looked up in the extraction of the revision's
+clock report, the SPEF with coupling down to 0.001 fF. A piece is found
+when the SPEF holds a coupling capacitor between its net and the clock net,
+and the pin check then times that coupling at one and at twice its value.
+If every piece is found, the listing is a report and the check passes.
+Otherwise the check fails and lists the pieces that were not found. A
+missing SPEF, or a line in it that cannot be parsed, also fails the check.
+A piece along a clock wire two layers away adds no coupling of its own,
+because the extraction gives no capacitance between those layers, and a
+piece beside a clock wire with another net's wire between them couples to
+that wire instead. Such pieces are found only where their two nets couple
+elsewhere.
+``make test-clock-geometry-spef`` removes the coupling capacitors of one
+found pair of nets from a copy of the I/O revision's SPEF and requires its
+pieces to be listed as not found, and it requires the check to fail on a
+missing SPEF and on a SPEF with an unknown line.
 
 On the 1.3 layouts the check fails, because the guard of release 1.3 keeps
 no blockage on M2 and M3 and none over or under a clock wire two layers

@@ -211,12 +211,13 @@ scan shift, SLVT share, utilization, the reach of the spare modules' gates
 and flops, clock report, clock pin slew, four-state runs, the endpoint and
 views checks for each revision, three clock checks of each ECO revision
 against the base (clock nets, cells, wires and vias word for word; every
-clock pin's move within 1.0 ps for `btb_eco` and 0.5 ps for `btb_meco`; no
-changed wire near a clock wire but at its own pins), the metal-only stage's
-attempt count, and each check's bad case. `make release` runs the
-sign-off command with the release bars on the three revisions; it compares
-the figures with runs/signoff.csv, and the command takes no `--record` with
-`--release`.
+clock pin's move within 1.0 ps for `btb_eco` and 0.5 ps for `btb_meco`, at
+the extracted coupling and at twice it; no changed wire near a clock wire
+but at its own pins, unless the extraction couples it to the clock net), the
+metal-only stage's attempt count, and each check's bad case. `make release`
+runs the sign-off command with the release bars on the three revisions; it
+compares the figures with runs/signoff.csv, and the command takes no
+`--record` with `--release`.
 
 ### Own checks and signoff/pending
 
@@ -262,7 +263,8 @@ and Liberty views into views/), and for the ECO revision `eco`,
 `eco-check-views`, `eco-update-views`, `eco-scan-shift`, `eco-vt-share`,
 `eco-utilization`, `eco-clock-report`, `eco-clock-structure`,
 `eco-clock-pins`, `eco-clock-geometry` and their bad cases
-`test-clock-structure`, `test-clock-pins` and `test-clock-geometry`. For the metal-only revision
+`test-clock-structure`, `test-clock-pins`, `test-clock-pins-coupling`, `test-clock-geometry` and
+`test-clock-geometry-spef`. For the metal-only revision
 `btb_meco`, `meco-src` patches copies of the RTL, model and testbench into
 build/btb_meco/src, `meco-synth` synthesizes the patched RTL, `meco-bench`
 runs the patched testbench on it, `meco-patch` compares the base's final
