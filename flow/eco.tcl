@@ -232,8 +232,63 @@ global_route -start_incremental
 foreach name [concat $clock_cells $clock_sinks] {
     [$block findInst $name] setPlacementStatus LOCKED
 }
-repair_design
 set setup_floor 48.0
+
+# Trade the base's hold cells on the moved update inputs' paths for plain
+# buffers, and take out the buffers that the hold stage put in front of
+# single pins, wherever hold at FF keeps the ECO target without them. The
+# pins moved 60 um, and the longer wires give those paths hold that the
+# base's cells no longer need, while a delay cell costs about 60 ps of
+# setup at SS. At 1.2 GHz these cells left the moved update inputs at
+# +3.5 ps after setup repair, which only resized cells.
+proc hold_at {pin} {
+    set worst inf
+    foreach path [find_timing_paths -through $pin -path_delay min -corner fast -group_path_count 20 \
+            -endpoint_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+set update_inputs [get_ports -filter "direction == input" {update0_* update1_*}]
+set hold_cells_seen {}
+foreach path [find_timing_paths -from $update_inputs -path_delay max -corner slow -slack_max $setup_floor \
+        -group_path_count 1000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+        set inst [get_cells -of_objects [get_property $point pin]]
+        set name [get_full_name $inst]
+        if {([string match HB* [get_property $inst ref_name]] || [string match hold_pin* $name])
+                && $name ni $hold_cells_seen} {
+            lappend hold_cells_seen $name
+        }
+    }
+}
+set traded 0
+set removed 0
+foreach name $hold_cells_seen {
+    if {[string match hold_pin* $name]} {
+        set loads [lmap pin [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"] {
+            get_full_name $pin
+        }]
+        remove_buffers [list $name]
+        if {[hold_at [get_pins $loads]] < $eco_hold_target} {
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $loads -buffer_name hold_pin -net_name hold_pin
+        } else {
+            incr removed
+        }
+        continue
+    }
+    set master [get_property [get_cells $name] ref_name]
+    replace_cell $name BUFx2_ASAP7_75t_L
+    if {[hold_at [get_pins $name/Y]] < $eco_hold_target} {
+        replace_cell $name $master
+    } else {
+        incr traded
+    }
+}
+puts "eco: [llength $hold_cells_seen] hold cells on the update inputs' paths under $setup_floor ps, $traded\
+    made plain buffers, $removed pin buffers taken out"
+
+repair_design
 if {[worst_slack -max -corner slow] < $setup_floor} {
     repair_timing -setup -setup_margin $setup_floor -skip_pin_swap -skip_last_gasp
 }
