@@ -12,8 +12,14 @@ MECO_DIR := $(MECO_BUILD)/final
 MECO_DEF := $(MECO_DIR)/$(DESIGN).def
 MECO_GDS := $(MECO_DIR)/$(DESIGN).gds
 
+# The metal-only revision is timed to the 1.1 GHz grade alone. Its spare
+# cells drive the port off logic over about 100 um between the
+# configuration registers and the bank requests, and five ways of choosing
+# them left the new paths 75 to 193 ps short of 1.2 GHz (run 38).
+MECO_PERIOD := $(BTB_PERIOD_1100)
+
 $(MECO_DIR)/inputs.sha256: $(FINAL_DEF) $(MECO_PATCH) $(SDC_FUNC) flow/meco.tcl $(FLOW_CONFIG) FORCE
-	$(call content_stamp,$(call LAYOUT_RUN,flow/meco.tcl))
+	$(call content_stamp,$(call LAYOUT_RUN,flow/meco.tcl) MECO_PERIOD=$(MECO_PERIOD))
 
 MECO_SUMMARY := ^meco: (patch|spare|load|path|setup|hold|tie|PASS|FAIL|[0-9]+ (nets|router|cells|tie)|[0-9]+ of [0-9]+ (clock|trimmed)|changed nets)
 # Map the patch onto spare cells and route the changed nets. Where the
@@ -24,7 +30,8 @@ $(MECO_DEF): $(MECO_DIR)/inputs.sha256
 	@rm -f $(MECO_DIR)/avoid.txt $(MECO_DIR)/avoid_used.txt
 	@for attempt in 1 2 3; do \
 		echo "meco: attempt $$attempt"; \
-		if BASE_DB=$(FINAL_DIR)/$(DESIGN).odb PATCH=$(MECO_PATCH) SDC=$(SDC_FUNC) OUT_DIR=$(MECO_DIR) \
+		if BTB_PERIOD=$(MECO_PERIOD) BASE_DB=$(FINAL_DIR)/$(DESIGN).odb PATCH=$(MECO_PATCH) SDC=$(SDC_FUNC) \
+				OUT_DIR=$(MECO_DIR) \
 				AVOID=$(MECO_DIR)/avoid_used.txt $(call LAYOUT_RUN,flow/meco.tcl) > $(MECO_DIR)/meco.log 2>&1; then \
 			grep -E "$(MECO_SUMMARY)" $(MECO_DIR)/meco.log; \
 			echo "meco: routed clean on attempt $$attempt of 3" | tee $(MECO_DIR)/attempts.txt; \

@@ -414,26 +414,68 @@ proc driver_point {net} {
     return {}
 }
 
+# Find the items on paths that go on through base logic in the same cycle:
+# those that drive a rewired pin of a gate, and those that drive such items
+# through gates. The rest end at a register's data pin within the cycle, so
+# they have most of it to spare.
+set critical [dict create]
+foreach rewire $rewires {
+    lassign $rewire inst iterm name
+    if {![regexp {^(SDF|DFF|fakeram)} [[$inst getMaster] getName]]} {
+        dict set critical [dict get $drivers $name] 1
+    }
+}
+set grown 1
+while {$grown} {
+    set grown 0
+    dict for {id item} $items {
+        if {![dict exists $critical $id] || [dict exists $item register]} {
+            continue
+        }
+        foreach name [dict values [dict get $item inputs]] {
+            if {[dict exists $drivers $name] && ![dict exists $critical [dict get $drivers $name]]} {
+                dict set critical [dict get $drivers $name] 1
+                set grown 1
+            }
+        }
+    }
+}
+puts "meco: [dict size $critical] of [dict size $items] items on paths through base logic: [lsort [dict keys $critical]]"
+
+# The positions that an item connects to: the drivers of the existing nets
+# that it reads, the rewired pins on the net that it drives, and the items
+# already mapped on either side. An item on a path through base logic looks
+# only at what lies on such paths. A new register waits until what it drives
+# is mapped, and goes beside it if that lies on such a path. At 1.2 GHz the
+# port off flops, placed by their inputs, drove 80 um of wire to the gates
+# that they hold, and one inverter, placed between its loads, sent a bank
+# request 50 um west and back (166 to 193 ps short).
 set mapped [dict create]
 proc anchors {id item} {
     set points {}
     set output [lindex [dict values [dict get $item outputs]] 0]
-    set flop [dict exists $item register]
-    if {!$flop || $::flop_inputs} {
-        lappend points {*}[input_anchors $item]
-    }
+    set critical [dict exists $::critical $id]
     foreach rewire $::rewires {
         lassign $rewire inst iterm name
-        if {$name eq $output} {
+        if {$name eq $output && (!$critical || ![regexp {^(SDF|DFF|fakeram)} [[$inst getMaster] getName]])} {
             lappend points [inst_center $inst]
         }
     }
     dict for {other other_item} $::items {
-        if {[dict exists $::mapped $other] && $output in [dict values [dict get $other_item inputs]]} {
+        if {[dict exists $::mapped $other] && $output in [dict values [dict get $other_item inputs]]
+                && (!$critical || [dict exists $::critical $other])} {
             lappend points [inst_center [dict get $::mapped $other]]
         }
     }
-    return $points
+    if {[dict exists $item register]} {
+        if {![llength $points] && !$::flop_inputs} {
+            return {}
+        }
+        if {$critical && [llength $points]} {
+            return $points
+        }
+    }
+    return [concat [input_anchors $item] $points]
 }
 
 proc input_anchors {item} {
@@ -453,11 +495,6 @@ proc input_anchors {item} {
 
 # Map each item onto the nearest free spare of its master, items with pins
 # in the base first, then those that only new nets tie to mapped neighbours.
-# A new register goes beside what it drives, and beside what drives it only
-# when nothing on its output side is mapped. At 1.2 GHz the port off flops,
-# placed by their inputs, had over 200 ps to spare there and drove 80 um of
-# wire to the gates that they hold, which left their paths 5.5 to 33 ps
-# short.
 # Modules are spread so that every cell lies within 25 um of one, so a spare
 # beyond 60 um means that the modules near the change are used up.
 set reach [expr {60.0 * $dbu}]
