@@ -473,6 +473,71 @@ of the base layout with the ECO's budgets are planned.
        it.
      - Hold at FF of both ECO revisions at sign-off, and ``make
        test-meco-hold-bad`` (exist, run 36)
+   * - 41
+     - Both ECO revisions were held to release 1.4's targets, while the base
+       may spend up to 5% more power, more SLVT cells and new gate copies to
+       reach 1.2 GHz. The metal-only revision changes no cell and keeps the
+       base's tree, so on a base at 149 mW, which meets its own cap, it
+       misses 1.4's power target with no means to move it.
+     - high
+     - Each ECO revision is judged against its own 1.5 base: clock tree
+       figures equal to the base's, SLVT share and hold cells at most the
+       base's plus its own changes, power at most the base's plus 1%, and
+       clock pins within 1.0 ps (I/O) and 0.5 ps (metal-only)
+       (specification, section Speed grades).
+     - The before-and-after table of each revision against its base in the
+       record of run 41 (planned)
+   * - 42
+     - The extraction grounds every coupling capacitance under 0.1 fF by
+       default. Nearly all of 1.4's 221 and 249 pieces of changed wire near
+       clock wires couple far less than that, so a pin comparison with the
+       coupling doubled sees none of them and repeats the first figure. A
+       wire beside one leaf in eight pieces of 0.9 um adds about 0.72 fF
+       that neither comparison sees, about 0.7 ps at the leaf, over the
+       metal-only budget.
+     - high
+     - The extraction for the clock comparison keeps coupling down to
+       0.001 fF. The geometric listing stays pass or fail until each of its
+       pieces is found as coupling between the same two nets in that
+       extraction (specification, section Clock pin budgets).
+     - The pin comparison with doubled coupling in ``make eco-clock-pins``
+       and ``make meco-clock-pins``, the cross-check of the listing against
+       the extraction, and ``make test-clock-pins-coupling``, which plants
+       such a run beside a leaf and must fail (planned, run 40)
+   * - 43
+     - The port budgets were scaled by 11/12 in the grade's locked limits
+       (lookup 333.7 ps, update 375.0 ps). The top level gives its budgets
+       in ps, so a top that keeps 364 ps misses a block signed off at
+       333.7 ps by 30.3 ps, and the locked limits cannot be mended later.
+     - medium
+     - The 1.2 GHz limits keep every budget in ps as at 1.1 GHz: 364 and
+       409 ps, reset 227.3 ps and the scan pins 363.7 ps. The smallest
+       share of the cycle left to the block is then 306 ps, on the I/O
+       revision's update inputs.
+     - ``btb_1200`` and ``btb_eco_1200`` at sign-off with every port group
+       positive (planned, run 41)
+   * - 44
+     - 1.2 GHz was offered on the base only, and both ECO stages repaired
+       against 1.1 GHz. A base closed to +10 ps at 1.2 GHz has about 85 ps
+       at 1.1 GHz, and an ECO that spends it leaves a path about 75 ps short
+       at 1.2 GHz. No 1.2 GHz block with the moved update pins would exist
+       if that change is approved.
+     - medium
+     - Both ECO stages repair setup and hold against the 1.2 GHz
+       constraints, which also cover 1.1 GHz. The I/O revision is signed
+       off at both grades, and the metal-only revision aims at both and is
+       listed with its best figure after three attempts.
+     - Both ECO revisions built at 1.2 GHz (planned, run 38), and
+       ``btb_eco_1200`` and ``btb_meco_1200`` at sign-off (planned, run 41)
+   * - 45
+     - Sign-off skew of at most 16.7 ps "or the trace recorded" could
+       neither fail nor stand with an empty signoff/pending, and skew does
+       not depend on the period.
+     - low
+     - Skew is reported beside 1.4's with the trace of the worst pair, and
+       is not a target, because its effect is inside setup and hold.
+     - The skew trace of the 1.5 tree (planned, run 39), and both skews
+       beside 1.4's in the record of run 41 (planned)
 
 The first review also checked these and found them sound: the descriptor and
 target word formats, the predicted target and fall-through address, slot
@@ -516,3 +581,15 @@ Rows 34 to 40 come from the review of release 1.3, which read the README,
 the record of run 28, the derivation of the clock comparison bound, the ECO
 guard, the functional constraints and the units picture. No flow was run in
 that review.
+
+Rows 41 to 45 come from the review of the release 1.5 plan, which read the
+plan for the 1.2 GHz grade and that grade's locked limits against the
+requirements, the rest of the plan, the 1.1 GHz limits and the extractor's
+sources. No flow was run in that review. It also checked these and found
+them sound: the period and its rounding, the macro power at 1.2 GHz, the
+projection of +5.5 ps, the power cap of 152.1 mW, the uncertainty and OCV
+kept in ps, the unchanged shift mode, that one layout signed off at 1.2 GHz
+also meets 1.1 GHz on every maximum check while hold does not depend on the
+period, that every clock and port entry of the limits carries its modes,
+and that a factor of two on coupling bounds a neighbour switching either
+way.

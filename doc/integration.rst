@@ -10,18 +10,48 @@ channels on its south edge and its supply pins on M9. The die is 281.232 by
 142.02 um. The RTL and the outline are frozen, and the three revisions
 passed sign-off in run 36 of the run records, release 1.4. The two ECO
 revisions are separate changes of one base, so a chip takes one of the
-three. The hand-off views are built by ``make views``, ``make eco-views``
-and ``make meco-views``. A timing, latency or current figure that names no
-run is an estimate.
+three. Release 1.5 offers them in two speed grades, 1.1 GHz and 1.2 GHz,
+on one layout that is built to 1.2 GHz and signed off at both grades. The
+figures below that name run 36 are those of release 1.4's layout, and
+release 1.5's sign-off (run 41) replaces them. The hand-off views are built
+by ``make views``, ``make eco-views`` and ``make meco-views``. A timing,
+latency or current figure that names no run is an estimate.
 
 
 Clocking
 ========
 
-The block has one clock, ``clk``. It runs at 909.09 ps (1.1 GHz) in the
-functional mode and at 10 ns in scan shift, synchronous to the memory fabric.
-There are no other clocks and no crossings. The clock pin is at the centre of
-the north edge, at x = 140.60 um.
+The block has one clock, ``clk``. It runs at 909.09 ps (1.1 GHz) or
+833.33 ps (1.2 GHz) in the functional mode, by the grade that you take, and
+at 10 ns (100 MHz) in scan shift at both grades, synchronous to the memory
+fabric. There are no other clocks and no crossings. The clock pin is at the
+centre of the north edge, at x = 140.60 um.
+
+Each revision has one layout, signed off at every grade that it is offered
+at. The grades differ only in the period of the functional constraints, so
+every view but the functional SDC is the same at both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Revision
+     - 1.1 GHz
+     - 1.2 GHz
+   * - ``btb``
+     - offered (``btb``)
+     - offered (``btb_1200``)
+   * - ``btb_eco``
+     - offered (``btb_eco``)
+     - offered (``btb_eco_1200``)
+   * - ``btb_meco``
+     - offered (``btb_meco``)
+     - FIGURE(meco grade)
+
+The metal-only revision is offered at 1.2 GHz only when it passes that
+grade's sign-off. If it cannot meet 1.2 GHz, its best figure and the cause
+are listed in signoff/pending and it is offered at 1.1 GHz only. The names
+in parentheses are the sign-off configurations.
 
 Balance the chip's clock to the fetch unit and to branch resolution against
 the block's insertion delay, because the port budgets count from the mean
@@ -52,7 +82,9 @@ at TT and 169.2 ps at FF (run 36). Without derate, on the extracted wires at
 TT, the 8,456 registers are clocked 215.7 to 233.6 ps after the clock pin,
 a spread of 17.9 ps, and the SRAMs 223.8 to 233.8 ps (``make
 clock-report``). Release 1.3 clocked them about 17 ps later, so a top
-balanced to the 1.3 views must be balanced again. Both ECO revisions keep
+balanced to the 1.3 views must be balanced again. Release 1.5 builds its
+tree anew for 1.2 GHz, so balance your top to the 1.5 views' models, not to
+the figures above. Both ECO revisions keep
 every clock cell and every clock wire. Their changed nets are routed with
 blockages beside and two layers over and under the clock wires, and the
 clock pins of ``btb_meco`` move by at most 0.23 ps and those of ``btb_eco``
@@ -64,8 +96,9 @@ Reset
 
 ``rst_n`` is active low and synchronous to ``clk``. Drive it from the
 cluster's reset synchronizer, and hold it low for at least 8 cycles. Its
-input budget is 25% of the period. The block registers it once, and all
-readies fall at the first edge that samples it low.
+input budget is 227.3 ps at both grades, 25% of the 1.1 GHz period. The
+block registers it once, and all readies fall at the first edge that
+samples it low.
 
 After reset the block clears its memories in a walk of 256 cycles. Lookups
 are accepted from the second edge after ``rst_n`` rises and answer disabled
@@ -108,9 +141,14 @@ The ECO revision changes two budgets and their readies.
      - 364
      - 455
 
-The other budgets are the same in both revisions: lookup requests and
+The other budgets are the same in every revision: lookup requests and
 ``lookupN_ready`` 364 ps, ``flush_valid`` and ``flush_ready`` 409 ps,
-``rst_n`` 25% of the period, and the scan pins 40% of the period.
+``rst_n`` 227.3 ps, and the scan pins 363.7 ps in the functional mode.
+
+Every budget is the top level's, given in ps, and is the same at both
+grades. At 1.2 GHz the block keeps less of the cycle behind each budget.
+The Robin-BTB specification, section Speed grades, gives the share left to
+the block for each port group.
 
 The mean clock arrival that the budgets count from is measured on the routed
 layout at each corner, with the 5% derate, at the register nearest the mean
@@ -138,9 +176,9 @@ layout at each corner, with the 5% derate, at the register nearest the mean
      - 183.6
 
 A lookup input at SS may therefore arrive at its pin up to 364 ps after
-the late arrival, 685.1 ps after the clock edge at the block's clock pin. The
-stand-alone SDC of the hand-off views holds these figures for both
-revisions, whose trees are the same.
+the late arrival, 685.1 ps after the clock edge at the block's clock pin,
+at either grade. The stand-alone functional SDCs of the hand-off views hold
+these figures for every revision, whose trees are the same.
 
 
 Pins
@@ -280,7 +318,7 @@ pins through a buffer tree. Shift with ``scan_en`` high and ``clk`` at
 100 MHz, so a load takes 1,045 shift cycles, about 10.5 us. In shift each port has 40% of the
 10 ns period. While ``scan_en`` is high the clock gates pass the clock. The
 SRAM macros are not in the chains. In the functional mode hold ``scan_en``
-low, and its budget is 40% of the period.
+low, and its budget is 363.7 ps at both grades, 40% of the 1.1 GHz period.
 
 The scan shift constraints hold the ``SE`` pins of the scan flops at 1
 rather than the ``scan_en`` port, because a timer that reads the kit's clock
@@ -331,9 +369,32 @@ folder says how to read the models.
    * - SPEF
      - Parasitics of the routed block at each corner
    * - SDC
-     - Stand-alone constraints of the functional and scan shift modes, with
-       the port budgets counted from the clock arrival of the routed block,
-       given for each corner as numbers
+     - Stand-alone constraints of the functional mode for each grade and of
+       the scan shift mode, with the port budgets counted from the clock
+       arrival of the routed block, given for each corner as numbers
+
+Each revision's views folder holds three stand-alone SDC files. Take the
+functional file of your grade together with the shift file:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Mode and grade
+   * - ``btb_func.sdc``
+     - functional mode at 1.1 GHz (909.09 ps)
+   * - ``btb_func_1200.sdc``
+     - functional mode at 1.2 GHz (833.33 ps)
+   * - ``btb_shift.sdc``
+     - scan shift at 10 ns, for both grades
+
+The files carry the period as a number. ``make check-views`` (and
+``eco-check-views``, ``meco-check-views``) compares each of them with the
+project's constraints at that file's period. There is one set of Liberty
+models for each revision, for both grades, because the timing arcs of a
+port do not depend on the period. Only the constraints that you time them
+against do.
 
 The models of both revisions agree with flat timing of the block in OpenSTA
 within 0.6 ps on the ports that ``make check-views`` compares. The layout
@@ -432,4 +493,7 @@ Open items
   the pin order. It was reviewed with the power grid on the layout of run 13
   (Robin-BTB design review).
 * The ECO awaits the execution cluster owner's approval, so the base and
-  both ECO revisions are delivered.
+  both ECO revisions are delivered. Both ECO stages repair against the
+  1.2 GHz constraints, so that a 1.2 GHz block with the moved update pins
+  exists if the change is approved.
+* The metal-only revision at 1.2 GHz: FIGURE(meco grade).

@@ -6,7 +6,8 @@ Robin-BTB is the fetch-block branch target buffer of one core. For each fetch
 address it predicts where the fetch block ends and where fetch goes next, and
 it learns from the branches that the core resolves. Two lookup ports and two
 update ports run every cycle, and configuration packets travel on the update
-channel. The block is one flat level, ``btb``, in ASAP7 at 1.1 GHz. Four banks
+channel. The block is one flat level, ``btb``, in ASAP7, with one layout in
+two speed grades, 1.1 GHz and 1.2 GHz (section Speed grades). Four banks
 of 256 sets and four ways hold 4,096 fetch-block descriptors in 20 SRAM macros,
 next to 44,343 standard cells after synthesis (run 14, the frozen RTL).
 
@@ -625,8 +626,9 @@ the interface specification, section Reset.
 Clocking and clock gating
 =========================
 
-The block has one clock, ``clk``, with a period of 909.09 ps in the functional
-mode (``func``) and 10 ns in scan shift (``shift``). There are no other clocks
+The block has one clock, ``clk``, with a period of 909.09 ps at 1.1 GHz or
+833.33 ps at 1.2 GHz in the functional mode (``func``, section Speed grades)
+and 10 ns in scan shift (``shift``). There are no other clocks
 and no crossings.
 
 Each register group with an enable is clock-gated through one wrapper,
@@ -895,6 +897,277 @@ figures, since the clock tree and the full routing have not run.
 For hold at FF the uncertainty is 8 ps. Each SRAM input needs 50 ps of hold
 (55 ps derated), so hold buffers are expected on the address, data and
 control inputs of all macros, and the channels keep room for them.
+
+
+Speed grades
+============
+
+Release 1.5 offers the block in two speed grades on the same die, 1.1 GHz
+(909.09 ps) and 1.2 GHz (833.33 ps). There is one layout. It is implemented
+to the 1.2 GHz constraints and signed off at both grades, and so is each ECO
+revision built on it. A second layout for the faster grade would double the
+work of every later ECO, so none is made.
+
+Each revision has one sign-off configuration for each grade. The two run on
+the same build and the same final DEF, and they differ only in the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 42
+
+   * - Revision
+     - 1.1 GHz
+     - 1.2 GHz
+     - Functional constraints
+   * - Base
+     - ``btb``
+     - ``btb_1200``
+     - ``constraints/btb_func.sdc``
+   * - I/O revision
+     - ``btb_eco``
+     - ``btb_eco_1200``
+     - ``constraints/btb_eco_budgets.sdc``, which reads
+       ``btb_func.sdc`` and replaces the update and prediction budgets
+   * - Metal-only revision
+     - ``btb_meco``
+     - ``btb_meco_1200``
+     - ``constraints/btb_func.sdc``
+
+The 1.2 GHz configurations include the grade's locked limits,
+``signoff/btb_1200.limits.toml``, and the I/O revision's own limits come
+ahead of them. The clock ``clk``, the modes ``func`` and ``shift`` and the
+port prefixes are those of ``btb``.
+
+Period
+------
+
+Both grades use one set of constraint files. ``constraints/btb_func.sdc``
+takes the period in ps from the variable ``BTB_PERIOD`` and stops with an
+error when it is not set. The Makefile sets it to 833.33 for the flow,
+which builds the layout at 1.2 GHz, and each sign-off configuration sets it
+in the vars of its ``func`` mode. The period is part of each stage's input
+hash, so a stage that is run at another period runs again.
+
+The scan shift clock stays at 100 MHz in both grades. The uncertainty stays
+at 27 ps for setup and 8 ps for hold, because the clock's jitter does not
+shrink with its period. Corners, derates, layers, the IR limit, the outline,
+pins, scan chains, spare modules and macros are those of release 1.4.
+
+Port budgets
+------------
+
+The top level gives its port budgets in ps, and they do not depend on the
+block's grade, so every budget is the same at both grades. Reset and the
+scan pins in the functional mode keep their 1.1 GHz figures, 25% and 40% of
+909.09 ps, and the constraints give them as numbers. A ready takes its
+channel's budget in the other direction. With 27 ps of setup uncertainty,
+the block keeps this share of the 833.33 ps cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Port group
+     - Budget (ps)
+     - Left to the block at 1.2 GHz (ps)
+   * - Lookup requests, ``lookupN_*`` and ``lookupN_ready``
+     - 364
+     - 442.3
+   * - Prediction responses, ``predictN_*`` and ``predictN_ready``
+     - 364
+     - 442.3
+   * - Updates, ``updateN_*`` and ``updateN_ready``
+     - 409
+     - 397.3
+   * - Flush, ``flush_valid`` and ``flush_ready``
+     - 409
+     - 397.3
+   * - Reset, ``rst_n``
+     - 227.3
+     - 579.0
+   * - Scan pins in the functional mode
+     - 363.7
+     - 442.6
+   * - I/O revision, updates
+     - 500
+     - 306.3
+   * - I/O revision, predictions
+     - 455
+     - 351.3
+
+The smallest share, 833.33 - 27 - 500 = 306.3 ps, is that of the I/O
+revision's update inputs. The thinnest port path at 1.2 GHz lies behind
+``flush_valid``, though, which reaches the response buffers of both ports in
+the same cycle (see the table under Timing at 1.2 GHz).
+
+Macro power
+-----------
+
+The requirements give the SRAMs' power at 1.1 GHz, and it is drawn per
+access, so it scales with the clock. At 1.2 GHz the power analysis counts
+3.28 mW for each 256x64 macro and 5.46 mW for each 256x128 macro, 12/11 of
+3 and 5 mW rounded up. For the 20 macros that is 74.32 mW in place of
+68 mW.
+
+Targets
+-------
+
+Release 1.5 must meet these targets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Figure
+     - Target
+   * - Sign-off
+     - SIGNOFF PASS for ``btb``, ``btb_1200``, ``btb_eco``,
+       ``btb_eco_1200`` and ``btb_meco``. ``btb_meco_1200`` passes or is
+       listed after three attempts, as described under ECO revisions below.
+   * - Own checks
+     - every one passes, with signoff/pending empty except for a listed
+       ``btb_meco_1200``
+   * - Setup of the base at 1.2 GHz
+     - at least +10 ps at SS
+   * - Hold
+     - at least +5.4 ps at FF, in both modes, in every revision
+   * - Hold cells
+     - at most 2,900
+   * - SLVT share
+     - at most 25% of the cells
+   * - Power at TT on the workload
+     - at most 152.1 mW at 1.1 GHz (release 1.4's 144.89 mW plus 5%), and
+       reported at 1.2 GHz
+   * - Static IR drop at 1.2 GHz
+     - under 2.5% on each rail
+   * - Worst data slew
+     - at most 0.2235 ns
+   * - Clock-tree pin slew
+     - every pin under 60 ps at SS
+   * - Die
+     - unchanged, 281.232 by 142.02 um
+
+Timing at 1.2 GHz
+-----------------
+
+Release 1.4's layout (run 36, commit a96f313) was timed at 1.2 GHz by the
+sign-off timing check in run 37. Its worst setup slack is +5.5 ps at SS.
+``flow/path_classes.tcl`` sorts the endpoints of the same layout into
+classes and gives the worst path of each, on the sign-off parasitics
+(run 37):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 50 22
+
+   * - Class
+     - Worst path
+     - Slack at SS (ps)
+   * - Input ports
+     - ``flush_valid`` to a response buffer entry
+     - +5.5
+   * - Output ports
+     -
+     - +126.0
+   * - From macros
+     -
+     - +27.2
+   * - To macros
+     -
+     - +26.2
+   * - Clock gate enables
+     - ``flush_valid`` to a response buffer's clock gate
+     - +10.9
+   * - Slot select
+     -
+     - +43.4
+   * - Merge loop
+     -
+     - +11.8
+   * - Update queue
+     - age matrix to the dispatch target
+     - +8.0
+   * - Configuration
+     -
+     - +233.3
+
+Two classes are below the +10 ps target, the flush input to the response
+buffer entries and the queue's age matrix. The flush input to the buffers'
+clock gates and the merge loop, which cannot be pipelined, are less than
+2 ps above it. Hold at FF does not depend on the period.
+
+The RTL stays frozen, and the layout is closed physically:
+
+* The port pipelines and the merge engines are placed against their macros
+  and pins.
+* Timing repair uses SLVT cells within the 25% share.
+* Cells on the worst paths are sized.
+* Setup repair aims at FIGURE(setup repair aim of the 1.5 base, run 38),
+  where release 1.4 aimed 40 ps past zero (run 35).
+
+Only a path report that shows a path which layout work cannot meet at
+1.2 GHz may change the RTL. The change must then be proved by the testbench
+and the rtl check, and it gets a row in the design review.
+
+Gate copies
+-----------
+
+Skew takes a larger share of the shorter cycle. In the trace of release 1.3
+(run 32), the read gate of bank 2 clocks 459 registers, and some of them lie
+up to 107 um west of it, which its branch reaches through four levels of
+its own. Where a clock gate's registers lie in separate regions, the gate
+gets one copy for each region before the tree is built, and each copy is
+placed among its own registers. A copy is kept only if it gains setup at
+1.2 GHz. On the 1.3 placement, copies made by the tree builder cut the skew
+at TT by 1.5 ps but cost 10.4 ps of setup in the flow (run 32). Run 39
+decides for release 1.5: FIGURE(gate copies kept or dropped, with setup at
+1.2 GHz with and without them, run 39).
+
+ECO revisions
+-------------
+
+Both ECO revisions are rebuilt on the 1.5 base. Both ECO stages repair setup
+and hold against the 1.2 GHz constraints. These also cover 1.1 GHz, because
+every budget is the same in ps and the 1.1 GHz cycle is longer. Hold is
+repaired to the flow's figure of 8.1 ps, which corresponds to +5.4 ps at
+sign-off (section ECO hold target).
+
+The I/O revision is signed off at both grades. The metal-only revision aims
+at both. If its spare cells cannot meet 1.2 GHz after three well-founded
+attempts, its best figure and the cause are listed in signoff/pending, and
+the integration notes offer it at 1.1 GHz only.
+
+Each ECO revision is judged against its own 1.5 base and not against
+release 1.4's figures. The base may spend more power and SLVT cells and add
+gate copies to reach 1.2 GHz, and the metal-only revision, which changes no
+cell and keeps the base's tree, cannot move those figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure of the revision
+     - Limit
+   * - Clock tree figures
+     - equal to the base's
+   * - SLVT share, hold cells
+     - at most the base's plus the revision's own changes
+   * - Power at TT on the workload
+     - at most the base's plus 1%
+   * - Move of any clock pin
+     - within 1.0 ps for the I/O revision and 0.5 ps for the metal-only
+       revision
+
+The clock of each ECO revision is compared with the base's as section Clock
+pin budgets describes.
+
+Skew
+----
+
+Sign-off clock skew and the tree skew at TT are reported beside release
+1.4's (20.4 ps and 17.9 ps, run 36), together with the trace of the new
+tree's worst pair (run 39). They are not targets, because their effect is
+already counted in setup and hold, which are.
 
 
 Floorplan
