@@ -46,11 +46,14 @@ every view but the functional SDC is the same at both.
      - offered (``btb_eco_1200``)
    * - ``btb_meco``
      - offered (``btb_meco``)
-     - FIGURE(meco grade)
+     - not offered, see below
 
-The metal-only revision is offered at 1.2 GHz only when it passes that
-grade's sign-off. If it cannot meet 1.2 GHz, its best figure and the cause
-are listed in signoff/pending and it is offered at 1.1 GHz only. The names
+The metal-only revision is offered at 1.1 GHz only. Its spare cells drive
+the port off logic over about 100 um between the configuration registers
+and the bank requests, and five ways of choosing them left the new paths
+75 to 193 ps short of 1.2 GHz in the flow's timing (run 38). Its stage is
+timed to 1.1 GHz, and ``btb_meco_1200`` stays listed in signoff/pending with
+its figure. The names
 in parentheses are the sign-off configurations.
 
 Balance the chip's clock to the fetch unit and to branch resolution against
@@ -496,4 +499,5 @@ Open items
   both ECO revisions are delivered. Both ECO stages repair against the
   1.2 GHz constraints, so that a 1.2 GHz block with the moved update pins
   exists if the change is approved.
-* The metal-only revision at 1.2 GHz: FIGURE(meco grade).
+* The metal-only revision is offered at 1.1 GHz only, and
+  ``btb_meco_1200`` is listed in signoff/pending (section Clocking).

@@ -1096,14 +1096,19 @@ buffer entries and the queue's age matrix. The flush input to the buffers'
 clock gates and the merge loop, which cannot be pipelined, are less than
 2 ps above it. Hold at FF does not depend on the period.
 
-The RTL stays frozen, and the layout is closed physically:
+The RTL stays frozen, and the layout is closed physically, on the floorplan,
+macro columns and pins of release 1.4:
 
-* The port pipelines and the merge engines are placed against their macros
-  and pins.
-* Timing repair uses SLVT cells within the 25% share.
-* Cells on the worst paths are sized.
-* Setup repair aims at FIGURE(setup repair aim of the 1.5 base, run 38),
-  where release 1.4 aimed 40 ps past zero (run 35).
+* The synthesis and every layout stage take the 1.2 GHz period.
+* The layout stages repair to the I/O revision's port budgets, because the
+  base must keep every port group positive under them. Built to its own
+  budgets, the base missed the prediction ready input of port 0 by 22.9 ps
+  under the I/O revision's (run 38).
+* Setup repair on the global routes aims 40 ps past zero, as in release
+  1.4, and SLVT cells stay within their share.
+* The hold stage may put delay cells on paths down to 30 ps of setup, and a
+  buffer in front of each pin that its repair leaves short, because under
+  the I/O budgets the update ready registers keep only about 70 ps.
 
 Only a path report that shows a path which layout work cannot meet at
 1.2 GHz may change the RTL. The change must then be proved by the testbench
@@ -1119,9 +1124,12 @@ its own. Where a clock gate's registers lie in separate regions, the gate
 gets one copy for each region before the tree is built, and each copy is
 placed among its own registers. A copy is kept only if it gains setup at
 1.2 GHz. On the 1.3 placement, copies made by the tree builder cut the skew
-at TT by 1.5 ps but cost 10.4 ps of setup in the flow (run 32). Run 39
-decides for release 1.5: FIGURE(gate copies kept or dropped, with setup at
-1.2 GHz with and without them, run 39).
+at TT by 1.5 ps but cost 10.4 ps of setup in the flow (run 32). In run 39
+the tree step gave 28 gates 42 copies, and the base kept 43.8 ps of setup
+at its final stage against 36.1 ps without them. The copies are not kept,
+because both revisions failed on them: the metal-only patch grew from 5 to
+9 nets and missed setup by 505 ps, and the I/O stage changed 3.88% of the
+cells. The script stays in the flow, switched off by ``gate_copies``.
 
 ECO revisions
 -------------

@@ -87,8 +87,8 @@ set place_density 0.6
 # Clock tree: copy a clock gate for each far group of its registers before
 # the tree is built. Off, because the copies do not pay at the revisions.
 # At 1.2 GHz they gave the base 43.8 ps of setup at its final stage against
-# 30.3 ps, but the metal-only patch against the patched RTL, which has no
-# copies, grew from 2 to 9 nets and missed setup by 505 ps, and the I/O
+# 36.1 ps, but the metal-only patch against the patched RTL, which has no
+# copies, grew from 5 to 9 nets and missed setup by 505 ps, and the I/O
 # ECO changed 3.88% of the cells (run record "Clock gate copies by
 # region").
 set gate_copies 0

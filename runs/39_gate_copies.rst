@@ -228,22 +228,28 @@ build folder:
 =====================================================  ==================  =====================
 Figure (flow's own timing)                             Without copies      With copies
 =====================================================  ==================  =====================
-Base, setup at SS after the final stage                +30.3 ps (run 38)   +43.8 ps
+Base, setup at SS after the final stage                +36.1 ps            +43.8 ps
 Base, hold at FF after the final stage                 +8.1 ps             +8.2 ps
-I/O revision, cells changed                            0.03% (run 38)      3.88% (107 added,
+I/O revision, cells changed                            0.02% (10 resized)  3.88% (107 added,
                                                                            1,820 resized, 189
                                                                            moved), over the 3%
                                                                            limit
-Metal-only patch                                       2 nets replaced     9 nets replaced,
-                                                       (run 38)            28 gates copied
-Metal-only revision, setup at SS                       see run 38          -505.1 ps, 31 misses
+Metal-only patch                                       5 nets replaced,    9 nets replaced,
+                                                       16 gates            28 gates
+Metal-only revision, setup at SS, 1.2 GHz              -193.1 ps           -505.1 ps, 31 misses
                                                                            on the new paths
 =====================================================  ==================  =====================
+
+Both builds came before the I/O stage traded hold cells and before the
+metal-only stage chose its spares by the critical paths (run 38). The build
+with copies used the first version of the tree step's hanging of spare
+flops, which could hang them on nets that feed clock gates, and the build
+without copies the corrected one, so the columns differ in that too.
 
 The copies pay at the base, but both revisions fail on them. The patch
 finder compares the base's final netlist with the netlist synthesized from
 the patched RTL, which has no copies, and with 42 more gates in the base it
-replaced 9 nets instead of 2, which the spare cells could not meet. The
+replaced 9 nets instead of 5, which the spare cells could not meet. The
 I/O stage's setup repair, which starts from the moved pins at +14.6 ps,
 resized 1,820 cells. Neither was traced further. Since every revision is
 built on the one base, ``gate_copies`` is set to 0 again, and the script
