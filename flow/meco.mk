@@ -148,11 +148,11 @@ meco-signoff: meco meco-views
 	signoff run signoff/btb_meco.toml -j $(SIGNOFF_CORES) --out $(MECO_SIGNOFF_FULL) $(SIGNOFF_ARGS)
 
 # The revision's layout in CI: what it froze, and its placement, routing and
-# slack at 1.2 GHz, its design and bench at the 1.2 GHz period, and the
-# constraints of the 1.2 GHz configuration
+# slack at 1.1 GHz, the grade that it is offered at, and its design, bench
+# and constraints at 1.2 GHz
 MECO_SIGNOFF_ROUTED := $(MECO_BUILD)/signoff/routed
 test-meco: meco
-	signoff run signoff/btb_meco_1200.toml \
+	signoff run signoff/btb_meco.toml \
 		--only frozen,placement,macros,grid,routing,parasitics,slack \
 		-j $(SIGNOFF_CORES) --out $(MECO_SIGNOFF_ROUTED)
 
