@@ -50,11 +50,11 @@ every view but the functional SDC is the same at both.
 
 The metal-only revision is offered at 1.1 GHz only. Its spare cells drive
 the port off logic over about 100 um between the configuration registers
-and the bank requests, and five ways of choosing them left the new paths
-75 to 193 ps short of 1.2 GHz in the flow's timing (run 38). Its stage is
-timed to 1.1 GHz, and ``btb_meco_1200`` stays listed in signoff/pending with
-its figure. The names
-in parentheses are the sign-off configurations.
+and the bank requests, and the four ways of choosing them that were built
+on the 1.5 base left the new paths 75 to 193 ps short of 1.2 GHz in the
+flow's timing (run 38). Its stage is timed to 1.1 GHz, and
+``btb_meco_1200`` stays listed in signoff/pending with its figure. The
+names in parentheses are the sign-off configurations.
 
 Balance the chip's clock to the fetch unit and to branch resolution against
 the block's insertion delay, because the port budgets count from the mean

@@ -14,8 +14,9 @@ MECO_GDS := $(MECO_DIR)/$(DESIGN).gds
 
 # The metal-only revision is timed to the 1.1 GHz grade alone. Its spare
 # cells drive the port off logic over about 100 um between the
-# configuration registers and the bank requests, and five ways of choosing
-# them left the new paths 75 to 193 ps short of 1.2 GHz (run 38).
+# configuration registers and the bank requests, and the four ways of
+# choosing them that were built on the 1.5 base left the new paths 75 to
+# 193 ps short of 1.2 GHz (run 38).
 MECO_PERIOD := $(BTB_PERIOD_1100)
 
 $(MECO_DIR)/inputs.sha256: $(FINAL_DEF) $(MECO_PATCH) $(SDC_FUNC) flow/meco.tcl $(FLOW_CONFIG) FORCE
