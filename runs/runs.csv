@@ -48,3 +48,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 34_guard_extension,2026-12-25,0d5b8a2 with the extended guard,eco + meco on the 1.3 base with the guard on M2 to M7 and two layers away,48.6 (btb_eco flow) / 29.3 (btb_meco flow),0.0,n/a,0,0,n/a,53889
 35_base_1.4,2026-12-25,beb00d9 (trials uncommitted),final + eco + meco on the 1.4 base (scan_en root at its port; tree bound and repair aim trials; third guard),71.6 (btb) / 51.2 (btb_eco) / 44.9 (btb_meco),0.0,8.1,0,0,n/a,54159
 36_release,2026-12-25,a96f313 (record 3e10603),make signoff --record + make release on btb btb_eco btb_meco (all PASS; geometric clock checks of both ECO revisions open in signoff/pending; btb_meco sign-off run again alone after an OOM kill beside CI),81.3 (btb) / 49.3 (btb_eco) / 54.4 (btb_meco),0.0,5.7,0,0 judged deck markers,25069,54159
+37_1.4_at_1.2,2026-12-25,c2e5ee8 (configuration uncommitted),sign-off timing group of the 1.4 layout at 1.2 GHz (btb_1200 --only timing; all 8 checks passed) and the worst path of each class,5.5 (btb_1200 sign-off),0.0,5.7,n/a,n/a,n/a,54159
+38_base_1.5,2026-12-25,d0c6751 to 0ae4a8b (fixes committed between builds),synthesis to final at 1.2 GHz and both ECO stages (scan_en inverters; layout stages to the I/O budgets; hold pin buffers; spare flops hung on register leaves; hold cell trade; six ways of choosing the metal-only spares; metal-only at 1.1 GHz only),36.1 (btb flow at the I/O budgets) / 38.8 (btb_eco flow) / 0.9 (btb_meco flow at 1.1 GHz),0.0,8.1,0,0,n/a,54225
+39_gate_copies,2026-12-25,6c9af69 and 28ff877,clock gate copies by region on the 1.5 placement (route stage +53.0 against +37.6; built through both revisions: metal-only -505.1 and I/O 3.88% of cells changed; not kept),53.0 (route stage with copies),0.0,-0.9,0,0,n/a,n/a
+40_clock_crosstalk,2026-12-25,ce46a7c on the 1.4 layouts,clock comparison at one and twice the coupling and the geometric listing against the extraction (btb_eco 0.316/0.241 ps; btb_meco 0.258/0.417 ps; 76 and 89 pieces without coupling),n/a,n/a,n/a,n/a,n/a,n/a,54159
