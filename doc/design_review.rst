@@ -485,8 +485,8 @@ of the base layout with the ECO's budgets are planned.
        base's plus its own changes, power at most the base's plus 1%, and
        clock pins within 1.0 ps (I/O) and 0.5 ps (metal-only)
        (specification, section Speed grades).
-     - The before-and-after table of each revision against its base in the
-       record of run 41 (planned)
+     - The table of each revision against its base in the record of run 41
+       (exists, run 41)
    * - 42
      - The extraction grounds every coupling capacitance under 0.1 fF by
        default. Nearly all of 1.4's 221 and 249 pieces of changed wire near
@@ -503,7 +503,7 @@ of the base layout with the ECO's budgets are planned.
      - The pin comparison with doubled coupling in ``make eco-clock-pins``
        and ``make meco-clock-pins``, the cross-check of the listing against
        the extraction, and ``make test-clock-pins-coupling``, which plants
-       such a run beside a leaf and must fail (planned, run 40)
+       such a run beside a leaf and must fail (exist, runs 40 and 41)
    * - 43
      - The port budgets were scaled by 11/12 in the grade's locked limits
        (lookup 333.7 ps, update 375.0 ps). The top level gives its budgets
@@ -514,8 +514,9 @@ of the base layout with the ECO's budgets are planned.
        409 ps, reset 227.3 ps and the scan pins 363.7 ps. The smallest
        share of the cycle left to the block is then 306 ps, on the I/O
        revision's update inputs.
-     - ``btb_1200`` and ``btb_eco_1200`` at sign-off with every port group
-       positive (planned, run 41)
+     - ``btb_1200`` and ``btb_eco_1200`` at SIGNOFF PASS, and the base under
+       the I/O budgets at 1.2 GHz with every port group positive (exist,
+       runs 38 and 41)
    * - 44
      - 1.2 GHz was offered on the base only, and both ECO stages repaired
        against 1.1 GHz. A base closed to +10 ps at 1.2 GHz has about 85 ps
@@ -527,8 +528,9 @@ of the base layout with the ECO's budgets are planned.
        constraints, which also cover 1.1 GHz. The I/O revision is signed
        off at both grades, and the metal-only revision aims at both and is
        listed with its best figure after three attempts.
-     - Both ECO revisions built at 1.2 GHz (planned, run 38), and
-       ``btb_eco_1200`` and ``btb_meco_1200`` at sign-off (planned, run 41)
+     - Both ECO revisions built at 1.2 GHz (exists, run 38), and
+       ``btb_eco_1200`` at SIGNOFF PASS and ``btb_meco_1200`` listed with
+       its setup miss (run 41)
    * - 45
      - Sign-off skew of at most 16.7 ps "or the trace recorded" could
        neither fail nor stand with an empty signoff/pending, and skew does
@@ -536,8 +538,8 @@ of the base layout with the ECO's budgets are planned.
      - low
      - Skew is reported beside 1.4's with the trace of the worst pair, and
        is not a target, because its effect is inside setup and hold.
-     - The skew trace of the 1.5 tree (planned, run 39), and both skews
-       beside 1.4's in the record of run 41 (planned)
+     - The skew trace of the 1.5 tree and both skews beside 1.4's in the
+       record of run 41 (exist, run 41)
 
 The first review also checked these and found them sound: the descriptor and
 target word formats, the predicted target and fall-through address, slot

@@ -70,28 +70,28 @@ ideal rising slew at the clock pin, the base's models give:
      - Early (ps)
      - Late (ps)
    * - SS
-     - 254.1
-     - 289.5
+     - 295.3
+     - 325.5
    * - TT
-     - 189.6
-     - 216.4
+     - 219.6
+     - 245.8
    * - FF
-     - 152.1
-     - 176.0
+     - 177.2
+     - 200.4
 
-The early and late figures include the 5% derate. The sign-off command
-gives the mean clock arrival at the registers as 279.8 ps at SS, 209.0 ps
-at TT and 169.2 ps at FF (run 36). Without derate, on the extracted wires at
-TT, the 8,456 registers are clocked 215.7 to 233.6 ps after the clock pin,
-a spread of 17.9 ps, and the SRAMs 223.8 to 233.8 ps (``make
-clock-report``). Release 1.3 clocked them about 17 ps later, so a top
-balanced to the 1.3 views must be balanced again. Release 1.5 builds its
-tree anew for 1.2 GHz, so balance your top to the 1.5 views' models, not to
-the figures above. Both ECO revisions keep
+The early and late figures include the 5% derate, and come from the 1.5
+views (run 41). The sign-off command gives the mean clock arrival at the
+registers as 317.9 ps at SS, 238.9 ps at TT and 194.2 ps at FF (run 41,
+1.4: 279.8, 209.0 and 169.2 ps). Without derate, on the extracted wires at
+TT, the 8,462 registers are clocked 249.9 to 266.6 ps after the clock pin,
+a spread of 16.7 ps, and the SRAMs 254.2 to 261.6 ps (``make
+clock-report``, run 41). Release 1.5 clocks them about 34 ps later than
+1.4, so a top balanced to the 1.4 views must be balanced again. Both ECO revisions keep
 every clock cell and every clock wire. Their changed nets are routed with
 blockages beside and two layers over and under the clock wires, and the
-clock pins of ``btb_meco`` move by at most 0.23 ps and those of ``btb_eco``
-by at most 0.33 ps (run 36), against budgets of 0.5 and 1.0 ps.
+clock pins of ``btb_meco`` move by at most 0.234 ps and those of
+``btb_eco`` by at most 0.466 ps, at the extracted coupling and at twice it
+(run 41), against budgets of 0.5 and 1.0 ps.
 
 
 Reset

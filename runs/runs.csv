@@ -52,3 +52,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 38_base_1.5,2026-12-25,d0c6751 to 0ae4a8b (fixes committed between builds),synthesis to final at 1.2 GHz and both ECO stages (scan_en inverters; layout stages to the I/O budgets; hold pin buffers; spare flops hung on register leaves; hold cell trade; six ways of choosing the metal-only spares; metal-only at 1.1 GHz only),36.1 (btb flow at the I/O budgets) / 38.8 (btb_eco flow) / 0.9 (btb_meco flow at 1.1 GHz),0.0,8.1,0,0,n/a,54225
 39_gate_copies,2026-12-25,6c9af69 and 28ff877,clock gate copies by region on the 1.5 placement (route stage +53.0 against +37.6; built through both revisions: metal-only -505.1 and I/O 3.88% of cells changed; not kept),53.0 (route stage with copies),0.0,-0.9,0,0,n/a,n/a
 40_clock_crosstalk,2026-12-25,ce46a7c on the 1.4 layouts,clock comparison at one and twice the coupling and the geometric listing against the extraction (btb_eco 0.316/0.241 ps; btb_meco 0.258/0.417 ps; 76 and 89 pieces without coupling),n/a,n/a,n/a,n/a,n/a,n/a,54159
+41_release,2026-12-26,8ae4f0d,make signoff --record on btb btb_1200 btb_eco btb_eco_1200 btb_meco btb_meco_1200 (PASS for the base and the I/O revision at both grades; btb_meco and btb_meco_1200 FAIL on 4 pins over the slew limit; btb_meco_1200 setup -51.7 listed; make release not run),47.3 (btb_1200) / 123.0 (btb) / 42.9 (btb_eco_1200) / 24.0 (btb_meco),0.0,7.7,0,0 judged deck markers,25064,54225

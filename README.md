@@ -4,167 +4,148 @@ Robin-BTB is the fetch-block branch target buffer of one core: two lookup
 ports that predict where each fetch block ends and where fetch goes next, two
 update ports that learn from resolved branches, four banks of 256 sets and
 four ways held in 20 SRAM macros, and configuration packets on the update
-channel. It is one flat block, `btb`, in ASAP7 at 1.1 GHz with full scan in
-eight chains and 49 spare modules for changes in metal. The specification is
+channel. It is one flat block, `btb`, in ASAP7, with one layout signed off in
+two speed grades, 1.1 GHz and 1.2 GHz, full scan in eight chains and 52
+spare modules for changes in metal. The specification is
 [doc/plan.rst](doc/plan.rst), the ports and their rules are in
 [doc/interface.rst](doc/interface.rst), the integration notes are in
 [doc/integration.rst](doc/integration.rst), and the review table is
 [doc/design_review.rst](doc/design_review.rst).
 
-![Placed cells of the 1.4 base by unit, with the spare cells in green, the macros and the pin groups, run 36](runs/img/36_btb_units.png)
+![Placed cells of the 1.5 base by unit, with the spare cells in green, the macros and the pin groups, run 38](runs/img/41_btb_units.png)
 
 `make units-picture` draws the picture above from any final DEF. The routed
-layout of the 1.4 base is [runs/img/36_btb.png](runs/img/36_btb.png), and
+layout of the 1.5 base is [runs/img/41_btb.png](runs/img/41_btb.png), and
 those of earlier releases are in [runs/img/](runs/img/).
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is commit a96f313, which run 36 signed off. It holds three
-revisions of one base layout on the RTL, outline, macros, pins, chain count
-and spare gates of release 1.3:
+Release 1.5 is commit 8ae4f0d, which run 41 signed off. It adds a 1.2 GHz
+grade on the same die: the base is built again to the 1.2 GHz constraints,
+on the RTL, outline, macros, pins and chains of release 1.4, and signed off
+at 1.1 and at 1.2 GHz, and so are both ECO revisions built on it:
 
-- `btb`, the base, a new base revision whose `scan_en` tree is rooted at a
-  buffer of its own at the port and held whole through every later stage,
-  on a clock tree that the new placement gave (runs 35 and 36);
-- `btb_eco`, which moves the update buses 60 um east and tightens their
-  budgets, built again by its script on the 1.4 base;
-- `btb_meco`, which lets the enable packet turn each lookup port off, made
-  in metal alone on the base's spare cells, now clean on its first attempt.
+- `btb` and `btb_1200`, the base (runs 37 and 38);
+- `btb_eco` and `btb_eco_1200`, which move the update buses 60 um east and
+  take the I/O revision's budgets, repaired against the 1.2 GHz constraints;
+- `btb_meco`, which lets the enable packet turn each lookup port off in metal
+  alone, timed to 1.1 GHz. It is not offered at 1.2 GHz: `btb_meco_1200`
+  misses setup by 51.7 ps and stands in signoff/pending (run 38).
 
-Both ECO stages route their changed nets while blockages fill the free
-tracks beside each clock wire on M2 to M7 and over and under it two layers
-away, and both keep the flow's hold figure for +5.4 ps at sign-off. Three
-own checks compare each ECO revision's clock with the base: the clock
-cells, nets, wires and vias word for word, every clock pin's move against
-the revision's budget (1.0 ps for `btb_eco`, 0.5 ps for `btb_meco`), and the
-geometry of the changed wires near the clock wires.
+One set of constraint files serves both grades. The functional constraints
+take the period from `BTB_PERIOD`, which the Makefile sets to 833.33 ps for
+the flow and each sign-off configuration sets in its mode's vars. The port
+budgets keep their figures in ps at both grades. The hand-off views hold a
+stand-alone SDC for each grade (`btb_func.sdc` and `btb_func_1200.sdc`).
 
-Run 36 ran `make signoff SIGNOFF_ARGS=--record` in a clean checkout of
-beb00d9 that was brought to a96f313 (the committed views) before the run,
-with every stage's inputs unchanged:
+Run 41 ran `make signoff SIGNOFF_ARGS=--record` alone in a clean checkout
+of commit 8ae4f0d with an empty HOME, after building the layouts and views
+from it (they equalled the committed views):
 
     SIGNOFF PASS btb: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS btb_1200: 29 passed; not applicable: frozen, antenna, levels, faults, record
     SIGNOFF PASS btb_eco: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF PASS btb_eco_1200: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF FAIL btb_meco (not signed off): 29 passed; failed: electrical; not applicable: antenna, levels, faults, record
+    SIGNOFF FAIL btb_meco_1200 (not signed off): 28 passed; failed: electrical; open: slack; not applicable: antenna, levels, faults, record
 
-Its run of `btb_meco` was killed by the out-of-memory killer, because a CI
-ran beside it, and was run again alone in the same checkout:
+The base and the I/O revision are signed off at both grades. The
+metal-only revision is not: four pins of its new nets exceed the kit's slew
+limit at SS (0.394 ns at the data pin of a port off flop, against
+0.32 ns), because its stage places the flops beside the gates that they
+drive and reports, but does not fail on, slew violations. Its 1.2 GHz
+setup miss is listed in signoff/pending. Of the own checks 46 passed and
+the geometric clock checks of both ECO revisions are open with their rows
+in signoff/pending. `make signoff` exited with a failing status, because the sign-off command failed `btb_meco` and `btb_meco_1200`. `make release` was not run on release 1.5.
+The record of run 41 is committed; CI was not timed alone on these
+commits.
 
-    SIGNOFF PASS btb_meco: 30 passed; not applicable: antenna, levels, faults, record
-
-Of the own checks 43 passed, the geometric checks of both ECO revisions are
-open with their rows in signoff/pending, and the bad case of the metal-only
-equivalence proof failed, because that proof had no answer in 1,200 s with
-the patched synthesis' stages alone. Commit 851b1c3 gives it the base's
-stages as well, and the check then passed in the same checkout (run 36).
-`make signoff` therefore exited with a failing status in run 36, and with
-signoff/pending holding two rows it prints `make signoff: OPEN`.
-
-With that record committed (commit 3e10603), `make release` in the same
-checkout gave, with the release bars and every recorded figure within the
-command's band of the record:
-
-    SIGNOFF PASS btb: 30 passed; not applicable: frozen, antenna, levels, faults
-    SIGNOFF PASS btb_eco: 31 passed; not applicable: antenna, levels, faults
-    SIGNOFF PASS btb_meco: 31 passed; not applicable: antenna, levels, faults
-
-signoff/pending holds the two rows of the geometric clock checks, so the
-design is signed off by the sign-off command with the release bars, while
-two own checks stay open.
-
-CI passed on commit 851b1c3 in 29 minutes 51 seconds beside the sign-off
-run, and alone on commit 0d5b8a2 in 21 minutes 37 seconds (run 30). Later
-commits change documents, run records and pictures only.
-
-What release 1.4 holds, and what was not run, is in
-[doc/release.rst](doc/release.rst), and the record of run 36 is
-[runs/36_release.rst](runs/36_release.rst). Releases 1.0 (commit 9aba22b),
-1.1 (commit 6b1b88e), 1.2 (commit fd09276) and 1.3 (commit 2eaf599) stay
-buildable from their commits.
+What release 1.5 holds, and what was not run, is in
+[doc/release.rst](doc/release.rst), and the record of run 41 is
+[runs/41_release.rst](runs/41_release.rst). Releases 1.0 (commit 9aba22b),
+1.1 (commit 6b1b88e), 1.2 (commit fd09276), 1.3 (commit 2eaf599) and 1.4
+(commit a96f313) stay buildable from their commits.
 
 ## Targets and results
 
-Every figure comes from run 36 (commit a96f313) unless its row names
+Every figure comes from run 41 (commit 8ae4f0d) unless its row names
 another run; the runs are recorded in [runs/](runs/). The figures are those
-of the base unless the row names a revision. Release 1.1 was built again
-from its commit for the clock figures (run 26).
+of the base unless the row names a revision, and a figure that does not
+depend on the grade stands in both columns.
 
-| Target | Specification | Measured | Run | State |
-|---|---|---|---|---|
-| Clock, func mode | 909.09 ps at SS, 0.63 V, 100 C, 5% OCV, hold also at FF; 1.4: setup at least +70 ps, hold at least +5.4 ps | setup +81.3 ps at SS, hold +5.7 ps at FF (worst of both modes) | 36 | met |
-| Clock, shift mode | 10 ns | setup +5.16 ns, hold +5.7 ps | 36 | met |
-| Lookup latency | at most 5 cycles | response at n+4, taken at n+5, asserted on every response | 36 (bench) | met |
-| Sustained lookup rate | one per port per cycle (100%) | 100.0 | 36 (bench test=workload) | met |
-| Sustained update rate | one per bank per two cycles (100%) | 100.0 | 36 (bench test=workload) | met |
-| Cells | ceiling 90,000 after the correction at RTL freeze; hold cells at most 2,900 | 44,343 synthesized, 54,159 placed (53,889 in 1.3), 2,530 of them hold cells (2,616) and 686 spare cells | 36 | met, BANKS = 4 |
-| Spare cells | every placed cell within 25 um of a spare module's gates | 49 modules of 14 cells; every cell within 25 um of a module's gates and 109.1 um of a spare flop (bound 136 um) | 36 (`make spare-reach`) | met |
-| Spare flops | within 15 um of an ungated register, no clock buffer for spare flops alone, one free site each side | farthest 11.5 um; no such buffer; every flop padded | 36 (`make test-floorplan-final`) | met |
-| `scan_en` tree | kept whole after the tree step, both ECO stages included | 427 buffers, 0 differences from the tree that placement built, every SE pin on it | 36 (`make test-floorplan-final`, each stage's check) | met |
-| Cell area | | 8,057.3 um2 (8,061.4 um2 in 1.3) | 36 | met |
-| SLVT share | at most 25% of cells | 3.49% | 36 (`make vt-share`) | met |
-| Outline | about 2:1, starting utilization 62%; die at most 39,941 um2 | die 281.232 x 142.02 um (39,941 um2), unchanged; placed 65.0% | 36 | met, frozen |
-| Layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, supply pins on M9 | 36 | met |
-| Power | at most 145.96 mW (1.1 plus 1%) | 144.89 mW at TT on test=workload, an estimate (145.21 mW in 1.3) | 36 | met |
-| Static IR drop | 2.5% per rail; no worse than 1.3 | VDD 1.083%, VSS 1.024% (1.3: 1.084%, 1.021%) | 36 | met |
-| Tree skew | 1.3's 16.5 ps at TT plus noise | 17.9 ps, registers 215.7 to 233.6 ps | 36 (`make clock-report`) | 1.4 ps over 1.3 |
-| Port registers | within 30 ps of the mean arrival; 1.3's 5.3 ps at SS plus noise | 6.7 ps at SS, 7.0 ps at FF | 36 | 1.4 ps over 1.3 |
-| Clock-pin slew | 60 ps; 1.3's 32.7 ps at TT plus noise, every pin under 60 ps at SS | 34.9 ps at TT; worst 46.5 ps at SS | 36 (`make clock-pin-slew`) | 2.2 ps over 1.3 at TT |
-| Sign-off clock skew | no worse than 1.1's 16.7 ps, or the trace and the spread recorded | 20.4 ps (18.1 ps in 1.3); the 1.3 figure traced to registers placed far from their clock gate, and repeated routes of one tree spread by 0.5 ps | 36, 32 | missed, trace and spread recorded |
-| Scan | eight chains, balanced within one flop, ends near the north edge | 1,057 flops each, 98 spare flops among them; every chain shifts its pattern | 36 (`make scan-shift`, `make test-floorplan-final`) | met |
-| Slew, capacitance, port buffers | Liberty's and the SDC's limits; worst data slew at most 1.2's 0.2235 ns plus noise | worst slew 0.2164 ns at SS (0.3069 ns in 1.3); every port buffered | 36 | met |
-| DRC, LVS | no class beyond a stock block's | no judged marker; every pin traced | 36 | met |
-| Equivalence | final netlist equal to the RTL | proved for the synthesized, final and both ECO netlists; the rtl check of the base proved all 8,389 register next states; `btb_meco` against the patched RTL | 36 | met |
-| Mutants | 85% of all mutants, 70% of the control mutants | 30 of 30 and 17 of 20; survivors 95 and 106 differ with `scan_en` high; none of 95, 99, 106 decided with it low, by the open tools on the queue with its neighbours either | 36, 29, 31 | met; survivors listed |
-| Coverage | 90% lines and branches | 100% lines, 99.67% branches | 36 | met |
-| ECO revision `btb_eco` | update pins about 60 um east, update 500 ps, prediction 455 ps, no clock cell, net, wire or via changed, under 3% of cells changed, equivalent to the RTL; setup at least +45 ps, hold at least +5.4 ps; every clock pin within 1.0 ps, no changed wire near a clock wire but at its own pin | SIGNOFF PASS (30 checks); frozen ports, clock tree, logic, pin order and outline unchanged; 4 cells added, 2 resized (0.01%); setup +49.3 ps, hold +5.7 ps; clock structure unchanged; worst clock pin +0.331 ps; 221 pieces of changed wire near clock wires | 36 | met but for the geometric check, open in signoff/pending |
-| Metal-only revision `btb_meco` | SIGNOFF PASS; no cell added, removed, moved or resized; every clock pin within 0.5 ps, no changed wire near a clock wire but at its own pin; first attempt routes clean; equivalent to the patched RTL | SIGNOFF PASS (30 checks); 18 spare cells used, 16 nets created, 31 nets changed, 46 of 709 freed neighbours moved; frozen ports, pins, pin order, outline, clock tree, placement, base layers, M8, M9, V7 and V8 unchanged; cells added, removed, moved, resized 0; setup +54.4 ps, hold +5.7 ps; clock structure unchanged; worst clock pin +0.233 ps; routed clean on its first attempt; rtl check 8,332 of 8,332 against the patched RTL; 249 pieces of changed wire near clock wires | 36 | met but for the geometric check, open in signoff/pending |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC for each revision | all built for the three revisions; LEF and Liberty committed and equal to a rebuild | 36 | met |
-| CI | at most 25 minutes alone on a clean checkout | 21 minutes 37 seconds alone (commit 0d5b8a2); 29 minutes 51 seconds beside a sign-off (851b1c3) | 30, 36 | met |
+| Target | Specification | 1.1 GHz | 1.2 GHz | Run | State |
+|---|---|---|---|---|---|
+| Clock, func mode | 909.09 or 833.33 ps at SS, 0.63 V, 100 C, 5% OCV, hold also at FF; setup at 1.2 GHz at least +10 ps, hold at least +5.4 ps in every revision | setup +123.0 ps, hold +7.7 ps | setup +47.3 ps, hold +7.7 ps | 41 | met |
+| Clock, shift mode | 10 ns at both grades | setup +5.19 ns, hold +7.7 ps | the same | 41 | met |
+| Port budgets | in ps at both grades (364, 409, reset 227.3, scan pins 363.7 ps); the base positive under the I/O revision's budgets | met | met; under the I/O budgets every port group positive, lowest +40.9 ps (update inputs of port 0) | 41, 38 | met |
+| Lookup latency, rates | at most 5 cycles; one lookup per port per cycle, one update per bank per two cycles | n+4, 100.0%, 100.0% | the bench at 0.83333 ns: the same | 41 | met |
+| Cells | ceiling 90,000; hold cells at most 2,900 | 44,752 synthesized, 54,225 placed, 2,562 hold cells | the same layout | 41 | met |
+| Spare cells | every placed cell within 25 um of a module's gates | 52 modules; farthest cell 22.5 um | the same | 41 (`make spare-reach`) | met |
+| Spare flops | within 15 um of an ungated register, no clock buffer for spare flops alone | met; the tree step hung the spare flops of 5 such buffers on register leaves | the same | 41 (`make test-floorplan-final`), 38 | met |
+| `scan_en` tree | kept whole from placement on | 420 buffers, 0 changed | the same | 41 | met |
+| SLVT share | at most 25% | 10.79% | the same | 41 (`make vt-share`) | met |
+| Outline | die at most 39,941 um2, unchanged | 281.232 x 142.02 um, placed 65.0% | the same | 41 | met, frozen |
+| Power at TT on the workload | at most 152.1 mW at 1.1 GHz; reported at 1.2 GHz | 145.19 mW (1.4: 144.89) | 158.29 mW | 41 | met |
+| Static IR drop | under 2.5% per rail | 1.070%, 0.987% | 1.167%, 1.076% | 41 | met |
+| Worst data slew | at most 1.2's 0.2235 ns plus noise | 0.2471 ns at SS, a full adder of bank 1's set hash on a path with 293 ps of slack | the same | 41 | missed |
+| Clock-tree pin slew | every pin under 60 ps at SS | register, gate and SRAM clock pins at most 49.4 ps at SS; tree pins at most 44.9 ps at TT, not measured at SS | the same | 41 (`make clock-pin-slew`, `make clock-report`) | met for the pins measured |
+| Sign-off clock skew, tree skew, port registers | reported beside 1.4's with the trace of the worst pair | 16.24 ps (1.4: 20.4), clock report 16.7 ps at TT (17.9), port registers 5.68 ps (7.0); the late end is spare flops hung on a leaf, traced | the same | 41 | reported |
+| Scan | eight chains, balanced, ends near the north edge | 1,057 and 1,058 flops; every chain shifts | the same | 41 | met |
+| DRC, LVS | no class beyond a stock block's | no judged marker; every pin traced | the same | 41 | met |
+| Equivalence | final netlist equal to the RTL | proved for the synthesized, final and both ECO netlists; rtl check 8,381 of 8,385 register next states proved, 4 on random runs | the same | 41 | met |
+| Mutants, coverage | 85% and 70%; 90% lines and branches | 30 of 30, 17 of 20; 100% lines, 99.67% branches | the same | 41 | met |
+| `btb_eco` | SIGNOFF PASS at both grades; no clock change; under 3% of cells changed; every clock pin within 1.0 ps; setup at 1.2 GHz at least +10 ps | SIGNOFF PASS; setup +118.7 ps; 176 resized, 2 moved (0.33%); clock structure unchanged; worst pin 0.466 ps at one and twice the coupling | SIGNOFF PASS; setup +42.9 ps | 41 | met; geometric check open |
+| `btb_meco` | SIGNOFF PASS at 1.1 GHz, at 1.2 GHz or listed; no cell changed; every clock pin within 0.5 ps; first attempt clean | SIGNOFF FAIL on 4 pins over the slew limit (0.394 ns at `spare_42_flop0/D`); setup +24.0 ps; 0 cells changed; first attempt clean; worst pin 0.234 ps | SIGNOFF FAIL: setup -51.7 ps at SS (listed), and the same four pins over the slew limit; not offered | 41, 38 | missed |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC for each revision | all built; LEF and Liberty committed and equal to a rebuild | `btb_func_1200.sdc` beside `btb_func.sdc` | 41 | met |
+| CI | at most 25 minutes alone on a clean checkout | not timed on the 1.5 commits (1.4: 21 minutes 37 seconds, run 30) | | 30 | not measured |
 
 ## What is closed and what is open
 
 Closed: the specification and review table, the reference model, the RTL
 (frozen at commit bc409fd) and its testbench, the unit benches, mutants and
-coverage, the four-state runs after reset, the flow from synthesis to GDS
-with the spare modules, the spare flops in the tree and the `scan_en` tree
-kept whole, the ECO revision, the metal-only revision with its patches,
-patch finder and stage, the ECO routes beside the clock, the clock
-structure and clock pin checks of both ECO revisions, the own checks'
-judge, the hand-off views of the three revisions, the scan shift, the
-equivalence proofs, and sign-off of the three revisions (run 36).
+coverage, the four-state runs after reset, the flow from synthesis to GDS at
+1.2 GHz with the spare modules, the spare flops in the tree and the
+`scan_en` tree kept whole, the two grades' constraints and configurations,
+the ECO revision at both grades, the metal-only patches, patch finder and
+stage, the ECO routes beside the clock, the clock structure and clock pin
+checks of both ECO revisions at one and twice the coupling, the own checks'
+judge, the hand-off views of the three revisions with an SDC for each
+grade, the scan shift, the equivalence proofs, and sign-off of `btb`,
+`btb_1200`, `btb_eco` and `btb_eco_1200` (run 41).
 
 Open, and known weaknesses:
-- The geometric clock checks of both ECO revisions fail and stand in
-  signoff/pending: 221 pieces of changed wire in `btb_eco` and 249 in
-  `btb_meco` lie near clock wires, most shorter than 0.1 um, beside clock
-  wires on M2 to M4 in the room that the guard keeps at line ends, the rest
-  along clock wires two layers away inside the pin windows. Three guards
-  were tried (runs 34 and 35). The clock pins stay within their budgets.
-- Sign-off clock skew is 20.4 ps, against 16.7 ps in 1.1 and 18.1 ps in
-  1.3; the tree skew at TT (17.9 ps), the port register spread (6.7 ps at
-  SS) and the clock-pin slew at TT (34.9 ps) are 1.4 to 2.2 ps over 1.3's.
-  With the `scan_en` root at its port the placement changed and the tree
-  builder gave a tree of 540 buffers instead of 784. A bound of 15 ps gave
-  a better tree (16.7 ps at TT) but a metal-only patch that missed setup by
-  0.7 ps (run 35). The 1.3 skew was traced to registers placed far from
-  their clock gate, and repeated routes of one tree spread by 0.5 ps (run
-  32).
-- `make signoff` failed in run 36 on the bad case of the metal-only
-  equivalence proof, which then had no answer in 1,200 s; the check passed
-  in the same checkout after commit 851b1c3. The `btb_meco` sign-off of run
-  36 was killed by the out-of-memory killer beside a CI and was run again
-  alone.
-- signoff/pending holds two rows (the geometric checks), so `make signoff`
-  prints `make signoff: OPEN`, and by the project's rule the design is
-  signed off only when both rows are gone.
-- The spare flops of the modules in the macro area lie up to 109 um from
-  their gates, because every register there is gated.
-- Mutants 95 and 106 differ from the RTL when `scan_en` opens the queue's
-  gates in functional operation; their tests follow when the testbench lock
-  is next brought forward. With `scan_en` low none of the three survivors
-  was decided, by the equivalence flow (run 29) or by the open tools on the
-  queue with its banks and configuration unit (run 31).
-- The equivalence proof of `btb_meco` against the patched RTL starts from a
-  reset.
+- `btb_meco` fails the slew check at SS on four pins of its new nets
+  (worst 0.394 ns at `spare_42_flop0/D`, limit 0.32 ns). The metal-only
+  stage of this release places a port off flop beside the gates that it
+  drives, so its data comes over a long wire from an `AO22x1` spare, and
+  the stage does not fail on slew violations. The revision is therefore
+  not signed off in release 1.5 at either grade.
+- `btb_meco_1200` misses setup by 51.7 ps (listed in signoff/pending): its
+  spare cells drive the port off logic over about 100 um between the
+  configuration registers and the bank requests, and the four ways of
+  choosing the spares built on the 1.5 base left the new paths 75 to
+  193 ps short of 1.2 GHz in the flow's timing (run 38). The integration
+  notes offer the metal-only revision at 1.1 GHz only.
+- The geometric clock checks of both ECO revisions stay open in
+  signoff/pending: 295 pieces in `btb_eco` and 137 in `btb_meco` are not
+  found as coupling in the extraction, which gives no capacitance to wires
+  two layers away from a clock wire or with another wire between (run 40).
+  Every clock pin stays within its budget at one and at twice the coupling.
+- The worst data slew is 0.2471 ns at SS, over 1.2's 0.2235 ns: a full
+  adder of bank 1's set hash drives 23 um on a path with 293 ps of slack.
+- The sign-off skew's late end is spare flops that the tree step hung on a
+  register leaf (about 3 ps of the 16.24 ps).
+- Clock gate copies gave the base 7.7 ps more setup but broke both
+  revisions, and are switched off (run 39).
+- `make release` and a CI run timed alone were not run on release 1.5.
+- signoff/pending holds three rows, so `make signoff` prints `make
+  signoff: OPEN`, and the design is signed off only when they are gone.
+- The spare flops of the modules in the macro area lie far from their
+  gates, because every register there is gated. Mutants 95 and 106 differ
+  only with `scan_en` high, and none of 95, 99 and 106 is decided with it
+  low (runs 29 and 31). The equivalence proof of `btb_meco` starts from a
+  reset. The rtl check proved 8,381 of 8,385 register next states of the
+  base and covered 4 by random runs.
 - The SRAMs have typical timing views only, so paths through them, the
   power and the drop are estimates. The DRC deck ran on 87 of the die's 435
   windows.
@@ -176,18 +157,21 @@ The test command, which CI runs from a clean checkout:
     make test
 
 It runs the sign-off command on the RTL and testbench (lock, design, bench,
-coverage and mutants), the unit benches and the two-bank testbench, the
-four-state runs after reset at both bank counts with a lost-reset case that
-must fail, synthesis, floorplan and placement at full size, the check of the
-placed design against the floorplan and scan targets with bad cases on which
-every item must fail, the sign-off command's early check on the placed DEF,
-the judge of the own checks on stand-in checks, the flow through detailed
-routing to GDS with the sign-off command's placement, macro, grid, routing,
-parasitics and slack checks, the ECO revision and the metal-only revision on
-that layout with the same checks and their frozen checks, two patches that
-the metal-only stage must refuse, and the equivalence proofs of the
-synthesized, final, ECO and metal-only netlists with a bad netlist that must
-fail. The metal-only netlist is proved against the patched RTL.
+coverage and mutants, and lock, design and bench of `btb_1200` at the
+1.2 GHz period), the unit benches and the two-bank testbench, the four-state
+runs after reset at both bank counts with a lost-reset case that must fail,
+synthesis, floorplan and placement at full size, the check of the placed
+design against the floorplan and scan targets with bad cases on which every
+item must fail, the sign-off command's early check on the placed DEF at both
+grades, the judge of the own checks on stand-in checks, the flow through
+detailed routing to GDS with the sign-off command's placement, macro, grid,
+routing, parasitics and slack checks at 1.2 GHz, the ECO revision with the
+same checks at 1.2 GHz and the metal-only revision with them at 1.1 GHz, its
+grade, both with their frozen checks and the early check of their 1.2 GHz
+configurations, the metal-only revision's design and bench at 1.2 GHz, two
+patches that the metal-only stage must refuse, and the equivalence proofs of
+the synthesized, final, ECO and metal-only netlists with a bad netlist that
+must fail. The metal-only netlist is proved against the patched RTL.
 
 The tests run in two chains side by side, so `make test` needs GNU Make 4.4
 or later and 12 cores. The sign-off command's runs go one after the other
@@ -204,20 +188,22 @@ The release commands, after `make test` in the same checkout:
     make release SIGNOFF_CORES=12
 
 `make signoff` builds the views of the three revisions, runs the sign-off
-command on each (`SIGNOFF_ARGS=--record` also writes runs/signoff.csv) and
-the project's own checks beside it: the floorplan check of the final layout
+command on the six configurations, each revision at 1.1 and at 1.2 GHz
+(`SIGNOFF_ARGS=--record` also writes runs/signoff.csv), and the project's
+own checks beside it: the floorplan check of the final layout
 (the `scan_en` tree against the one that placement built included),
 scan shift, SLVT share, utilization, the reach of the spare modules' gates
 and flops, clock report, clock pin slew, four-state runs, the endpoint and
-views checks for each revision, three clock checks of each ECO revision
+views checks for each revision (the stand-alone SDC of each grade
+included), three clock checks of each ECO revision
 against the base (clock nets, cells, wires and vias word for word; every
 clock pin's move within 1.0 ps for `btb_eco` and 0.5 ps for `btb_meco`, at
 the extracted coupling and at twice it; no changed wire near a clock wire
 but at its own pins, unless the extraction couples it to the clock net), the
 metal-only stage's attempt count, and each check's bad case. `make release`
-runs the sign-off command with the release bars on the three revisions; it
-compares the figures with runs/signoff.csv, and the command takes no
-`--record` with `--release`.
+runs the sign-off command with the release bars on the five configurations
+that are offered (not `btb_meco_1200`); it compares the figures with
+runs/signoff.csv, and the command takes no `--record` with `--release`.
 
 ### Own checks and signoff/pending
 
@@ -300,10 +286,10 @@ and the team's synthesis, layout, simulation and equivalence tools that
 | model/, tb/ | reference model and top-level testbench; tb/cells holds the project's simulation models of the SRAMs, which can plant a parity error, and of the clock gate |
 | eco/ | patches of the RTL, model and testbench for the metal-only revision, and their make include |
 | tests/ | unit benches, scan shift, bench scripts, test cases, and the surviving mutants as patches of the RTL |
-| constraints/ | SDC for the func and shift modes, and the ECO's functional mode |
+| constraints/ | SDC for the func and shift modes, and the ECO's functional mode; the period of the func mode comes from `BTB_PERIOD` |
 | flow/ | floorplan, power grid, scan, placement, clock tree, routing, final, ECO, metal-only ECO, views and check scripts |
 | tools/ | everything that names the team's tools |
-| signoff/ | sign-off configurations, the locked limits and the ECO's own limits |
+| signoff/ | sign-off configurations of both grades, their shared parts in signoff/parts, the locked limits of both grades and the ECO's own limits |
 | doc/ | specification, interface, review table, integration notes, release notes |
-| runs/ | run table, records, layout pictures, and the scripts that made the figures of run 26 |
+| runs/ | run table, records, layout pictures, and the scripts that made the figures of runs 26, 32 and 39 |
 | views/ | the committed LEF and Liberty views of the three revisions, generated by `make views`, `make eco-views` and `make meco-views`, and their guide and checks |
