@@ -197,10 +197,18 @@ package btb_model_pkg;
     endfunction
 
     // Tree PLRU
-    function int plru_victim(bit [2:0] plru);
-      if (!plru[0])
-        return plru[1] ? 1 : 0;
-      return plru[2] ? 3 : 2;
+    // The victim is taken among the enabled ways: a pair with no enabled way passes to the other pair, and a disabled
+    // way to the other way of its pair, so that every enabled way takes its turn.
+    function int enabled_plru_victim(bit [2:0] plru);
+      int pair;
+      int way;
+      pair = plru[0] ? 1 : 0;
+      if (way_disable[2 * pair] && way_disable[2 * pair + 1])
+        pair = 1 - pair;
+      way = 2 * pair + ((pair == 1) ? int'(plru[2]) : int'(plru[1]));
+      if (way_disable[way])
+        way = way ^ 1;
+      return way;
     endfunction
 
     function bit [2:0] plru_touch(bit [2:0] plru, int way);
@@ -267,13 +275,9 @@ package btb_model_pkg;
         if (!way_disable[w] && (!d.valid || !way_good(bank, set, w)))
           return w;
       end
-      way = plru_victim(target_mem[bank][set][126:124]);
-      if (!way_disable[way])
-        return way;
-      for (int w = 0; w < 4; w++)
-        if (!way_disable[w])
-          return w;
-      return -1;
+      if (&way_disable)
+        return -1;
+      return enabled_plru_victim(target_mem[bank][set][126:124]);
     endfunction
 
     // Confidence rule, one application

@@ -1883,6 +1883,7 @@ module btb_tb;
   int work_words [$];
 
   task automatic test_workload();
+    int bank_order [4];
     int window;
     int count_before [2];
     int accepted;
@@ -1933,14 +1934,23 @@ module btb_tb;
     note($sformatf("%0d lookups accepted in %0d cycles", accepted, window));
     drain();
 
-    // Update window: both ports every cycle, banks in turn, no lookup
+    // Update window: both ports every cycle, no lookup
+    // Each bank takes one update in every group of bank_count updates, in a new order each time, so that the banks
+    // are not fed in lockstep with their engines.
     note("update window");
     window = 600;
     for (int k = 0; k < 2 * (window + 200); k++) begin
       int b;
       int r;
       int word;
-      b = k % bank_count;
+      if (k % bank_count == 0)
+        for (int i = 0; i < bank_count; i++) begin
+          int j;
+          j = random_below(i + 1);
+          bank_order[i] = bank_order[j];
+          bank_order[j] = i;
+        end
+      b = bank_order[k % bank_count];
       r = 8 * b + random_below(8);
       word = chance(90) ? work_words[2 * r + random_below(2)] : random_below(16);
       push_update(k % 2, branch(work_regions[r], word), random_below(word + 1), random_below(4),
