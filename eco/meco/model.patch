@@ -16,7 +16,7 @@
        way_disable = 4'b0;
        seed = 8'b0;
        clear();
-@@ -301,7 +303,10 @@
+@@ -305,7 +307,10 @@
      // Configuration packet
      function void apply_packet(bit [1:0] opcode, bit taken, bit [47:0] operand);
        case (opcode)
@@ -28,7 +28,7 @@
          OP_WAYS: way_disable = operand[3:0];
          OP_SEED: begin
            if (operand[7:0] != seed) begin
-@@ -563,6 +568,17 @@
+@@ -567,6 +572,17 @@
          r.addr = {addr[47:6], 6'b0} + 48'(4 * (range_end(d) + 1));
        return r;
      endfunction

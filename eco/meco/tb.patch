@@ -135,7 +135,7 @@
          wait_until_sent();
          waited = 0;
          while (expected_queue[port].size() < 6 && waited < 400) begin
-@@ -2186,18 +2213,429 @@
+@@ -2196,18 +2223,429 @@
      end
    endtask
  
@@ -575,7 +575,7 @@
        "basic": test_basic();
        "rules": test_rules();
        "split": test_split();
-@@ -2209,16 +2647,51 @@
+@@ -2219,16 +2657,51 @@
        "workload": test_workload();
        "random": test_random();
        "parity": test_parity();
