@@ -212,6 +212,7 @@ module btb #(
     wire [BANKS-1:0]    done_valid;
     wire [4*BANKS-1:0]  done_entry;
     wire [BANKS-1:0]    done_requeue;
+    wire [BANKS-1:0]    done_write;
     wire [16*BANKS-1:0] cancel_mask;
     wire [BANKS-1:0]    busy;
 
@@ -249,6 +250,7 @@ module btb #(
         .done_valid(done_valid),
         .done_entry(done_entry),
         .done_requeue(done_requeue),
+        .done_write(done_write),
         .cancel_mask(cancel_mask),
         .busy(busy),
         .walk_active(walk_valid),
@@ -320,6 +322,7 @@ module btb #(
         .done_valid(done_valid),
         .done_entry(done_entry),
         .done_requeue(done_requeue),
+        .done_write(done_write),
         .cancel_mask(cancel_mask),
         .busy(busy)
     );

@@ -27,6 +27,7 @@ module btb_bank (
   done_valid,
   done_entry,
   done_requeue,
+  done_write,
   cancel_mask,
   busy
 );
@@ -63,6 +64,7 @@ module btb_bank (
   output wire          done_valid;
   output wire [3:0]    done_entry;
   output wire          done_requeue;
+  output wire          done_write;
   output wire [15:0]   cancel_mask;
   output wire          busy;
 
@@ -178,6 +180,7 @@ module btb_bank (
   assign done_valid = write_grant | merge_empty;
   assign done_entry = ms_pending ? ms_entry : rd_entry;
   assign done_requeue = write_grant & ms_requeue;
+  assign done_write = write_grant & ~ms_requeue;
   assign front_mask = (d_valid | p1_valid) ? (16'd1 << d_entry) : 16'd0;
   assign read_mask = rd_valid ? (16'd1 << rd_entry) : 16'd0;
   assign cancel_mask = cancel_now ? (front_mask | read_mask) : 16'd0;

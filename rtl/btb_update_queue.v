@@ -35,6 +35,7 @@ module btb_update_queue #(
     input  wire [BANKS-1:0]    done_valid,
     input  wire [4*BANKS-1:0]  done_entry,
     input  wire [BANKS-1:0]    done_requeue,
+    input  wire [BANKS-1:0]    done_write,
     input  wire [16*BANKS-1:0] cancel_mask,
     input  wire [BANKS-1:0]    busy,
     input  wire                walk_active,
@@ -132,9 +133,30 @@ module btb_update_queue #(
 
     wire [15:0] occupied = waiting | in_flight | is_config;
 
+    // Register the packet for the configuration path
+    reg        packet_valid;
+    reg [15:0] packet_entry;
+    reg [1:0]  packet_opcode;
+    reg        packet_taken;
+    reg [7:0]  packet_operand;
+    reg        packet_port;
+
+    // Count entries that writes and acknowledgements free at this edge
+    // An M step with nothing to write is left out, because its completion comes late from the merge logic, so its
+    // entry counts as free one edge later.
+    reg [2:0] freed_count;
+
+    always @* begin : count_freed
+        integer b;
+        freed_count = {2'b00, cfg_done & (|(packet_entry & is_config))};
+        for (b = 0; b < BANKS; b = b + 1) begin
+            freed_count = freed_count + {2'b00, done_write[b]};
+        end
+    end
+
     // Compute readiness from taken entries and port registers
     wire [4:0] occupied_count = count_ones(occupied);
-    wire [4:0] committed = occupied_count + {4'b0000, port0_valid} + {4'b0000, port1_valid};
+    wire [4:0] committed = occupied_count + {4'b0000, port0_valid} + {4'b0000, port1_valid} - {2'b00, freed_count};
     wire room_for_none = committed <= 5'd14;
     wire room_for_one = committed <= 5'd13;
     wire room_for_two = committed <= 5'd12;
@@ -556,14 +578,6 @@ module btb_update_queue #(
     wire        first_taken = new0 ? port0_taken : port1_taken;
     wire [31:2] first_target = new0 ? port0_target[31:2] : port1_target[31:2];
     wire        first_repeat = new0 & merge1_into_port0;
-
-    // Register the packet for the configuration path
-    reg        packet_valid;
-    reg [15:0] packet_entry;
-    reg [1:0]  packet_opcode;
-    reg        packet_taken;
-    reg [7:0]  packet_operand;
-    reg        packet_port;
 
     // Queue entries
     generate

@@ -56,6 +56,7 @@ module btb_update_queue_tb;
     reg [BANKS-1:0]    done_valid;
     reg [4*BANKS-1:0]  done_entry;
     reg [BANKS-1:0]    done_requeue;
+    reg [BANKS-1:0]    done_write;
     reg [16*BANKS-1:0] cancel_mask;
     reg [BANKS-1:0]    busy;
     reg [1:0]          ack_taken;
@@ -117,6 +118,7 @@ module btb_update_queue_tb;
         .done_valid(done_valid),
         .done_entry(done_entry),
         .done_requeue(done_requeue),
+        .done_write(done_write),
         .cancel_mask(cancel_mask),
         .busy(busy),
         .walk_active(walk_valid),
@@ -240,6 +242,7 @@ module btb_update_queue_tb;
         disp_ready <= '0;
         done_valid <= '0;
         done_requeue <= '0;
+        done_write <= '0;
         cancel_mask <= '0;
         busy <= '0;
         ack_taken <= 2'b00;
@@ -499,6 +502,9 @@ module btb_update_queue_tb;
 
                 done_valid[bank] <= done_now;
                 done_requeue[bank] <= requeue_now;
+
+                // Mark most plain completions as writes and the rest as M steps with nothing to write
+                done_write[bank] <= done_now & !requeue_now & ($urandom_range(0, 99) < 80);
                 done_entry[4*bank +: 4] <= requeue_now ? split_record[bank].entry : f.entry;
                 cancel_mask[16*bank +: 16] <= cancel_now;
                 busy[bank] <= (flight[bank].size() != 0) || (split_phase[bank] != 0) || done_now;
@@ -602,6 +608,7 @@ module btb_update_queue_tb;
         disp_ready = '0;
         done_valid = '0;
         done_requeue = '0;
+        done_write = '0;
         done_entry = '0;
         cancel_mask = '0;
         busy = '0;
