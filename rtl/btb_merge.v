@@ -262,33 +262,36 @@ module btb_merge (
   assign any_covering = |hit;
 
   // Choose the victim
+  // A PLRU pick passes to the other pair when its pair is wholly disabled, and to the other way of the pair when its way is disabled. Every enabled way then takes its turn.
   wire [3:0] first_replaceable;
-  wire [3:0] plru_victim;
-  wire [3:0] lowest_enabled;
+  wire [1:0] lower_pick;
+  wire [1:0] upper_pick;
+  wire       upper_pair;
   wire [3:0] victim;
 
   assign first_replaceable[0] = replaceable[0];
   assign first_replaceable[1] = replaceable[1] & ~replaceable[0];
   assign first_replaceable[2] = replaceable[2] & ~replaceable[1] & ~replaceable[0];
   assign first_replaceable[3] = replaceable[3] & ~replaceable[2] & ~replaceable[1] & ~replaceable[0];
-  assign plru_victim = {plru[0] & plru[2], plru[0] & ~plru[2], ~plru[0] & plru[1], ~plru[0] & ~plru[1]};
-  assign lowest_enabled[0] = enabled[0];
-  assign lowest_enabled[1] = enabled[1] & ~enabled[0];
-  assign lowest_enabled[2] = enabled[2] & ~enabled[1] & ~enabled[0];
-  assign lowest_enabled[3] = enabled[3] & ~enabled[2] & ~enabled[1] & ~enabled[0];
-  assign victim = (|replaceable) ? first_replaceable : ((|(plru_victim & enabled)) ? plru_victim : lowest_enabled);
+  assign lower_pick = (&enabled[1:0]) ? {plru[1], ~plru[1]} : enabled[1:0];
+  assign upper_pick = (&enabled[3:2]) ? {plru[2], ~plru[2]} : enabled[3:2];
+  assign upper_pair = plru[0] ? (|enabled[3:2]) : ~(|enabled[1:0]);
+  assign victim = (|replaceable) ? first_replaceable : (upper_pair ? {upper_pick, 2'b00} : {2'b00, lower_pick});
 
-  // Choose the tail victim for either pair of the covering way
-  // The head write points the PLRU root away from the covering pair, so the tail victim depends only on that pair and is found before the covering way is known.
-  wire [3:0] upper_plru_victim;
-  wire [3:0] lower_plru_victim;
-  wire [3:0] tail_victim_lower;
-  wire [3:0] tail_victim_upper;
+  // Choose the tail victim for each covering way
+  // The head write points the PLRU root away from the covering pair and the pair bit away from the covering way, so the tail victim depends only on the covering way and is found before that way is known.
+  wire [3:0]  tail_victim_lower;
+  wire [3:0]  tail_victim_upper;
+  wire [15:0] tail_victims;
 
-  assign upper_plru_victim = {plru[2], ~plru[2], 2'b00};
-  assign lower_plru_victim = {2'b00, plru[1], ~plru[1]};
-  assign tail_victim_lower = (|replaceable) ? first_replaceable : ((|(upper_plru_victim & enabled)) ? upper_plru_victim : lowest_enabled);
-  assign tail_victim_upper = (|replaceable) ? first_replaceable : ((|(lower_plru_victim & enabled)) ? lower_plru_victim : lowest_enabled);
+  assign tail_victim_lower = (|replaceable) ? first_replaceable : {upper_pick, 2'b00};
+  assign tail_victim_upper = (|replaceable) ? first_replaceable : {2'b00, lower_pick};
+
+  // Stay in the covering pair when the other pair is disabled
+  assign tail_victims[3:0] = (|tail_victim_lower) ? tail_victim_lower : {2'b00, enabled[1], ~enabled[1]};
+  assign tail_victims[7:4] = (|tail_victim_lower) ? tail_victim_lower : {2'b00, ~enabled[0], enabled[0]};
+  assign tail_victims[11:8] = (|tail_victim_upper) ? tail_victim_upper : {enabled[3], ~enabled[3], 2'b00};
+  assign tail_victims[15:12] = (|tail_victim_upper) ? tail_victim_upper : {~enabled[2], enabled[2], 2'b00};
 
   // Allocate when nothing covers a taken branch
   wire [3:0]  allocated;
@@ -305,8 +308,10 @@ module btb_merge (
   wire [29:0] tail_target;
 
   assign head_way = covering | allocated;
-  assign tail_way = ({4{(covering[0] & splits[0]) | (covering[1] & splits[1])}} & tail_victim_lower) |
-                    ({4{(covering[2] & splits[2]) | (covering[3] & splits[3])}} & tail_victim_upper);
+  assign tail_way = ({4{covering[0] & splits[0]}} & tail_victims[3:0]) |
+                    ({4{covering[1] & splits[1]}} & tail_victims[7:4]) |
+                    ({4{covering[2] & splits[2]}} & tail_victims[11:8]) |
+                    ({4{covering[3] & splits[3]}} & tail_victims[15:12]);
   assign tail_desc = ({64{covering[0]}} & candidate_tail[63:0]) |
                      ({64{covering[1]}} & candidate_tail[127:64]) |
                      ({64{covering[2]}} & candidate_tail[191:128]) |

@@ -8,6 +8,7 @@ module btb_merge_tb;
   localparam BANKS = 4;
 `endif
   parameter RANDOM_UPDATES = 20000;
+  parameter SWEEP_UPDATES = 200;
 
   localparam SI = (BANKS == 4) ? 8 : 9;
   localparam SETS = 256 * 4 / BANKS;
@@ -189,22 +190,25 @@ module btb_merge_tb;
     logic [29:0] target;
   } update_t;
 
+  // Follow the PLRU among the enabled ways, to the other pair or the other way of a pair when the pick is disabled
   function automatic int pick_victim(input logic [383:0] s, input logic [3:0] disabled);
     logic [2:0] plru;
+    int pair;
     int v;
     plru = s[382:380];
     for (int w = 0; w < 4; w++) begin
       if (!disabled[w] && !(s[64*w+63] && desc_good(s[64*w +: 64]) && entry_good(s, w)))
         return w;
     end
-    v = plru[0] ? (plru[2] ? 3 : 2) : (plru[1] ? 1 : 0);
-    if (!disabled[v])
-      return v;
-    for (int w = 0; w < 4; w++) begin
-      if (!disabled[w])
-        return w;
-    end
-    return -1;
+    if (&disabled)
+      return -1;
+    pair = plru[0] ? 1 : 0;
+    if (disabled[2*pair] && disabled[2*pair+1])
+      pair = 1 - pair;
+    v = (pair == 1) ? (plru[2] ? 3 : 2) : (plru[1] ? 1 : 0);
+    if (disabled[v])
+      v = v ^ 1;
+    return v;
   endfunction
 
   // Write one way with fresh parity and touch the PLRU
@@ -950,6 +954,84 @@ module btb_merge_tb;
       check(read_set(23) === golden_mem[23], "PLRU victim: whole set");
     end
 
+    // Allocate with way 3 disabled, so that the PLRU passes from way 3 to way 2
+    $display("test allocation with way 3 disabled");
+    begin
+      int expected_way [8];
+      int replaced [4];
+      expected_way = '{0, 1, 2, 0, 2, 1, 2, 0};
+      replaced = '{0, 0, 0, 0};
+      way_disable = 4'b1000;
+      for (int i = 0; i < 8; i++) begin
+        logic [63:0] d;
+        int found;
+        push_update(24, 21'h0c00 + i, 4'd4, 4'd0, 2'd0, 1'b1, 30'h800 + i, 2'd0);
+        wait_idle();
+        found = -1;
+        for (int w = 0; w < 4; w++) begin
+          d = way_desc(24, w);
+          if (d[63] && d[62:42] == 21'h0c00 + i)
+            found = w;
+        end
+        check(found == expected_way[i], $sformatf("way 3 disabled: tag %0d written to way %0d, expected %0d", i, found, expected_way[i]));
+        if (i >= 3 && found >= 0)
+          replaced[found]++;
+      end
+      way_disable = 4'b0000;
+      check(replaced[0] > 0 && replaced[1] > 0 && replaced[2] > 0, "way 3 disabled: every enabled way replaced");
+      check(way_desc(24, 3) == 64'd0, "way 3 disabled: way 3 never written");
+      check(read_set(24) === golden_mem[24], "way 3 disabled: whole set");
+    end
+
+    // Split with ways 2 and 3 disabled, so that the tail takes the other way of the covering pair
+    $display("test split with ways 2 and 3 disabled");
+    way_disable = 4'b1100;
+    push_update(25, 21'h0d0d, 4'd2, 4'd0, 2'd0, 1'b1, 30'h901, 2'd0);
+    push_update(25, 21'h0d0d, 4'd5, 4'd0, 2'd0, 1'b1, 30'h902, 2'd0);
+    push_update(25, 21'h0d0d, 4'd8, 4'd0, 2'd0, 1'b1, 30'h903, 2'd0);
+    push_update(25, 21'h0d0d, 4'd11, 4'd0, 2'd0, 1'b1, 30'h904, 2'd0);
+    wait_idle();
+    expect_range(25, 0, 0, 15, "ways 2 and 3 disabled: full descriptor");
+    expect_slots(25, 0, 4, {4'd11, 4'd8, 4'd5, 4'd2}, "ways 2 and 3 disabled: full descriptor");
+    push_update(25, 21'h0e0e, 4'd3, 4'd0, 2'd0, 1'b1, 30'h905, 2'd0);
+    wait_idle();
+    expect_range(25, 1, 0, 15, "ways 2 and 3 disabled: second tag in way 1");
+    push_update(25, 21'h0d0d, 4'd6, 4'd0, 2'd0, 1'b1, 30'h906, 2'd0);
+    wait_idle();
+    way_disable = 4'b0000;
+    expect_range(25, 0, 0, 6, "ways 2 and 3 disabled: head in way 0");
+    expect_slots(25, 0, 3, {4'd0, 4'd6, 4'd5, 4'd2}, "ways 2 and 3 disabled: head in way 0");
+    expect_exit(25, 0, 2, 2, "ways 2 and 3 disabled: head in way 0");
+    expect_range(25, 1, 7, 8, "ways 2 and 3 disabled: tail in way 1");
+    expect_slots(25, 1, 2, {8'd0, 4'd11, 4'd8}, "ways 2 and 3 disabled: tail in way 1");
+    check(way_desc(25, 1) >> 42 == {1'b1, 21'h0d0d}, "ways 2 and 3 disabled: tail tag in way 1");
+    check(way_target(25, 0) == 30'h906 && way_target(25, 1) == 30'h906, "ways 2 and 3 disabled: both pieces share the target");
+    check(way_desc(25, 2) == 64'd0 && way_desc(25, 3) == 64'd0, "ways 2 and 3 disabled: disabled ways never written");
+    check(read_set(25) >> 380 == 4'b1001, "ways 2 and 3 disabled: PLRU touched with way 0, then way 1");
+    check(read_set(25) === golden_mem[25], "ways 2 and 3 disabled: whole set");
+
+    // Drop every update with all ways disabled
+    $display("test every way disabled");
+    begin
+      logic [383:0] s;
+      int done_before;
+      s = '0;
+      s[63:0] = make_desc(21'h0f1f, 4'd0, 4'd15, 1, {12'd0, 4'd3}, 8'd0, 2'd0, 2'd2);
+      s[256 +: 31] = make_entry(30'h0a1);
+      s[383:380] = {1'b1, 3'b001};
+      load_set(26, s);
+      done_before = done_count;
+      way_disable = 4'b1111;
+      push_update(26, 21'h0f1f, 4'd3, 4'd0, 2'd0, 1'b1, 30'h0a2, 2'd0);
+      push_update(26, 21'h0f2f, 4'd7, 4'd0, 2'd0, 1'b1, 30'h0a3, 2'd0);
+      push_update(27, 21'h0f3f, 4'd9, 4'd2, 2'd1, 1'b1, 30'h0a4, 2'd0);
+      wait_idle();
+      way_disable = 4'b0000;
+      check(done_count - done_before == 3, "every way disabled: three updates completed");
+      check(read_set(26) === s, "every way disabled: loaded set unchanged");
+      check(read_set(27) === 384'd0, "every way disabled: empty set unchanged");
+    end
+
     // Corrupt parity
     $display("test parity errors");
     begin
@@ -1102,6 +1184,38 @@ module btb_merge_tb;
         check(lk0_lost_cycles[lost_before] - start_cycle == 9, "forced read after 8 waiting cycles");
         check(lk0_lost_cycles[lost_before + 1] - start_cycle == 20, "forced write after 8 waiting cycles");
       end
+    end
+
+    // Sweep every way-disable value against both goldens
+    // Three quarters of the updates go to two tags, so that their descriptors fill and split, and the rest to six
+    // more, so that the PLRU picks among valid ways.
+    $display("test way-disable sweep");
+    begin
+      int pair_off_splits;
+      pair_off_splits = 0;
+      // Start from every way disabled, so that disabled ways are still empty when the first ways are filled
+      for (int mask = 15; mask >= 0; mask--) begin
+        int splits_before;
+        int done_before;
+        splits_before = split_count;
+        done_before = done_count;
+        way_disable = mask[3:0];
+        for (int i = 0; i < SWEEP_UPDATES; i++) begin
+          logic [20:0] tag;
+          tag = ($urandom_range(0, 1) != 0) ? 21'd0 : (($urandom_range(0, 1) != 0) ? 21'd1 : $urandom_range(2, 7));
+          push_update(8 + $urandom_range(0, 1), tag, $urandom_range(0, 15), $urandom_range(0, 15),
+                      $urandom_range(0, 3), $urandom_range(0, 1) != 0, $urandom_range(0, 7), $urandom_range(0, 1));
+        end
+        wait_idle();
+        $display("  way disable %b: %0d updates done, %0d splits", mask[3:0], done_count - done_before,
+                 split_count - splits_before);
+        if ((mask[1:0] == 2'b11 || mask[3:2] == 2'b11) && mask != 15)
+          pair_off_splits += split_count - splits_before;
+        if (mask == 15)
+          check(read_set(8) === 384'd0 && read_set(9) === 384'd0, "sweep wrote nothing with every way disabled");
+      end
+      way_disable = 4'b0000;
+      check(pair_off_splits > 20, $sformatf("sweep split %0d times with a pair disabled", pair_off_splits));
     end
 
     // Random traffic against the golden model
