@@ -483,16 +483,19 @@ at the edge after the one at which its acknowledgement enters the pipeline.
 
 At each edge E the block adds up the following:
 
-* the entries in use in the cycle before E, including any that E frees
+* the entries in use in the cycle before E, less those that E frees by a
+  write or an acknowledgement
 * the updates and packets accepted at the edge before E, which E stores or
   coalesces
 * the updates and packets accepted at E
 
 ``updateN_ready`` is high in the cycle after E when that sum is at most 14
-and reset is over. An entry freed at E therefore counts as free from the
-next edge on. When the updates of all banks keep their engines busy, the
-queue completes one update per bank every two cycles, as long as no lookup
-uses that bank.
+and reset is over. An entry freed at E by a write or an acknowledgement
+therefore already counts as free in the sum at E, and one freed at E by an M
+step with nothing to write counts as free from the next edge on. When the
+updates of all banks keep their engines busy, the queue completes one update
+per bank every two cycles, in any bank order, as long as no lookup uses that
+bank.
 
 
 Flush
@@ -521,8 +524,9 @@ reset is not allowed, and the block's state after one is not specified.
    * - Edge
      - What you see
    * - R
-     - All readies are low from here on. A lookup, update or flush that
-       transfers at R is discarded.
+     - All readies are low from here on. A lookup or update that transfers
+       at R is discarded. A flush that transfers at R kills the lookups in
+       flight, as at any other edge.
    * - R+1
      - All registers are cleared. A response presented between R and R+1 is
        a real one and may be taken at R+1. After R+1 ``predictN_valid`` is
@@ -564,8 +568,9 @@ bank or resource, or states that their order is free.
        address give the same response.
    * - A lookup against the merge engine of its bank
      - The lookup wins, unless the engine's access has waited 8 cycles and
-       is forced. Then all lookups to that bank in that cycle answer bank
-       conflict. The lookup readies never drop for bank traffic.
+       is forced (Robin-BTB specification, section Merge engine, gives the
+       cycles that count). Then all lookups to that bank in that cycle answer
+       bank conflict. The lookup readies never drop for bank traffic.
    * - A lookup against the walk
      - The lookup answers disabled.
    * - A lookup against an update to its set that is queued or in flight
@@ -595,7 +600,8 @@ bank or resource, or states that their order is free.
    * - A packet against lookups
      - A lookup in flight while the packet takes effect may see the old or
        the new setting, and the order is free. A lookup accepted after the
-       acknowledgement is taken sees the new setting.
+       acknowledgement is taken sees the new setting. Each lookup sees its
+       set and the settings as they were at one instant.
    * - Two packets in one cycle
      - The packet on update0 takes effect first. Its acknowledgement is
        requested on predict0 before the second packet takes effect, and the

@@ -369,8 +369,8 @@ the youngest entry of its bank if all of the following hold:
 
 * that entry is a queued branch update that has not been dispatched and is
   not being dispatched at this edge
-* the two have equal ``addr[47:2]``, start, branch type, outcome and
-  ``target[31:2]``
+* the two have equal ``addr[47:2]``, start as sent, branch type, outcome
+  and ``target[31:2]``
 * the entry's repeat count is below 3
 * no configuration packet is queued younger than the entry
 
@@ -399,8 +399,10 @@ An entry leaves the queue at the edge that ends the cycle in which its write
 is granted, which is the edge at which the macros take the write. An entry
 whose M step finds nothing to write (all ways disabled, or a not-taken update
 with no covering way) leaves at the edge that ends that M step. The update
-readies count a freed entry as free from the next edge on, by the rule in
-the interface specification, section Update readies.
+readies count an entry that a write or an acknowledgement frees as free in
+the sum taken at the edge that frees it, and one freed by an M step with
+nothing to write from the next edge on, by the rule in the interface
+specification, section Update readies.
 
 An entry that splits with applications left returns to state queued, with
 one application fewer, at the edge at which its write is granted. It is then
@@ -432,7 +434,10 @@ Each bank has one merge engine with four register stages.
 The engine asks for a read when D holds an entry and either RD is empty or
 MS holds no pending write. It asks for a write when MS holds a pending write.
 The write beats the read unless only the read is forced, and each request
-counts its waiting cycles until it is forced.
+counts its waiting cycles until it is forced. A read counts each cycle in
+which D holds an entry that is not cancelled, RD is empty or M fires, and
+the read is not granted, so a cycle that goes to the engine's own write
+counts. A write counts each cycle in which it waits.
 
 Forwarding is taken when the read data is captured. At the edge that ends
 P1, RD takes the contents and good flags of MS instead of the macro data when
@@ -481,10 +486,13 @@ descriptor and its target entry pass parity. M works on the set as follows.
 
 3. If no way covers ``b`` and U is not taken, nothing is written. If U is
    taken, a victim V is allocated: the lowest enabled way that is invalid or
-   not good, else the PLRU victim if it is enabled, else the lowest enabled
-   way. With no way enabled, nothing is written. V gets a new descriptor
-   (valid, tag ``t``, start ``a``, length ``15 - a``, slot 0 = ``(b, type)``,
-   exit 0, confidence ``min(3, n + 1)``) and target entry ``T``.
+   not good, else the PLRU victim among the enabled ways. That victim follows
+   the root to a pair, or to the other pair when no way of that pair is
+   enabled, and then the pair bit to a way, or to the other way of the pair
+   when that way is disabled. With no way enabled, nothing is written. V gets
+   a new descriptor (valid, tag ``t``, start ``a``, length ``15 - a``,
+   slot 0 = ``(b, type)``, exit 0, confidence ``min(3, n + 1)``) and target
+   entry ``T``.
 4. The PLRU is touched with the written way. The written way's target entry
    takes the new target when the rule changed it, and keeps its value
    otherwise. A split touches it with C and then with the tail's way.
@@ -541,17 +549,17 @@ Both pieces lie in the same set, so one write stores them. The head goes into
 C's way. The tail goes into a victim V, chosen as in step 3 on the set as the
 head leaves it, without touching the confidence. Both descriptors get fresh
 parity, V's target entry takes the target value, and the PLRU is touched with
-C and then with V. V can be C itself, for example when C is the only enabled
-way, and the tail then replaces the head. The merged set with both pieces is
-forwarded like that of any other write, so nothing behind a split is read
-again.
+C and then with V. V is C only when C is the only enabled way, and the tail
+then replaces the head. The merged set with both pieces is forwarded like
+that of any other write, so nothing behind a split is read again.
 
 V is found in parallel with the split, because the merge step is the
 critical path. The head is good and valid, so the lowest enabled way that is
 invalid or not good is the same before and after the head. The head turns
-the PLRU root away from C's pair, so the PLRU victim lies in the other pair
-and follows from that pair's bit alone. M forms V for C in ways 0 and 1 and
-for C in ways 2 and 3, and C's pair picks one.
+the PLRU root away from C's pair and the pair bit away from C. When the other
+pair has an enabled way, V is taken in that pair by its own bit, which the
+head leaves unchanged. Otherwise V is the other way of C's pair, or C itself
+when that way is disabled. M forms V for each way as C, and C picks one.
 
 Repeat count
 ~~~~~~~~~~~~
