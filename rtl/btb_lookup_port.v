@@ -110,7 +110,9 @@ module btb_lookup_port #(
     // Hash the address and request the bank
     wire [BB-1:0] request_bank;
     wire [SI-1:0] request_set;
-    wire          block_off;
+
+    // Keep the disable term as a net of its own, so that a change in metal can extend it at one point
+    (* keep *) wire block_off;
 
     btb_hash #(
         .BANKS(BANKS)

@@ -87,7 +87,7 @@
      input  wire          walk_active,
      input  wire [3:0]    way_disable,
      input  wire          ack_req,
-@@ -124,7 +125,7 @@
+@@ -126,7 +127,7 @@
  
      // A lookup killed at the end of this cycle still reads its bank, because gating the request with the flush
      // would put the flush pin on the macro address path.
