@@ -191,7 +191,22 @@ class Patch:
                 if self.value_at(overlay, base_net, pin) != target:
                     log(f"still differs: {key} on {base_net}")
             raise SystemExit(f"meco patch: {remaining} endpoints still differ after {len(chosen)} replacements")
+        self.overlay = overlay
         return chosen
+
+    # Value that a net carries after the replacements, from its own driver
+    # An earlier rewire upstream can change a net that a later replacement reads, so the base value would be stale.
+    def physical(self, net):
+        driver = self.sim_base.drivers.get(net)
+        if driver is None or driver[0] not in self.position:
+            return self.value_base[net]
+        name, pin = driver
+        cell, connections = self.base.instances[name]
+        inputs = {p: self.value_at(self.overlay, n, (name, p)) or 0 for p, n in connections.items()
+                  if p in self.cells[cell]["inputs"]}
+        for p in self.cells[cell]["inputs"]:
+            inputs.setdefault(p, 0)
+        return self.sim_base.compiled[(cell, pin)](inputs, self.mask)
 
     def fan_in(self, nets):
         seen = set(nets)
@@ -230,7 +245,7 @@ class Patch:
 
     # Give a net its new value by one gate on the old value and a new register
     def local_form(self, net, target):
-        old = self.value_base[net]
+        old = self.physical(net)
         for register in self.new_registers:
             output = self.sim_patched.netlist.instances[register][1]["QN"]
             flop = self.realize(output)
