@@ -1343,6 +1343,9 @@ foreach {label options} $paths {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
+set slew_misses [sta::max_slew_violation_count]
+set load_misses [sta::max_capacitance_violation_count]
+puts "meco: $slew_misses pins over the slew limit, $load_misses over the load limit"
 
 # Fail on anything that a metal-only change must not do
 set faults {}
@@ -1370,6 +1373,9 @@ if {[llength $unrouted]} {
 
 if {$misses} {
     lappend faults "$misses timing misses on the new paths"
+}
+if {$slew_misses || $load_misses} {
+    lappend faults "$slew_misses pins over the slew limit and $load_misses over the load limit"
 }
 if {$layout_setup < 0 || $layout_hold < $eco_hold_target} {
     lappend faults [format "the layout misses timing (setup %.1f ps, hold %.1f ps against %.1f ps)" \
