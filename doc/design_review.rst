@@ -540,11 +540,36 @@ of the base layout with the ECO's budgets are planned.
        is not a target, because its effect is inside setup and hold.
      - The skew trace of the 1.5 tree and both skews beside 1.4's in the
        record of run 41 (exist, run 41)
+   * - 46
+     - Four banks kept busy by both update ports take 1.78 updates a cycle
+       when the banks come in any order but the one that matches their
+       engines. An update counts against the 14 entries from its handshake
+       to the edge of its write, at least 7 edges, and the engines alternate
+       read and write cycles, so about half of the updates wait one cycle
+       for their read and the readies drop.
+     - medium
+     - The ready sum counts an entry that a write or an acknowledgement
+       frees as free at that same edge (interface specification, section
+       Update readies). Each update then counts for at least 6 edges.
+     - ``test=workload``, whose update window takes the banks in a new
+       random order in every group of four updates, and the queue unit
+       bench, ``tests/queue`` (exist)
+   * - 47
+     - With ways disabled, a PLRU victim on a disabled way fell back to the
+       lowest enabled way. With way 3 off every new tag went into way 0,
+       and with ways 2 and 3 off a split wrote its tail over its own head.
+     - high
+     - The victim is the PLRU victim among the enabled ways, and a split's
+       tail takes it on the set as the head leaves it (Merge rules, step 3,
+       and Split).
+     - ``test=config``, both ``test=random`` runs and ``tests/merge``, with
+       the two failing cases and a sweep of every way-disable mask (exist)
 
 The first review also checked these and found them sound: the descriptor and
 target word formats, the predicted target and fall-through address, slot
 select in one stage, same-set forwarding in one cycle, the update rate with no
-lookups, flush against lookup and response handshakes, two packets in one
+lookups for banks fed in the order of their engines (row 46 gives the other
+orders), flush against lookup and response handshakes, two packets in one
 cycle, the clock gates' test enables on ``scan_en``, the count of about 436
 south-edge pins, the macro area of 16,853.8 um2, the crossbar's wires against
 the tracks, and a static current of about 126 mA a rail.
@@ -595,3 +620,9 @@ also meets 1.1 GHz on every maximum check while hold does not depend on the
 period, that every clock and port entry of the limits carries its modes,
 and that a factor of two on coupling bounds a neighbour switching either
 way.
+
+Rows 46 and 47 come from runs of the block at its ports against the
+requirements and the specification, which drove four busy banks in random
+bank orders and the victim with ways disabled. Both faults were in
+the RTL, and the RTL, the reference model and the testbench were changed for
+them.
