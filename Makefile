@@ -171,12 +171,10 @@ own-checks: final views eco-views meco-views
 test-own-checks-bad:
 	tests/own_checks/run.sh
 
-# Release: the sign-off command with the release bars on the configurations
-# that are offered, after make signoff. The metal-only revision is offered at
-# 1.1 GHz only, and its 1.2 GHz miss stands in signoff/pending, which the
-# release bars do not allow. The command compares the figures with the
-# record in runs/signoff.csv and takes no --record with --release.
-RELEASE_CONFIGS := $(filter-out btb_meco_1200,$(SIGNOFF_CONFIGS))
+# Release: the sign-off command with the release bars on every
+# configuration, after make signoff. The command compares the figures with
+# the record in runs/signoff.csv and takes no --record with --release.
+RELEASE_CONFIGS := $(SIGNOFF_CONFIGS)
 release:
 	@status=0; \
 	$(foreach config,$(RELEASE_CONFIGS),signoff run signoff/$(config).toml --release -j $(SIGNOFF_CORES) \

@@ -12,12 +12,8 @@ MECO_DIR := $(MECO_BUILD)/final
 MECO_DEF := $(MECO_DIR)/$(DESIGN).def
 MECO_GDS := $(MECO_DIR)/$(DESIGN).gds
 
-# The metal-only revision is timed to the 1.1 GHz grade alone. Its spare
-# cells drive the port off logic over about 100 um between the
-# configuration registers and the bank requests, and the four ways of
-# choosing them that were built on the 1.5 base left the new paths 75 to
-# 193 ps short of 1.2 GHz (run 38).
-MECO_PERIOD := $(BTB_PERIOD_1100)
+# Time the metal-only stage at the flow's grade, which covers both
+MECO_PERIOD := $(BTB_PERIOD)
 
 $(MECO_DIR)/inputs.sha256: $(FINAL_DEF) $(MECO_PATCH) $(SDC_FUNC) flow/meco.tcl $(FLOW_CONFIG) FORCE
 	$(call content_stamp,$(call LAYOUT_RUN,flow/meco.tcl) MECO_PERIOD=$(MECO_PERIOD))
@@ -149,11 +145,11 @@ meco-signoff: meco meco-views
 	signoff run signoff/btb_meco.toml -j $(SIGNOFF_CORES) --out $(MECO_SIGNOFF_FULL) $(SIGNOFF_ARGS)
 
 # The revision's layout in CI: what it froze, and its placement, routing and
-# slack at 1.1 GHz, the grade that it is offered at, and its design, bench
-# and constraints at 1.2 GHz
+# slack at 1.2 GHz, which binds, and its design, bench and constraints at
+# 1.2 GHz
 MECO_SIGNOFF_ROUTED := $(MECO_BUILD)/signoff/routed
 test-meco: meco
-	signoff run signoff/btb_meco.toml \
+	signoff run signoff/btb_meco_1200.toml \
 		--only frozen,placement,macros,grid,routing,parasitics,slack \
 		-j $(SIGNOFF_CORES) --out $(MECO_SIGNOFF_ROUTED)
 
