@@ -1,6 +1,6 @@
 # Robin-BTB metal-only revision
 
-.PHONY: meco meco-signoff meco-attempts test-meco-function-1200 test-meco-early-1200 test-meco-attempts-bad test-meco test-meco-bad test-meco-hold-bad meco-trial \
+.PHONY: meco meco-signoff meco-attempts test-meco-function-1200 test-meco-early-1200 test-meco-attempts-bad test-meco test-meco-bad test-meco-hold-bad test-meco-slew-bad meco-trial \
 	meco-scan-shift test-meco-scan-shift-bad meco-vt-share meco-utilization meco-clock-report meco-clock-structure \
 	meco-clock-pins meco-clock-geometry meco-views meco-update-views meco-check-views meco-test-check-views \
 	meco-check-endpoints
@@ -123,9 +123,24 @@ test-meco-hold-bad: $(FINAL_DEF)
 		echo "test-meco-hold-bad: the stage passed"; exit 1; \
 	fi
 	@grep -E "$(MECO_SUMMARY)" $(MECO_HOLD_BAD)/meco.log | grep -E "router|hold|FAIL"
-	@grep "^Error: .*meco: FAIL .*the layout misses timing (setup [-0-9.]* ps, hold [-0-9.]* ps against 50.0 ps)" \
+	@grep "^Error: .*meco: FAIL .*the layout misses timing (setup [-0-9.]* ps, hold [-0-9.]* ps against 49.5 ps)" \
 		$(MECO_HOLD_BAD)/meco.log || { echo "test-meco-hold-bad: the stage failed, but not on hold"; exit 1; }
 	@echo "test-meco-hold-bad: rejected as expected"
+
+# The stage must fail a layout with a pin over the slew limit. The neutral
+# patch is routed with a limit of 1 ps on every pin.
+MECO_SLEW_BAD := $(MECO_BUILD)/meco_slew_bad
+test-meco-slew-bad: $(FINAL_DEF)
+	@rm -rf $(MECO_SLEW_BAD)
+	@mkdir -p $(MECO_SLEW_BAD)
+	@if MECO_MAX_SLEW=1 BASE_DB=$(FINAL_DIR)/$(DESIGN).odb PATCH=tests/cases/meco_neutral.json SDC=$(SDC_FUNC) \
+			OUT_DIR=$(MECO_SLEW_BAD) $(call LAYOUT_RUN,flow/meco.tcl) > $(MECO_SLEW_BAD)/meco.log 2>&1; then \
+		echo "test-meco-slew-bad: the stage passed"; exit 1; \
+	fi
+	@grep -E "^meco: [0-9]+ pins over the slew limit" $(MECO_SLEW_BAD)/meco.log
+	@grep "^Error: .*meco: FAIL .*[1-9][0-9]* pins over the slew limit" \
+		$(MECO_SLEW_BAD)/meco.log || { echo "test-meco-slew-bad: the stage failed, but not on slew"; exit 1; }
+	@echo "test-meco-slew-bad: rejected as expected"
 
 # One attempt of the stage on a trial patch, by default every input of
 # spare_24, for the run record of the tie nets. It fails where the stage

@@ -1279,7 +1279,15 @@ puts [format "meco: setup %.1f ps, tns %.1f ps at SS, hold %.1f ps, tns %.1f ps 
 if {[info exists ::env(ECO_HOLD_TARGET)]} {
     set eco_hold_target $::env(ECO_HOLD_TARGET)
 }
-puts [format "meco: hold %.1f ps at FF against the target of %.1f ps" $layout_hold $eco_hold_target]
+
+# Paths through the new logic keep the hold target. The base's own paths
+# keep it less the clock pin budget of a metal-only change, because new
+# wires may move the clock pins by that much and no hold cell can be added.
+# On the 1.6 base the worst hold end moved from 8.11 to 8.09 ps.
+set meco_clock_budget 0.5
+set layout_hold_floor [expr {$eco_hold_target - $meco_clock_budget}]
+puts [format "meco: hold %.1f ps at FF against the target of %.1f ps on new paths and %.1f ps elsewhere" \
+    $layout_hold $eco_hold_target $layout_hold_floor]
 
 # Give the distance from each used spare to the pins on its output net
 dict for {id inst} $mapped {
@@ -1333,13 +1341,16 @@ foreach {label options} $paths {
         }
         set slack [get_property $path slack]
         lappend slacks [format %.1f $slack]
-        if {$slack < 0} {
+        if {$slack < ($delay eq "min" ? $eco_hold_target : 0.0)} {
             incr misses
         }
         report_checks {*}$options -path_delay $delay -corner $corner -format full_clock_expanded \
             -fields {slew capacitance fanout input_pin} -digits 1 >> $report
     }
     puts [format "meco: path %-60s setup %7s ps at SS, hold %7s ps at FF" $label {*}$slacks]
+}
+if {[info exists ::env(MECO_MAX_SLEW)]} {
+    set_max_transition $::env(MECO_MAX_SLEW) [current_design]
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
@@ -1377,9 +1388,9 @@ if {$misses} {
 if {$slew_misses || $load_misses} {
     lappend faults "$slew_misses pins over the slew limit and $load_misses over the load limit"
 }
-if {$layout_setup < 0 || $layout_hold < $eco_hold_target} {
+if {$layout_setup < 0 || $layout_hold < $layout_hold_floor} {
     lappend faults [format "the layout misses timing (setup %.1f ps, hold %.1f ps against %.1f ps)" \
-        $layout_setup $layout_hold $eco_hold_target]
+        $layout_setup $layout_hold $layout_hold_floor]
 }
 if {[llength $faults]} {
     error "meco: FAIL [join $faults {, }]"
