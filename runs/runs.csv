@@ -53,3 +53,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 39_gate_copies,2026-12-25,6c9af69 and 28ff877,clock gate copies by region on the 1.5 placement (route stage +53.0 against +37.6; built through both revisions: metal-only -505.1 and I/O 3.88% of cells changed; not kept),53.0 (route stage with copies),0.0,-0.9,0,0,n/a,n/a
 40_clock_crosstalk,2026-12-25,ce46a7c on the 1.4 layouts,clock comparison at one and twice the coupling and the geometric listing against the extraction (btb_eco 0.316/0.241 ps; btb_meco 0.258/0.417 ps; 76 and 89 pieces without coupling),n/a,n/a,n/a,n/a,n/a,n/a,54159
 41_release,2026-12-26,8ae4f0d,make signoff --record on btb btb_1200 btb_eco btb_eco_1200 btb_meco btb_meco_1200 (PASS for the base and the I/O revision at both grades; btb_meco and btb_meco_1200 FAIL on 4 pins over the slew limit; btb_meco_1200 setup -51.7 listed; make release not run),47.3 (btb_1200) / 123.0 (btb) / 42.9 (btb_eco_1200) / 24.0 (btb_meco),0.0,7.7,0,0 judged deck markers,25064,54225
+42_base_1.6,2026-12-26,5034daa to 6478a92,mended RTL (ready sum frees written entries at their edge; victim among the enabled ways) with block_off kept; synthesis to final at 1.2 GHz and both ECO stages (patch finder on the carried value; metal-only stage at 1.2 GHz with the hold floor less the clock pin budget and failing on slew),52.2 (btb flow at the I/O budgets) / 45.7 (btb_eco flow) / 16.3 (btb_meco flow),0.0,8.1,0,0,n/a,54773
+43_release,2026-12-26,6478a92,make signoff --record on btb btb_1200 btb_eco btb_eco_1200 btb_meco btb_meco_1200 (SIGNOFF PASS for all six; own checks 47 passed and 2 open as listed; make release not run),60.5 (btb_1200) / 136.2 (btb) / 46.8 (btb_eco_1200) / 20.2 (btb_meco_1200),0.0,7.7,0,0 judged deck markers,24967,54773
