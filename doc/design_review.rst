@@ -528,9 +528,10 @@ of the base layout with the ECO's budgets are planned.
        constraints, which also cover 1.1 GHz. The I/O revision is signed
        off at both grades, and the metal-only revision aims at both and is
        listed with its best figure after three attempts.
-     - Both ECO revisions built at 1.2 GHz (exists, run 38), and
+     - Both ECO revisions built at 1.2 GHz (exists, run 38),
        ``btb_eco_1200`` at SIGNOFF PASS and ``btb_meco_1200`` listed with
-       its setup miss (run 41)
+       its setup miss (run 41), and both at SIGNOFF PASS on the 1.6 base
+       (run 43)
    * - 45
      - Sign-off skew of at most 16.7 ps "or the trace recorded" could
        neither fail nor stand with an empty signoff/pending, and skew does

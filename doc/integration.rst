@@ -7,13 +7,13 @@ places eight of them. Each is one hardened block, ``btb`` for the base
 revision, ``btb_eco`` for the ECO revision and ``btb_meco`` for the
 metal-only revision, with one clock, one reset, the fetch and update
 channels on its south edge and its supply pins on M9. The die is 281.232 by
-142.02 um. The RTL and the outline are frozen, and the three revisions
-passed sign-off in run 36 of the run records, release 1.4. The two ECO
-revisions are separate changes of one base, so a chip takes one of the
-three. Release 1.5 offers them in two speed grades, 1.1 GHz and 1.2 GHz,
-on one layout that is built to 1.2 GHz and signed off at both grades. The
-figures below that name run 36 are those of release 1.4's layout, and
-release 1.5's sign-off (run 41) replaces them. The hand-off views are built
+142.02 um. The outline is frozen. The two ECO revisions are separate
+changes of one base, so a chip takes one of the three. Release 1.6 offers
+each of them in two speed grades, 1.1 GHz and 1.2 GHz, on one layout that
+is built to 1.2 GHz on the RTL of release 1.6. Figures that name run 42 or
+43 are those of release 1.6's layouts. A figure that names an earlier run
+is that of an earlier layout of the same outline, and was not measured
+again on release 1.6. The hand-off views are built
 by ``make views``, ``make eco-views`` and ``make meco-views``. A timing,
 latency or current figure that names no run is an estimate.
 
@@ -46,15 +46,9 @@ every view but the functional SDC is the same at both.
      - offered (``btb_eco_1200``)
    * - ``btb_meco``
      - offered (``btb_meco``)
-     - not offered, see below
+     - offered (``btb_meco_1200``)
 
-The metal-only revision is offered at 1.1 GHz only. Its spare cells drive
-the port off logic over about 100 um between the configuration registers
-and the bank requests, and the four ways of choosing them that were built
-on the 1.5 base left the new paths 75 to 193 ps short of 1.2 GHz in the
-flow's timing (run 38). Its stage is timed to 1.1 GHz, and
-``btb_meco_1200`` stays listed in signoff/pending with its figure. The
-names in parentheses are the sign-off configurations.
+The names in parentheses are the sign-off configurations.
 
 Balance the chip's clock to the fetch unit and to branch resolution against
 the block's insertion delay, because the port budgets count from the mean
@@ -70,28 +64,29 @@ ideal rising slew at the clock pin, the base's models give:
      - Early (ps)
      - Late (ps)
    * - SS
-     - 295.3
-     - 325.5
+     - 285.5
+     - 320.2
    * - TT
-     - 219.6
-     - 245.8
+     - 213.0
+     - 242.4
    * - FF
-     - 177.2
-     - 200.4
+     - 171.9
+     - 199.2
 
-The early and late figures include the 5% derate, and come from the 1.5
-views (run 41). The sign-off command gives the mean clock arrival at the
-registers as 317.9 ps at SS, 238.9 ps at TT and 194.2 ps at FF (run 41,
-1.4: 279.8, 209.0 and 169.2 ps). Without derate, on the extracted wires at
-TT, the 8,462 registers are clocked 249.9 to 266.6 ps after the clock pin,
-a spread of 16.7 ps, and the SRAMs 254.2 to 261.6 ps (``make
-clock-report``, run 41). Release 1.5 clocks them about 34 ps later than
-1.4, so a top balanced to the 1.4 views must be balanced again. Both ECO revisions keep
-every clock cell and every clock wire. Their changed nets are routed with
-blockages beside and two layers over and under the clock wires, and the
-clock pins of ``btb_meco`` move by at most 0.234 ps and those of
-``btb_eco`` by at most 0.466 ps, at the extracted coupling and at twice it
-(run 41), against budgets of 0.5 and 1.0 ps.
+The early and late figures include the 5% derate, and come from the 1.6
+views (run 42). The sign-off command gives the mean clock arrival at the
+registers as 311.2 ps at SS, 234.6 ps at TT and 191.6 ps
+at FF (run 43; release 1.5: 317.9, 238.9 and 194.2 ps). Without derate, on
+the extracted wires at TT, the 8,462 registers are clocked 238.1 to
+261.5 ps after the clock pin, a spread of 23.4 ps, and the SRAMs 250.3 to
+258.0 ps (``make clock-report``, run 42; release 1.5: 249.9 to 266.6 ps).
+Release 1.6 has a new clock tree, so a top balanced to the 1.5 views must be
+balanced again. Both ECO revisions keep every clock cell and every clock
+wire. Their changed nets are routed with blockages beside and two layers
+over and under the clock wires, and the clock pins of ``btb_meco`` move by
+at most 0.130 ps and those of ``btb_eco`` by at most 0.543 ps at the
+extracted coupling, and by 0.257 and 0.744 ps at twice it (run 42), against
+budgets of 0.5 and 1.0 ps.
 
 
 Reset
@@ -153,9 +148,13 @@ grades. At 1.2 GHz the block keeps less of the cycle behind each budget.
 The Robin-BTB specification, section Speed grades, gives the share left to
 the block for each port group.
 
-The mean clock arrival that the budgets count from is measured on the routed
-layout at each corner, with the 5% derate, at the register nearest the mean
-(``make views``, in OpenSTA):
+The budgets count from the register nearest the mean clock arrival, which
+``make views`` finds on each revision's routed layout at each corner, with
+the 5% derate, in OpenSTA. The stand-alone functional SDCs of each
+revision's hand-off views name that register and give its early and late
+arrival for each corner as numbers, so take the figures from the SDC of the
+revision and grade that you use. On the base of release 1.6 (run 42) they
+are:
 
 .. list-table::
    :header-rows: 1
@@ -166,22 +165,22 @@ layout at each corner, with the 5% derate, at the register nearest the mean
      - Late (ps)
      - Mean (ps)
    * - SS
-     - 271.7
-     - 321.1
-     - 296.4
+     - 288.7
+     - 337.2
+     - 312.9
    * - TT
-     - 207.4
-     - 241.8
-     - 224.6
+     - 217.0
+     - 253.9
+     - 235.4
    * - FF
-     - 169.7
-     - 197.5
-     - 183.6
+     - 177.4
+     - 206.5
+     - 191.9
 
-A lookup input at SS may therefore arrive at its pin up to 364 ps after
-the late arrival, 685.1 ps after the clock edge at the block's clock pin,
-at either grade. The stand-alone functional SDCs of the hand-off views hold
-these figures for every revision, whose trees are the same.
+A lookup input at SS may therefore arrive at its pin up to 364 ps after the
+late arrival, 701.2 ps after the clock edge at the block's clock pin, at
+either grade. The SDCs of both ECO revisions name other registers near the
+same mean, and their late arrivals at SS lie within 0.5 ps of the base's.
 
 
 Pins
@@ -279,24 +278,27 @@ comes on top of that and must fit the chip's share of the budget.
    * - Figure
      - Value
      - Run
-   * - Power on the testbench's workload, TT
-     - 145.2 mW
-     - 28
+   * - Power on the testbench's workload, TT, 1.1 GHz
+     - 145.1 mW
+     - 43
    * - SRAMs, part of that power
      - 133.3 mW
-     - 28
+     - 43
    * - Spare cells, part of that power
      - 0.14 mW
      - 28
    * - Current on each rail, at 0.7 V
      - 207 mA
-     - 28
+     - 43
    * - Static drop, VDD
-     - 1.084%, 7.59 mV
-     - 28
+     - 1.067%, 7.47 mV
+     - 43
    * - Static drop, VSS
-     - 1.021%, 7.15 mV
-     - 28
+     - 0.949%, 6.65 mV
+     - 43
+   * - Power at 1.2 GHz, and the drop on VDD and VSS
+     - 158.2 mW, 1.163% and 1.035%
+     - 43
 
 The total power and the drop were measured by sign-off on the routed layout.
 The SRAM part is each macro's Liberty power plus the requirements' 3 mW for
@@ -309,9 +311,9 @@ Scan
 ====
 
 The block has eight scan chains of SDFH flops, from ``scan_in[i]`` to
-``scan_out[i]``. The 8,358 flops of the logic and the 98 spare flops make
-eight chains of 1,057 flops, and every chain begins and ends within 40 um of
-the north edge, near the scan pins (run 36). The chains are ordered by clock
+``scan_out[i]``. The 8,358 flops of the logic and the 104 spare flops make
+eight chains of 1,057 and 1,058 flops, and every chain begins and ends
+within 40 um of the north edge, near the scan pins (run 43). The chains are ordered by clock
 leaf after the clock tree. In ``btb_meco`` two of the spare flops hold the
 port off bits and stay on their chains. SDFH has only an inverted output, and each
 hop runs from one flop's ``QN`` to the next flop's ``SI``, so a chain inverts
@@ -409,15 +411,15 @@ inputs in a top that is timed that way.
 Spare cells and the metal-only revision
 =======================================
 
-The base holds 49 spare modules of 14 cells: two INVx2, BUFx2, NAND2x1,
+The base holds 52 spare modules of 14 cells: two INVx2, BUFx2, NAND2x1,
 NOR2x1, AND2x2, OR2x2, AO21x1, OA21x2, XOR2x1 and AO22x1 in LVT, two
 SDFHx1 scan flops and a TIELOx1 that ties every spare input low. They are
 named ``spare_<k>_<cell>``, lie in the south strip, the six macro channels
 and the north strip, and every placed cell is within 25 um of a module's
 gates. The spare flops stand apart from their gates, within 15 um of an
 ungated register, so that the tree builder clocks them with real registers.
-Every placed cell lies within 136 um of a spare flop, and the flops of the
-modules in the macro area lie up to 109 um from their gates (run 36). They
+Every placed cell lies within 108.3 um of a spare flop, and the flops of the
+modules in the macro area lie far from their gates (run 43). They
 sit on the scan chains with D tied low. A later change in metal can take
 them, as ``btb_meco`` does.
 
@@ -427,16 +429,16 @@ enable packet: bits 1:0 of ``updateN_target`` turn lookup port 0 or 1 off,
 and a port that is off answers every lookup as disabled, at the same
 latency (interface specification, section Lookup ports off). A packet with
 these bits clear keeps the meaning that it has in the base, so software
-written for the base runs unchanged. The revision uses 18 spare cells,
-changes 31 nets and lets the router move 46 nets near them (run 36). Take its timing models, not the base's, for
-a chip that uses it.
+written for the base runs unchanged. The revision uses 15 spare cells,
+changes 26 nets and lets the router move 161 of the 756 nets near them
+(run 42). Take its timing models, not the base's, for a chip that uses it.
 
 
 Hold margin at the top
 ======================
 
-The block's own hold slack at FF is +5.7 ps in the base and in both ECO
-revisions (run 36). The timing models of
+The block's own hold slack at FF is +7.7 ps in the base and in both ECO
+revisions (run 43). The timing models of
 both revisions agree with flat OpenSTA timing of the block within 0.6 ps on
 the ports that the views check compares. In the models of run 14, written
 with the layout tool's joint switching of tied gate inputs, the hold of
@@ -471,11 +473,12 @@ What was not checked
   from the RTL when ``scan_en`` rises in functional operation (run 29). With
   ``scan_en`` low none of the three, 99 included, was decided. Keep
   ``scan_en`` low outside scan.
-* In both ECO revisions short pieces of changed wire still lie near clock
-  wires (221 in ``btb_eco``, 249 in ``btb_meco``, most under 0.1 um long),
-  and the changed nets cross clock wires on the next layer. No clock cell or
-  wire changed, and the clock pins move by at most +0.33 ps and +0.23 ps
-  (run 36).
+* In both ECO revisions pieces of changed wire still lie near clock wires
+  without a coupling capacitor in the extraction (381 in ``btb_eco``, 242 in
+  ``btb_meco``), and the changed nets cross clock wires on the next layer.
+  No clock cell or wire changed, and the clock pins move by at most 0.543
+  and 0.130 ps at the extracted coupling and 0.744 and 0.257 ps at twice it
+  (run 42).
 * The equivalence proof of ``btb_meco`` against the patched RTL starts from
   a reset (``rst_n`` low for two clock cycles). From any power-up state it
   gave no answer.
@@ -485,8 +488,9 @@ Open items
 ==========
 
 * The ECO revision ``btb_eco`` moves the update pins to 221.92 to 262.43 um
-  and passes sign-off with 4 cells added and 2 resized. Its setup slack is
-  +49.3 ps and its hold slack +5.7 ps (run 36).
+  and passes sign-off with 188 cells resized (0.34%). Its setup slack is
+  +122.5 ps at 1.1 GHz and +46.8 ps at 1.2 GHz, and its hold slack
+  +7.7 ps (run 43).
 * ``BANKS`` stays 4. At that value the design has 44,343 cells after
   synthesis (runs 14 and 22), about half of the requirements' estimate of
   80,000, so the specification's cell ceiling was corrected to 90,000 at RTL
@@ -499,5 +503,3 @@ Open items
   both ECO revisions are delivered. Both ECO stages repair against the
   1.2 GHz constraints, so that a 1.2 GHz block with the moved update pins
   exists if the change is approved.
-* The metal-only revision is offered at 1.1 GHz only, and
-  ``btb_meco_1200`` is listed in signoff/pending (section Clocking).

@@ -9,13 +9,14 @@ update ports run every cycle, and configuration packets travel on the update
 channel. The block is one flat level, ``btb``, in ASAP7, with one layout in
 two speed grades, 1.1 GHz and 1.2 GHz (section Speed grades). Four banks
 of 256 sets and four ways hold 4,096 fetch-block descriptors in 20 SRAM macros,
-next to 44,343 standard cells after synthesis (run 14, the frozen RTL).
+next to 44,796 standard cells after synthesis (run 42).
 
 The ports, their encodings, the handshake rules and the order of requests that
 meet are given in the Robin-BTB interface specification. The RTL and the
-outline are frozen. The base revision passed the whole sign-off in run 14 of
-the run records, and both revisions passed it with the release bars in run
-19, release 1.0. A measured figure below names the run that
+outline are frozen, and the RTL changes only to mend a fault, as it did for
+release 1.6 (run 42). The base revision passed the whole sign-off in run 14
+of the run records, and both revisions passed it with the release bars in
+run 19, release 1.0. A measured figure below names the run that
 made it. Every other delay, density and
 current is an estimate.
 
@@ -910,7 +911,7 @@ control inputs of all macros, and the channels keep room for them.
 Speed grades
 ============
 
-Release 1.5 offers the block in two speed grades on the same die, 1.1 GHz
+Since release 1.5 the block comes in two speed grades on the same die, 1.1 GHz
 (909.09 ps) and 1.2 GHz (833.33 ps). There is one layout. It is implemented
 to the 1.2 GHz constraints and signed off at both grades, and so is each ECO
 revision built on it. A second layout for the faster grade would double the
@@ -1020,7 +1021,7 @@ access, so it scales with the clock. At 1.2 GHz the power analysis counts
 Targets
 -------
 
-Release 1.5 must meet these targets:
+Releases 1.5 and 1.6 must meet these targets:
 
 .. list-table::
    :header-rows: 1
@@ -1142,18 +1143,18 @@ cells. The script stays in the flow, switched off by ``gate_copies``.
 ECO revisions
 -------------
 
-Both ECO revisions are rebuilt on the 1.5 base. Both ECO stages repair setup
-and hold against the 1.2 GHz constraints. These also cover 1.1 GHz, because
+Both ECO revisions are built on the base of the RTL that they share. Both
+ECO stages repair setup and hold against the 1.2 GHz constraints. These also cover 1.1 GHz, because
 every budget is the same in ps and the 1.1 GHz cycle is longer. Hold is
 repaired to the flow's figure of 8.1 ps, which corresponds to +5.4 ps at
 sign-off (section ECO hold target).
 
-The I/O revision is signed off at both grades. The metal-only revision aims
-at both. If its spare cells cannot meet 1.2 GHz after three well-founded
+Both revisions are signed off at both grades. The metal-only stage is timed
+at 1.2 GHz. If its spare cells cannot meet 1.2 GHz after three well-founded
 attempts, its best figure and the cause are listed in signoff/pending, and
 the integration notes offer it at 1.1 GHz only.
 
-Each ECO revision is judged against its own 1.5 base and not against
+Each ECO revision is judged against its own base and not against
 release 1.4's figures. The base may spend more power and SLVT cells and add
 gate copies to reach 1.2 GHz, and the metal-only revision, which changes no
 cell and keeps the base's tree, cannot move those figures.
@@ -1859,7 +1860,7 @@ with the netlist synthesized from the patched RTL. Both netlists are
 simulated on 4,096 random patterns, with registers, macros and ports paired
 by name and the new off registers free. With the off bits clear every
 endpoint must agree on those patterns, so the off bits are the only change
-that they show. With them set, 272 endpoints differ on the 1.2 and 1.3 bases. The script
+that they show. With them set, 272 endpoints differ on the 1.2, 1.3 and 1.6 bases. The script
 then takes the base nets, nearest the registers first, for which the patched
 netlist has a net that equals them with the bits clear, and gives each the
 patched net's value, at all of its loads or at single loads, wherever that
@@ -1867,7 +1868,17 @@ removes differences without adding one. Of equal base nets it takes the one
 with the most drive for each load, so that the new loads land where the
 drive has room. Counting loads alone put a long wire on an INVx1 of the
 reset tree on the 1.3 base, and a clock gate's enable behind it missed setup
-by 76.4 ps. On the 1.2 base five nets were enough:
+by 76.4 ps. A gate built on a net at one of its loads takes the value that
+the net carries after the earlier rewires, since one of them may have
+changed the net's driver.
+
+The lookup port keeps its disable term (``!enable | walk_active``) as a net
+of its own (``block_off``, kept in synthesis), which both ports share. On
+the 1.6 base, without it, synthesis had spread the term into the
+arbitration and macro address logic of every bank, and the patch needed 77
+to 115 copied gates. With it, the kept net at its five loads and an inverter
+behind it at one of its two loads are enough. On the 1.2 base, before the
+net was kept, five nets were enough:
 
 * the two nets that join the shared enable term into each port's request
   ahead of its bank decode, now ANDed with that port's bit (four loads for
@@ -1883,8 +1894,8 @@ by copying the patched netlist's gates, which are written in the spare
 kinds. The off registers come with their hold and reset logic. On a second
 set of patterns the patched base must equal the patched netlist at every
 endpoint, and ``make test-meco-check-bad`` shows that the check fails when
-one gate of the patch is changed. The patch holds 15 gates (4 INV, 5 AND2,
-2 AO22, 2 OA21, 2 OR2) and 2 flops, and moves 12 pins.
+one gate of the patch is changed. On the 1.6 base the patch holds 13 gates
+(4 OR2, 3 AND2, 3 INV, 2 AO22, 1 AO21) and 2 flops, and moves 6 pins.
 
 ``flow/meco.tcl`` maps each gate onto the nearest free spare cell of its
 kind, by the centre of the pins that it connects, and each new register
@@ -1920,9 +1931,16 @@ clean (run 35). ``make meco-attempts`` fails when a later attempt was
 needed, and ``make test-meco-attempts-bad`` shows that it does.
 
 The stage adds no cell, so it cannot repair hold. It reads the constraints
-before the parasitics, as the base's stages do, and fails when hold at FF
-is below the ECO hold target. ``make test-meco-hold-bad`` runs the stage
-with a target of 50 ps and requires it to fail on hold.
+before the parasitics, as the base's stages do, and fails when a path
+through a used spare or a moved pin has less hold at FF than the ECO hold
+target, or when the rest of the layout has less than that target less the
+revision's clock pin budget of 0.5 ps, by which its wires may move the
+clock pins. On the 1.6 base the worst hold end, a scan input, moved from
+8.11 to 8.09 ps. ``make test-meco-hold-bad`` runs the stage with a target of
+50 ps and requires it to fail on hold. The stage also fails on any pin over
+the slew or load limit of the kit's Liberty, and ``make
+test-meco-slew-bad`` runs it with a slew limit of 1 ps and requires it to
+fail on slew.
 
 ECO routes beside the clock
 ---------------------------

@@ -12,25 +12,28 @@ spare modules for changes in metal. The specification is
 [doc/integration.rst](doc/integration.rst), and the review table is
 [doc/design_review.rst](doc/design_review.rst).
 
-![Placed cells of the 1.5 base by unit, with the spare cells in green, the macros and the pin groups, run 38](runs/img/41_btb_units.png)
+![Placed cells of the 1.6 base by unit, with the spare cells in green, the macros and the pin groups, run 42](runs/img/43_btb_units.png)
 
 `make units-picture` draws the picture above from any final DEF. The routed
-layout of the 1.5 base is [runs/img/41_btb.png](runs/img/41_btb.png), and
+layout of the 1.6 base is [runs/img/43_btb.png](runs/img/43_btb.png), and
 those of earlier releases are in [runs/img/](runs/img/).
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 is commit 8ae4f0d, which run 41 signed off. It adds a 1.2 GHz
-grade on the same die: the base is built again to the 1.2 GHz constraints,
-on the RTL, outline, macros, pins and chains of release 1.4, and signed off
-at 1.1 and at 1.2 GHz, and so are both ECO revisions built on it:
+Release 1.6 is commit 6478a92, which run 43 signed off. It mends two
+faults of the RTL: four busy banks took 1.78 updates a cycle in any bank
+order but that of their engines (the ready sum now counts an entry that a
+write frees as free at that edge), and with ways disabled the victim kept to
+the lowest enabled way and a split could write its tail over its head (the
+victim is now the PLRU victim among the enabled ways). The base is built
+again from synthesis on the mended RTL, with the outline, macros, pins,
+chains and constraints of release 1.5, and so are both ECO revisions:
 
-- `btb` and `btb_1200`, the base (runs 37 and 38);
+- `btb` and `btb_1200`, the base;
 - `btb_eco` and `btb_eco_1200`, which move the update buses 60 um east and
   take the I/O revision's budgets, repaired against the 1.2 GHz constraints;
-- `btb_meco`, which lets the enable packet turn each lookup port off in metal
-  alone, timed to 1.1 GHz. It is not offered at 1.2 GHz: `btb_meco_1200`
-  misses setup by 51.7 ps and stands in signoff/pending (run 38).
+- `btb_meco` and `btb_meco_1200`, which let the enable packet turn each
+  lookup port off in metal alone, with the stage timed at 1.2 GHz.
 
 One set of constraint files serves both grades. The functional constraints
 take the period from `BTB_PERIOD`, which the Makefile sets to 833.33 ps for
@@ -38,117 +41,116 @@ the flow and each sign-off configuration sets in its mode's vars. The port
 budgets keep their figures in ps at both grades. The hand-off views hold a
 stand-alone SDC for each grade (`btb_func.sdc` and `btb_func_1200.sdc`).
 
-Run 41 ran `make signoff SIGNOFF_ARGS=--record` alone in a clean checkout
-of commit 8ae4f0d with an empty HOME, after building the layouts and views
-from it (they equalled the committed views):
+Run 43 ran `make signoff SIGNOFF_ARGS=--record` in a clean checkout of
+commit 6478a92 with an empty HOME, on the layouts and views built in that
+checkout, which equalled the committed views (the record gives the commits
+that built them; only the equivalence proofs of the main build folder ran
+beside it, on two threads):
 
     SIGNOFF PASS btb: 29 passed; not applicable: frozen, antenna, levels, faults, record
     SIGNOFF PASS btb_1200: 29 passed; not applicable: frozen, antenna, levels, faults, record
     SIGNOFF PASS btb_eco: 30 passed; not applicable: antenna, levels, faults, record
     SIGNOFF PASS btb_eco_1200: 30 passed; not applicable: antenna, levels, faults, record
-    SIGNOFF FAIL btb_meco (not signed off): 29 passed; failed: electrical; not applicable: antenna, levels, faults, record
-    SIGNOFF FAIL btb_meco_1200 (not signed off): 28 passed; failed: electrical; open: slack; not applicable: antenna, levels, faults, record
+    SIGNOFF PASS btb_meco: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF PASS btb_meco_1200: 30 passed; not applicable: antenna, levels, faults, record
 
-The base and the I/O revision are signed off at both grades. The
-metal-only revision is not: four pins of its new nets exceed the kit's slew
-limit at SS (0.394 ns at the data pin of a port off flop, against
-0.32 ns), because its stage places the flops beside the gates that they
-drive and reports, but does not fail on, slew violations. Its 1.2 GHz
-setup miss is listed in signoff/pending. Of the own checks 46 passed and
-the geometric clock checks of both ECO revisions are open with their rows
-in signoff/pending. `make signoff` exited with a failing status, because the sign-off command failed `btb_meco` and `btb_meco_1200`. `make release` was not run on release 1.5.
-The record of run 41 is committed; CI was not timed alone on these
-commits.
+All three revisions are signed off at both grades. Of the own checks 47
+passed and the geometric clock checks of both ECO revisions are open with
+their rows in signoff/pending, so `make signoff` printed `make signoff:
+OPEN, rows in signoff/pending: 2` and exited with 0. The record of run 43
+is committed. `make release` was not run on release 1.6, and CI was not
+timed alone on its commits.
 
-What release 1.5 holds, and what was not run, is in
-[doc/release.rst](doc/release.rst), and the record of run 41 is
-[runs/41_release.rst](runs/41_release.rst). Releases 1.0 (commit 9aba22b),
-1.1 (commit 6b1b88e), 1.2 (commit fd09276), 1.3 (commit 2eaf599) and 1.4
-(commit a96f313) stay buildable from their commits.
+What release 1.6 holds, and what was not run, is in
+[doc/release.rst](doc/release.rst), and the records of runs 42 and 43 are
+[runs/42_base_1.6.rst](runs/42_base_1.6.rst) and
+[runs/43_release.rst](runs/43_release.rst). Releases 1.0 (commit 9aba22b),
+1.1 (commit 6b1b88e), 1.2 (commit fd09276), 1.3 (commit 2eaf599), 1.4
+(commit a96f313) and 1.5 (commit 8ae4f0d) stay buildable from their
+commits. The clock gate copies of run 39 (`flow/gate_copies.tcl`, which ran
+at commit 6c9af69 and is switched off by `gate_copies` in flow/config.tcl
+since commit fa714ea) and the scripts of runs 26, 32 and 39 in runs/scripts
+stay in the tree outside the build and CI. No ECO script or patch of
+release 1.5 was dropped.
 
 ## Targets and results
 
-Every figure comes from run 41 (commit 8ae4f0d) unless its row names
-another run; the runs are recorded in [runs/](runs/). The figures are those
-of the base unless the row names a revision, and a figure that does not
-depend on the grade stands in both columns.
+Every figure comes from run 43 (commit 6478a92, the layouts of run 42)
+unless its row names another run; the runs are recorded in [runs/](runs/).
+The figures are those of the base unless the row names a revision, and a
+figure that does not depend on the grade stands in both columns.
 
 | Target | Specification | 1.1 GHz | 1.2 GHz | Run | State |
 |---|---|---|---|---|---|
-| Clock, func mode | 909.09 or 833.33 ps at SS, 0.63 V, 100 C, 5% OCV, hold also at FF; setup at 1.2 GHz at least +10 ps, hold at least +5.4 ps in every revision | setup +123.0 ps, hold +7.7 ps | setup +47.3 ps, hold +7.7 ps | 41 | met |
-| Clock, shift mode | 10 ns at both grades | setup +5.19 ns, hold +7.7 ps | the same | 41 | met |
-| Port budgets | in ps at both grades (364, 409, reset 227.3, scan pins 363.7 ps); the base positive under the I/O revision's budgets | met | met; under the I/O budgets every port group positive, lowest +40.9 ps (update inputs of port 0) | 41, 38 | met |
-| Lookup latency, rates | at most 5 cycles; one lookup per port per cycle, one update per bank per two cycles | n+4, 100.0%, 100.0% | the bench at 0.83333 ns: the same | 41 | met |
-| Cells | ceiling 90,000; hold cells at most 2,900 | 44,752 synthesized, 54,225 placed, 2,562 hold cells | the same layout | 41 | met |
-| Spare cells | every placed cell within 25 um of a module's gates | 52 modules; farthest cell 22.5 um | the same | 41 (`make spare-reach`) | met |
-| Spare flops | within 15 um of an ungated register, no clock buffer for spare flops alone | met; the tree step hung the spare flops of 5 such buffers on register leaves | the same | 41 (`make test-floorplan-final`), 38 | met |
-| `scan_en` tree | kept whole from placement on | 420 buffers, 0 changed | the same | 41 | met |
-| SLVT share | at most 25% | 10.79% | the same | 41 (`make vt-share`) | met |
-| Outline | die at most 39,941 um2, unchanged | 281.232 x 142.02 um, placed 65.0% | the same | 41 | met, frozen |
-| Power at TT on the workload | at most 152.1 mW at 1.1 GHz; reported at 1.2 GHz | 145.19 mW (1.4: 144.89) | 158.29 mW | 41 | met |
-| Static IR drop | under 2.5% per rail | 1.070%, 0.987% | 1.167%, 1.076% | 41 | met |
-| Worst data slew | at most 1.2's 0.2235 ns plus noise | 0.2471 ns at SS, a full adder of bank 1's set hash on a path with 293 ps of slack | the same | 41 | missed |
-| Clock-tree pin slew | every pin under 60 ps at SS | register, gate and SRAM clock pins at most 49.4 ps at SS; tree pins at most 44.9 ps at TT, not measured at SS | the same | 41 (`make clock-pin-slew`, `make clock-report`) | met for the pins measured |
-| Sign-off clock skew, tree skew, port registers | reported beside 1.4's with the trace of the worst pair | 16.24 ps (1.4: 20.4), clock report 16.7 ps at TT (17.9), port registers 5.68 ps (7.0); the late end is spare flops hung on a leaf, traced | the same | 41 | reported |
-| Scan | eight chains, balanced, ends near the north edge | 1,057 and 1,058 flops; every chain shifts | the same | 41 | met |
-| DRC, LVS | no class beyond a stock block's | no judged marker; every pin traced | the same | 41 | met |
-| Equivalence | final netlist equal to the RTL | proved for the synthesized, final and both ECO netlists; rtl check 8,381 of 8,385 register next states proved, 4 on random runs | the same | 41 | met |
-| Mutants, coverage | 85% and 70%; 90% lines and branches | 30 of 30, 17 of 20; 100% lines, 99.67% branches | the same | 41 | met |
-| `btb_eco` | SIGNOFF PASS at both grades; no clock change; under 3% of cells changed; every clock pin within 1.0 ps; setup at 1.2 GHz at least +10 ps | SIGNOFF PASS; setup +118.7 ps; 176 resized, 2 moved (0.33%); clock structure unchanged; worst pin 0.466 ps at one and twice the coupling | SIGNOFF PASS; setup +42.9 ps | 41 | met; geometric check open |
-| `btb_meco` | SIGNOFF PASS at 1.1 GHz, at 1.2 GHz or listed; no cell changed; every clock pin within 0.5 ps; first attempt clean | SIGNOFF FAIL on 4 pins over the slew limit (0.394 ns at `spare_42_flop0/D`); setup +24.0 ps; 0 cells changed; first attempt clean; worst pin 0.234 ps | SIGNOFF FAIL: setup -51.7 ps at SS (listed), and the same four pins over the slew limit; not offered | 41, 38 | missed |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC for each revision | all built; LEF and Liberty committed and equal to a rebuild | `btb_func_1200.sdc` beside `btb_func.sdc` | 41 | met |
-| CI | at most 25 minutes alone on a clean checkout | not timed on the 1.5 commits (1.4: 21 minutes 37 seconds, run 30) | | 30 | not measured |
+| Clock, func mode | 909.09 or 833.33 ps at SS, 0.63 V, 100 C, 5% OCV, hold also at FF; setup at 1.2 GHz at least +10 ps, hold at least +5.4 ps in every revision | setup +136.2 ps, hold +7.7 ps | setup +60.5 ps, hold +7.7 ps | 43 | met |
+| Clock, shift mode | 10 ns at both grades | setup +5.13 ns, hold +7.7 ps | the same | 43 | met |
+| Port budgets | in ps at both grades (364, 409, reset 227.3, scan pins 363.7 ps); the base positive under the I/O revision's budgets | met | met; under the I/O budgets every port group positive in the flow, lowest +62.7 ps (update inputs of port 1) | 43, 42 | met |
+| Lookup latency, rates | at most 5 cycles; one lookup per port per cycle, one update per bank per two cycles | n+4, 100.0%, 100.0%, with the update window taking the banks in a new random order in every group of four (release 1.5's RTL: 89.2%) | the bench at 0.83333 ns: the same | 43, 42 | met |
+| Cells | ceiling 90,000; hold cells at most 2,900 | 44,776 synthesized, 54,773 placed, 2,822 hold cells | the same layout | 43 | met |
+| Spare cells | every placed cell within 25 um of a module's gates | 52 modules; farthest cell 21.9 um | the same | 43 (`make spare-reach`) | met |
+| Spare flops | within 15 um of an ungated register, no clock buffer for spare flops alone | farthest 10.5 um; the tree step hung the spare flops of 1 such buffer on register leaves | the same | 43 (`make test-floorplan-final`), 42 | met |
+| `scan_en` tree | kept whole from placement on | 447 buffers, 0 changed | the same | 43 | met |
+| SLVT share | at most 25% | 10.47% | the same | 43 (`make vt-share`) | met |
+| Outline | die at most 39,941 um2, unchanged | 281.232 x 142.02 um, placed 65.2% | the same | 43 | met, frozen |
+| Power at TT on the workload | at most 152.1 mW at 1.1 GHz; reported at 1.2 GHz | 145.08 mW (1.5: 145.19) | 158.17 mW | 43 | met |
+| Static IR drop | under 2.5% per rail | 1.067%, 0.949% | 1.163%, 1.035% | 43 | met |
+| Worst data slew | at most 1.2's 0.2235 ns | 0.2117 ns at SS, the data pin of `u_bank[0].d_tag[18]` | the same | 43 | met |
+| Clock-tree pin slew | every pin under 60 ps at SS | register, gate and SRAM clock pins at most 55.8 ps at SS; tree pins at most 46.7 ps at TT, not measured at SS | the same | 43 (`make clock-pin-slew`, `make clock-report`) | met for the pins measured |
+| Sign-off clock skew, tree skew, port registers | reported beside 1.4's with the trace of the worst pair | 21.91 ps at SS (1.5: 16.24 ps at TT; 1.4: 20.4), clock report 23.4 ps at TT (1.5: 16.7), port registers 8.11 ps (1.5: 5.68); the late end is the control registers of a queue entry behind a branch of delay buffers, traced | the same | 43 | reported |
+| Scan | eight chains, balanced, ends near the north edge | 1,057 and 1,058 flops; every chain shifts | the same | 43 | met |
+| DRC, LVS | no class beyond a stock block's | no judged marker; every pin traced | the same | 43 | met |
+| Equivalence | final netlist equal to the RTL | proved for the synthesized, final and both ECO netlists; rtl check 8,394 of 8,395 register next states proved, 1 (`u_queue.update0_ready`) on random runs | the same | 43 | met |
+| Mutants, coverage | 85% and 70%; 90% lines and branches | 30 of 30, 17 of 20; 100% lines, 99.68% branches | the same | 43 | met |
+| `btb_eco` | SIGNOFF PASS at both grades; no clock change; under 3% of cells changed; every clock pin within 1.0 ps; setup at 1.2 GHz at least +10 ps | SIGNOFF PASS; setup +122.5 ps; 188 resized (0.34%); clock structure unchanged; worst pin 0.543 ps, 0.744 ps at twice the coupling | SIGNOFF PASS; setup +46.8 ps | 43, 42 | met; geometric check open |
+| `btb_meco` | SIGNOFF PASS at 1.1 GHz, at 1.2 GHz or listed; no cell changed; every clock pin within 0.5 ps; first attempt clean | SIGNOFF PASS; setup +95.9 ps; 0 cells changed, 15 spare cells used; first attempt clean; worst pin 0.130 ps, 0.257 ps at twice the coupling; worst data slew 0.2389 ns at a used spare `AND2` | SIGNOFF PASS; setup +20.2 ps | 43, 42 | met; geometric check open |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC for each revision | all built; LEF and Liberty committed and equal to a rebuild | `btb_func_1200.sdc` beside `btb_func.sdc` | 43 | met |
+| CI | at most 25 minutes alone on a clean checkout | 1,591 s (26 minutes 31 seconds) on commit f6f676a; the 1.6 commits not timed | | stop of release 1.5 | missed |
 
 ## What is closed and what is open
 
 Closed: the specification and review table, the reference model, the RTL
-(frozen at commit bc409fd) and its testbench, the unit benches, mutants and
-coverage, the four-state runs after reset, the flow from synthesis to GDS at
-1.2 GHz with the spare modules, the spare flops in the tree and the
-`scan_en` tree kept whole, the two grades' constraints and configurations,
-the ECO revision at both grades, the metal-only patches, patch finder and
-stage, the ECO routes beside the clock, the clock structure and clock pin
-checks of both ECO revisions at one and twice the coupling, the own checks'
-judge, the hand-off views of the three revisions with an SDC for each
-grade, the scan shift, the equivalence proofs, and sign-off of `btb`,
-`btb_1200`, `btb_eco` and `btb_eco_1200` (run 41).
+with the two mends of release 1.6 and its testbench, the unit benches,
+mutants and coverage, the four-state runs after reset, the flow from
+synthesis to GDS at 1.2 GHz with the spare modules, the spare flops in the
+tree and the `scan_en` tree kept whole, the two grades' constraints and
+configurations, the ECO revision at both grades, the metal-only patches,
+patch finder and stage at both grades, the ECO routes beside the clock, the
+clock structure and clock pin checks of both ECO revisions at one and twice
+the coupling, the own checks' judge, the hand-off views of the three
+revisions with an SDC for each grade, the scan shift, the equivalence
+proofs, and sign-off of `btb`, `btb_1200`, `btb_eco`, `btb_eco_1200`, `btb_meco` and
+`btb_meco_1200` (run 43).
 
 Open, and known weaknesses:
-- `btb_meco` fails the slew check at SS on four pins of its new nets
-  (worst 0.394 ns at `spare_42_flop0/D`, limit 0.32 ns). The metal-only
-  stage of this release places a port off flop beside the gates that it
-  drives, so its data comes over a long wire from an `AO22x1` spare, and
-  the stage does not fail on slew violations. The revision is therefore
-  not signed off in release 1.5 at either grade.
-- `btb_meco_1200` misses setup by 51.7 ps (listed in signoff/pending): its
-  spare cells drive the port off logic over about 100 um between the
-  configuration registers and the bank requests, and the four ways of
-  choosing the spares built on the 1.5 base left the new paths 75 to
-  193 ps short of 1.2 GHz in the flow's timing (run 38). The integration
-  notes offer the metal-only revision at 1.1 GHz only.
 - The geometric clock checks of both ECO revisions stay open in
-  signoff/pending: 295 pieces in `btb_eco` and 137 in `btb_meco` are not
+  signoff/pending: 381 pieces in `btb_eco` and 242 in `btb_meco` are not
   found as coupling in the extraction, which gives no capacitance to wires
-  two layers away from a clock wire or with another wire between (run 40).
-  Every clock pin stays within its budget at one and at twice the coupling.
-- The worst data slew is 0.2471 ns at SS, over 1.2's 0.2235 ns: a full
-  adder of bank 1's set hash drives 23 um on a path with 293 ps of slack.
-- The sign-off skew's late end is spare flops that the tree step hung on a
-  register leaf (about 3 ps of the 16.24 ps).
-- Clock gate copies gave the base 7.7 ps more setup but broke both
-  revisions, and are switched off (run 39).
-- `make release` and a CI run timed alone were not run on release 1.5.
-- signoff/pending holds three rows, so `make signoff` prints `make
-  signoff: OPEN`, and the design is signed off only when they are gone.
+  two layers away from a clock wire or with another wire between (runs 40
+  and 42). Every clock pin stays within its budget at one and at twice the
+  coupling.
+- The sign-off skew grew to 21.91 ps at SS (release 1.5: 16.24 ps at TT),
+  and the clock report's tree spread to 23.4 ps at TT: the tree builder
+  reached the clock gates of some queue entries through branches of small
+  delay buffers (run 43, skew trace). Setup and hold include it.
+- Hold cells are 2,822 against the ceiling of 2,900 (release 1.5: 2,562).
+- The rtl check proved 8,394 of 8,395 register next states of the base and
+  covered the update ready register, whose logic release 1.6 changed, by
+  random runs.
+- `make release` was not run on release 1.6, and CI was not timed alone on
+  its commits. The CI run of release 1.5's last commit took 26 minutes
+  31 seconds, over the target of 25 minutes.
+- signoff/pending holds two rows, so `make signoff` prints `make signoff:
+  OPEN`, and the design is signed off only when they are gone.
 - The spare flops of the modules in the macro area lie far from their
-  gates, because every register there is gated. Mutants 95 and 106 differ
-  only with `scan_en` high, and none of 95, 99 and 106 is decided with it
-  low (runs 29 and 31). The equivalence proof of `btb_meco` starts from a
-  reset. The rtl check proved 8,381 of 8,385 register next states of the
-  base and covered 4 by random runs.
+  gates, because every register there is gated, and a placed cell can lie
+  108.3 um from the nearest spare flop. Mutants 95 and 106 differ only with `scan_en` high, and none of 95,
+  99 and 106 is decided with it low (runs 29 and 31, on release 1.3's RTL of
+  the update queue). The equivalence proof of `btb_meco` starts from a
+  reset.
 - The SRAMs have typical timing views only, so paths through them, the
   power and the drop are estimates. The DRC deck ran on 87 of the die's 435
   windows.
+- No locked limit was found to misstate the requirements.
 
 ## Building and testing
 
@@ -165,10 +167,9 @@ design against the floorplan and scan targets with bad cases on which every
 item must fail, the sign-off command's early check on the placed DEF at both
 grades, the judge of the own checks on stand-in checks, the flow through
 detailed routing to GDS with the sign-off command's placement, macro, grid,
-routing, parasitics and slack checks at 1.2 GHz, the ECO revision with the
-same checks at 1.2 GHz and the metal-only revision with them at 1.1 GHz, its
-grade, both with their frozen checks and the early check of their 1.2 GHz
-configurations, the metal-only revision's design and bench at 1.2 GHz, two
+routing, parasitics and slack checks at 1.2 GHz, the ECO and metal-only
+revisions with the same checks at 1.2 GHz, both with their frozen checks and
+the early check of their 1.2 GHz configurations, the metal-only revision's design and bench at 1.2 GHz, two
 patches that the metal-only stage must refuse, and the equivalence proofs of
 the synthesized, final, ECO and metal-only netlists with a bad netlist that
 must fail. The metal-only netlist is proved against the patched RTL.
@@ -180,7 +181,9 @@ and the equivalence proofs run beside them with THREADS (4). The first
 failure in either chain stops the run, and `make test` then exits with a
 failing status. Alone on a clean checkout of commit 0d5b8a2 with an empty
 HOME it took 21 minutes 37 seconds (run 30), the sign-off chain being the
-longer one.
+longer one. The CI run of commit f6f676a, with the steps that release 1.5 added
+for the 1.2 GHz grade, took 1,591 s (26 minutes 31 seconds), over the
+target of 25 minutes.
 
 The release commands, after `make test` in the same checkout:
 
@@ -201,9 +204,9 @@ clock pin's move within 1.0 ps for `btb_eco` and 0.5 ps for `btb_meco`, at
 the extracted coupling and at twice it; no changed wire near a clock wire
 but at its own pins, unless the extraction couples it to the clock net), the
 metal-only stage's attempt count, and each check's bad case. `make release`
-runs the sign-off command with the release bars on the five configurations
-that are offered (not `btb_meco_1200`); it compares the figures with
-runs/signoff.csv, and the command takes no `--record` with `--release`.
+runs the sign-off command with the release bars on the six configurations;
+it compares the figures with runs/signoff.csv, and the command takes no
+`--record` with `--release`.
 
 ### Own checks and signoff/pending
 
@@ -260,7 +263,7 @@ netlist with the patched one and writes the patch, and `meco`,
 `meco-update-views`, `meco-scan-shift`, `meco-vt-share`, `meco-utilization`,
 `meco-clock-report`, `meco-clock-structure`, `meco-clock-pins`,
 `meco-clock-geometry`, `meco-attempts`, `test-meco-attempts-bad`,
-`test-meco-hold-bad` and `meco-trial` (one attempt on a chosen patch) build
+`test-meco-hold-bad`, `test-meco-slew-bad` and `meco-trial` (one attempt on a chosen patch) build
 and check it. `mutant-equiv` synthesizes the
 surviving mutants of the sign-off's mutation check (patches in
 tests/mutants) and runs the equivalence check on each from a reset with
