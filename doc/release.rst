@@ -162,6 +162,7 @@ Known weaknesses
 Not run
 =======
 
-* ``make release`` on release 1.6, and CI on its commits alone.
+* ``make release`` on release 1.6. ``.ci/run`` alone on a clean checkout of
+  commit 2cf596d passed in 2,418 s, over the target of 25 minutes.
 * The DRC deck on the die's other windows; the command draws 87 of 435.
 * ``test=parity`` at two banks.

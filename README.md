@@ -103,7 +103,7 @@ figure that does not depend on the grade stands in both columns.
 | `btb_eco` | SIGNOFF PASS at both grades; no clock change; under 3% of cells changed; every clock pin within 1.0 ps; setup at 1.2 GHz at least +10 ps | SIGNOFF PASS; setup +122.5 ps; 188 resized (0.34%); clock structure unchanged; worst pin 0.543 ps, 0.744 ps at twice the coupling | SIGNOFF PASS; setup +46.8 ps | 43, 42 | met; geometric check open |
 | `btb_meco` | SIGNOFF PASS at 1.1 GHz, at 1.2 GHz or listed; no cell changed; every clock pin within 0.5 ps; first attempt clean | SIGNOFF PASS; setup +95.9 ps; 0 cells changed, 15 spare cells used; first attempt clean; worst pin 0.130 ps, 0.257 ps at twice the coupling; worst data slew 0.2389 ns at a used spare `AND2` | SIGNOFF PASS; setup +20.2 ps | 43, 42 | met; geometric check open |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC for each revision | all built; LEF and Liberty committed and equal to a rebuild | `btb_func_1200.sdc` beside `btb_func.sdc` | 43 | met |
-| CI | at most 25 minutes alone on a clean checkout | `.ci/run` alone on a clean checkout of commit 2cf596d with an empty HOME: exit 0 after 2,418 s (40 minutes 18 seconds); release 1.5's last commit took 1,591 s in CI | | this session's check of 2cf596d | missed |
+| CI | at most 25 minutes alone on a clean checkout | `.ci/run` alone on a clean checkout of commit 2cf596d with an empty HOME: exit 0 after 2,418 s (40 minutes 18 seconds); release 1.5's last commit took 1,591 s in CI | | `.ci/run` on 2cf596d | missed |
 
 ## What is closed and what is open
 
